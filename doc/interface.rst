@@ -1,0 +1,271 @@
+..
+   ============================================================================
+   interface.rst : ports, packets, registers and ordering of Kampar-MXU
+   ============================================================================
+
+==========================
+Kampar-MXU interface
+==========================
+
+Kampar-MXU computes C += A x B on BF16 or FP8 operands into FP32 accumulators.
+The host writes A and B operands and job registers through a 128-bit
+valid/ready ingress and reads results through a 128-bit valid/ready egress.
+Everything that can be observed at the tile's ports is defined here.
+Numbers are decimal unless written as Verilog literals. ``COLUMNS`` is the
+columns per partition (4 in this release), so the tile has ``4 * COLUMNS``
+output columns.
+
+1 Ports
+=======
+
+The tile has a single clock domain. The ports are listed below.
+
+.. table::
+
+   ==================  =====  ======  ==========================================
+   Port                Dir    Width   Function
+   ==================  =====  ======  ==========================================
+   ``clk``             in     1       core clock, rising edge
+   ``rst_n``           in     1       synchronous reset, active low
+   ``in_valid``        in     1       ingress beat offered
+   ``in_ready``        out    1       ingress beat accepted when both are high
+   ``in_first``        in     1       the beat is a packet header
+   ``in_data``         in     128     ingress beat
+   ``out_valid``       out    1       egress beat offered
+   ``out_ready``       in     1       egress beat taken when both are high
+   ``out_last``        out    1       last beat of a job's results, or a STATUS beat
+   ``out_data``        out    128     egress beat
+   ``scan_en``         in     1       scan shift enable, 0 in functional mode
+   ``scan_in``         in     20      scan chain inputs
+   ``scan_out``        out    20      scan chain outputs
+   ==================  =====  ======  ==========================================
+
+A beat is transferred on a rising edge of ``clk`` at which valid and ready
+are both high. ``in_ready`` may depend on nothing that the host drives in the
+same cycle. ``out_valid``, ``out_last`` and ``out_data`` hold their values
+while ``out_valid`` is high and ``out_ready`` is low. ``scan_en`` must be 0
+in functional mode, and ``scan_in`` is then ignored.
+
+2 Packets
+=========
+
+2.1 Header
+----------
+
+A packet is one header beat, with ``in_first`` high, followed by exactly
+``n`` payload beats with ``in_first`` low. The header fields are listed
+below. Bits that no field names are ignored.
+
+.. table::
+
+   ===========  ==========  ===================================================
+   Bits         Field       Meaning
+   ===========  ==========  ===================================================
+   [3:0]        opcode      packet type (section 2.2)
+   [15:8]       n           payload beats that follow the header
+   [19:16]      register    CONFIG: job register index
+   [16]         bank        LOAD_A, LOAD_B: bank 0 or 1
+   [21:20]      partition   LOAD_B: partition 0 to 3
+   [31:24]      start       LOAD_A, LOAD_B: first word address
+   [63:32]      value       CONFIG: register value
+   ===========  ==========  ===================================================
+
+2.2 Packet types
+----------------
+
+The opcodes are listed below.
+
+.. table::
+
+   ======  ========  ======  ======================================================
+   Opcode  Packet    n       Action
+   ======  ========  ======  ======================================================
+   1       CONFIG    0       writes one job register (section 3)
+   2       LOAD_A    1-128   writes 2n words into A bank ``bank`` from ``start``
+   3       LOAD_B    1-128   writes 2n words into B bank ``bank`` of ``partition``
+   4       LAUNCH    0       copies the job registers into the job queue
+   5       STATUS    0       enters the job queue and returns one status beat
+   ======  ========  ======  ======================================================
+
+Payload beat ``j`` of a load carries word ``start + 2j`` in bits [63:0] and
+word ``start + 2j + 1`` in bits [127:64].
+
+2.3 Operand words
+-----------------
+
+An A or B word is 64 bits. It holds four BF16 elements, element ``i`` in bits
+``[16i+15:16i]``, or eight FP8 elements, element ``i`` in bits
+``[8i+7:8i]``. A column multiplies element ``i`` of the A word with element
+``i`` of its B word and sums the products (see the numerics section of the
+specification).
+
+For a job with M rows, Kc chunks, A base ``a_base`` and B base ``b_base``,
+pass ``k`` (0 to Kc-1) of row ``r`` (0 to M-1) uses:
+
+* A word ``a_base + k * M + r`` of the job's A bank;
+* in partition ``p``, column ``c``, B word ``b_base + k * COLUMNS + c`` of
+  the job's B bank of that partition;
+* accumulator row ``acc_base + r`` of output column ``p * COLUMNS + c``.
+
+3 Job registers
+===============
+
+CONFIG writes ``value`` into the register that ``register`` selects. A field
+out of range drops the whole packet, leaves the register unchanged and sets
+the error code given. The registers are listed below with their reset values.
+
+.. table::
+
+   =====  ==========  =============  =======  ====================================  ============
+   Index  Register    Field bits     Reset    Legal values                          Error
+   =====  ==========  =============  =======  ====================================  ============
+   0      FORMAT      [1:0] A format 0        0 BF16, 1 E4M3, 2 E5M2; BF16 only     FORMAT
+                      [3:2] B format 0        with BF16, FP8 with either FP8
+   1      ROWS        [7:0] M        8        8 to 128                              ROWS
+   2      CHUNKS      [7:0] Kc       1        1 to 255                              CHUNKS
+   3      ACC_BASE    [7:0]          0        0 to 127                              ACC_BASE
+   4      A_SOURCE    [0] bank       0        any
+                      [15:8] base    0        any
+   5      B_SOURCE    [0] bank       0        any
+                      [15:8] base    0        any
+   6      FLAGS       [0] clear      0        clear: the first pass adds to zero
+                      [1] drain      0        drain: the last pass sends its results
+   =====  ==========  =============  =======  ====================================  ============
+
+An index from 7 to 15 sets error REGISTER. A LAUNCH checks the limits that
+span fields, in this order, and the first that fails drops the LAUNCH:
+
+.. table::
+
+   ===================================  ==========
+   Limit                                Error
+   ===================================  ==========
+   acc_base + M <= 128                  ACC_SPAN
+   a_base + M * Kc <= 256               A_SPAN
+   b_base + Kc * COLUMNS <= 256         B_SPAN
+   ===================================  ==========
+
+A load checks ``start + 2n <= 256`` and sets LOAD_SPAN otherwise. A failing
+load writes nothing.
+
+4 Errors and status
+===================
+
+The error code is sticky. It holds the code of the first error since reset or
+since the last STATUS was decoded. The codes are listed below.
+
+.. table::
+
+   ====  ==========  ====================================================================
+   Code  Name        Cause
+   ====  ==========  ====================================================================
+   0     NONE        no error
+   1     OPCODE      header with an opcode other than 1 to 5
+   2     LENGTH      n outside the packet's range, a header before n payload beats have
+                     arrived, or a payload beat after the packet is complete
+   3     REGISTER    CONFIG to an index from 7 to 15
+   4     FORMAT      FORMAT value with a format of 3, or BF16 mixed with FP8
+   5     ROWS        ROWS value outside 8 to 128
+   6     CHUNKS      CHUNKS value of 0
+   7     ACC_BASE    ACC_BASE value above 127
+   8     ACC_SPAN    LAUNCH with acc_base + M > 128
+   9     A_SPAN      LAUNCH with a_base + M * Kc > 256
+   10    B_SPAN      LAUNCH with b_base + Kc * COLUMNS > 256
+   11    LOAD_SPAN   load with start + 2n > 256
+   ====  ==========  ====================================================================
+
+After a header with error OPCODE or LENGTH (n out of range), a failing load,
+or a payload beat that arrives after its packet is complete, the decoder
+discards every beat up to the next header. Discarded beats set no further
+error. When a header arrives before its predecessor's n payload beats, error
+LENGTH is set, the words already written stay written, and the new header is
+decoded as usual.
+
+A STATUS packet enters the job queue like a LAUNCH, and the decoder copies
+the error code into it and clears the code in the same cycle. The status beat
+leaves the egress after the results of every job launched before it and
+before those of every job launched after it. The status beat is listed below.
+
+.. table::
+
+   ========  ====================================================
+   Bits      Content
+   ========  ====================================================
+   [3:0]     error code copied when the STATUS was decoded
+   [11:8]    ``COLUMNS``
+   others    0
+   ========  ====================================================
+
+``out_last`` is high on every status beat.
+
+5 Results
+=========
+
+A job with the drain flag sends the rounded results of its last pass to the
+egress, as well as writing them to the accumulators. Results leave in job
+order and row order, rows 0 to M-1. Row ``r`` occupies ``COLUMNS`` beats.
+Beat ``j`` of a row carries output columns ``4j`` to ``4j+3``, column
+``4j+i`` in bits ``[32i+31:32i]`` as an FP32 value. ``out_last`` is high on
+the last beat of row M-1 and low on every other result beat. A job without
+the drain flag sends nothing.
+
+6 Ordering and shared resources
+===============================
+
+The order in which packets enter is the order of their effect. The cases in
+which two requests meet on one address or resource are listed below with
+their outcome.
+
+.. table::
+
+   ==============================================  ================================================================
+   Case                                            Outcome
+   ==============================================  ================================================================
+   LAUNCH after a load into the job's bank         the job reads the loaded words
+   load into a bank that a running or queued       ``in_ready`` stays low until no running or queued job uses
+   job uses (A bank, or B bank of any              that bank; the words are then written and a later job reads them
+   partition with the same bank number)
+   LAUNCH or STATUS with the queue full            ``in_ready`` stays low until an entry leaves the queue
+   (one running and one waiting entry)
+   CONFIG while jobs run or wait                   takes effect for the next LAUNCH only
+   two jobs on overlapping accumulator rows        the later job's rows wait until the earlier job's writes of those
+                                                   rows are complete, so the later job sees the earlier results
+   STATUS between jobs                             its beat leaves after every result of earlier jobs and before any
+                                                   result of later jobs
+   two loads to one word                           the later load's word stays
+   two jobs on one A or B word                     both read it; neither writes it
+   ==============================================  ================================================================
+
+A job that is queued behind a running job starts its first row in the cycle
+after the running job's last row, unless its accumulator rows overlap or a
+drain pass waits for egress space. Issue never reorders jobs.
+
+7 Reset
+=======
+
+``rst_n`` is sampled on each rising edge of ``clk``. One cycle low is a full
+reset. From the first edge at which ``rst_n`` is sampled low, ``in_ready``
+and ``out_valid`` are low. When ``rst_n`` is first sampled high again at
+edge k, both stay low up to edge k+2, and ``in_ready`` is high after edge
+k+2, so the first beat can be accepted at edge k+3. Reset does the
+following:
+
+* returns the decoder, issue stage, loaders and egress to idle;
+* empties the job queue, the ingress buffer, the egress FIFO and every
+  pipeline, so that no beat of a job that was running leaves after reset;
+* sets every job register to its reset value and the error code to NONE;
+* leaves the A banks, B banks and accumulators unchanged; their contents are
+  undefined after power-up.
+
+After reset the decoder discards beats up to the next header, without
+setting an error. A header offered in the first cycle in which ``in_ready``
+is high is accepted.
+
+8 Throughput
+============
+
+The tile issues one row per cycle, so it performs ``16 * COLUMNS`` BF16 or
+``32 * COLUMNS`` FP8 multiply-adds per cycle while rows issue back to back.
+A load beat takes two cycles to write, so ``in_ready`` is high at most every
+other cycle during a load. A drain pass issues one row every ``COLUMNS``
+cycles, so the egress is kept busy when ``out_ready`` is high.
