@@ -116,21 +116,21 @@ the error code given. The registers are listed below with their reset values.
 
 .. table::
 
-   =====  ==========  =============  =======  ====================================  ============
-   Index  Register    Field bits     Reset    Legal values                          Error
-   =====  ==========  =============  =======  ====================================  ============
-   0      FORMAT      [1:0] A format 0        0 BF16, 1 E4M3, 2 E5M2; BF16 only     FORMAT
-                      [3:2] B format 0        with BF16, FP8 with either FP8
-   1      ROWS        [7:0] M        8        8 to 128                              ROWS
-   2      CHUNKS      [7:0] Kc       1        1 to 255                              CHUNKS
-   3      ACC_BASE    [7:0]          0        0 to 127                              ACC_BASE
-   4      A_SOURCE    [0] bank       0        any
-                      [15:8] base    0        any
-   5      B_SOURCE    [0] bank       0        any
-                      [15:8] base    0        any
-   6      FLAGS       [0] clear      0        clear: the first pass adds to zero
-                      [1] drain      0        drain: the last pass sends its results
-   =====  ==========  =============  =======  ====================================  ============
+   =====  ==========  ===============  =======  ======================================  ============
+   Index  Register    Field bits       Reset    Legal values                            Error
+   =====  ==========  ===============  =======  ======================================  ============
+   0      FORMAT      [1:0] A format   0        0 BF16, 1 E4M3, 2 E5M2; BF16 only       FORMAT
+                      [3:2] B format   0        with BF16, FP8 with either FP8
+   1      ROWS        [7:0] M          8        8 to 128                                ROWS
+   2      CHUNKS      [7:0] Kc         1        1 to 255                                CHUNKS
+   3      ACC_BASE    [7:0]            0        0 to 127                                ACC_BASE
+   4      A_SOURCE    [0] bank         0        any
+                      [15:8] base      0        any
+   5      B_SOURCE    [0] bank         0        any
+                      [15:8] base      0        any
+   6      FLAGS       [0] clear        0        clear: the first pass adds to zero
+                      [1] drain        0        drain: the last pass sends its results
+   =====  ==========  ===============  =======  ======================================  ============
 
 An index from 7 to 15 sets error REGISTER. A LAUNCH checks the limits that
 span fields, in this order, and the first that fails drops the LAUNCH:

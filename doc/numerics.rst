@@ -22,19 +22,27 @@ the biased exponent field and ``f`` the fraction field.
 
 .. table::
 
-   ======  ===========================  =======================  ===============
-   Format  Class                        m                        q
-   ======  ===========================  =======================  ===============
-   BF16    normal, e = 1 to 254         ``{1, f[6:0]}``          e - 134
-   BF16    zero or subnormal, e = 0     ``{0, f[6:0]}``          -133
-   BF16    e = 255                      infinity if f = 0, else NaN
-   E4M3    normal, e = 1 to 15          ``{1, f[2:0]}``          e - 10
-   E4M3    zero or subnormal, e = 0     ``{0, f[2:0]}``          -9
-   E4M3    e = 15 and f = 7             NaN (E4M3 has no infinity)
-   E5M2    normal, e = 1 to 30          ``{1, f[1:0], 0}``       e - 18
-   E5M2    zero or subnormal, e = 0     ``{0, f[1:0], 0}``       -17
-   E5M2    e = 31                       infinity if f = 0, else NaN
-   ======  ===========================  =======================  ===============
+   +--------+----------------------------+------------------------+-----------+
+   | Format | Class                      | m                      | q         |
+   +========+============================+========================+===========+
+   | BF16   | normal, e = 1 to 254       | ``{1, f[6:0]}``        | e - 134   |
+   +--------+----------------------------+------------------------+-----------+
+   | BF16   | zero or subnormal, e = 0   | ``{0, f[6:0]}``        | -133      |
+   +--------+----------------------------+------------------------+-----------+
+   | BF16   | e = 255                    | infinity if f = 0, else NaN        |
+   +--------+----------------------------+------------------------+-----------+
+   | E4M3   | normal, e = 1 to 15        | ``{1, f[2:0]}``        | e - 10    |
+   +--------+----------------------------+------------------------+-----------+
+   | E4M3   | zero or subnormal, e = 0   | ``{0, f[2:0]}``        | -9        |
+   +--------+----------------------------+------------------------+-----------+
+   | E4M3   | e = 15 and f = 7           | NaN (E4M3 has no infinity)         |
+   +--------+----------------------------+------------------------+-----------+
+   | E5M2   | normal, e = 1 to 30        | ``{1, f[1:0], 0}``     | e - 18    |
+   +--------+----------------------------+------------------------+-----------+
+   | E5M2   | zero or subnormal, e = 0   | ``{0, f[1:0], 0}``     | -17       |
+   +--------+----------------------------+------------------------+-----------+
+   | E5M2   | e = 31                     | infinity if f = 0, else NaN        |
+   +--------+----------------------------+------------------------+-----------+
 
 BF16 significands are 8 bits and FP8 significands 4 bits (E5M2 carries a zero
 below its fraction so that both FP8 formats share one multiplier).
