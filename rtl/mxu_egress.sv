@@ -1,0 +1,82 @@
+// =============================================================================
+// mxu_egress.sv : result collector, FIFO and output stage
+// =============================================================================
+
+module mxu_egress
+  import mxu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              row_valid,
+  input  logic [PARTITIONS*RESULT_BITS-1:0] row_data,
+  input  logic                              row_last,
+  input  logic                              status_valid,
+  input  logic [3:0]                        status_code,
+  output logic                              credit_return,
+  output logic                              out_valid,
+  input  logic                              out_ready,
+  output logic                              out_last,
+  output logic [127:0]                      out_data
+);
+
+  logic         write_valid;
+  logic         write_last;
+  logic [127:0] write_data;
+  logic         not_empty;
+  logic         fetch;
+  logic         beat_valid;
+  logic         beat_last;
+  logic [127:0] beat_data;
+
+  // Collector (R1)
+  mxu_result_collector u_collector (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row_valid    (row_valid),
+    .row_data     (row_data),
+    .row_last     (row_last),
+    .status_valid (status_valid),
+    .status_code  (status_code),
+    .beat_valid   (write_valid),
+    .beat_last    (write_last),
+    .beat_data    (write_data)
+  );
+
+  // FIFO
+  mxu_result_fifo u_fifo (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_valid  (write_valid),
+    .write_last   (write_last),
+    .write_data   (write_data),
+    .not_empty    (not_empty),
+    .read_request (fetch),
+    .read_valid   (beat_valid),
+    .read_last    (beat_last),
+    .read_data    (beat_data)
+  );
+
+  // The credit follows the read edge by one cycle, which the issue stage
+  // can only see as a later return, never an early one.
+  assign credit_return = beat_valid;
+
+  // Output stage
+  mxu_output_stage u_output (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .fifo_not_empty (not_empty),
+    .fetch          (fetch),
+    .beat_valid     (beat_valid),
+    .beat_last      (beat_last),
+    .beat_data      (beat_data),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_last       (out_last),
+    .out_data       (out_data)
+  );
+
+endmodule
