@@ -1,0 +1,99 @@
+..
+   ============================================================================
+   design_review.rst : findings of the architecture review and their fixes
+   ============================================================================
+
+========================
+Kampar-MXU design review
+========================
+
+1 Review
+========
+
+The architecture was reviewed against the requirements before any design
+work. The review worked concrete cases through the plan: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. It recomputed the budgets and
+kept only the faults that a failing case shows. The plan was then fixed, and
+*Kampar-MXU specification* carries every fix.
+
+A finding is serious where the planned design would compute wrong results,
+fail sign-off or break a requirement, and minor otherwise. Testbench runs are
+named by their test argument (``test=first_jobs``). The other covering checks
+are the scan shift simulation, the four-state reset simulation, the gate-level
+simulation that sign-off runs, the floorplan check in CI and the run records.
+
+2 Findings
+==========
+
+The findings are listed below with the failing case, the fix and the test or
+run that covers each one.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   1    On the first job after reset or after idle,   serious   The shadows are loaded during each pass with  testbench
+        and on back-to-back jobs with M = 8 and                 the next pass in issue order, the issue       ``test=first_jobs``
+        Kc = 1, the first pass swapped in B words               stage sends that pass's B bank and base, and
+        that had not been loaded yet.                           a first row is held until the
+                                                                8-cycle load time has passed.
+   2    A ``scan_en`` registered at the partition     serious   ``scan_en`` is never registered. It reaches   ``make scan-check``
+        pins put that flop on a chain, so the first             every scan enable and clock gate test enable
+        shift edge captured and later edges drove               through buffers alone.
+        scan enables and clock gates from shifted
+        data.
+   3    A one-cycle reset during a drain cleared the  serious   One reset pipeline of equal depth reaches     testbench ``test=reset``
+        top one edge before the partitions, so a                every register, so one cycle of low time is
+        killed job's row reached the emptied FIFO               a full reset.
+        and the credits counted past 64.
+   4    Without packet framing, a reset in the        serious   ``in_first`` marks each header, the decoder   testbench ``test=reset`` and
+        middle of a 64-beat LOAD_A turned the next              discards beats up to the next header after    ``test=errors``
+        payload beat into a header and misrouted the            reset or an error, and ``out_last`` marks
+        beats after it.                                         the end of a job's results and every status
+                                                                beat.
+   5    Limits spanning two fields were not checked,  serious   CONFIG checks its own field, LAUNCH checks    testbench ``test=errors``
+        so an A base of 200 with M x Kc = 64 wrapped            the accumulator, A and B spans, a load
+        the A bank. Checking them at CONFIG would               checks start + 2n, and each failure has its
+        reject legal orders of writes.                          own error code.
+   6    Two 42 um B banks along the partition's pin   serious   The banks are staggered, one flush with the   floorplan check in CI
+        edge need 84 um, more than the edge, and                pin edge and the south core edge and one set  (``flow/check_floorplan``)
+        turning them would point their M4 pins away             back and flush with the north edge. Pins use
+        from the logic.                                         M4 where the edge is free and M6 over the
+                                                                outer bank.
+   7    A 40 um spine between the partitions was      serious   The spine is removed. The top's logic sits    floorplan check in CI
+        3.3 times the 12 um channel limit.                      in a south-west and a north-east pocket, and  (``flow/check_floorplan``)
+                                                                every channel is at most 12 um.
+   8    At ``COLUMNS`` = 5 a row of 160 bits needs    serious   The outline and the macro count are derived   trial synthesis record in
+        three accumulator macros, which do not fit              again for the value chosen at trial           runs/, *Kampar-MXU
+        the partition, and the core grows to about              synthesis.                                    specification*, section 8.2
+        11,400 um2.
+   9    ``in_ready``, driven from a skid flop,        minor     ``in_ready`` and ``out_valid`` drop at the    testbench ``test=reset``
+        stayed high for one cycle after ``rst_n``               first edge at which ``rst_n`` is sampled
+        was sampled low, so a beat could be accepted            low.
+        in reset.
+   10   A register behind a closed clock gate missed  minor     Every clock gate enable is forced on during   ``make reset-check``,
+        the synchronous reset, so a stale W-stage               reset.                                        sign-off gate-level
+        valid wrote an accumulator row when the gate                                                          simulation from random start
+        next opened.                                                                                          states
+   11   A STATUS between two back-to-back drains      minor     A STATUS passes the issue stage as a row of   testbench ``test=status``
+        that used every FIFO write cycle found no               its own with one FIFO credit.
+        free slot, so it collided or left late.
+   12   With the workload's bank use and packet       minor     The two jobs of a pair share one A and one B  testbench ``test=workload``
+        order unstated, pairs of jobs sharing a B               bank, pairs alternate banks, and a pair's
+        bank with loads sent job by job reached 78 %            loads enter before its first LAUNCH.
+        of the peak.
+   13   With LVT scan flops, 800 ps of logic in a     minor     Stages are sized to at most 770 ps of logic.  synthesis timing report at
+        stage left 141 ps of slack against the                                                                SS in runs/
+        167 ps synthesis margin.
+   14   A banks in the middle of the spine could be   minor     The A banks sit flush with the south core     floorplan check in CI
+        neither flush with a core edge nor 60 um                edge in the south-west pocket.                (``flow/check_floorplan``)
+        apart.
+   15   The top's cell area was given as 1,900 um2,   minor     The area table is corrected.                  *Kampar-MXU specification*,
+        where 2,800 x 0.36 + 11,200 x 0.09 is                                                                 section 8.2
+        2,016 um2.
+   ===  ============================================  ========  ============================================  ============================
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.
