@@ -86,9 +86,9 @@ job in the queue. Together with the first row of a pass, the issue stage sends
 the bank and base of the next pass to the partitions (``iss_bload``). Each
 partition's B read sequencer then reads words ``base + c`` for c = 0 to
 ``COLUMNS`` - 1 on consecutive cycles and writes word c into column c's
-shadow. The first row of a pass must follow the preload of its B words by at least
-``B_LOAD_CYCLES`` (8) cycles, which covers ``COLUMNS`` reads and the read
-latency. A pass of M >= 8 rows therefore always covers the preload for the
+shadow. The first row of a pass must follow the preload of its B words by
+at least ``B_LOAD_CYCLES`` (8) cycles, which covers ``COLUMNS`` reads and the
+read latency. A pass of M >= 8 rows therefore always covers the preload for the
 pass after it.
 
 When no preload was sent with the previous pass, because the tile was idle or
@@ -265,13 +265,14 @@ outlines from the kit's LEF.
    fakeregfile_64x64     64 x 64     1R1W    8.36 x 28.00     top         2            egress FIFO, 64 entries of
                                                                                        128 bits side by side
    fakeram_256x64        256 x 64    1RW     16.72 x 42.00    partition   2            B banks 0 and 1
-   fakeregfile_128x64    128 x 64    1R1W    8.36 x 33.60     partition   ceil(C/2)    accumulators, 128 rows of
+   fakeregfile_128x64    128 x 64    1R1W    8.36 x 33.60     partition   2            accumulators, 128 rows of
                                                                                        ``COLUMNS`` FP32 values
    ====================  ==========  ======  ===============  ==========  ===========  ===========================
 
 The wrappers are ``mxu_sram_256x64``, ``mxu_regfile_64x64`` and
 ``mxu_regfile_128x64``. Read data is valid in the cycle after an enabled
-read. At ``COLUMNS`` = 4 the tile holds 20 macros, and at 5 it holds 24.
+read. The count of accumulator macros follows ``COLUMNS`` (section 1.1), so
+the tile holds 20 macros at ``COLUMNS`` = 4 and 24 at 5.
 
 Only typical timing exists for these views. Sign-off therefore derates them
 by 10 percent, so their clock-to-output of 218 ps is taken as 240 ps at the
@@ -498,9 +499,10 @@ The use of the metal layers is listed below.
    ==========  =========  ====================================================
    Level       Signals    Power
    ==========  =========  ====================================================
-   partition   M1 to M6   grid up to M6 straps, which are its supply pins
-   top         M1 to M7   M8 and M9 only, joined to the partitions' M6 straps
-                          through M7
+   partition   M1 to M6   a grid ending in M6 straps, which are its supply
+                          pins
+   top         M1 to M7   M8 and M9 carry power only, and reach the
+                          partitions' M6 straps through M7
    ==========  =========  ====================================================
 
 The tile is fed from bumps of each rail on a 50 um pitch. Sign-off is given
