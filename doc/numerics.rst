@@ -31,7 +31,8 @@ the biased exponent field and ``f`` the fraction field.
    +--------+----------------------------+------------------------+-----------+
    | BF16   | e = 255                    | infinity if f = 0, else NaN        |
    +--------+----------------------------+------------------------+-----------+
-   | E4M3   | normal, e = 1 to 15        | ``{1, f[2:0]}``        | e - 10    |
+   | E4M3   | normal, e = 1 to 15, but   | ``{1, f[2:0]}``        | e - 10    |
+   |        | not e = 15 with f = 7      |                        |           |
    +--------+----------------------------+------------------------+-----------+
    | E4M3   | zero or subnormal, e = 0   | ``{0, f[2:0]}``        | -9        |
    +--------+----------------------------+------------------------+-----------+
