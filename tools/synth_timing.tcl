@@ -1,0 +1,32 @@
+# ============================================================================
+# synth_timing.tcl : gatesyn timing of the scan netlist at SS
+# ============================================================================
+
+set top     $::env(LEVEL)
+set out     $::env(LEVEL_DIR)
+set reports $out/reports
+
+source $::env(TECH_DIR)/tech.tcl
+
+read_liberty {*}$libs(SS)
+foreach lib [concat $macro_libs $::env(BLOCK_LIBS)] {
+    read_liberty $lib
+}
+read_lef $tech_lef
+read_lef {*}$cell_lefs {*}$macro_lefs {*}$::env(BLOCK_LEFS)
+source $::env(TECH_DIR)/rc.tcl
+
+# Timed as written, with the synthesis wire estimate, ideal clocks and the
+# constraints of the functional mode.
+read_rtl -top $top $out/1_synth_scan.v
+link_design -as_written $top
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+report_checks -path_count 20 > $reports/1_synth_scan_paths.rpt
+set slack [worst_slack -max]
+set handle [open $reports/1_synth_timing.rpt w]
+puts $handle [format "%-24s %s" stage 1_synth]
+puts $handle [format "%-24s %.1f" setup_wns_ps $slack]
+puts $handle [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+close $handle
+report_cell_usage -flat > $reports/1_synth_scan_cells.rpt
