@@ -46,8 +46,8 @@ package mxu_ref_pkg;
     biased   = bits[14:7];
     fraction = bits[6:0];
 
-    element          = '0;
-    element.sign     = bits[15];
+    element      = '0;
+    element.sign = bits[15];
     if (biased == 8'hFF) begin
       element.nan = (fraction != 0);
       element.inf = (fraction == 0);
@@ -244,18 +244,18 @@ package mxu_ref_pkg;
       input logic [31:0]        acc,
       input logic signed [27:0] tree,
       input int                 tree_exponent);
-    logic signed [25:0]   acc_significand;
-    int                   acc_exponent;
-    int                   lsb;
+    logic signed [25:0]     acc_significand;
+    int                     acc_exponent;
+    int                     lsb;
     logic signed [WIDE-1:0] sum;
-    logic [WIDE-1:0]      magnitude;
-    logic                 sign;
-    int                   top;
-    int                   shift;
-    logic [24:0]          kept;
-    logic                 guard;
-    logic                 sticky;
-    int                   exponent;
+    logic [WIDE-1:0]        magnitude;
+    logic                   sign;
+    int                     top;
+    int                     shift;
+    logic [24:0]            kept;
+    logic                   guard;
+    logic                   sticky;
+    int                     exponent;
 
     ref_fp32_split(acc, acc_significand, acc_exponent);
 
@@ -392,6 +392,20 @@ package mxu_ref_pkg;
     return real'(significand) * ref_power_of_two(exponent);
   endfunction
 
+  // Exact value of a BF16, E4M3 or E5M2 element in the low bits. NaN and
+  // infinity give 0.0, so check them first.
+  function automatic real mxu_ref_element_to_real(input logic [15:0] bits, input logic [1:0] format);
+    ref_element_t element;
+    real          value;
+
+    element = ref_decode_element({48'd0, bits}, format, 0);
+    if (element.nan || element.inf) begin
+      return 0.0;
+    end
+    value = real'(element.significand) * ref_power_of_two(int'(element.exponent));
+    return element.sign ? -value : value;
+  endfunction
+
   // Round a real to a binary format with round to nearest even. A format
   // without infinity (E4M3) returns NaN on overflow, as the OCP FP8 formats
   // without saturation do.
@@ -423,7 +437,8 @@ package mxu_ref_pkg;
       return nan;
     end
 
-    sign      = value < 0.0;
+    // A real -0.0 is told from +0.0 only by the sign of its reciprocal
+    sign      = value < 0.0 || (value == 0.0 && 1.0 / value < 0.0);
     magnitude = sign ? -value : value;
     fields    = '0;
 
