@@ -1,0 +1,128 @@
+# ============================================================================
+# common.tcl : kit, checkpoints and reports shared by every stage
+# ============================================================================
+
+set level       $::env(LEVEL)
+set level_dir   $::env(LEVEL_DIR)
+set report_dir  $level_dir/reports
+set flow_dir    [file dirname [file dirname [file normalize [info script]]]]
+file mkdir $report_dir
+
+source $::env(TECH_DIR)/tech.tcl
+source $flow_dir/settings/$level.tcl
+
+# ----------------------------------------------------------------------------
+# Kit and checkpoints
+# ----------------------------------------------------------------------------
+
+proc read_kit {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs $::env(BLOCK_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::libs(SS) $::macro_libs $::env(BLOCK_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {{mode func}} {
+    read_sdc $::flow_dir/constraints/$::level.$mode.sdc
+    source $::env(TECH_DIR)/rc.tcl
+    set_dont_use $::dont_use
+}
+
+proc open_stage {stage} {
+    read_kit
+    read_db $::level_dir/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    write_db $::level_dir/$stage.odb
+    write_def $::level_dir/$stage.def
+}
+
+# ----------------------------------------------------------------------------
+# Cell counts and threshold share
+# ----------------------------------------------------------------------------
+
+proc logic_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+        if {[$master isFiller]} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+proc slvt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [logic_instances] {
+        incr total
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+    }
+    expr {$total ? double($slvt) / $total : 0.0}
+}
+
+# Swap SLVT cells back to their LVT twins, those with most slack first, until
+# the share is under the cap. Repair may pick SLVT freely between counts.
+proc hold_slvt_cap {} {
+    set instances [logic_instances]
+    set total [llength $instances]
+    set ranked {}
+    foreach inst $instances {
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $name]} continue
+        set twin [string range $name 0 end-1]
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        set slack [expr {$pin eq "" ? 1e9 : [get_property [lindex $pin 0] slack_max]}]
+        lappend ranked [list $slack $inst $twin]
+    }
+    set excess [expr {[llength $ranked] - int(floor($::slvt_cap * $total))}]
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        if {$swapped >= $excess} break
+        lassign $entry slack inst twin
+        [lindex $entry 1] swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped
+    }
+    return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    set file $::report_dir/$stage.rpt
+    set counts {}
+    foreach inst [logic_instances] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    set flops 0
+    set gates 0
+    foreach {master count} $counts {
+        if {[string match SDF* $master] || [string match DFF* $master]} { incr flops $count }
+        if {[string match ICG* $master]} { incr gates $count }
+    }
+    set cells [llength [logic_instances]]
+    set slack [worst_slack -max]
+    set handle [open $file w]
+    puts $handle [format "%-24s %s" stage $stage]
+    puts $handle [format "%-24s %d" cells $cells]
+    puts $handle [format "%-24s %d" flops $flops]
+    puts $handle [format "%-24s %d" clock_gates $gates]
+    puts $handle [format "%-24s %.1f" slvt_percent [expr {100.0 * [slvt_share]}]]
+    puts $handle [format "%-24s %.1f" setup_wns_ps $slack]
+    puts $handle [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+    close $handle
+    report_checks -path_delay max -group_path_count 20 -format end > $::report_dir/$stage.endpoints.rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::report_dir/$stage.path.rpt
+    set handle [open $file]
+    puts [read $handle]
+    close $handle
+}

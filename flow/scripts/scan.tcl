@@ -1,0 +1,181 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching by location
+# ============================================================================
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# Each flop with a scan twin is rebuilt as the twin under the same name, with
+# SE on scan_en. The twins differ in pins, so swapMaster cannot be used.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set scan_enable [port_net scan_en]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $::scan_twins [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+    foreach inst $flops {
+        set name      [$inst getName]
+        set twin      [[ord::get_db] findMaster [dict get $::scan_twins [[$inst getMaster] getName]]]
+        set status    [$inst getPlacementStatus]
+        set location  [$inst getLocation]
+        set orient    [$inst getOrient]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $pins {
+            [$flop findITerm $pin] connect $net
+        }
+        [$flop findITerm SE] connect $scan_enable
+        if {$status ne "NONE"} {
+            $flop setOrient $orient
+            $flop setLocation {*}$location
+            $flop setPlacementStatus $status
+        }
+    }
+    return [llength $flops]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc scan_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The port's driver (a buffer of a tied constant in the netlist) takes the
+# chain's last QN. A tie cell left without loads goes.
+proc drive_scan_out {name net} {
+    set block [ord::get_db_block]
+    set out_net [port_net $name]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "" && [[[$driver getInst] getMaster] findMTerm A] ne "NULL"
+            && [llength [[$driver getInst] getITerms]] <= 4} {
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        if {$driver ne ""} { $driver disconnect }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tree_buffers 0]] ${name}_buffer]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out_net
+        set tie_net NULL
+    }
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+        odb::dbInst_destroy $tie
+    }
+}
+
+# Flops are cut into equal chains by height, and each chain snakes through
+# horizontal strips so that its links stay short.
+proc stitch_scan_chains {chains first_port strip_height} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set strip [expr {int($strip_height * $dbu)}]
+    set placed {}
+    foreach inst [scan_flops] {
+        if {[$inst getPlacementStatus] eq "NONE"} { error "scan: [$inst getName] is not placed" }
+        lassign [center $inst] x y
+        lappend placed [list $y $x $inst]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set total [llength $placed]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last  [expr {($chain + 1) * $total / $chains - 1}]
+        set ordered {}
+        foreach entry [lrange $placed $first $last] {
+            lassign $entry y x inst
+            set band [expr {$y / $strip}]
+            set key [expr {$band % 2 ? -$x : $x}]
+            lappend ordered [list $band $key $inst]
+        }
+        # lsort is stable, so the second sort keeps the order within a strip
+        set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lsort -integer -index 0 $ordered]
+
+        set port [expr {$first_port + $chain}]
+        set net [port_net "scan_in\[$port\]"]
+        foreach entry $ordered {
+            set inst [lindex $entry 2]
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} { $si disconnect }
+            $si connect $net
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+                [$inst findITerm QN] connect $net
+            }
+        }
+        drive_scan_out "scan_out\[$port\]" $net
+        lappend lengths [llength $ordered]
+    }
+    return $lengths
+}
+
+# Chain order as written into a report: port, length, first and last flop.
+proc report_scan_chains {file} {
+    set handle [open $file w]
+    puts $handle [format "%-14s %8s  %s" chain flops "first .. last"]
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} continue
+        set net [$bterm getNet]
+        set length 0
+        set first ""
+        set last ""
+        set seen {}
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] ne "SI"} continue
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                if {$first eq ""} { set first [$inst getName] }
+                set last [$inst getName]
+                incr length
+                set next [[$inst findITerm QN] getNet]
+            }
+            set net $next
+        }
+        puts $handle [format "%-14s %8d  %s .. %s" [$bterm getName] $length $first $last]
+    }
+    close $handle
+}

@@ -1,0 +1,59 @@
+# ============================================================================
+# views.tcl : abstract and timing model of a placed level
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner   $::env(VIEW_CORNER)
+set stage    $::env(VIEW_STAGE)
+set view_dir $level_dir/views
+file mkdir $view_dir
+
+# One corner a session: with several loaded, every model would take the slow
+# clock-to-output and hide hold at the top.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $libs($corner) $macro_libs] {
+    read_liberty $lib
+}
+read_db $level_dir/$stage.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without port drivers
+# ----------------------------------------------------------------------------
+
+# The model would count the driving cell of the clock port into every arc, so
+# the functional SDC is read from a copy without set_driving_cell.
+proc without_drivers {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set kept {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+            lappend kept [without_drivers [file join [file dirname $file] $name]]
+        } elseif {![regexp {^\s*set_driving_cell} $line]} {
+            lappend kept $line
+        }
+    }
+    join $kept "\n"
+}
+
+set copy $view_dir/$level.func.without_drivers.sdc
+set handle [open $copy w]
+puts $handle [without_drivers $flow_dir/constraints/$level.func.sdc]
+close $handle
+read_sdc $copy
+source $::env(TECH_DIR)/rc.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib

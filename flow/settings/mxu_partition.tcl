@@ -1,0 +1,73 @@
+# ============================================================================
+# mxu_partition.tcl : partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core height follows the pin edge, and the width is derived from the
+# synthesized area at the utilization below.
+set core_height        64.0
+set utilization        0.53
+set core_margin        1.08
+set macro_gap          17.0
+set min_row_width      14.0
+set tap_distance       25.0
+set macro_halo         1.0
+
+# Macros face their pins (left edge, M4) towards the logic: the B banks at
+# the east end stay R0 and the accumulator macros at the west end are MY.
+set macro_orient       {fakeram_256x64 R0 fakeregfile_128x64 MY}
+
+# Pins on the east edge, from north to south. The free part of the edge, above
+# the outer B bank, takes M4, and the part over that bank takes M6.
+set pin_layer_free     M4
+set pin_layer_over     M6
+set pin_pitch_free     0.096
+set pin_pitch_over     0.128
+set pins_free_edge {
+    iss_valid iss_swap iss_clear iss_drain iss_a_format* iss_b_format*
+    iss_acc_row* iss_bload iss_bbank iss_baddr* iss_a*
+    clk rst_n scan_en scan_in* scan_out*
+}
+set pins_over_bank {
+    bwr_valid bwr_bank bwr_addr* bwr_data*
+    res_valid res_data*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The M6 straps are the supply pins that the top joins from above.
+set strap_layers       {M5 M6}
+set strap_width        {M5 0.12  M6 0.288}
+set strap_spacing      {M5 0.072 M6 0.096}
+set strap_pitch        {M5 5.4   M6 5.4}
+set strap_offset       {M5 0.300 M6 0.513}
+set supply_pin_layer   M6
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set min_signal_layer   M2
+set max_signal_layer   M6
+set min_clock_layer    M4
+set max_clock_layer    M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        4
+set scan_first_port    0
+set max_chain_length   2000
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.62
+set place_margin       111
