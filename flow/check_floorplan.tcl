@@ -210,7 +210,8 @@ if {$level eq "kampar_mxu"} {
     result channels [llength $channel_bad] [lindex $channel_bad 0]
 
     # Keep-out in the north-east corner: a hard placement blockage, routing
-    # blockages on M1 to M4, no cell, macro or pin on it.
+    # blockages on M1 to M4, no cell, macro or signal pin on it. Supply
+    # straps above M4 may cross it.
     set size [expr {round($target(keep_out) * [$block getDbUnitsPerMicron])}]
     set kx0 [expr {[$die xMax] - $size}]
     set ky0 [expr {[$die yMax] - $size}]
@@ -238,6 +239,7 @@ if {$level eq "kampar_mxu"} {
         }
     }
     foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
         foreach pin [$bterm getBPins] {
             set box [$pin getBBox]
             if {[$box xMax] > $kx0 && [$box yMax] > $ky0} { lappend keep_bad "pin [$bterm getName] on its edge" }

@@ -43,6 +43,42 @@ proc save_stage {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Floorplan queries
+# ----------------------------------------------------------------------------
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Ports matching each pattern in turn, bits in rising order.
+proc ordered_ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set bits {}
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
+            if {$name in $found} continue
+            set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : 0}]
+            lappend bits [list $index $name]
+        }
+        foreach bit [lsort -integer -index 0 $bits] {
+            lappend found [lindex $bit 1]
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
 # Cell counts and threshold share
 # ----------------------------------------------------------------------------
 

@@ -67,20 +67,6 @@ source $tracks_tcl
 # Macros
 # ----------------------------------------------------------------------------
 
-proc macro_size {inst} {
-    set master [$inst getMaster]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
-}
-
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
-    }
-    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
-}
-
 # B banks at the pin edge, staggered: bank 0 flush with the east and south
 # core edges, bank 1 one width and a gap further west, flush with the north
 # edge.
@@ -120,23 +106,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-
-proc ordered_ports {patterns} {
-    set found {}
-    foreach pattern $patterns {
-        set bits {}
-        foreach port [get_ports $pattern] {
-            set name [get_full_name $port]
-            if {$name in $found} continue
-            set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : 0}]
-            lappend bits [list $index $name]
-        }
-        foreach bit [lsort -integer -index 0 $bits] {
-            lappend found [lindex $bit 1]
-        }
-    }
-    return $found
-}
 
 # Slots on M6 that fall on a supply strap are skipped.
 proc on_strap {y layer} {

@@ -21,7 +21,7 @@ puts "scan: chains of [join $lengths {, }] flops"
 if {[tcl::mathfunc::max {*}$lengths] > $max_chain_length} {
     error "scan: a chain is longer than $max_chain_length flops"
 }
-report_scan_chains $report_dir/3_1_scan_chains.rpt
+report_scan_chains $report_dir/3_1_scan_chains.rpt $scan_first_port $scan_chains
 
 global_placement -incremental -timing_driven -density $place_density -skip_io
 

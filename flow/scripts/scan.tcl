@@ -150,12 +150,13 @@ proc stitch_scan_chains {chains first_port strip_height} {
 }
 
 # Chain order as written into a report: port, length, first and last flop.
-proc report_scan_chains {file} {
+proc report_scan_chains {file first_port chains} {
     set handle [open $file w]
     puts $handle [format "%-14s %8s  %s" chain flops "first .. last"]
     set block [ord::get_db_block]
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} continue
+        if {$port < $first_port || $port >= $first_port + $chains} continue
         set net [$bterm getNet]
         set length 0
         set first ""

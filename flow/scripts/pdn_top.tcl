@@ -1,0 +1,64 @@
+# ============================================================================
+# pdn_top.tcl : tile power grid up to M9, joining the partitions from M7
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_db $level_dir/2_1_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Tile grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 stop at the partitions, whose abstracts block M1 to M6. M7 to M9
+# run over everything, and M9 carries the bump points.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach layer $strap_layers {
+    add_pdn_stripe -grid core -layer $layer \
+        -width   [dict get $strap_width $layer] \
+        -spacing [dict get $strap_spacing $layer] \
+        -pitch   [dict get $strap_pitch $layer] \
+        -offset  [dict get $strap_offset $layer]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
+
+# ----------------------------------------------------------------------------
+# Partitions and macros
+# ----------------------------------------------------------------------------
+
+# The partitions' M6 straps are their supply pins, met by the M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mxu_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $report_dir/2_2_pdn.$net.rpt
+}
+
+save_stage 2_2_pdn

@@ -1,0 +1,87 @@
+# ============================================================================
+# kampar_mxu.tcl : tile settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows from the partition's abstract: two columns of two
+# partitions, the east column one pocket lower, with channels between them.
+set channel            11.88
+set edge_gap           2.16
+set pocket_margin      2.0
+set keep_out           30.0
+set macro_gap          17.0
+set macro_halo         1.0
+set min_row_width      5.0
+set tap_distance       25.0
+
+# Partitions by instance index: corner and orientation. The east column is
+# mirrored so that every pin edge faces the central channel.
+set partition_places {
+    0 {north west R0}
+    1 {north east MY}
+    2 {south west R0}
+    3 {south east MY}
+}
+
+# A banks face the south-west pocket's logic to the east; the FIFO macros
+# face the collector to the west.
+set macro_orient       {fakeram_256x64 MY fakeregfile_64x64 R0 mxu_partition {R0 MY}}
+
+# Ingress, clock, reset and scan on the south edge below the south-west pocket
+# and the channel; egress on the north edge above the channel and the
+# north-east pocket, clear of the keep-out. Both lists run west to east. The
+# scan ports sit at the channel end, nearest the partitions' pin edges.
+set pin_layer          M5
+set pin_pitch          0.48
+set pins_south {
+    in_valid in_ready in_first in_data*
+    rst_n clk scan_en scan_in* scan_out*
+}
+set pins_north {
+    out_valid out_ready out_last out_data*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 feed the top's own rows, M7 joins the partitions' M6 pins, and
+# M8 and M9 carry power alone.
+set strap_layers       {M5 M6 M7 M8 M9}
+set strap_width        {M5 0.12  M6 0.288 M7 0.544 M8 1.6  M9 1.6}
+set strap_spacing      {M5 0.072 M6 0.096 M7 0.256 M8 1.0  M9 1.0}
+set strap_pitch        {M5 5.4   M6 5.4   M7 10.8  M8 25.0 M9 25.0}
+set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 5.0  M9 5.0}
+set supply_pin_layer   M9
+
+# The deck wants 45 nm between V6 cuts and pdngen's arrays stand 34 nm apart;
+# M8 to M9 arrays likewise break the GDS rules unless spread.
+set cut_pitch          {M6 0.078 M8 0.114}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set min_signal_layer   M2
+set max_signal_layer   M7
+set min_clock_layer    M4
+set max_clock_layer    M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's own four chains follow the sixteen of the partitions.
+set scan_chains        4
+set scan_first_port    16
+set max_chain_length   2000
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.55
+set place_margin       111
