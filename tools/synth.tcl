@@ -64,6 +64,7 @@ report_results              > $reports/1_synth_results.rpt
 report_checks -path_count 20 > $reports/1_synth_paths.rpt
 report_cell_usage -flat     > $reports/1_synth_cells.rpt
 report_design_area          > $reports/1_synth_area.rpt
+report_estimate -path_count 4 > $reports/1_synth_estimate.rpt
 
 write_netlist $out/1_synth.v
 write_reference -findings $out/1_synth_ref.found $out/1_synth_ref.v
