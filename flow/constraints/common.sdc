@@ -21,11 +21,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The macros have a typical view only, so their arcs and checks take 10 %.
+# The macros have a typical view only, so their arcs take 10 %. Their setup
+# and hold checks grow by 10 % both ways, because a smaller check would help.
 foreach master $macro_masters {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$master]
-    set_timing_derate -early 0.90 -cell_check [get_lib_cells */$master]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$master]
     set_timing_derate -late  1.10 -cell_check [get_lib_cells */$master]
 }
 
