@@ -16,17 +16,30 @@ read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs {*}$::env(BLOCK_LEFS)
 source $::env(TECH_DIR)/rc.tcl
 
-# Timed as written, with the synthesis wire estimate, ideal clocks and the
-# constraints of the functional mode.
+# Timed as written, with wires by fanout, ideal clocks and the constraints
+# of the functional mode.
 read_rtl -top $top $out/1_synth_scan.v
 link_design -as_written $top
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 report_checks -path_count 20 > $reports/1_synth_scan_paths.rpt
 set slack [worst_slack -max]
+
+# The synthesis estimate counts the buffers that layout will add to wide nets,
+# which the timing of the netlist as written leaves out. It was made with the
+# stage margin in the uncertainty, which is given back here.
+set handle [open $reports/1_synth_estimate.rpt]
+set estimate 1e30
+foreach {match value} [regexp -all -inline {slack (-?[0-9.]+)} [read $handle]] {
+    set estimate [expr {min($estimate, $value)}]
+}
+close $handle
+set estimate [expr {$estimate + $::env(SYNTH_MARGIN)}]
+
 set handle [open $reports/1_synth_timing.rpt w]
 puts $handle [format "%-24s %s" stage 1_synth]
 puts $handle [format "%-24s %.1f" setup_wns_ps $slack]
 puts $handle [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+puts $handle [format "%-24s %.1f" estimate_wns_ps $estimate]
 close $handle
 report_cell_usage -flat > $reports/1_synth_scan_cells.rpt
