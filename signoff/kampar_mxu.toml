@@ -1,0 +1,47 @@
+# ============================================================================
+# kampar_mxu.toml : sign-off configuration of the tile
+# ============================================================================
+
+include = "signoff/kampar_mxu.limits.toml"
+design = "designs/kampar_mxu.json"
+patience = 3
+
+[files]
+synth = "build/kampar_mxu/1_synth.v"
+def   = "build/kampar_mxu/final.def"
+gds   = "build/kampar_mxu/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/kampar_mxu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/kampar_mxu.shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mxu_partition"
+lef  = "build/mxu_partition/views/mxu_partition.lef"
+gds  = "build/mxu_partition/final.gds"
+lib  = { slow = "build/mxu_partition/views/mxu_partition_SS.lib", typical = "build/mxu_partition/views/mxu_partition_TT.lib", fast = "build/mxu_partition/views/mxu_partition_FF.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"

@@ -1,0 +1,53 @@
+# ============================================================================
+# mxu_partition.toml : sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/mxu_partition.limits.toml"
+design = "designs/mxu_partition.json"
+
+[files]
+synth = "build/mxu_partition/1_synth.v"
+def   = "build/mxu_partition/final.def"
+gds   = "build/mxu_partition/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mxu_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mxu_partition.shift.sdc"]
+
+# Port budgets: 55 % of the period belongs to the top, in each direction
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.611]
+output_ns = [0.0, 0.611]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
