@@ -85,7 +85,7 @@ $(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTR
 $(BUILD)/$(1)/1_synth_scan.v: $(BUILD)/$(1)/1_synth.v flow/scripts/synth_scan.tcl flow/scripts/scan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,1_synth_scan,$$^,$$@,$$(LAYOUT) flow/scripts/synth_scan.tcl)
 
-$(BUILD)/$(1)/reports/1_synth_timing.rpt: $(BUILD)/$(1)/1_synth_scan.v tools/synth_timing.tcl $(TECH_FILES) $$(SDC_$(1)) $$(VIEWS_$(1))
+$(BUILD)/$(1)/reports/1_synth_timing.rpt: $(BUILD)/$(1)/1_synth_scan.v $(BUILD)/$(1)/1_synth.v tools/synth_timing.tcl $(TECH_FILES) $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,1_synth_timing,$$^,$$@,$$(SYNTH_TIMING))
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/1_synth.v flow/scripts/floorplan_$(KIND_$(1)).tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
