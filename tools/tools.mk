@@ -19,7 +19,31 @@ LAYOUT          = laypnr -threads $(THREADS) -no_splash -exit
 # Equivalence (eqcheck)
 # ----------------------------------------------------------------------------
 
+# The reference is the RTL as gatesyn reads it, without the scan outputs,
+# which exist only once the chains are stitched in layout.
+REFERENCE       = gatesyn ref --remove-port scan_out
 EQUIVALENCE     = eqcheck --config
+
+# Job: top, libraries. It runs in the real build folder with its inputs in
+# in/, since eqcheck refuses links and inputs beside the job. Registers are
+# free, because repair may copy or move logic, and scan_en is held at 0.
+define equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(2),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+budget_wall_s: 1800
+threads: $(THREADS)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
 
 # ----------------------------------------------------------------------------
 # Versions
