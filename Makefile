@@ -10,7 +10,12 @@ TECH     := $(BUILD)/tech
 
 export THREADS
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 include tools/tools.mk
+-include $(TECH)/tech.mk
 
 .PHONY: all tech ci-flow clean-tech
 all: kampar_mxu-place
@@ -115,6 +120,23 @@ $(BUILD)/$(1)/reports/checks_%.rpt: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/check
 $(BUILD)/$(1)/reports/check_floorplan.rpt: $(BUILD)/$(1)/3_1_gpl.odb flow/check_floorplan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(VIEWS_$(1))
 	$$(call run_stage,check_floorplan,$$^,$$@,env CHECK_STAGE=3_1_gpl $$(LAYOUT) flow/check_floorplan.tcl)
 
+$(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(TECH_FILES) $$(VIEWS_$(1))
+	$$(call run_stage,eq_ref,$$^,$$@,$$(REFERENCE) --top $(1) $$(addprefix --lib ,$$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS)) -o $$@ $$(RTL))
+
+$(BUILD)/$(1)/eq/in/net.v: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(VIEWS_$(1))
+	$$(call run_stage,eq_netlist,$$^,$$@,env NETLIST_STAGE=3_1_gpl NETLIST_OUT=$$@ $$(LAYOUT) flow/scripts/netlist.tcl)
+
+$(BUILD)/$(1)/eq/report.json: $(BUILD)/$(1)/eq/in/ref.v $(BUILD)/$(1)/eq/in/net.v
+	$$(file > $(BUILD)/$(1)/eq/job.yaml,$$(call equivalence_job,$(1),$$(realpath $$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS))))
+	$$(call run_stage,equivalence,$$^ $(BUILD)/$(1)/eq/job.yaml,$$@,sh -c 'cd $$(realpath $(BUILD)/$(1)/eq) && $$(EQUIVALENCE) job.yaml')
+
+.PHONY: $(1)-equiv $(1)-early
+$(1)-equiv: $(BUILD)/$(1)/eq/report.json
+
+# Constraints and taps of the globally placed level, judged by sign-off.
+$(1)-early: $(BUILD)/$(1)/3_1_gpl.odb $$(foreach b,$(BLOCKS_$(1)),$(BUILD)/$$(b)/views/$$(b)_TT.lib $(BUILD)/$$(b)/views/$$(b)_FF.lib)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_1_gpl.def
+
 .PHONY: clean-$(1)
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
@@ -130,5 +152,6 @@ $(BUILD)/mxu_partition/views/mxu_partition_SS.lib: $(BUILD)/mxu_partition/views/
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The partition through global placement, with its structural checks.
-ci-flow: mxu_partition-synth mxu_partition-checks
+# The partition through global placement, with its structural checks and the
+# proof of its netlist against the RTL.
+ci-flow: mxu_partition-synth mxu_partition-checks mxu_partition-equiv

@@ -59,7 +59,7 @@ def main():
             os.remove(path)
     if os.path.exists(options.stamp):
         os.remove(options.stamp)
-    for path in (options.stamp, options.log):
+    for path in [options.stamp, options.log] + options.outputs:
         os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
 
     start = time.time()
@@ -68,6 +68,10 @@ def main():
     minutes = (time.time() - start) / 60
     absent = [path for path in options.outputs if not os.path.exists(path)]
     if result.returncode or absent:
+        # A failed run leaves no output, so make tries again next time
+        for path in options.outputs:
+            if os.path.isfile(path):
+                os.remove(path)
         with open(options.log) as log:
             tail = log.readlines()[-25:]
         sys.stderr.write("".join(tail))

@@ -112,10 +112,14 @@ proc hold_slvt_cap {} {
     foreach inst $instances {
         set name [[$inst getMaster] getName]
         if {![string match *_ASAP7_75t_SL $name]} continue
-        set twin [string range $name 0 end-1]
+        set twin [string range $name 0 end-2]L
         if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
-        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-        set slack [expr {$pin eq "" ? 1e9 : [get_property [lindex $pin 0] slack_max]}]
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            }
+        }
         lappend ranked [list $slack $inst $twin]
     }
     set excess [expr {[llength $ranked] - int(floor($::slvt_cap * $total))}]
