@@ -29,7 +29,7 @@ TECH_FILES := $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/tech.mk $(TECH)/synth_dont
 tech: $(TECH_FILES)
 
 $(TECH_FILES) &: flow/setup/make_tech.py
-	$(PYTHON) flow/stage.py --name tech --stamp $(TECH)/stamps/tech.sha --log $(TECH)/make_tech.log \
+	@$(PYTHON) flow/stage.py --name tech --stamp $(TECH)/stamps/tech.sha --log $(TECH)/make_tech.log \
 	    --inputs flow/setup/make_tech.py --outputs $(TECH_FILES) --settings "$(PLATFORM)" \
 	    -- $(PYTHON) flow/setup/make_tech.py --platform $(PLATFORM) --out $(TECH)
 

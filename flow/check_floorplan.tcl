@@ -301,6 +301,32 @@ foreach inst [$block getInsts] {
 }
 result scan_chains [llength $chain_bad] "[lindex $chain_bad 0] ($chains chains, $flops flops)"
 
+# scan_en reaches scan enables, clock gate test enables and the partitions'
+# scan_en pins through buffers and inverters alone, never through a register.
+set enable_bad {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+set reached 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {$pin eq "SE" || ([$master isBlock] && $pin eq "scan_en")} {
+            incr reached
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        } else {
+            lappend enable_bad "[$inst getName]/$pin"
+        }
+    }
+}
+result scan_enable [llength $enable_bad] "[lindex $enable_bad 0] ($reached enables)"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
