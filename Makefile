@@ -40,7 +40,7 @@ clean-tech:
 # Levels
 # ----------------------------------------------------------------------------
 
-# RTL lists come from each level's design description. RTL_LEVEL replaces
+# RTL lists come from each level's design description. RTL_<level> replaces
 # one, and RTL_EXTRA adds files, for a trial run.
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
