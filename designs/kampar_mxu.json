@@ -65,7 +65,8 @@
  "macros": [
   "fakeram_256x64",
   "fakeregfile_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "mxu_partition"
  ],
  "platform": "asap7",
  "flow": {
