@@ -155,3 +155,8 @@ $(BUILD)/mxu_partition/views/mxu_partition_SS.lib: $(BUILD)/mxu_partition/views/
 # The partition through global placement, with its structural checks and the
 # proof of its netlist against the RTL.
 ci-flow: mxu_partition-synth mxu_partition-checks mxu_partition-equiv
+
+# Every check of continuous integration, ending in a pass and fail count
+.PHONY: test
+test:
+	tests/run_all.sh
