@@ -157,8 +157,8 @@ module mxu_column
   // M1: decode, exponent sums, partial products
   // ===========================================================================
 
-  logic [15:0] product_sum_m1d   [4];
-  logic [15:0] product_carry_m1d [4];
+  logic [14:0] product_sum_m1d   [4];
+  logic [15:5] product_carry_m1d [4];
   logic [8:0]  exponent_low_m1d  [4];
   logic [5:0]  exponent_high_m1d [4];
   logic [8:0]  lane_maximum_m1d  [4];
@@ -242,6 +242,12 @@ module mxu_column
     assign lane_maximum_m1d[k] = (exponent_low_m1d[k] >= 9'(exponent_high_m1d[k]))
                                ? exponent_low_m1d[k] : 9'(exponent_high_m1d[k]);
 
+    // High sums stay below 64, so bit 8 of the lane maximum is bit 8 of the
+    // low sum and is stored once
+    always_comb begin
+      assert (lane_maximum_m1d[k][8] == exponent_low_m1d[k][8]);
+    end
+
     assign negative_m1d[2*k]   = a_sign_low ^ b_sign_low;
     assign negative_m1d[2*k+1] = a_sign_high ^ b_sign_high;
 
@@ -254,11 +260,11 @@ module mxu_column
     assign slot_infinite[2*k+1] = a_infinite_high || b_infinite_high;
   end
 
-  logic [15:0] product_sum_m1   [4];
-  logic [15:0] product_carry_m1 [4];
+  logic [14:0] product_sum_m1   [4];
+  logic [15:5] product_carry_m1 [4];
   logic [8:0]  exponent_low_m1  [4];
   logic [5:0]  exponent_high_m1 [4];
-  logic [8:0]  lane_maximum_m1  [4];
+  logic [7:0]  lane_maximum_m1  [4];
   logic [7:0]  negative_m1;
   logic        nan_m1;
   logic        positive_infinite_m1;
@@ -275,7 +281,9 @@ module mxu_column
     product_carry_m1     <= product_carry_m1d;
     exponent_low_m1      <= exponent_low_m1d;
     exponent_high_m1     <= exponent_high_m1d;
-    lane_maximum_m1      <= lane_maximum_m1d;
+    for (int k = 0; k < 4; k++) begin
+      lane_maximum_m1[k] <= lane_maximum_m1d[k][7:0];
+    end
     negative_m1          <= negative_m1d;
     nan_m1               <= |lane_nan;
     positive_infinite_m1 <= |(slot_infinite & ~negative_m1d);
@@ -292,10 +300,15 @@ module mxu_column
   // M2: product add, exponent maximum, shift amounts
   // ===========================================================================
 
+  logic [8:0] lane_maximum [4];
   logic [8:0] maximum;
 
+  for (genvar k = 0; k < 4; k++) begin : g_lane_maximum
+    assign lane_maximum[k] = {exponent_low_m1[k][8], lane_maximum_m1[k]};
+  end
+
   mxu_exponent_maximum #(.INPUTS(4), .WIDTH(9)) u_maximum (
-    .exponent (lane_maximum_m1),
+    .exponent (lane_maximum),
     .maximum  (maximum)
   );
 
@@ -318,7 +331,7 @@ module mxu_column
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_product
-    assign product_m2d[k] = product_sum_m1[k] + product_carry_m1[k];
+    assign product_m2d[k] = {1'b0, product_sum_m1[k]} + {product_carry_m1[k], 5'd0};
   end
 
   // Position of tree bit 0 plus 4, in units where an FP32 value is m * 2^(p - 150)
@@ -387,7 +400,10 @@ module mxu_column
 
   assign signed_row[8] = {27'd0, negative_m2[7]};
 
-  logic [27:0] tree_row_x1d [6];
+  // The top bits of a first-level sum repeat its bit 24, and those of a
+  // carry row its bit 25, so only the bits below are stored
+  logic [27:0] first_sum   [3];
+  logic [27:0] first_carry [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_first_level
     mxu_carry_save_adder #(.WIDTH(28)) u_csa (
@@ -395,12 +411,17 @@ module mxu_column
       .y        (signed_row[3*i+1]),
       .z        (signed_row[3*i+2]),
       .carry_in (negative_m2[i]),
-      .sum      (tree_row_x1d[2*i]),
-      .carry    (tree_row_x1d[2*i+1])
+      .sum      (first_sum[i]),
+      .carry    (first_carry[i])
     );
+
+    always_comb begin
+      assert (first_sum[i][27:25] == {3{first_sum[i][24]}} && first_carry[i][27:26] == {2{first_carry[i][25]}});
+    end
   end
 
-  logic [27:0]        tree_row_x1 [6];
+  logic [24:0]        tree_sum_x1   [3];
+  logic [25:0]        tree_carry_x1 [3];
   logic [3:0]         tree_unit_x1;
   logic signed [10:0] tree_position_x1;
   logic               nan_x1;
@@ -410,7 +431,10 @@ module mxu_column
   logic               drain_x1;
 
   always_ff @(posedge gated_clock[GATE_X1]) begin
-    tree_row_x1          <= tree_row_x1d;
+    for (int i = 0; i < 3; i++) begin
+      tree_sum_x1[i]   <= first_sum[i][24:0];
+      tree_carry_x1[i] <= first_carry[i][25:0];
+    end
     tree_unit_x1         <= negative_m2[6:3];
     tree_position_x1     <= tree_position_m2;
     nan_x1               <= nan_m2;
@@ -425,11 +449,17 @@ module mxu_column
   // T1: tree and carry-propagate add, accumulator read
   // ===========================================================================
 
+  logic [27:0] tree_row [6];
   logic [27:0] tree_sum;
   logic [27:0] tree_carry;
 
+  for (genvar i = 0; i < 3; i++) begin : g_tree_row
+    assign tree_row[2*i]   = {{3{tree_sum_x1[i][24]}}, tree_sum_x1[i]};
+    assign tree_row[2*i+1] = {{2{tree_carry_x1[i][25]}}, tree_carry_x1[i]};
+  end
+
   mxu_carry_save_tree u_tree (
-    .row   (tree_row_x1),
+    .row   (tree_row),
     .unit  (tree_unit_x1),
     .sum   (tree_sum),
     .carry (tree_carry)
@@ -552,6 +582,7 @@ module mxu_column
 
   // Window bit 28 holds the larger operand's nominal leading bit. The smaller
   // operand is shifted right into the window and the rest into the sticky bit.
+  // Window bit 0 of the larger operand is always 0 and is not stored.
   logic [28:0] tree_window;
   logic [28:0] accumulator_window;
   logic [28:0] smaller_unaligned;
@@ -570,7 +601,7 @@ module mxu_column
 
   assign sticky_a2d = |(smaller_unaligned & ~({29{1'b1}} << distance_a1));
 
-  logic [28:0]        larger_a2;
+  logic [28:1]        larger_a2;
   logic [28:0]        smaller_a2;
   logic               sticky_a2;
   logic               subtract_a2;
@@ -583,7 +614,7 @@ module mxu_column
   logic [6:0]         row_a2;
 
   always_ff @(posedge gated_clock[GATE_A2]) begin
-    larger_a2        <= swap_a1 ? accumulator_window : tree_window;
+    larger_a2        <= swap_a1 ? accumulator_window[28:1] : tree_window[28:1];
     smaller_a2       <= smaller_a2d;
     sticky_a2        <= sticky_a2d;
     subtract_a2      <= tree_negative_a1 ^ accumulator_sign_a1;
@@ -604,7 +635,7 @@ module mxu_column
   logic        negative_a3d;
 
   mxu_accumulator_adder u_adder (
-    .larger    (larger_a2),
+    .larger    ({larger_a2, 1'b0}),
     .smaller   (smaller_a2),
     .sticky    (sticky_a2),
     .subtract  (subtract_a2),

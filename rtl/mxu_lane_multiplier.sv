@@ -6,8 +6,8 @@ module mxu_lane_multiplier (
   input  logic [7:0]  multiplicand,
   input  logic [7:0]  multiplier,
   input  logic        split,
-  output logic [15:0] sum,
-  output logic [15:0] carry
+  output logic [14:0] sum,
+  output logic [15:5] carry
 );
 
   // ---------------------------------------------------------------------------
@@ -86,13 +86,25 @@ module mxu_lane_multiplier (
 
   assign level3[2] = level2[3];
 
+  logic [15:0] final_sum;
+  logic [15:0] final_carry;
+
   mxu_carry_save_adder #(.WIDTH(16)) u_csa_4 (
     .x        (level3[0]),
     .y        (level3[1]),
     .z        (level3[2]),
     .carry_in (1'b0),
-    .sum      (sum),
-    .carry    (carry)
+    .sum      (final_sum),
+    .carry    (final_carry)
   );
+
+  // The array never reaches sum bit 15 or carry bits 4 to 0, so they are not
+  // passed on to the stage register
+  always_comb begin
+    assert (final_sum[15] == 1'b0 && final_carry[4:0] == 5'd0);
+  end
+
+  assign sum   = final_sum[14:0];
+  assign carry = final_carry[15:5];
 
 endmodule
