@@ -1,0 +1,1225 @@
+// =============================================================================
+// mxu_tb_host.sv : host driver and tests of the tile bench
+// =============================================================================
+
+interface mxu_tb_bus (
+  input logic clk
+);
+
+  logic         rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic         in_first;
+  logic [127:0] in_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic         out_last;
+  logic [127:0] out_data;
+
+endinterface
+
+package mxu_tb_host_pkg;
+
+  import mxu_pkg::*;
+  import mxu_tb_model_pkg::*;
+
+  class mxu_tb_host;
+
+    virtual mxu_tb_bus bus;
+
+    // Host settings that tests change
+    int gap_percent;
+    bit header_noise;
+    bit all_registers;
+
+    function new(input virtual mxu_tb_bus bus);
+      this.bus      = bus;
+      gap_percent   = 0;
+      header_noise  = 1'b1;
+      all_registers = 1'b0;
+    endfunction
+
+    // =========================================================================
+    // Host
+    // =========================================================================
+
+    // Every host task starts and ends just after a falling edge
+
+    task host_wait(input int cycles);
+      repeat (cycles) begin
+        @(negedge bus.clk);
+      end
+    endtask
+
+    task send_beat(input logic first, input logic [127:0] beat);
+      logic [63:0] bits;
+
+      while (gap_percent > 0 && random_percent(gap_percent)) begin
+        bits         = junk_next();
+        bus.in_valid = 1'b0;
+        bus.in_first = bits[0];
+        bus.in_data  = {bits, junk_next()};
+        @(negedge bus.clk);
+      end
+      bus.in_valid = 1'b1;
+      bus.in_first = first;
+      bus.in_data  = beat;
+      do begin
+        @(negedge bus.clk);
+      end while (!in_fired);
+      bits         = junk_next();
+      bus.in_valid = 1'b0;
+      bus.in_first = bits[0];
+      bus.in_data  = {bits, junk_next()};
+    endtask
+
+    function logic [127:0] header(input logic [3:0] opcode, input int count);
+      logic [127:0] beat;
+
+      beat = '0;
+      // Bits that no field names
+      if (header_noise) begin
+        beat[127:64] = random_bits64();
+        beat[7:4]    = 4'(random_next());
+        beat[23:22]  = 2'(random_next());
+      end
+      beat[3:0]  = opcode;
+      beat[15:8] = 8'(count);
+      return beat;
+    endfunction
+
+    task send_config(input int index, input logic [31:0] value);
+      logic [127:0] beat;
+
+      beat        = header(OP_CONFIG, 0);
+      beat[19:16] = 4'(index);
+      beat[63:32] = value;
+      send_beat(1'b1, beat);
+    endtask
+
+    task send_launch();
+      send_beat(1'b1, header(OP_LAUNCH, 0));
+    endtask
+
+    task send_status();
+      send_beat(1'b1, header(OP_STATUS, 0));
+    endtask
+
+    task send_load_header(input logic [3:0] opcode, input int partition, input int bank,
+                          input int start, input int count);
+      logic [127:0] beat;
+
+      beat        = header(opcode, count);
+      beat[16]    = 1'(bank);
+      beat[31:24] = 8'(start);
+      if (opcode == OP_LOAD_B) begin
+        beat[21:20] = 2'(partition);
+      end
+      send_beat(1'b1, beat);
+    endtask
+
+    task send_load(input logic [3:0] opcode, input int partition, input int bank,
+                   input int start, input words_t words);
+      send_load_header(opcode, partition, bank, start, words.size() / 2);
+      for (int j = 0; j < words.size() / 2; j++) begin
+        send_beat(1'b0, {words[2*j + 1], words[2*j]});
+      end
+    endtask
+
+    // =========================================================================
+    // Operand loads
+    // =========================================================================
+
+    // Loads write word pairs, so an odd count takes one more word, inside the bank
+    function void even_span(inout int start, inout int count);
+      if (count % 2 != 0) begin
+        count++;
+      end
+      if (start + count > BANK_WORDS) begin
+        start = BANK_WORDS - count;
+      end
+    endfunction
+
+    function words_t random_words(input int count, input logic [1:0] format);
+      words_t words;
+
+      for (int i = 0; i < count; i++) begin
+        words.push_back(random_word(format, PROFILE_MIXED));
+      end
+      return words;
+    endfunction
+
+    task fill_a(input int bank, input int start, input int count,
+                input logic [1:0] format, input profile_t profile);
+      words_t words;
+
+      even_span(start, count);
+      for (int i = 0; i < count; i++) begin
+        words.push_back(random_word(format, profile));
+      end
+      send_load(OP_LOAD_A, 0, bank, start, words);
+    endtask
+
+    task fill_a_zero(input int bank, input int start, input int count);
+      words_t words;
+
+      even_span(start, count);
+      for (int i = 0; i < count; i++) begin
+        words.push_back(64'd0);
+      end
+      send_load(OP_LOAD_A, 0, bank, start, words);
+    endtask
+
+    task fill_b(input int bank, input int start, input int count,
+                input logic [1:0] format, input profile_t profile, input bit twin);
+      words_t words;
+      int     first;
+      int     length;
+
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        first  = start;
+        length = count;
+        even_span(first, length);
+        words.delete();
+        for (int i = 0; i < length; i++) begin
+          words.push_back(twin ? random_twin_word(format, profile) : random_word(format, profile));
+        end
+        send_load(OP_LOAD_B, partition, bank, first, words);
+      end
+    endtask
+
+    // Every A word and the B words that random jobs use
+    task fill_banks();
+      int pair;
+
+      for (int bank = 0; bank < 2; bank++) begin
+        pair = random_range(0, 4);
+        fill_a(bank, 0, BANK_WORDS, FORMAT_PAIRS[pair][0], PROFILE_MIXED);
+        fill_b(bank, 0, 64, FORMAT_PAIRS[pair][1], PROFILE_MIXED, 1'b0);
+      end
+      send_job(make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], ACC_ROWS, 1, 0, 1, 0, 1, 0, 1'b1, 1'b0));
+    endtask
+
+    // A copy of A words with every element negated, as the model holds them
+    task fill_a_negated(input int source_bank, input int source_start,
+                        input int bank, input int start, input int count,
+                        input logic [1:0] format);
+      words_t words;
+
+      for (int i = 0; i < count; i++) begin
+        words.push_back(a_image[source_bank][source_start + i] ^ sign_mask(format));
+      end
+      if (count % 2 != 0) begin
+        words.push_back(64'd0);
+      end
+      send_load(OP_LOAD_A, 0, bank, start, words);
+    endtask
+
+    // =========================================================================
+    // Jobs
+    // =========================================================================
+
+    task send_job(input job_t job);
+      logic [31:0] value;
+
+      for (int index = 0; index < REGISTER_COUNT; index++) begin
+        value = job_register_value(job, index);
+        if (all_registers || value !== job_register[index]) begin
+          send_config(index, value);
+        end
+      end
+      send_launch();
+    endtask
+
+    task prepare(input job_t job, input profile_t profile);
+      fill_a(job.a_bank, job.a_base, job.rows * job.chunks, job.a_format, profile);
+      fill_b(job.b_bank, job.b_base, job.chunks * COLUMNS, job.b_format, profile, 1'b0);
+    endtask
+
+    function job_t make_job(input logic [1:0] a_format, input logic [1:0] b_format,
+                            input int rows, input int chunks, input int acc_base,
+                            input int a_bank, input int a_base,
+                            input int b_bank, input int b_base,
+                            input bit clear, input bit drain);
+      job_t job;
+
+      job.a_format = a_format;
+      job.b_format = b_format;
+      job.rows     = rows;
+      job.chunks   = chunks;
+      job.acc_base = acc_base;
+      job.a_bank   = a_bank;
+      job.a_base   = a_base;
+      job.b_bank   = b_bank;
+      job.b_base   = b_base;
+      job.clear    = clear;
+      job.drain    = drain;
+      return job;
+    endfunction
+
+    // A legal job with random sizes and places, B words below b_limit
+    function job_t random_job(input logic [1:0] a_format, input logic [1:0] b_format,
+                              input int max_rows, input int max_chunks, input int b_limit);
+      job_t job;
+      int   rows;
+      int   chunks;
+
+      rows   = random_range(8, max_rows);
+      chunks = random_range(1, max_chunks);
+      while (rows * chunks > BANK_WORDS || chunks * COLUMNS > b_limit) begin
+        chunks--;
+      end
+      job          = make_job(a_format, b_format, rows, chunks, 0, 0, 0, 0, 0, 1'b0, 1'b0);
+      job.acc_base = random_range(0, ACC_ROWS - rows);
+      job.a_bank   = random_range(0, 1);
+      job.a_base   = random_range(0, BANK_WORDS - rows * chunks);
+      job.b_bank   = random_range(0, 1);
+      job.b_base   = random_range(0, b_limit - chunks * COLUMNS);
+      job.clear    = random_percent(50);
+      job.drain    = random_percent(50);
+      return job;
+    endfunction
+
+    // =========================================================================
+    // Waits and reset
+    // =========================================================================
+
+    task wait_idle();
+      while (expected.size() != 0) begin
+        @(negedge bus.clk);
+      end
+    endtask
+
+    // STATUS leaves after every earlier job, so its beat marks the end of all
+    // earlier work
+    task sync();
+      send_status();
+      wait_idle();
+    endtask
+
+    task wait_out_beats(input int count);
+      int target;
+
+      target = out_beats + count;
+      while (out_beats < target) begin
+        @(negedge bus.clk);
+      end
+    endtask
+
+    task wait_in_beats(input int count);
+      int target;
+
+      target = in_beats + count;
+      while (in_beats < target) begin
+        @(negedge bus.clk);
+      end
+    endtask
+
+    task pulse_reset(input int cycles);
+      bus.rst_n = 1'b0;
+      repeat (cycles) begin
+        @(negedge bus.clk);
+      end
+      bus.rst_n = 1'b1;
+      resets_applied++;
+    endtask
+
+    // The reset window ends when the monitor has seen in_ready rise
+    task wait_released();
+      while (released_edges < 4) begin
+        @(negedge bus.clk);
+      end
+    endtask
+
+    // =========================================================================
+    // Formats
+    // =========================================================================
+
+    task test_formats();
+      job_t       job;
+      job_t       negated;
+      logic [1:0] a_format;
+      logic [1:0] b_format;
+      int         words;
+
+      out_ready_percent = 75;
+      gap_percent       = 10;
+      for (int round = 0; round < 2; round++) begin
+        for (int pair = 0; pair < 5; pair++) begin
+          a_format = FORMAT_PAIRS[pair][0];
+          b_format = FORMAT_PAIRS[pair][1];
+
+          // Specials, subnormals and wide exponents
+          job       = random_job(a_format, b_format, 32, 4, BANK_WORDS);
+          job.clear = 1'b1;
+          job.drain = 1'b1;
+          prepare(job, PROFILE_EDGES);
+          send_job(job);
+
+          // Several passes, then the same sums with A negated on top of them
+          job        = random_job(a_format, b_format, 24, 3, BANK_WORDS);
+          words      = job.rows * job.chunks;
+          job.a_base = random_range(0, 126 - words);
+          job.clear  = 1'b1;
+          job.drain  = random_percent(50);
+          fill_a(job.a_bank, job.a_base, words, a_format, PROFILE_MIXED);
+          fill_b(job.b_bank, job.b_base, job.chunks * COLUMNS, b_format, PROFILE_MIXED, 1'b1);
+          negated        = job;
+          negated.a_base = random_range(128, 254 - words);
+          negated.clear  = 1'b0;
+          negated.drain  = 1'b1;
+          fill_a_negated(job.a_bank, job.a_base, negated.a_bank, negated.a_base, words, a_format);
+          send_job(job);
+          send_job(negated);
+        end
+      end
+    endtask
+
+    // =========================================================================
+    // Back-to-back jobs
+    // =========================================================================
+
+    // Drained copy of accumulator rows: zero A leaves C + 0, which is C exactly
+    task readback(input int acc_base, input int rows);
+      fill_a_zero(1, 0, rows);
+      fill_b(1, 0, COLUMNS, FMT_BF16, PROFILE_PLAIN, 1'b0);
+      send_job(make_job(FMT_BF16, FMT_BF16, rows, 1, acc_base, 1, 0, 1, 0, 1'b0, 1'b1));
+    endtask
+
+    task test_back_to_back();
+      job_t       job;
+      job_t       chain [$];
+      logic [1:0] a_format;
+      logic [1:0] b_format;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+
+      // First job after reset
+      job = make_job(FMT_BF16, FMT_BF16, 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      wait_idle();
+
+      // M = 8, Kc = 1, every job with B words of its own
+      for (int pair = 0; pair < 5; pair++) begin
+        fill_a(0, 8 * pair, 8, FORMAT_PAIRS[pair][0], PROFILE_MIXED);
+      end
+      for (int j = 0; j < 16; j++) begin
+        a_format = FORMAT_PAIRS[j % 5][0];
+        b_format = FORMAT_PAIRS[j % 5][1];
+        job = make_job(a_format, b_format, 8, 1, 8 * j, 0, 8 * (j % 5), j % 2, 4 * j, 1'b1, 1'b0);
+        fill_b(job.b_bank, job.b_base, COLUMNS, b_format, PROFILE_MIXED, 1'b0);
+        chain.push_back(job);
+      end
+      foreach (chain[j]) begin
+        send_job(chain[j]);
+      end
+      readback(0, 128);
+      wait_idle();
+
+      // M = 8 with Kc = 2 and 3, back to back on rows of their own
+      chain.delete();
+      fill_a(0, 0, 24, FMT_BF16, PROFILE_MIXED);
+      fill_a(0, 24, 24, FMT_E5M2, PROFILE_MIXED);
+      for (int j = 0; j < 8; j++) begin
+        a_format = (j % 2 == 0) ? FMT_BF16 : FMT_E5M2;
+        job = make_job(a_format, a_format, 8, 2 + j % 2, 16 * j, 0, 24 * (j % 2),
+                       0, 12 * j, 1'b1, 1'b0);
+        fill_b(0, job.b_base, job.chunks * COLUMNS, a_format, PROFILE_MIXED, 1'b0);
+        chain.push_back(job);
+      end
+      foreach (chain[j]) begin
+        send_job(chain[j]);
+      end
+      readback(0, 128);
+      wait_idle();
+
+      // Drained jobs back to back, alternating formats and B banks
+      chain.delete();
+      for (int j = 0; j < 6; j++) begin
+        job = random_job(FORMAT_PAIRS[j % 5][0], FORMAT_PAIRS[j % 5][1], 12, 2, BANK_WORDS);
+        job.b_bank = j % 2;
+        job.a_bank = (j / 2) % 2;
+        job.drain  = 1'b1;
+        prepare(job, PROFILE_MIXED);
+        chain.push_back(job);
+      end
+      foreach (chain[j]) begin
+        send_job(chain[j]);
+      end
+      wait_idle();
+
+      // First job after the tile was idle, on B words it has not used before
+      host_wait(200);
+      job = make_job(FMT_E4M3, FMT_E4M3, 8, 1, 32, 1, 40, 1, 100, 1'b1, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      host_wait(100);
+      send_job(job);
+      wait_idle();
+      host_wait(150);
+      job = make_job(FMT_BF16, FMT_BF16, 9, 2, 40, 0, 60, 0, 120, 1'b0, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      host_wait(100);
+      send_job(job);
+    endtask
+
+    // =========================================================================
+    // Overlapping accumulator rows
+    // =========================================================================
+
+    task test_overlap();
+      job_t first;
+      job_t second;
+      job_t third;
+      int   base;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      fill_a(0, 0, 256, FMT_BF16, PROFILE_MIXED);
+      fill_a(1, 0, 256, FMT_E4M3, PROFILE_MIXED);
+      fill_b(0, 0, 3 * COLUMNS, FMT_BF16, PROFILE_MIXED, 1'b0);
+      fill_b(1, 0, 4 * COLUMNS, FMT_E5M2, PROFILE_MIXED, 1'b0);
+      send_job(make_job(FMT_BF16, FMT_BF16, ACC_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0));
+
+      // Every offset between two 8-row jobs, the later one reading the earlier one's rows
+      for (int offset = -8; offset <= 8; offset++) begin
+        base          = 48 + random_range(-4, 4);
+        first         = make_job(FMT_BF16, FMT_BF16, 8, 1, base, 0, 0, 0, 0, 1'b1, 1'b0);
+        first.chunks  = random_range(1, 2);
+        first.a_base  = random_range(0, 200);
+        first.drain   = random_percent(30);
+        second        = make_job(FMT_BF16, FMT_BF16, 8, 1, base + offset, 0, 0, 0, COLUMNS, 1'b0, 1'b1);
+        second.chunks = random_range(1, 2);
+        second.a_base = random_range(0, 200);
+        send_job(first);
+        send_job(second);
+        if (offset % 4 == 0) begin
+          wait_idle();
+        end
+      end
+      wait_idle();
+
+      // Chains of three, in FP8, with the middle job not drained
+      for (int j = 0; j < 6; j++) begin
+        base          = 16 * j;
+        first         = make_job(FMT_E4M3, FMT_E5M2, 8 + j, 1, base, 1, 0, 1, 0, 1'b1, 1'b0);
+        first.a_base  = random_range(0, 200);
+        second        = make_job(FMT_E4M3, FMT_E5M2, 8, 1 + j % 3, base + j % 4, 1, 0, 1, COLUMNS, 1'b0, 1'b0);
+        second.a_base = random_range(0, 200);
+        third         = make_job(FMT_E4M3, FMT_E5M2, 8, 1, base + 2, 1, 0, 1, 0, 1'b0, 1'b1);
+        third.a_base  = random_range(0, 200);
+        send_job(first);
+        send_job(second);
+        send_job(third);
+      end
+      wait_idle();
+
+      // A drained job followed by an overlapping job that clears, then a copy
+      for (int j = 0; j < 4; j++) begin
+        first         = make_job(FMT_BF16, FMT_BF16, 8, 1, 8 * j, 0, 0, 0, 0, 1'b1, 1'b1);
+        first.a_base  = random_range(0, 200);
+        second        = make_job(FMT_BF16, FMT_BF16, 8, 2, 8 * j + 3, 0, 0, 0, 0, 1'b1, 1'b0);
+        second.a_base = random_range(0, 200);
+        send_job(first);
+        send_job(second);
+      end
+      readback(0, 48);
+    endtask
+
+    // =========================================================================
+    // Result and status order
+    // =========================================================================
+
+    task test_order();
+      job_t first;
+      job_t second;
+      job_t quiet;
+
+      first  = make_job(FMT_BF16, FMT_BF16, 8, 2, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      second = make_job(FMT_E5M2, FMT_E5M2, 12, 1, 16, 1, 0, 1, 0, 1'b1, 1'b1);
+      quiet  = make_job(FMT_BF16, FMT_BF16, 16, 3, 32, 0, 16, 0, 8, 1'b1, 1'b0);
+      prepare(first, PROFILE_MIXED);
+      prepare(second, PROFILE_MIXED);
+      prepare(quiet, PROFILE_MIXED);
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      all_registers     = 1'b1;
+
+      // Drain, STATUS, drain
+      send_job(first);
+      send_status();
+      send_job(second);
+      wait_idle();
+
+      // An error code between two drains, then STATUS twice
+      send_job(first);
+      send_config(9, 32'd0);
+      send_status();
+      send_job(second);
+      send_status();
+      send_status();
+      wait_idle();
+
+      // STATUS around jobs that send nothing
+      send_status();
+      send_job(quiet);
+      send_status();
+      send_job(quiet);
+      send_job(first);
+      send_status();
+      wait_idle();
+
+      // The same under backpressure
+      out_ready_percent = 35;
+      for (int j = 0; j < 4; j++) begin
+        send_job(first);
+        send_status();
+        send_job(second);
+        if (j % 2 == 0) begin
+          send_config(REG_ROWS, 32'd4);
+        end
+      end
+      send_status();
+      wait_idle();
+      all_registers = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Stalls and backpressure
+    // =========================================================================
+
+    task test_stalls();
+      job_t long_job;
+      job_t waiting;
+      job_t later;
+      job_t job;
+      int   start_cycle;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      fill_a(0, 0, 128, FMT_BF16, PROFILE_MIXED);
+      fill_a(1, 0, 128, FMT_BF16, PROFILE_MIXED);
+      fill_b(0, 0, 16, FMT_BF16, PROFILE_MIXED, 1'b0);
+      fill_b(1, 0, 16, FMT_BF16, PROFILE_MIXED, 1'b0);
+
+      // A long drained job cannot finish while the egress is blocked, so the
+      // queue stays full behind it
+      long_job = make_job(FMT_BF16, FMT_BF16, 64, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      waiting  = make_job(FMT_BF16, FMT_BF16, 8, 2, 64, 1, 64, 1, 4, 1'b1, 1'b1);
+      later    = make_job(FMT_BF16, FMT_BF16, 8, 1, 80, 0, 100, 1, 8, 1'b1, 1'b1);
+      out_ready_percent = 0;
+      send_job(long_job);
+      send_job(waiting);
+      queue_full       = 1'b1;
+      queue_full_takes = 0;
+      fork
+        begin
+          // Loads into the banks of both jobs wait, the later job must not enter
+          send_load(OP_LOAD_B, 3, 1, 4, random_words(4, FMT_BF16));
+          fill_a(0, 16, 32, FMT_BF16, PROFILE_MIXED);
+          send_job(later);
+        end
+        begin
+          host_wait(400);
+          queue_full        = 1'b0;
+          out_ready_percent = 60;
+        end
+      join
+      wait_idle();
+
+      // A load into a bank that no job uses goes ahead of a blocked job
+      out_ready_percent = 0;
+      send_job(long_job);
+      send_job(make_job(FMT_BF16, FMT_BF16, 8, 1, 100, 0, 64, 0, 0, 1'b1, 1'b1));
+      start_cycle = cycle;
+      fill_a(1, 128, 64, FMT_BF16, PROFILE_MIXED);
+      fill_b(1, 64, 16, FMT_BF16, PROFILE_MIXED, 1'b0);
+      if (cycle - start_cycle > 300) begin
+        fail("a load into an idle bank waited for a blocked job");
+      end
+      queue_full       = 1'b1;
+      queue_full_takes = 0;
+      fork
+        repeat (5) begin
+          send_status();
+        end
+        begin
+          host_wait(200);
+          queue_full        = 1'b0;
+          out_ready_percent = 100;
+        end
+      join
+      wait_idle();
+
+      // The FIFO filled to the brim, then random backpressure over many drains
+      out_ready_percent = 0;
+      send_job(make_job(FMT_BF16, FMT_BF16, 24, 1, 0, 1, 128, 1, 64, 1'b1, 1'b1));
+      host_wait(300);
+      out_ready_percent = 25;
+      for (int j = 0; j < 10; j++) begin
+        job        = random_job(FMT_BF16, FMT_BF16, 16, 2, 16);
+        job.drain  = random_percent(80);
+        job.a_base = random_range(0, 128 - job.rows * job.chunks);
+        send_job(job);
+        if (j % 3 == 0) begin
+          send_status();
+        end
+      end
+      wait_idle();
+    endtask
+
+    // =========================================================================
+    // Errors and limits
+    // =========================================================================
+
+    task expect_status(input logic [3:0] code, input string what);
+      send_status();
+      if (last_status_code != code) begin
+        fail($sformatf("bench model gives code %0d after %s, not %0d", last_status_code, what, code));
+      end
+    endtask
+
+    task send_raw(input logic [127:0] beat, input int payload);
+      send_beat(1'b1, beat);
+      for (int j = 0; j < payload; j++) begin
+        send_beat(1'b0, random_beat());
+      end
+    endtask
+
+    task span_launch(input int index_one, input logic [31:0] value_one,
+                     input int index_two, input logic [31:0] value_two,
+                     input logic [3:0] code, input string what);
+      send_config(index_one, value_one);
+      send_config(index_two, value_two);
+      send_launch();
+      expect_status(code, what);
+    endtask
+
+    task test_errors();
+      logic [127:0] beat;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      fill_a(0, 0, 256, FMT_BF16, PROFILE_MIXED);
+      fill_b(0, 0, 16, FMT_BF16, PROFILE_MIXED, 1'b0);
+      fill_b(0, 240, 16, FMT_BF16, PROFILE_MIXED, 1'b0);
+      send_config(REG_FLAGS, 32'd3);
+      expect_status(ERR_NONE, "loads");
+
+      // Opcode
+      send_raw(header(4'd0, 0), 0);
+      expect_status(ERR_OPCODE, "opcode 0");
+      send_raw(header(4'd6, 2), 2);
+      expect_status(ERR_OPCODE, "opcode 6 with its payload");
+      send_raw(header(4'd15, 0), 0);
+      expect_status(ERR_OPCODE, "opcode 15");
+      expect_status(ERR_NONE, "a cleared code");
+
+      // Beat counts out of range
+      beat        = header(OP_CONFIG, 1);
+      beat[19:16] = REG_ROWS;
+      beat[63:32] = 32'd16;
+      send_raw(beat, 1);
+      expect_status(ERR_LENGTH, "CONFIG with one payload beat");
+      send_load_header(OP_LOAD_A, 0, 0, 0, 0);
+      expect_status(ERR_LENGTH, "a load of no beats");
+      send_load_header(OP_LOAD_B, 2, 0, 0, 129);
+      for (int j = 0; j < 3; j++) begin
+        send_beat(1'b0, random_beat());
+      end
+      expect_status(ERR_LENGTH, "a load of 129 beats");
+      send_raw(header(OP_LAUNCH, 1), 1);
+      expect_status(ERR_LENGTH, "LAUNCH with one payload beat");
+
+      // Too few and too many payload beats
+      send_load_header(OP_LOAD_A, 0, 0, 8, 4);
+      send_beat(1'b0, random_beat());
+      send_beat(1'b0, random_beat());
+      expect_status(ERR_LENGTH, "a load two beats short");
+      send_load_header(OP_LOAD_A, 0, 0, 20, 2);
+      for (int j = 0; j < 4; j++) begin
+        send_beat(1'b0, random_beat());
+      end
+      expect_status(ERR_LENGTH, "a load two beats long");
+      send_config(REG_ACC_BASE, 32'd8);
+      send_beat(1'b0, random_beat());
+      expect_status(ERR_LENGTH, "a payload beat after CONFIG");
+
+      // The words that arrived stay, the extra ones are dropped
+      send_job(make_job(FMT_BF16, FMT_BF16, 24, 1, 0, 0, 4, 0, 0, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "a job over the short and long loads");
+
+      // Register index
+      send_config(7, 32'd1);
+      expect_status(ERR_REGISTER, "register 7");
+      send_config(15, 32'd1);
+      expect_status(ERR_REGISTER, "register 15");
+
+      // Formats
+      send_config(REG_FORMAT, 32'h3);
+      expect_status(ERR_FORMAT, "A format 3");
+      send_config(REG_FORMAT, 32'hC);
+      expect_status(ERR_FORMAT, "B format 3");
+      send_config(REG_FORMAT, 32'h4);
+      expect_status(ERR_FORMAT, "BF16 with E4M3");
+      send_config(REG_FORMAT, 32'h2);
+      expect_status(ERR_FORMAT, "E5M2 with BF16");
+      send_config(REG_FORMAT, 32'h9);
+      send_config(REG_FORMAT, 32'h6);
+      expect_status(ERR_NONE, "both mixed FP8 pairs");
+      send_config(REG_FORMAT, 32'h0);
+
+      // Single fields at the largest legal value and one past it
+      send_config(REG_ROWS, 32'd7);
+      expect_status(ERR_ROWS, "M = 7");
+      send_config(REG_ROWS, 32'd129);
+      expect_status(ERR_ROWS, "M = 129");
+      send_config(REG_ROWS, 32'd128);
+      send_config(REG_ROWS, 32'd8);
+      expect_status(ERR_NONE, "M = 128 and 8");
+      send_config(REG_CHUNKS, 32'd0);
+      expect_status(ERR_CHUNKS, "Kc = 0");
+      send_config(REG_CHUNKS, 32'd255);
+      expect_status(ERR_NONE, "Kc = 255");
+      send_config(REG_ACC_BASE, 32'd128);
+      expect_status(ERR_ACC_BASE, "accumulator base 128");
+      send_config(REG_ACC_BASE, 32'd127);
+      expect_status(ERR_NONE, "accumulator base 127");
+
+      // The first error sticks until STATUS
+      send_config(REG_ROWS, 32'd0);
+      send_config(REG_CHUNKS, 32'd0);
+      send_config(12, 32'd0);
+      expect_status(ERR_ROWS, "three errors in a row");
+
+      // A refused write leaves the register as it was: this job has 16 rows
+      send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1));
+      send_config(REG_ROWS, 32'd200);
+      send_launch();
+      expect_status(ERR_ROWS, "a job after a refused ROWS");
+
+      // Accumulator span, in both orders of writes
+      send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 112, 0, 0, 0, 0, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "acc_base + M = 128");
+      span_launch(REG_ROWS, 32'd16, REG_ACC_BASE, 32'd113, ERR_ACC_SPAN, "acc_base + M = 129");
+      span_launch(REG_ACC_BASE, 32'd113, REG_ROWS, 32'd16, ERR_ACC_SPAN, "acc_base + M = 129, other order");
+      send_config(REG_ROWS, 32'd128);
+      send_config(REG_ACC_BASE, 32'd100);
+      send_config(REG_ROWS, 32'd28);
+      send_launch();
+      expect_status(ERR_NONE, "a legal span reached through an illegal one");
+      send_config(REG_ACC_BASE, 32'd0);
+
+      // A span
+      send_job(make_job(FMT_BF16, FMT_BF16, 8, 4, 0, 0, 224, 0, 0, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "a_base + M * Kc = 256");
+      span_launch(REG_CHUNKS, 32'd4, REG_A_SOURCE, 32'h0000_E100, ERR_A_SPAN, "a_base + M * Kc = 257");
+      span_launch(REG_A_SOURCE, 32'h0000_E100, REG_CHUNKS, 32'd4, ERR_A_SPAN, "a_base + M * Kc = 257, other order");
+      send_config(REG_CHUNKS, 32'd32);
+      send_config(REG_A_SOURCE, 32'h0000_0000);
+      send_launch();
+      expect_status(ERR_NONE, "M * Kc = 256 from base 0");
+      send_config(REG_A_SOURCE, 32'h0000_F000);
+      send_config(REG_CHUNKS, 32'd2);
+      send_launch();
+      expect_status(ERR_NONE, "a legal A span reached through an illegal one");
+
+      // B span
+      send_job(make_job(FMT_BF16, FMT_BF16, 8, 4, 0, 0, 0, 0, 256 - 4 * COLUMNS, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "b_base + Kc * COLUMNS = 256");
+      span_launch(REG_CHUNKS, 32'd4, REG_B_SOURCE, {16'd0, 8'(257 - 4 * COLUMNS), 8'd0},
+                  ERR_B_SPAN, "b_base + Kc * COLUMNS = 257");
+      span_launch(REG_B_SOURCE, {16'd0, 8'(257 - 4 * COLUMNS), 8'd0}, REG_CHUNKS, 32'd4,
+                  ERR_B_SPAN, "b_base + Kc * COLUMNS = 257, other order");
+      send_config(REG_CHUNKS, 32'd3);
+      send_launch();
+      expect_status(ERR_NONE, "a legal B span reached through an illegal one");
+
+      // The first failing span is the one reported
+      send_config(REG_B_SOURCE, 32'h0000_FF00);
+      send_config(REG_A_SOURCE, 32'h0000_FF00);
+      send_config(REG_ACC_BASE, 32'd127);
+      send_launch();
+      expect_status(ERR_ACC_SPAN, "every span broken");
+      send_config(REG_ACC_BASE, 32'd0);
+      send_launch();
+      expect_status(ERR_A_SPAN, "A and B spans broken");
+      send_config(REG_A_SOURCE, 32'h0000_0000);
+      send_launch();
+      expect_status(ERR_B_SPAN, "B span broken");
+      send_config(REG_B_SOURCE, 32'h0000_0000);
+
+      // Load span: nothing of a failing load is written
+      send_load_header(OP_LOAD_A, 0, 0, 1, 128);
+      for (int j = 0; j < 4; j++) begin
+        send_beat(1'b0, random_beat());
+      end
+      expect_status(ERR_LOAD_SPAN, "start + 2n = 257");
+      send_load_header(OP_LOAD_B, 1, 0, 200, 29);
+      for (int j = 0; j < 2; j++) begin
+        send_beat(1'b0, random_beat());
+      end
+      expect_status(ERR_LOAD_SPAN, "LOAD_B with start + 2n = 258");
+      send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 16, 0, 0, 0, 0, 1'b1, 1'b1));
+      send_job(make_job(FMT_BF16, FMT_BF16, 8, 4, 32, 0, 200, 0, 240, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "jobs over the words of the failing loads");
+      send_load(OP_LOAD_B, 1, 0, 254, random_words(2, FMT_BF16));
+      send_load(OP_LOAD_A, 0, 0, 128, random_words(128, FMT_BF16));
+      expect_status(ERR_NONE, "loads ending at word 255");
+      send_job(make_job(FMT_BF16, FMT_BF16, 8, 4, 32, 0, 224, 0, 240, 1'b1, 1'b1));
+      expect_status(ERR_NONE, "a job over the ends of the banks");
+    endtask
+
+    // =========================================================================
+    // Reset
+    // =========================================================================
+
+    task test_reset();
+      job_t   job;
+      words_t words;
+      int     taken;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+
+      // Kept over an idle reset: banks, accumulators, and a header offered
+      // while rst_n is low is taken in the first ready cycle
+      job = make_job(FMT_BF16, FMT_BF16, 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      sync();
+      taken = first_cycle_takes;
+      fork
+        pulse_reset(2);
+        begin
+          host_wait(1);
+          send_config(REG_FLAGS, 32'd2);
+        end
+      join
+      if (first_cycle_takes != taken + 1) begin
+        fail("a header offered through reset was not taken in the first ready cycle");
+      end
+      send_launch();
+      wait_idle();
+
+      // Reset inside a LOAD_A, with the sender going on. Payload words look like
+      // headers, so that a decoder that resumes mid-packet emits stray beats.
+      send_config(REG_FLAGS, 32'd2);
+      for (int i = 0; i < 128; i++) begin
+        case (i % 6)
+          0:       words.push_back(64'h0000_0005);
+          2:       words.push_back(64'h0000_0002_0006_0001);
+          4:       words.push_back(64'h0000_0004);
+          default: words.push_back(random_bits64());
+        endcase
+      end
+      fork
+        send_load(OP_LOAD_A, 0, 1, 0, words);
+        begin
+          wait_in_beats(21);
+          pulse_reset(3);
+        end
+      join
+      expect_status(ERR_NONE, "the payload after a reset");
+      job = random_job(FMT_E5M2, FMT_E4M3, 16, 2, BANK_WORDS);
+      job.clear = 1'b1;
+      job.drain = 1'b1;
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      wait_idle();
+
+      // One cycle of reset in the middle of a drain, then a job that fills the FIFO
+      job = make_job(FMT_BF16, FMT_BF16, 32, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      wait_out_beats(22);
+      pulse_reset(1);
+      wait_released();
+      job = make_job(FMT_BF16, FMT_BF16, 24, 2, 64, 0, 32, 0, 0, 1'b1, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      out_ready_percent = 0;
+      send_job(job);
+      host_wait(300);
+      out_ready_percent = 100;
+      wait_idle();
+
+      // Several cycles of reset while a beat is held
+      job = make_job(FMT_E4M3, FMT_E4M3, 32, 1, 8, 1, 0, 1, 0, 1'b1, 1'b1);
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      wait_out_beats(9);
+      out_ready_percent = 0;
+      host_wait(12);
+      pulse_reset(5);
+      out_ready_percent = 70;
+      wait_released();
+      send_job(job);
+      send_status();
+      wait_idle();
+
+      // Reset in mid-traffic, while a load waits for a blocked job
+      out_ready_percent = 0;
+      send_job(make_job(FMT_E4M3, FMT_E4M3, 32, 1, 8, 1, 0, 1, 0, 1'b1, 1'b1));
+      fork
+        fill_a(1, 0, 64, FMT_E4M3, PROFILE_MIXED);
+        begin
+          host_wait(150);
+          pulse_reset(1);
+          out_ready_percent = 100;
+        end
+      join
+      wait_released();
+      sync();
+
+      // Reset at a random point of random traffic
+      out_ready_percent = 60;
+      gap_percent       = 5;
+      fill_banks();
+      sync();
+      for (int round = 0; round < 3; round++) begin
+        fork
+          for (int j = 0; j < 10; j++) begin
+            random_packet();
+          end
+          begin
+            host_wait(random_range(40, 400));
+            pulse_reset(random_range(1, 4));
+          end
+        join
+        sync();
+      end
+
+      // A fresh job reads what it loads after all of it
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      job = random_job(FMT_BF16, FMT_BF16, 16, 2, BANK_WORDS);
+      job.drain = 1'b1;
+      job.clear = 1'b1;
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+    endtask
+
+    // =========================================================================
+    // Sustained workload
+    // =========================================================================
+
+    // The window from the first row issued to the last is read from the ports.
+    // A drained marker job runs just before the workload and a STATUS just
+    // after it. The next job starts in the cycle after the marker's last row
+    // and the STATUS in the cycle after the last job's last row, so the cycles
+    // between the marker's last beat and the STATUS beat are the window plus a
+    // fixed pipeline difference. That difference is measured first by the
+    // same marker and STATUS around one job of a known row count.
+    task run_workload(input logic [1:0] a_format, input logic [1:0] b_format,
+                      input string name);
+      job_t   marker;
+      job_t   probe;
+      job_t   job;
+      int     marker_packet;
+      int     status_packet;
+      int     offset;
+      int     window;
+      longint macs;
+      int     bank;
+
+      marker = make_job(FMT_BF16, FMT_BF16, 16, 2, ACC_ROWS - 16, 1, 0, 1, 0, 1'b1, 1'b1);
+      probe  = make_job(a_format, b_format, 64, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
+
+      // Pipeline difference
+      prepare(marker, PROFILE_PLAIN);
+      prepare(probe, PROFILE_PLAIN);
+      send_job(marker);
+      marker_packet = last_launch_packet;
+      send_job(probe);
+      send_status();
+      status_packet = last_status_packet;
+      wait_idle();
+      offset = last_beat_cycle[status_packet] - last_beat_cycle[marker_packet] - probe.rows;
+
+      // Eight pairs of jobs
+      macs = 0;
+      for (int pair = 0; pair < 8; pair++) begin
+        bank = pair % 2;
+        fill_a(bank, 0, 256, a_format, PROFILE_PLAIN);
+        fill_b(bank, 0, 8 * COLUMNS, b_format, PROFILE_PLAIN, 1'b0);
+        if (pair == 0) begin
+          send_job(marker);
+          marker_packet = last_launch_packet;
+        end
+        for (int half = 0; half < 2; half++) begin
+          job = make_job(a_format, b_format, 64, 4, 64 * half, bank, 0, bank, 4 * COLUMNS * half,
+                         pair == 0 || random_percent(30), 1'b0);
+          send_job(job);
+          macs += longint'(job.rows * job.chunks) * TILE_COLUMNS * ((a_format == FMT_BF16) ? 4 : 8);
+        end
+      end
+      send_status();
+      status_packet = last_status_packet;
+      wait_idle();
+      window = last_beat_cycle[status_packet] - last_beat_cycle[marker_packet] - offset;
+      $display("workload %s: %0d multiply-adds in %0d cycles from the first row to the last",
+               name, macs, window);
+      $display("FIGURE %s_macs_per_cycle %0.4f", name, real'(macs) / real'(window));
+
+      // Every accumulator after the workload
+      send_job(make_job(a_format, b_format, 128, 1, 0, bank, 0, bank, 0, 1'b0, 1'b1));
+      wait_idle();
+    endtask
+
+    task test_workload();
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      all_registers     = 1'b1;
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
+      run_workload(FMT_BF16, FMT_BF16, "bf16");
+      run_workload(FMT_E4M3, FMT_E5M2, "fp8");
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      $display("FIGURE columns %0d", COLUMNS);
+    endtask
+
+    // =========================================================================
+    // Random traffic
+    // =========================================================================
+
+    task bad_packet();
+      logic [127:0] beat;
+      logic [3:0]   opcode;
+      int           index;
+      int           value;
+      int           start;
+      int           count;
+
+      case (random_range(0, 9))
+        0: begin
+          opcode = 4'(random_range(6, 15));
+          count  = random_range(0, 3);
+          send_raw(header(opcode, count), random_range(0, 2));
+        end
+        1: begin
+          index = random_range(7, 15);
+          send_config(index, random_next());
+        end
+        2: begin
+          send_config(REG_FORMAT, random_percent(50) ? 32'h4 : 32'h3);
+        end
+        3: begin
+          send_config(REG_ROWS, 32'(random_percent(50) ? random_range(0, 7) : random_range(129, 255)));
+        end
+        4: begin
+          send_config(REG_CHUNKS, 32'd0);
+        end
+        5: begin
+          send_config(REG_ACC_BASE, 32'(random_range(128, 255)));
+        end
+        6: begin
+          opcode = random_percent(50) ? OP_LOAD_A : OP_LOAD_B;
+          index  = random_range(0, 3);
+          start  = random_range(200, 255);
+          count  = random_range(29, 128);
+          send_load_header(opcode, index, random_range(0, 1), start, count);
+          send_beat(1'b0, random_beat());
+        end
+        7: begin
+          send_config(REG_ACC_BASE, 32'(random_range(100, 127)));
+          send_config(REG_ROWS, 32'(random_range(30, 128)));
+          send_launch();
+        end
+        8: begin
+          value = random_range(200, 255);
+          send_config(REG_A_SOURCE, {16'd0, 8'(value), 7'd0, 1'(random_next())});
+          send_launch();
+        end
+        default: begin
+          beat        = header(OP_LOAD_A, 4);
+          beat[31:24] = 8'(random_range(0, 200));
+          send_raw(beat, random_range(1, 3));
+        end
+      endcase
+    endtask
+
+    task random_packet();
+      job_t   job;
+      words_t words;
+      int     pair;
+      int     bank;
+      int     start;
+      int     count;
+      int     roll;
+
+      roll = random_range(0, 99);
+      pair = random_range(0, 4);
+      bank = random_range(0, 1);
+      if (roll < 12) begin
+        start = random_range(0, 255);
+        fill_a(bank, start, random_range(2, 24), FORMAT_PAIRS[pair][0], PROFILE_MIXED);
+      end else if (roll < 22) begin
+        start = random_range(0, 31) * 2;
+        count = random_range(1, 8) * 2;
+        words = random_words(count, FORMAT_PAIRS[pair][1]);
+        send_load(OP_LOAD_B, random_range(0, 3), bank, start, words);
+      end else if (roll < 66) begin
+        job       = random_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], 24, 3, 64);
+        job.drain = random_percent(65);
+        send_job(job);
+      end else if (roll < 76) begin
+        send_status();
+      end else if (roll < 86) begin
+        bad_packet();
+      end else if (roll < 91) begin
+        send_beat(1'b0, random_beat());
+      end else begin
+        send_config(REG_FLAGS, 32'(random_range(0, 3)));
+      end
+    endtask
+
+    task test_random();
+      int reset_at;
+
+      gap_percent       = 10;
+      out_ready_percent = 100;
+      fill_banks();
+      reset_at = random_range(20, 140);
+      for (int j = 0; j < 160; j++) begin
+        if (j % 20 == 0) begin
+          out_ready_percent = random_range(30, 100);
+        end
+        if (j == reset_at) begin
+          fork
+            random_packet();
+            begin
+              host_wait(random_range(0, 30));
+              pulse_reset(random_range(1, 3));
+            end
+          join
+        end else begin
+          random_packet();
+        end
+      end
+      sync();
+    endtask
+
+    // =========================================================================
+    // Test selection
+    // =========================================================================
+
+    task run(input string name);
+      case (name)
+        "formats":      test_formats();
+        "back_to_back": test_back_to_back();
+        "overlap":      test_overlap();
+        "order":        test_order();
+        "stalls":       test_stalls();
+        "errors":       test_errors();
+        "reset":        test_reset();
+        "workload":     test_workload();
+        "random":       test_random();
+        default: begin
+          fail($sformatf("unknown test %s", name));
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
