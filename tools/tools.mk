@@ -53,3 +53,12 @@ tool-versions:
 	@gatesyn --version
 	@laypnr --version
 	@eqcheck --version
+
+# ----------------------------------------------------------------------------
+# Simulation (poppy), in four states
+# ----------------------------------------------------------------------------
+
+# Testbench top, sources with plusargs, defines. Netlists run on the kit's
+# cell models with their timing blocks off.
+simulation      = poppy sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix -D,$(3)) $(2)
+gate_simulation = poppy sim --threads $(THREADS) --seed 1 -nospecify --top $(1) $(addprefix -D,$(3)) $(2)
