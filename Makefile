@@ -160,3 +160,77 @@ ci-flow: mxu_partition-synth mxu_partition-checks mxu_partition-equiv
 .PHONY: test
 test:
 	tests/run_all.sh
+
+# ----------------------------------------------------------------------------
+# Project checks: scan shift, reset, flat timing and flow targets
+# ----------------------------------------------------------------------------
+
+# The checks read the final stage with the parasitics that sign-off extracted.
+# Before routing they run on a placed stage with estimated parasitics:
+# make timing-flat CHECK_STAGE=3_2_place CHECK_PARASITICS=estimated
+# CHECK_PARASITICS=flow takes the flow's own extraction of the stage.
+CHECK_STAGE      ?= final
+CHECK_PARASITICS ?= signoff
+CHECKS           := $(BUILD)/checks
+CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
+MACRO_MODELS     := $(wildcard model/macros/*.sv)
+SCAN_PORTS_mxu_partition := 4
+SCAN_PORTS_kampar_mxu    := 20
+OWN_CHECKS       := scan-check
+
+.PHONY: scan-check
+
+ifeq ($(CHECK_PARASITICS),signoff)
+check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_spef    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+else ifeq ($(CHECK_PARASITICS),flow)
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_spef    = $(BUILD)/$(1)/$(CHECK_STAGE).spef
+else
+check_netlist = $(CHECKS)/$(1)/$(CHECK_STAGE)/netlist.v
+check_spef    = $(CHECKS)/$(1)/$(CHECK_STAGE)/estimated.spef
+endif
+
+# One step of a check: name, log, command and what to show of the log. It
+# prints its verdict and sets status to 1 when it fails.
+check_step = { $(3) > $(2) 2>&1; result=$$?; $(or $(4),true); \
+    if [ $$result -eq 0 ]; then echo "$(1): pass"; else tail -n 5 $(2); echo "$(1): FAIL, see $(2)"; status=1; fi; }
+check_verdict = if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; exit 1; fi
+
+check_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) \
+    BLOCK_LEFS="$(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef)" \
+    BLOCK_LIBS="$(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_SS.lib)" \
+    CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(BUILD)/$(1)/$(CHECK_STAGE).odb
+
+# Kit cell models under the names of the two flavours in use, for the simulator
+$(CHECKS)/cells.v: $(TECH)/tech.tcl
+	@mkdir -p $(@D)
+	@for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM)/verilog/stdcell/empty.v; \
+	done > $@
+
+# Netlist, scan flop count and estimated parasitics of each level's stage
+define check_export
+CHECK_EXPORT_$(1) := $(foreach f,netlist.v flops.rpt estimated.spef,$(CHECKS)/$(1)/$(CHECK_STAGE)/$(f))
+$$(CHECK_EXPORT_$(1)) &: $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/checks/export.tcl flow/scripts/scan.tcl $(COMMON_SCRIPTS) \
+        flow/settings/$(1).tcl $$(VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)
+	@$(PYTHON) flow/stage.py --name checks/$(1)/export --stamp $(CHECKS)/$(1)/$(CHECK_STAGE)/export.sha \
+	    --log $(CHECKS)/$(1)/$(CHECK_STAGE)/export.log --inputs $$^ --outputs $$(CHECK_EXPORT_$(1)) -- \
+	    env $(call check_env,$(1)) CHECK_DIR=$(CHECKS)/$(1)/$(CHECK_STAGE) \
+	    BLOCK_FLOPS="$(foreach b,$(BLOCKS_$(1)),$(b) $(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)" \
+	    $$(LAYOUT) flow/checks/export.tcl
+endef
+$(foreach level,mxu_partition kampar_mxu,$(eval $(call check_export,$(level))))
+
+# Shift through every chain of a level: level, netlists
+scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(call gate_simulation,scan_shift_tb, \
+    $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/scan_shift_tb.sv \
+    +flops=$(word 2,$(file <$(CHECKS)/$(1)/$(CHECK_STAGE)/flops.rpt)),SCAN_LEVEL=$(1) SCAN_CHAINS=$(SCAN_PORTS_$(1))), \
+    grep -h '^chain' $(CHECKS)/$(1)/scan_check.log)
+
+scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+	@status=0; \
+	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
+	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
+	$(call check_verdict,scan-check)
+
