@@ -176,9 +176,9 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check
+OWN_CHECKS       := scan-check reset-check
 
-.PHONY: scan-check
+.PHONY: scan-check reset-check
 
 ifeq ($(CHECK_PARASITICS),signoff)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
@@ -233,4 +233,15 @@ scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampa
 	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
 	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,scan-check)
+
+# Control outputs of the tile after reset from unknown state: name, netlists
+reset_run = $(call check_step,reset-check $(1),$(CHECKS)/reset_$(1).log,$(call $(if $(filter rtl,$(1)),simulation,gate_simulation),reset_tb, \
+    $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv))
+
+reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+	@status=0; \
+	$(call reset_run,rtl,$(call rtl_files,kampar_mxu)); \
+	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
+	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
+	$(call check_verdict,reset-check)
 
