@@ -176,9 +176,9 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check
+OWN_CHECKS       := scan-check reset-check timing-flat
 
-.PHONY: scan-check reset-check
+.PHONY: scan-check reset-check timing-flat
 
 ifeq ($(CHECK_PARASITICS),signoff)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
@@ -244,4 +244,28 @@ reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_
 	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
 	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,reset-check)
+
+# The tile and its partitions timed as one netlist: mode, corner
+flat_run = $(call check_step,timing-flat $(1) $(2),$(CHECKS)/timing_flat/$(1)_$(2).log,env TECH_DIR=$(TECH) \
+    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
+    FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,mxu_partition) $(call check_netlist,kampar_mxu)" \
+    FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS="mxu_partition $(call check_spef,mxu_partition,$(2))" \
+    FLAT_REPORT=$(CHECKS)/timing_flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(1)_$(2).paths.rpt \
+    $(LAYOUT) flow/checks/timing_flat.tcl)
+
+# Sign-off's own files are not made here, so they are read when present.
+CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu,\
+    $(call check_netlist,$(level)) $(call check_spef,$(level),SS) $(call check_spef,$(level),FF)))
+
+timing-flat: $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/timing_flat
+	@rm -f $(CHECKS)/timing_flat/*.rpt
+	@status=0; \
+	$(call flat_run,func,SS); \
+	$(call flat_run,func,FF); \
+	$(call flat_run,shift,SS); \
+	$(call flat_run,shift,FF); \
+	cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
+	cat $(CHECKS)/timing_flat.rpt; \
+	$(call check_verdict,timing-flat)
 

@@ -1,0 +1,128 @@
+# ============================================================================
+# timing_flat.tcl : tile timed flat through its partitions
+# ============================================================================
+
+source $::env(TECH_DIR)/tech.tcl
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set run    ${mode}_$corner
+set report $::env(FLAT_REPORT)
+
+# ----------------------------------------------------------------------------
+# Kit and netlists
+# ----------------------------------------------------------------------------
+
+# The partitions are read as netlists, so neither their abstract nor their
+# timing model is loaded.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $libs($corner) $macro_libs] {
+    read_liberty $lib
+}
+
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design -hier $::env(FLAT_TOP)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Linking gives each copy of a block a module of its own, named after the
+# instance, so copies are found by either name.
+proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach {master spef} $::env(FLAT_BLOCK_SPEFS) {
+        foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+            set name [get_full_name $cell]
+            if {[get_property $cell ref_name] in [list $master ${master}_$name]} {
+                read_spef -path $name $spef
+            }
+        }
+    }
+}
+
+# The constraints take the mean clock arrival from the parasitics, and their
+# port loads are timed right only once the parasitics are read again.
+read_parasitics
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival once the tree is built.
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The tile's constraints derate its own macros only. The macros inside the
+# partitions have the same typical-only views, so every macro master of the
+# kit set-up gets the same margins here.
+foreach lef $macro_lefs {
+    set master [file rootname [file tail $lef]]
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$master]
+    set_timing_derate -late  1.10 -cell_check [get_lib_cells */$master]
+}
+
+read_parasitics
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# A driver without parasitics counts only where it has a load and is not a
+# tie cell, since constants and open outputs are not timed.
+set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $text "\n"] {
+    set name [lindex $line 0]
+    if {[llength $line] != 1 || ![string match */* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL" || [get_property [$pin instance] ref_name] in $ties} continue
+    set loads 0
+    foreach other [get_pins -of_objects [$pin net]] {
+        if {[$other is_load]} { incr loads }
+    }
+    if {$loads} { lappend unannotated $name }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set paths $::env(FLAT_PATHS)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
+
+set rows [list \
+    setup_wns_ps     [worst_slack -max] \
+    setup_tns_ps     [total_negative_slack -max] \
+    hold_wns_ps      [worst_slack -min] \
+    hold_tns_ps      [total_negative_slack -min] \
+    unannotated_nets [llength $unannotated]]
+
+set failed 0
+set handle [open $report w]
+foreach {name value} $rows {
+    set bad [expr {$name eq "unannotated_nets" ? $value > 0 : $value < 0}]
+    set limit [expr {$name eq "unannotated_nets" ? "0" : ">= 0"}]
+    puts $handle [format "%-8s %-18s %10.1f %8s  %s" $run $name $value $limit [expr {$bad ? "FAIL" : "pass"}]]
+    incr failed $bad
+}
+close $handle
+
+foreach name [lrange $unannotated 0 9] {
+    puts "unannotated: $name"
+}
+if {$failed} {
+    error "timing_flat: $run fails, see $report and $paths"
+}
