@@ -176,9 +176,9 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check timing-flat
+OWN_CHECKS       := scan-check reset-check timing-flat targets-check
 
-.PHONY: scan-check reset-check timing-flat
+.PHONY: scan-check reset-check timing-flat targets-check
 
 ifeq ($(CHECK_PARASITICS),signoff)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
@@ -269,3 +269,17 @@ timing-flat: $(CHECK_INPUTS)
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 
+# Targets that sign-off does not measure, for one level
+targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,env $(call check_env,$(1)) \
+    CHECK_SPEF=$(if $(filter estimated,$(CHECK_PARASITICS)),none,$(call check_spef,$(1),SS)) \
+    TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
+
+targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
+	@rm -f $(CHECKS)/*/targets.rpt
+	@status=0; \
+	$(call targets_run,mxu_partition); \
+	$(call targets_run,kampar_mxu); \
+	cat $(CHECKS)/mxu_partition/targets.rpt $(CHECKS)/kampar_mxu/targets.rpt > $(CHECKS)/targets.rpt 2>/dev/null; \
+	cat $(CHECKS)/targets.rpt; \
+	$(call check_verdict,targets-check)
