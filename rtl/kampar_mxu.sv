@@ -1,0 +1,393 @@
+// =============================================================================
+// kampar_mxu.sv : Kampar-MXU tile top
+// =============================================================================
+
+module kampar_mxu
+  import mxu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic         in_first,
+  input  logic [127:0] in_data,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic         out_last,
+  output logic [127:0] out_data,
+
+  input  logic         scan_en,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
+);
+
+  // ---------------------------------------------------------------------------
+  // Reset pipeline
+  // ---------------------------------------------------------------------------
+
+  // The partitions register rst_q0 once more, so every register of the tile
+  // leaves reset on the same edge as those clocked by rst_q1 here.
+  logic rst_q0;
+  logic rst_q1;
+
+  always_ff @(posedge clk) begin
+    rst_q0 <= rst_n;
+    rst_q1 <= rst_q0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ingress
+  // ---------------------------------------------------------------------------
+
+  logic         ingress_ready;
+  logic         beat_valid;
+  logic         beat_ready;
+  logic         beat_first;
+  logic [127:0] beat_data;
+
+  // Gating with rst_q0 closes both ports from the first edge that samples reset
+  assign in_ready = ingress_ready && rst_q0;
+
+  mxu_ingress u_ingress (
+    .clk        (clk),
+    .rst_n      (rst_q1),
+    .in_valid   (in_valid && rst_q0),
+    .in_ready   (ingress_ready),
+    .in_first   (in_first),
+    .in_data    (in_data),
+    .beat_valid (beat_valid),
+    .beat_ready (beat_ready),
+    .beat_first (beat_first),
+    .beat_data  (beat_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Decoder and job queue
+  // ---------------------------------------------------------------------------
+
+  logic       a_load_valid;
+  logic       a_load_ready;
+  logic       a_load_bank;
+  logic [7:0] a_load_address;
+  logic       b_load_valid;
+  logic       b_load_ready;
+  logic [1:0] b_load_partition;
+  logic       b_load_bank;
+  logic [7:0] b_load_address;
+
+  logic       head_valid;
+  logic       head_status;
+  logic [3:0] head_code;
+  logic [1:0] head_a_format;
+  logic [1:0] head_b_format;
+  logic [7:0] head_rows;
+  logic [7:0] head_chunks;
+  logic [6:0] head_acc_base;
+  logic       head_a_bank;
+  logic [7:0] head_a_base;
+  logic       head_b_bank;
+  logic [7:0] head_b_base;
+  logic       head_clear;
+  logic       head_drain;
+  logic       wait_valid;
+  logic       wait_status;
+  logic       wait_b_bank;
+  logic [7:0] wait_b_base;
+  logic       pop;
+
+  mxu_decoder u_decoder (
+    .clk              (clk),
+    .rst_n            (rst_q1),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_first       (beat_first),
+    .beat_data        (beat_data),
+    .a_load_valid     (a_load_valid),
+    .a_load_bank      (a_load_bank),
+    .a_load_address   (a_load_address),
+    .a_load_ready     (a_load_ready),
+    .b_load_valid     (b_load_valid),
+    .b_load_partition (b_load_partition),
+    .b_load_bank      (b_load_bank),
+    .b_load_address   (b_load_address),
+    .b_load_ready     (b_load_ready),
+    .head_valid       (head_valid),
+    .head_status      (head_status),
+    .head_code        (head_code),
+    .head_a_format    (head_a_format),
+    .head_b_format    (head_b_format),
+    .head_rows        (head_rows),
+    .head_chunks      (head_chunks),
+    .head_acc_base    (head_acc_base),
+    .head_a_bank      (head_a_bank),
+    .head_a_base      (head_a_base),
+    .head_b_bank      (head_b_bank),
+    .head_b_base      (head_b_base),
+    .head_clear       (head_clear),
+    .head_drain       (head_drain),
+    .wait_valid       (wait_valid),
+    .wait_status      (wait_status),
+    .wait_b_bank      (wait_b_bank),
+    .wait_b_base      (wait_b_base),
+    .pop              (pop)
+  );
+
+  // ---------------------------------------------------------------------------
+  // A staging and B loader
+  // ---------------------------------------------------------------------------
+
+  logic                  a_read_enable;
+  logic                  a_read_bank;
+  logic [7:0]            a_read_address;
+  logic [63:0]           a_read_data;
+  logic [PARTITIONS-1:0] bwr_valid;
+  logic                  bwr_bank;
+  logic [7:0]            bwr_addr;
+  logic [63:0]           bwr_data;
+
+  mxu_a_staging u_a_staging (
+    .clk          (clk),
+    .rst_n        (rst_q1),
+    .load_valid   (a_load_valid),
+    .load_ready   (a_load_ready),
+    .load_bank    (a_load_bank),
+    .load_address (a_load_address),
+    .load_data    (beat_data),
+    .read_enable  (a_read_enable),
+    .read_bank    (a_read_bank),
+    .read_address (a_read_address),
+    .read_data    (a_read_data)
+  );
+
+  mxu_b_loader u_b_loader (
+    .clk            (clk),
+    .rst_n          (rst_q1),
+    .load_valid     (b_load_valid),
+    .load_ready     (b_load_ready),
+    .load_partition (b_load_partition),
+    .load_bank      (b_load_bank),
+    .load_address   (b_load_address),
+    .load_data      (beat_data),
+    .bwr_valid      (bwr_valid),
+    .bwr_bank       (bwr_bank),
+    .bwr_addr       (bwr_addr),
+    .bwr_data       (bwr_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Issue stage
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]       iss_valid;
+  logic [1:0][63:0] iss_a;
+  logic [1:0]       iss_swap;
+  logic [1:0]       iss_clear;
+  logic [1:0]       iss_drain;
+  logic [1:0][1:0]  iss_a_format;
+  logic [1:0][1:0]  iss_b_format;
+  logic [1:0][6:0]  iss_acc_row;
+  logic [1:0]       iss_bload;
+  logic [1:0]       iss_bbank;
+  logic [1:0][7:0]  iss_baddr;
+  logic             credit_return;
+  logic             row_valid;
+  logic             row_last;
+  logic             status_valid;
+  logic [3:0]       status_code;
+
+  mxu_issue u_issue (
+    .clk            (clk),
+    .rst_n          (rst_q1),
+    .scan_en        (scan_en),
+    .head_valid     (head_valid),
+    .head_status    (head_status),
+    .head_code      (head_code),
+    .head_a_format  (head_a_format),
+    .head_b_format  (head_b_format),
+    .head_rows      (head_rows),
+    .head_chunks    (head_chunks),
+    .head_acc_base  (head_acc_base),
+    .head_a_bank    (head_a_bank),
+    .head_a_base    (head_a_base),
+    .head_b_bank    (head_b_bank),
+    .head_b_base    (head_b_base),
+    .head_clear     (head_clear),
+    .head_drain     (head_drain),
+    .wait_valid     (wait_valid),
+    .wait_status    (wait_status),
+    .wait_b_bank    (wait_b_bank),
+    .wait_b_base    (wait_b_base),
+    .pop            (pop),
+    .a_read_enable  (a_read_enable),
+    .a_read_bank    (a_read_bank),
+    .a_read_address (a_read_address),
+    .a_read_data    (a_read_data),
+    .iss_valid      (iss_valid),
+    .iss_a          (iss_a),
+    .iss_swap       (iss_swap),
+    .iss_clear      (iss_clear),
+    .iss_drain      (iss_drain),
+    .iss_a_format   (iss_a_format),
+    .iss_b_format   (iss_b_format),
+    .iss_acc_row    (iss_acc_row),
+    .iss_bload      (iss_bload),
+    .iss_bbank      (iss_bbank),
+    .iss_baddr      (iss_baddr),
+    .credit_return  (credit_return),
+    .row_valid      (row_valid),
+    .row_last       (row_last),
+    .status_valid   (status_valid),
+    .status_code    (status_code)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Partitions
+  // ---------------------------------------------------------------------------
+
+  // Broadcast copy 0 feeds the north pair (u_part0, u_part1), copy 1 the south pair
+  logic [PARTITIONS-1:0]                 res_valid;
+  logic [PARTITIONS-1:0][RESULT_BITS-1:0] res_data;
+
+  mxu_partition u_part0 (
+    .clk          (clk),
+    .rst_n        (rst_q0),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[3:0]),
+    .scan_out     (scan_out[3:0]),
+    .iss_valid    (iss_valid[0]),
+    .iss_a        (iss_a[0]),
+    .iss_swap     (iss_swap[0]),
+    .iss_clear    (iss_clear[0]),
+    .iss_drain    (iss_drain[0]),
+    .iss_a_format (iss_a_format[0]),
+    .iss_b_format (iss_b_format[0]),
+    .iss_acc_row  (iss_acc_row[0]),
+    .iss_bload    (iss_bload[0]),
+    .iss_bbank    (iss_bbank[0]),
+    .iss_baddr    (iss_baddr[0]),
+    .bwr_valid    (bwr_valid[0]),
+    .bwr_bank     (bwr_bank),
+    .bwr_addr     (bwr_addr),
+    .bwr_data     (bwr_data),
+    .res_valid    (res_valid[0]),
+    .res_data     (res_data[0])
+  );
+
+  mxu_partition u_part1 (
+    .clk          (clk),
+    .rst_n        (rst_q0),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:4]),
+    .scan_out     (scan_out[7:4]),
+    .iss_valid    (iss_valid[0]),
+    .iss_a        (iss_a[0]),
+    .iss_swap     (iss_swap[0]),
+    .iss_clear    (iss_clear[0]),
+    .iss_drain    (iss_drain[0]),
+    .iss_a_format (iss_a_format[0]),
+    .iss_b_format (iss_b_format[0]),
+    .iss_acc_row  (iss_acc_row[0]),
+    .iss_bload    (iss_bload[0]),
+    .iss_bbank    (iss_bbank[0]),
+    .iss_baddr    (iss_baddr[0]),
+    .bwr_valid    (bwr_valid[1]),
+    .bwr_bank     (bwr_bank),
+    .bwr_addr     (bwr_addr),
+    .bwr_data     (bwr_data),
+    .res_valid    (res_valid[1]),
+    .res_data     (res_data[1])
+  );
+
+  mxu_partition u_part2 (
+    .clk          (clk),
+    .rst_n        (rst_q0),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[11:8]),
+    .scan_out     (scan_out[11:8]),
+    .iss_valid    (iss_valid[1]),
+    .iss_a        (iss_a[1]),
+    .iss_swap     (iss_swap[1]),
+    .iss_clear    (iss_clear[1]),
+    .iss_drain    (iss_drain[1]),
+    .iss_a_format (iss_a_format[1]),
+    .iss_b_format (iss_b_format[1]),
+    .iss_acc_row  (iss_acc_row[1]),
+    .iss_bload    (iss_bload[1]),
+    .iss_bbank    (iss_bbank[1]),
+    .iss_baddr    (iss_baddr[1]),
+    .bwr_valid    (bwr_valid[2]),
+    .bwr_bank     (bwr_bank),
+    .bwr_addr     (bwr_addr),
+    .bwr_data     (bwr_data),
+    .res_valid    (res_valid[2]),
+    .res_data     (res_data[2])
+  );
+
+  mxu_partition u_part3 (
+    .clk          (clk),
+    .rst_n        (rst_q0),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[15:12]),
+    .scan_out     (scan_out[15:12]),
+    .iss_valid    (iss_valid[1]),
+    .iss_a        (iss_a[1]),
+    .iss_swap     (iss_swap[1]),
+    .iss_clear    (iss_clear[1]),
+    .iss_drain    (iss_drain[1]),
+    .iss_a_format (iss_a_format[1]),
+    .iss_b_format (iss_b_format[1]),
+    .iss_acc_row  (iss_acc_row[1]),
+    .iss_bload    (iss_bload[1]),
+    .iss_bbank    (iss_bbank[1]),
+    .iss_baddr    (iss_baddr[1]),
+    .bwr_valid    (bwr_valid[3]),
+    .bwr_bank     (bwr_bank),
+    .bwr_addr     (bwr_addr),
+    .bwr_data     (bwr_data),
+    .res_valid    (res_valid[3]),
+    .res_data     (res_data[3])
+  );
+
+  // The top's own chains are stitched in layout
+  assign scan_out[19:16] = 4'd0;
+
+  // ---------------------------------------------------------------------------
+  // Egress
+  // ---------------------------------------------------------------------------
+
+  logic egress_valid;
+
+  assign out_valid = egress_valid && rst_q0;
+
+  mxu_egress u_egress (
+    .clk           (clk),
+    .rst_n         (rst_q1),
+    .scan_en       (scan_en),
+    .row_valid     (row_valid),
+    .row_data      (res_data),
+    .row_last      (row_last),
+    .status_valid  (status_valid),
+    .status_code   (status_code),
+    .credit_return (credit_return),
+    .out_valid     (egress_valid),
+    .out_ready     (out_ready && rst_q0),
+    .out_last      (out_last),
+    .out_data      (out_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_q1) begin
+      assert (res_valid[0] == row_valid)
+        else $error("partition result valid %0b against drain token %0b", res_valid[0], row_valid);
+    end
+  end
+`endif
+
+endmodule

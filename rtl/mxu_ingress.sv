@@ -1,0 +1,81 @@
+// =============================================================================
+// mxu_ingress.sv : skid buffer on the ingress port
+// =============================================================================
+
+module mxu_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic         in_first,
+  input  logic [127:0] in_data,
+
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic         beat_first,
+  output logic [127:0] beat_data
+);
+
+  logic         main_valid_q;
+  logic         main_first_q;
+  logic [127:0] main_data_q;
+  logic         skid_valid_q;
+  logic         skid_first_q;
+  logic [127:0] skid_data_q;
+  logic         ready_q;
+  logic         accept;
+  logic         main_free;
+
+  assign accept    = in_valid && ready_q;
+  assign main_free = !main_valid_q || beat_ready;
+
+  // ---------------------------------------------------------------------------
+  // Valid bits and ready
+  // ---------------------------------------------------------------------------
+
+  // ready_q is kept equal to !skid_valid_q so that in_ready comes from a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q      <= 1'b0;
+    end else if (main_free) begin
+      main_valid_q <= skid_valid_q || accept;
+      skid_valid_q <= 1'b0;
+      ready_q      <= 1'b1;
+    end else if (accept) begin
+      skid_valid_q <= 1'b1;
+      ready_q      <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      if (skid_valid_q) begin
+        main_first_q <= skid_first_q;
+        main_data_q  <= skid_data_q;
+      end else begin
+        main_first_q <= in_first;
+        main_data_q  <= in_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      skid_first_q <= in_first;
+      skid_data_q  <= in_data;
+    end
+  end
+
+  assign in_ready   = ready_q;
+  assign beat_valid = main_valid_q;
+  assign beat_first = main_first_q;
+  assign beat_data  = main_data_q;
+
+endmodule
