@@ -46,6 +46,13 @@ log_file: 'eqcheck.log'
 endef
 
 # ----------------------------------------------------------------------------
+# Open tools: pictures in OpenROAD, GDS merge in KLayout's Python module
+# ----------------------------------------------------------------------------
+
+PICTURE         = env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+STREAM          = $(or $(PYTHON_EXE),python3)
+
+# ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
 
