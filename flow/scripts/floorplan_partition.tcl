@@ -39,7 +39,16 @@ foreach inst [$block getInsts] {
 # Taps stand every tap_distance in each row, and an endcap at each row end.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+# The macros' M4 pins lie on tracks only where a macro's origin is a
+# multiple of the M4 pitch. The core edges, to which macros are flush, are
+# rows apart, so the row count is cut to a height on that grid as well.
+proc on_macro_grid {value} {
+    expr {abs(fmod($value / $::macro_grid + 0.5, 1.0) - 0.5) < 1e-6}
+}
 set rows       [expr {int(floor($core_height / $row_height))}]
+while {![on_macro_grid [expr {$rows * $row_height}]]} {
+    incr rows -1
+}
 set height     [expr {$rows * $row_height}]
 set width      [expr {($cell_area + $macro_area) / ($utilization * $height)}]
 set taps       [expr {$rows * (ceil($width / $tap_distance) + 2)}]
@@ -51,12 +60,18 @@ set width      [expr {$sites * $site_width}]
 # Outline
 # ----------------------------------------------------------------------------
 
+# The core's south edge is a whole number of rows from the die's, and on the
+# macro grid. The die's height is a multiple of the partition grid, so that
+# the pins stay on the top's tracks.
+set core_bottom [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+while {![on_macro_grid $core_bottom]} {
+    set core_bottom [expr {$core_bottom + $row_height}]
+}
 set core_left   $core_margin
-set core_bottom $core_margin
 set core_right  [expr {$core_left + $width}]
 set core_top    [expr {$core_bottom + $height}]
 set die_right   [expr {$core_right + $core_margin}]
-set die_top     [expr {$core_top + $core_margin}]
+set die_top     [expr {ceil(($core_top + $core_margin) / $partition_grid - 1e-6) * $partition_grid}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_right $die_top] \

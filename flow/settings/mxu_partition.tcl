@@ -11,6 +11,12 @@
 set core_height        64.0
 set utilization        0.53
 set core_margin        1.08
+
+# Macro origins stand on the M4 pitch, on which the macros' pins lie. The
+# partition's height is a multiple of both the M4 and the M6 pitch, since its
+# pins use both and it is placed on that grid at the top.
+set macro_grid         0.048
+set partition_grid     0.192
 set macro_gap          17.0
 set min_row_width      14.0
 set tap_distance       25.0
@@ -71,3 +77,26 @@ set max_chain_length   2000
 
 set place_density      0.62
 set place_margin       111
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Skew and slew bounds in ps at SS. A 60 ps slew at SS keeps the clock pins
+# well under sign-off's 60 ps at TT.
+set cts_max_skew       40
+set cts_max_slew       60
+set cts_margin         56
+
+# Hold inside the partition reads a few ps worse in flat timing of the tile
+# than in the partition alone, so the partition keeps 6 ps in hand.
+set hold_margin        6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's global routing capacity held back for the detailed
+# router, and the setup slack kept on route estimates.
+set route_adjustment   {M2-M3 0.3 M4-M6 0.2}
+set route_margin       20
