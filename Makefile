@@ -8,6 +8,17 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BUILD    := build
 TECH     := $(BUILD)/tech
 
+# Kit files read by the back end beyond the generated set-up
+RCX_RULES  := $(PLATFORM)/rcx_patterns.rules
+LAYER_MAP  := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS    = $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_*.gds)
+
+# Memories with no layout of their own stay empty cells in the GDS
+GDS_ALLOW_EMPTY := fake.*
+
+# Stage of the partition from which its views are written
+VIEW_STAGE ?= final
+
 export THREADS
 
 empty :=
@@ -73,6 +84,8 @@ $(BUILD)/$(1)/%: SDC := flow/constraints/$(1).func.sdc
 
 SDC_$(1) := flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc
 VIEWS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/views/$(b)_SS.lib)
+CORNER_VIEWS_$(1) := $$(VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_FF.lib)
+BLOCK_GDS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-place $(1)-views $(1)-checks
 $(1)-synth:     $(BUILD)/$(1)/reports/1_synth_timing.rpt
@@ -81,7 +94,7 @@ $(1)-pdn:       $(BUILD)/$(1)/2_2_pdn.odb
 $(1)-scan:      $(BUILD)/$(1)/2_3_scan.odb
 $(1)-gpl:       $(BUILD)/$(1)/3_1_gpl.odb
 $(1)-place:     $(BUILD)/$(1)/3_2_place.odb
-$(1)-views:     $(BUILD)/$(1)/views/$(1).lef
+$(1)-views:     $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib
 $(1)-checks:    $(BUILD)/$(1)/reports/checks_func.rpt $(BUILD)/$(1)/reports/checks_shift.rpt $(BUILD)/$(1)/reports/check_floorplan.rpt
 
 $(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) tools/synth.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
@@ -108,11 +121,56 @@ $(BUILD)/$(1)/3_1_gpl.odb: $(BUILD)/$(1)/2_3_scan.odb flow/scripts/global_place.
 $(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/place.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,3_2_place,$$^,$$@ $(BUILD)/$(1)/3_2_place.def,$$(LAYOUT) flow/scripts/place.tcl)
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/3_2_place.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
-	$$(call run_stage,views_SS,$$^,$$@ $(BUILD)/$(1)/views/$(1)_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=3_2_place $$(LAYOUT) flow/scripts/views.tcl)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
+	$$(call run_stage,views_SS,$$^,$$@ $(BUILD)/$(1)/views/$(1)_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $$(LAYOUT) flow/scripts/views.tcl)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/3_2_place.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
-	$$(call run_stage,views_$$*,$$^,$$@,env VIEW_CORNER=$$* VIEW_STAGE=3_2_place $$(LAYOUT) flow/scripts/views.tcl)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
+	$$(call run_stage,views_$$*,$$^,$$@,env VIEW_CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $$(LAYOUT) flow/scripts/views.tcl)
+
+# ----------------------------------------------------------------------------
+# Back end: clock tree, routing, fill, ECO, final views and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-fill $(1)-eco $(1)-final $(1)-gds
+$(1)-cts:       $(BUILD)/$(1)/4_1_cts.odb
+$(1)-grt:       $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route:     $(BUILD)/$(1)/5_2_route.odb
+$(1)-fill:      $(BUILD)/$(1)/5_3_fill.odb
+$(1)-eco:       $(BUILD)/$(1)/6_1_eco.odb
+$(1)-final:     $(BUILD)/$(1)/final.def
+$(1)-gds:       $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/final.png
+
+BACK_END_$(1) := $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(CORNER_VIEWS_$(1))
+
+$(BUILD)/$(1)/4_1_cts.odb: $(BUILD)/$(1)/3_2_place.odb flow/scripts/cts.tcl $$(BACK_END_$(1))
+	$$(call run_stage,4_1_cts,$$^,$$@ $(BUILD)/$(1)/4_1_cts.def,$$(LAYOUT) flow/scripts/cts.tcl)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_1_cts.odb flow/scripts/global_route.tcl $$(BACK_END_$(1))
+	$$(call run_stage,5_1_grt,$$^,$$@ $(BUILD)/$(1)/5_1_grt.def,$$(LAYOUT) flow/scripts/global_route.tcl)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb flow/scripts/detail_route.tcl $$(BACK_END_$(1))
+	$$(call run_stage,5_2_route,$$^,$$@ $(BUILD)/$(1)/5_2_route.def,$$(LAYOUT) flow/scripts/detail_route.tcl)
+
+$(BUILD)/$(1)/5_3_fill.odb: $(BUILD)/$(1)/5_2_route.odb flow/scripts/fill.tcl $$(BACK_END_$(1))
+	$$(call run_stage,5_3_fill,$$^,$$@ $(BUILD)/$(1)/5_3_fill.def,$$(LAYOUT) flow/scripts/fill.tcl)
+
+$(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/5_3_fill.odb flow/scripts/eco.tcl $(RCX_RULES) $$(BACK_END_$(1))
+	$$(call run_stage,6_1_eco,$$^,$$@ $(BUILD)/$(1)/6_1_eco.def,env RCX_RULES=$(RCX_RULES) $$(LAYOUT) flow/scripts/eco.tcl)
+
+FINAL_$(1) := $(foreach f,odb def v spef sdc,$(BUILD)/$(1)/final.$(f))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_1_eco.odb flow/scripts/final.tcl $(RCX_RULES) $$(BACK_END_$(1))
+	$$(call run_stage,final,$$^,$$(FINAL_$(1)),env RCX_RULES=$(RCX_RULES) $$(LAYOUT) flow/scripts/final.tcl)
+
+$(foreach f,def v spef sdc,$(BUILD)/$(1)/final.$(f)): $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/scripts/merge_gds.py $(TECH_FILES) $(LAYER_MAP) $$(BLOCK_GDS_$(1)) $$(VIEWS_$(1))
+	$$(call run_stage,gds,$$^,$$@,$$(STREAM) flow/scripts/merge_gds.py --top $(1) --def $(BUILD)/$(1)/final.def \
+	    --layer-map $(LAYER_MAP) --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) $$(BLOCK_LEFS) \
+	    --gds $$(BLOCK_GDS_$(1)) $$(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@)
+
+$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/final.def flow/scripts/picture.tcl $(TECH_FILES) $$(VIEWS_$(1))
+	$$(call run_stage,picture,$$^,$$@,env PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_PNG=$$@ $$(PICTURE) flow/scripts/picture.tcl)
 
 $(BUILD)/$(1)/reports/checks_%.rpt: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/checks.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,checks_$$*,$$^,$$@,env CHECK_MODE=$$* CHECK_STAGE=3_1_gpl $$(LAYOUT) flow/scripts/checks.tcl)
@@ -147,6 +205,25 @@ $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 # The slow model is written beside the abstract.
 $(BUILD)/mxu_partition/views/mxu_partition_SS.lib: $(BUILD)/mxu_partition/views/mxu_partition.lef
 	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the partition first since the top is built on its
+# views, then one whole sign-off run a level and the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+OWN_CHECKS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) mxu_partition-gds mxu_partition-views
+	$(MAKE) kampar_mxu-gds
+	@status=0; \
+	signoff run signoff/mxu_partition.toml || status=1; \
+	signoff run signoff/kampar_mxu.toml || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

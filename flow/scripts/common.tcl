@@ -15,13 +15,25 @@ source $flow_dir/settings/$level.tcl
 # Kit and checkpoints
 # ----------------------------------------------------------------------------
 
-proc read_kit {} {
+# One corner is read plainly. Several are defined as corners of one session,
+# each with the blocks' own view of that corner.
+proc read_kit {{corners SS}} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs $::env(BLOCK_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::libs(SS) $::macro_libs $::env(BLOCK_LIBS)] {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set views [lmap lib $::env(BLOCK_LIBS) { string map [list _SS.lib _$corner.lib] $lib }]
+        foreach lib [concat $::libs($corner) $::macro_libs $views] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
@@ -31,8 +43,8 @@ proc read_constraints {{mode func}} {
     set_dont_use $::dont_use
 }
 
-proc open_stage {stage} {
-    read_kit
+proc open_stage {stage {corners SS}} {
+    read_kit $corners
     read_db $::level_dir/$stage.odb
     read_constraints
 }
@@ -159,6 +171,7 @@ proc report_stage {stage} {
     puts $handle [format "%-24s %.1f" slvt_percent [expr {100.0 * [slvt_share]}]]
     puts $handle [format "%-24s %.1f" setup_wns_ps $slack]
     puts $handle [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+    puts $handle [format "%-24s %.1f" hold_wns_ps [worst_slack -min]]
     close $handle
     report_checks -path_delay max -group_path_count 20 -format end > $::report_dir/$stage.endpoints.rpt
     report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::report_dir/$stage.path.rpt

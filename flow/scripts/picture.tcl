@@ -9,9 +9,12 @@ foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-
-
-
-
-
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Display controls act only inside the viewer, which is started without a
+# window for the picture. The supply straps would hide the cells and wires.
+gui::show {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::fit
+    save_image -width 900 $::env(PICTURE_PNG)
+} false

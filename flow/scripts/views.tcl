@@ -45,9 +45,20 @@ set copy $view_dir/$level.func.without_drivers.sdc
 set handle [open $copy w]
 puts $handle [without_drivers $flow_dir/constraints/$level.func.sdc]
 close $handle
+
+# A routed stage comes with its extracted parasitics and a built clock tree,
+# whose mean arrival the port delays then count from.
+set spef $level_dir/$stage.spef
+if {[file exists $spef]} {
+    set ::clock_tree_built 1
+}
 read_sdc $copy
 source $::env(TECH_DIR)/rc.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views
