@@ -242,10 +242,10 @@ module mxu_column
     assign lane_maximum_m1d[k] = (exponent_low_m1d[k] >= 9'(exponent_high_m1d[k]))
                                ? exponent_low_m1d[k] : 9'(exponent_high_m1d[k]);
 
-    // High sums stay below 64, so bit 8 of the lane maximum is bit 8 of the
-    // low sum and is stored once
+    // High sums stay below 64, so bits 8 to 6 of the lane maximum are those
+    // of the low sum and are stored once
     always_comb begin
-      assert (lane_maximum_m1d[k][8] == exponent_low_m1d[k][8]);
+      assert ((|(lane_maximum_m1d[k][8:6] ^ exponent_low_m1d[k][8:6])) !== 1'b1);
     end
 
     assign negative_m1d[2*k]   = a_sign_low ^ b_sign_low;
@@ -264,7 +264,7 @@ module mxu_column
   logic [15:5] product_carry_m1 [4];
   logic [8:0]  exponent_low_m1  [4];
   logic [5:0]  exponent_high_m1 [4];
-  logic [7:0]  lane_maximum_m1  [4];
+  logic [5:0]  lane_maximum_m1  [4];
   logic [7:0]  negative_m1;
   logic        nan_m1;
   logic        positive_infinite_m1;
@@ -282,7 +282,7 @@ module mxu_column
     exponent_low_m1      <= exponent_low_m1d;
     exponent_high_m1     <= exponent_high_m1d;
     for (int k = 0; k < 4; k++) begin
-      lane_maximum_m1[k] <= lane_maximum_m1d[k][7:0];
+      lane_maximum_m1[k] <= lane_maximum_m1d[k][5:0];
     end
     negative_m1          <= negative_m1d;
     nan_m1               <= |lane_nan;
@@ -304,7 +304,7 @@ module mxu_column
   logic [8:0] maximum;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane_maximum
-    assign lane_maximum[k] = {exponent_low_m1[k][8], lane_maximum_m1[k]};
+    assign lane_maximum[k] = {exponent_low_m1[k][8:6], lane_maximum_m1[k]};
   end
 
   mxu_exponent_maximum #(.INPUTS(4), .WIDTH(9)) u_maximum (
@@ -416,7 +416,8 @@ module mxu_column
     );
 
     always_comb begin
-      assert (first_sum[i][27:25] == {3{first_sum[i][24]}} && first_carry[i][27:26] == {2{first_carry[i][25]}});
+      assert ((|(first_sum[i][27:25] ^ {3{first_sum[i][24]}}) | |(first_carry[i][27:26] ^ {2{first_carry[i][25]}}))
+              !== 1'b1);
     end
   end
 

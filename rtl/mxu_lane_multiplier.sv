@@ -99,9 +99,10 @@ module mxu_lane_multiplier (
   );
 
   // The array never reaches sum bit 15 or carry bits 4 to 0, so they are not
-  // passed on to the stage register
+  // passed on to the stage register. The check passes unknown bits, which an
+  // idle stage holds in a four-state simulation.
   always_comb begin
-    assert (final_sum[15] == 1'b0 && final_carry[4:0] == 5'd0);
+    assert ((final_sum[15] | (|final_carry[4:0])) !== 1'b1);
   end
 
   assign sum   = final_sum[14:0];
