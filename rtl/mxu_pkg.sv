@@ -25,7 +25,7 @@ package mxu_pkg;
 
   // Cycles from the cycle in which a row is at the partition's iss_* pins to
   // the cycle in which its result is at res_*. Set by the column pipeline.
-  localparam int COLUMN_LATENCY    = 12;
+  localparam int COLUMN_LATENCY    = 10;
   localparam int PARTITION_LATENCY = COLUMN_LATENCY + 2;
 
   // Operand formats
