@@ -48,6 +48,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -quiet *u_icg]
 
+# The estimate leaves out the 5 % derate of the constraints unless told, and
+# then stops short of the margin.
+set_layout_estimate -figures {derate 0.05}
+
 # Aim past the clock by the stage margin that placement will spend.
 set margin $::env(SYNTH_MARGIN)
 set_clock_uncertainty -setup [expr {30 + $margin}] [get_clocks clk]
