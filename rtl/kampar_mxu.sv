@@ -82,8 +82,8 @@ module kampar_mxu
   logic [3:0] head_code;
   logic [1:0] head_a_format;
   logic [1:0] head_b_format;
-  logic [7:0] head_rows;
-  logic [7:0] head_chunks;
+  logic [7:0] head_last_row;
+  logic [7:0] head_last_pass;
   logic [6:0] head_acc_base;
   logic       head_a_bank;
   logic [7:0] head_a_base;
@@ -118,8 +118,8 @@ module kampar_mxu
     .head_code        (head_code),
     .head_a_format    (head_a_format),
     .head_b_format    (head_b_format),
-    .head_rows        (head_rows),
-    .head_chunks      (head_chunks),
+    .head_last_row    (head_last_row),
+    .head_last_pass   (head_last_pass),
     .head_acc_base    (head_acc_base),
     .head_a_bank      (head_a_bank),
     .head_a_base      (head_a_base),
@@ -206,8 +206,8 @@ module kampar_mxu
     .head_code      (head_code),
     .head_a_format  (head_a_format),
     .head_b_format  (head_b_format),
-    .head_rows      (head_rows),
-    .head_chunks    (head_chunks),
+    .head_last_row  (head_last_row),
+    .head_last_pass (head_last_pass),
     .head_acc_base  (head_acc_base),
     .head_a_bank    (head_a_bank),
     .head_a_base    (head_a_base),

@@ -29,8 +29,8 @@ module mxu_decoder
   output logic [3:0]   head_code,
   output logic [1:0]   head_a_format,
   output logic [1:0]   head_b_format,
-  output logic [7:0]   head_rows,
-  output logic [7:0]   head_chunks,
+  output logic [7:0]   head_last_row,
+  output logic [7:0]   head_last_pass,
   output logic [6:0]   head_acc_base,
   output logic         head_a_bank,
   output logic [7:0]   head_a_base,
@@ -50,8 +50,8 @@ module mxu_decoder
     logic [3:0] code;
     logic [1:0] a_format;
     logic [1:0] b_format;
-    logic [7:0] rows;
-    logic [7:0] chunks;
+    logic [7:0] last_row;
+    logic [7:0] last_pass;
     logic [6:0] acc_base;
     logic       a_bank;
     logic [7:0] a_base;
@@ -147,27 +147,30 @@ module mxu_decoder
     endcase
   end
 
-  // LAUNCH span checks, in the order of their error codes
+  // LAUNCH span checks, in the order of their error codes. The result is
+  // registered to keep the multiplier off the queue write, so a LAUNCH waits
+  // one cycle after a CONFIG write for the check to catch up.
   logic [8:0]  acc_end;
   logic [15:0] a_words;
   logic [16:0] a_end;
   logic [11:0] b_end;
   logic [3:0]  launch_code;
+  logic        config_written_q;
 
   assign acc_end = {2'b00, acc_base_q} + {1'b0, rows_q};
   assign a_words = rows_q * chunks_q;
   assign a_end   = {9'd0, a_base_q} + {1'b0, a_words};
   assign b_end   = {4'd0, b_base_q} + 12'(chunks_q * COLUMNS);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (acc_end > 9'd128) begin
-      launch_code = ERR_ACC_SPAN;
+      launch_code <= ERR_ACC_SPAN;
     end else if (a_end > 17'd256) begin
-      launch_code = ERR_A_SPAN;
+      launch_code <= ERR_A_SPAN;
     end else if (b_end > 12'd256) begin
-      launch_code = ERR_B_SPAN;
+      launch_code <= ERR_B_SPAN;
     end else begin
-      launch_code = ERR_NONE;
+      launch_code <= ERR_NONE;
     end
   end
 
@@ -238,6 +241,7 @@ module mxu_decoder
   // job is already waiting when the new head's first row carries its preload.
   assign header_stall = (is_load_a && a_bank_busy[bank])
                      || (is_load_b && b_bank_busy[bank])
+                     || (is_launch && config_written_q)
                      || ((is_launch || is_status) && queue_full && !pop);
   assign payload_ready = load_to_b_q ? b_load_ready : a_load_ready;
 
@@ -369,6 +373,14 @@ module mxu_decoder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      config_written_q <= 1'b0;
+    end else begin
+      config_written_q <= config_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       a_format_q <= FMT_BF16;
       b_format_q <= FMT_BF16;
       rows_q     <= 8'd8;
@@ -422,8 +434,8 @@ module mxu_decoder
     new_entry.code     = pending_code;
     new_entry.a_format = a_format_q;
     new_entry.b_format = b_format_q;
-    new_entry.rows     = rows_q;
-    new_entry.chunks   = chunks_q;
+    new_entry.last_row  = rows_q - 8'd1;
+    new_entry.last_pass = chunks_q - 8'd1;
     new_entry.acc_base = acc_base_q;
     new_entry.a_bank   = a_bank_q;
     new_entry.a_base   = a_base_q;
@@ -468,8 +480,8 @@ module mxu_decoder
   assign head_code     = head_q.code;
   assign head_a_format = head_q.a_format;
   assign head_b_format = head_q.b_format;
-  assign head_rows     = head_q.rows;
-  assign head_chunks   = head_q.chunks;
+  assign head_last_row  = head_q.last_row;
+  assign head_last_pass = head_q.last_pass;
   assign head_acc_base = head_q.acc_base;
   assign head_a_bank   = head_q.a_bank;
   assign head_a_base   = head_q.a_base;

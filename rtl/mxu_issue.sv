@@ -14,8 +14,8 @@ module mxu_issue
   input  logic [3:0]         head_code,
   input  logic [1:0]         head_a_format,
   input  logic [1:0]         head_b_format,
-  input  logic [7:0]         head_rows,
-  input  logic [7:0]         head_chunks,
+  input  logic [7:0]         head_last_row,
+  input  logic [7:0]         head_last_pass,
   input  logic [6:0]         head_acc_base,
   input  logic               head_a_bank,
   input  logic [7:0]         head_a_base,
@@ -95,9 +95,9 @@ module mxu_issue
   assign row_a_address = started_q ? a_address_q : head_a_base;
   assign pass_b_base   = started_q ? b_next_q : head_b_base + 8'(COLUMNS);
   assign first_row     = row_q == 8'd0;
-  assign last_row      = row_q == head_rows - 8'd1;
+  assign last_row      = row_q == head_last_row;
   assign first_pass    = pass_q == 8'd0;
-  assign last_pass     = pass_q == head_chunks - 8'd1;
+  assign last_pass     = pass_q == head_last_pass;
   assign head_job      = head_valid && !head_status;
   assign wait_job      = wait_valid && !wait_status;
   assign drain_row     = head_drain && last_pass;
@@ -106,7 +106,8 @@ module mxu_issue
   // Issue conditions
   // ---------------------------------------------------------------------------
 
-  logic [ACC_LOOP-1:0] recent_match;
+  logic [ACC_LOOP-1:0] started_match;
+  logic [ACC_LOOP-1:0] fresh_match;
   logic                interlock;
   logic                hold_done;
   logic                gap_done;
@@ -115,14 +116,17 @@ module mxu_issue
   logic                row_fire;
   logic                status_fire;
 
-  // A row waits while its accumulator row is still inside the read-to-write loop
+  // A row waits while its accumulator row is still inside the read-to-write
+  // loop. Both candidates are compared so that the choice comes last, off the
+  // path from the history registers.
   always_comb begin
     for (int i = 0; i < ACC_LOOP; i++) begin
-      recent_match[i] = recent_valid_q[i] && recent_row_q[i] == row_acc_row;
+      started_match[i] = recent_valid_q[i] && recent_row_q[i] == acc_row_q;
+      fresh_match[i]   = recent_valid_q[i] && recent_row_q[i] == head_acc_base;
     end
   end
 
-  assign interlock    = |recent_match;
+  assign interlock    = started_q ? |started_match : |fresh_match;
   assign hold_done    = hold_q == '0;
   assign gap_done     = gap_q == '0;
   assign swap_ready   = !first_row || (head_loaded_q && hold_done);
@@ -308,12 +312,12 @@ module mxu_issue
     end
   end
 
+  // The row payload only changes with the head or an issued row, so it is
+  // loaded every cycle to keep row_fire off these enables.
   always_ff @(posedge clk) begin
-    if (row_fire) begin
-      i0_a_format_q <= head_a_format;
-      i0_b_format_q <= head_b_format;
-      i0_acc_row_q  <= row_acc_row;
-    end
+    i0_a_format_q <= head_a_format;
+    i0_b_format_q <= head_b_format;
+    i0_acc_row_q  <= row_acc_row;
     if (bload) begin
       i0_bbank_q <= bload_bank;
       i0_baddr_q <= bload_base;

@@ -40,8 +40,8 @@ module top_control_tb;
   logic [3:0]   head_code;
   logic [1:0]   head_a_format;
   logic [1:0]   head_b_format;
-  logic [7:0]   head_rows;
-  logic [7:0]   head_chunks;
+  logic [7:0]   head_last_row;
+  logic [7:0]   head_last_pass;
   logic [6:0]   head_acc_base;
   logic         head_a_bank;
   logic [7:0]   head_a_base;
@@ -116,8 +116,8 @@ module top_control_tb;
     .head_code        (head_code),
     .head_a_format    (head_a_format),
     .head_b_format    (head_b_format),
-    .head_rows        (head_rows),
-    .head_chunks      (head_chunks),
+    .head_last_row    (head_last_row),
+    .head_last_pass   (head_last_pass),
     .head_acc_base    (head_acc_base),
     .head_a_bank      (head_a_bank),
     .head_a_base      (head_a_base),
@@ -170,8 +170,8 @@ module top_control_tb;
     .head_code      (head_code),
     .head_a_format  (head_a_format),
     .head_b_format  (head_b_format),
-    .head_rows      (head_rows),
-    .head_chunks    (head_chunks),
+    .head_last_row  (head_last_row),
+    .head_last_pass (head_last_pass),
     .head_acc_base  (head_acc_base),
     .head_a_bank    (head_a_bank),
     .head_a_base    (head_a_base),
@@ -352,7 +352,7 @@ module top_control_tb;
   // ===========================================================================
 
   // Cycles from a LAUNCH handshake to its preload at the broadcast registers
-  localparam int PRELOAD_DELAY = 4;
+  localparam int PRELOAD_DELAY = 5;
 
   int  cycle;
   int  egress_rate = 100;
