@@ -28,11 +28,31 @@ lassign [macro_size [lindex $partitions 0]] part_width part_height
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 lassign [macro_size [lindex $fifos 0]] fifo_width fifo_height
 
-set pocket      [on_grid [expr {$bank_height + $pocket_margin}] $row_height]
-set core_width  [on_grid [expr {2 * $part_width + $channel}] $site_width]
-set core_height [on_grid [expr {$pocket + 2 * $part_height + $channel}] $row_height]
+# Each partition stands on the partition grid, so that its M4 and M6 pins
+# meet the top's tracks, and the two of a column are one channel apart. The
+# core's edges, to which the memories are flush, are whole rows from the die
+# edge and on the M4 pin grid of the memories.
+set core_grid   $row_height
+while {abs(fmod($core_grid / $macro_grid + 0.5, 1.0) - 0.5) > 1e-6} {
+    set core_grid [expr {$core_grid + $row_height}]
+}
 set core_left   $edge_gap
-set core_bottom $edge_gap
+set core_bottom [on_grid $edge_gap $core_grid]
+set south_east  [on_grid $core_bottom $partition_grid]
+set south_west  [on_grid [expr {$core_bottom + $bank_height + $pocket_margin}] $partition_grid]
+set north_east  [expr {$south_east + $part_height + $channel}]
+set north_west  [expr {$south_west + $part_height + $channel}]
+set pocket      [expr {$south_west - $core_bottom}]
+set core_width  [on_grid [expr {2 * $part_width + $channel}] $site_width]
+set core_height [on_grid [expr {$north_west + $part_height - $core_bottom}] $row_height]
+
+# The FIFO memories are 28 um tall, no multiple of the M4 pitch, so flush
+# with a core edge on that grid their pins would miss the tracks. They are
+# mirrored instead, and the north core edge is raised by whole rows until it
+# lies half an M4 pitch off the grid, where the mirrored pins meet the tracks.
+while {abs(fmod(($core_bottom + $core_height) / $macro_grid, 1.0) - 0.5) > 1e-6} {
+    set core_height [expr {$core_height + $row_height}]
+}
 set core_right  [expr {$core_left + $core_width}]
 set core_top    [expr {$core_bottom + $core_height}]
 set die_right   [expr {$core_right + $edge_gap}]
@@ -49,10 +69,10 @@ source $tracks_tcl
 
 set east_x [expr {$core_right - $part_width}]
 set places [dict create \
-    {north west} [list $core_left [expr {$core_top - $part_height}]] \
-    {south west} [list $core_left [expr {$core_bottom + $pocket}]] \
-    {north east} [list $east_x [expr {$core_bottom + $part_height + $channel}]] \
-    {south east} [list $east_x $core_bottom]]
+    {north west} [list $core_left $north_west] \
+    {south west} [list $core_left $south_west] \
+    {north east} [list $east_x $north_east] \
+    {south east} [list $east_x $south_east]]
 
 foreach inst $partitions {
     if {![regexp {(\d+)$} [$inst getName] -> index] || ![dict exists $partition_places $index]} {

@@ -11,6 +11,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # Repair
 # ----------------------------------------------------------------------------
 
+# Every input gets a buffer of its own, since sign-off wants one at each
+# port that switches and some inputs meet gates ahead of their registers.
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -8,7 +8,7 @@
 
 # The outline follows from the partition's abstract: two columns of two
 # partitions, the east column one pocket lower, with channels between them.
-set channel            11.88
+set channel            11.712
 set edge_gap           2.16
 set pocket_margin      2.0
 set keep_out           30.0
@@ -16,6 +16,12 @@ set macro_gap          17.0
 set macro_halo         1.0
 set min_row_width      5.0
 set tap_distance       25.0
+
+# Memory origins stand on the M4 pitch, on which their pins lie, and
+# partition origins on a multiple of the M4 and M6 pitches, which their pins
+# use. The channel is a multiple of the partition grid too.
+set macro_grid         0.048
+set partition_grid     0.192
 
 # Partitions by instance index: corner and orientation. The east column is
 # mirrored so that every pin edge faces the central channel.
@@ -27,8 +33,9 @@ set partition_places {
 }
 
 # A banks face the south-west pocket's logic to the east; the FIFO macros
-# face the collector to the west.
-set macro_orient       {fakeram_256x64 MY fakeregfile_64x64 R0 mxu_partition {R0 MY}}
+# face the collector to the west, mirrored north to south so that their pins
+# meet the M4 tracks.
+set macro_orient       {fakeram_256x64 MY fakeregfile_64x64 MX mxu_partition {R0 MY}}
 
 # Ingress, clock, reset and scan on the south edge below the south-west pocket
 # and the channel; egress on the north edge above the channel and the
@@ -85,3 +92,19 @@ set max_chain_length   2000
 
 set place_density      0.55
 set place_margin       111
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_max_skew       40
+set cts_max_slew       60
+set cts_margin         56
+set hold_margin        2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment   {M2-M3 0.3 M4-M7 0.2}
+set route_margin       20
