@@ -46,14 +46,18 @@ module kampar_mxu
   logic         beat_ready;
   logic         beat_first;
   logic [127:0] beat_data;
+  logic         ports_open;
 
-  // Gating with rst_q0 closes both ports from the first edge that samples reset
-  assign in_ready = ingress_ready && rst_q0;
+  // Both ports close from the first edge that samples reset. rst_q1 keeps them
+  // closed for the edge after a one-cycle reset, at which the port registers
+  // still hold their values from before it.
+  assign ports_open = rst_q0 && rst_q1;
+  assign in_ready   = ingress_ready && ports_open;
 
   mxu_ingress u_ingress (
     .clk        (clk),
     .rst_n      (rst_q1),
-    .in_valid   (in_valid && rst_q0),
+    .in_valid   (in_valid && ports_open),
     .in_ready   (ingress_ready),
     .in_first   (in_first),
     .in_data    (in_data),
@@ -359,7 +363,7 @@ module kampar_mxu
 
   logic egress_valid;
 
-  assign out_valid = egress_valid && rst_q0;
+  assign out_valid = egress_valid && ports_open;
 
   mxu_egress u_egress (
     .clk           (clk),
@@ -372,7 +376,7 @@ module kampar_mxu
     .status_code   (status_code),
     .credit_return (credit_return),
     .out_valid     (egress_valid),
-    .out_ready     (out_ready && rst_q0),
+    .out_ready     (out_ready && ports_open),
     .out_last      (out_last),
     .out_data      (out_data)
   );
