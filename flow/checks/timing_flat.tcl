@@ -33,8 +33,10 @@ link_design -hier $::env(FLAT_TOP)
 # ----------------------------------------------------------------------------
 
 # Linking gives each copy of a block a module of its own, named after the
-# instance, so copies are found by either name.
+# instance, so copies are found by either name. A warning while a file is
+# read means that it does not match its netlist.
 proc read_parasitics {} {
+    utl::redirectStringBegin
     read_spef $::env(FLAT_TOP_SPEF)
     foreach {master spef} $::env(FLAT_BLOCK_SPEFS) {
         foreach cell [get_cells -filter "is_hierarchical == 1" *] {
@@ -44,6 +46,8 @@ proc read_parasitics {} {
             }
         }
     }
+    set text [utl::redirectStringEnd]
+    set ::spef_warnings [lsearch -all -inline -regexp [split $text "\n"] {(?i)warning|error}]
 }
 
 # The constraints take the mean clock arrival from the parasitics, and their
@@ -108,20 +112,26 @@ set rows [list \
     setup_tns_ps     [total_negative_slack -max] \
     hold_wns_ps      [worst_slack -min] \
     hold_tns_ps      [total_negative_slack -min] \
-    unannotated_nets [llength $unannotated]]
+    unannotated_nets [llength $unannotated] \
+    spef_warnings    [llength $spef_warnings]]
 
 set failed 0
 set handle [open $report w]
 foreach {name value} $rows {
-    set bad [expr {$name eq "unannotated_nets" ? $value > 0 : $value < 0}]
-    set limit [expr {$name eq "unannotated_nets" ? "0" : ">= 0"}]
-    puts $handle [format "%-8s %-18s %10.1f %8s  %s" $run $name $value $limit [expr {$bad ? "FAIL" : "pass"}]]
+    set timed [string match *_ps $name]
+    set bad [expr {$timed ? $value < 0 : $value > 0}]
+    set limit [expr {$timed ? ">= 0" : "0"}]
+    set shown [expr {$timed ? [format %.1f $value] : $value}]
+    puts $handle [format "%-8s %-18s %10s %8s  %s" $run $name $shown $limit [expr {$bad ? "FAIL" : "pass"}]]
     incr failed $bad
 }
 close $handle
 
 foreach name [lrange $unannotated 0 9] {
     puts "unannotated: $name"
+}
+foreach line [lrange $spef_warnings 0 9] {
+    puts $line
 }
 if {$failed} {
     error "timing_flat: $run fails, see $report and $paths"
