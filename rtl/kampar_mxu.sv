@@ -168,6 +168,7 @@ module kampar_mxu
   mxu_b_loader u_b_loader (
     .clk            (clk),
     .rst_n          (rst_q1),
+    .scan_en        (scan_en),
     .load_valid     (b_load_valid),
     .load_ready     (b_load_ready),
     .load_partition (b_load_partition),

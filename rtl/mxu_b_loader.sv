@@ -7,6 +7,7 @@ module mxu_b_loader
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  load_valid,
   output logic                  load_ready,
@@ -46,6 +47,7 @@ module mxu_b_loader
   logic                  bank_q;
   logic [7:0]            address_q;
   logic [63:0]           data_q;
+  logic                  word_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,12 +59,18 @@ module mxu_b_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      bank_q    <= load_bank;
-      address_q <= load_address + {7'd0, upper_q};
-      data_q    <= upper_q ? load_data[127:64] : load_data[63:0];
-    end
+  // Word registers are clocked only while a load runs
+  mxu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    bank_q    <= load_bank;
+    address_q <= load_address + {7'd0, upper_q};
+    data_q    <= upper_q ? load_data[127:64] : load_data[63:0];
   end
 
   assign bwr_valid = valid_q;

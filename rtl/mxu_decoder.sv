@@ -81,16 +81,16 @@ module mxu_decoder
   assign start     = beat_data[31:24];
   assign value     = beat_data[63:32];
 
-  logic is_config;
-  logic is_load_a;
-  logic is_load_b;
-  logic is_launch;
-  logic is_status;
-  logic is_load;
-  logic opcode_known;
-  logic length_ok;
+  logic       is_config;
+  logic       is_load_a;
+  logic       is_load_b;
+  logic       is_launch;
+  logic       is_status;
+  logic       is_load;
+  logic       opcode_known;
+  logic       length_ok;
   logic [9:0] load_end;
-  logic load_span_ok;
+  logic       load_span_ok;
 
   assign is_config    = opcode == OP_CONFIG;
   assign is_load_a    = opcode == OP_LOAD_A;
@@ -154,7 +154,7 @@ module mxu_decoder
   logic [15:0] a_words;
   logic [16:0] a_end;
   logic [11:0] b_end;
-  logic [3:0]  launch_code;
+  logic [3:0]  launch_code_q;
   logic        config_written_q;
 
   assign acc_end = {2'b00, acc_base_q} + {1'b0, rows_q};
@@ -164,13 +164,13 @@ module mxu_decoder
 
   always_ff @(posedge clk) begin
     if (acc_end > 9'd128) begin
-      launch_code <= ERR_ACC_SPAN;
+      launch_code_q <= ERR_ACC_SPAN;
     end else if (a_end > 17'd256) begin
-      launch_code <= ERR_A_SPAN;
+      launch_code_q <= ERR_A_SPAN;
     end else if (b_end > 12'd256) begin
-      launch_code <= ERR_B_SPAN;
+      launch_code_q <= ERR_B_SPAN;
     end else begin
-      launch_code <= ERR_NONE;
+      launch_code_q <= ERR_NONE;
     end
   end
 
@@ -190,7 +190,7 @@ module mxu_decoder
     end else if (is_load && !load_span_ok) begin
       header_code = ERR_LOAD_SPAN;
     end else if (is_launch) begin
-      header_code = launch_code;
+      header_code = launch_code_q;
     end else begin
       header_code = ERR_NONE;
     end
@@ -239,10 +239,10 @@ module mxu_decoder
   // Loads wait for their bank, LAUNCH and STATUS for a queue entry. An entry
   // freed by this cycle's pop is refilled on the same edge, so that the next
   // job is already waiting when the new head's first row carries its preload.
-  assign header_stall = (is_load_a && a_bank_busy[bank])
-                     || (is_load_b && b_bank_busy[bank])
-                     || (is_launch && config_written_q)
-                     || ((is_launch || is_status) && queue_full && !pop);
+  assign header_stall  = (is_load_a && a_bank_busy[bank])
+                      || (is_load_b && b_bank_busy[bank])
+                      || (is_launch && config_written_q)
+                      || ((is_launch || is_status) && queue_full && !pop);
   assign payload_ready = load_to_b_q ? b_load_ready : a_load_ready;
 
   always_comb begin
@@ -285,7 +285,7 @@ module mxu_decoder
 
   assign config_accept = header_fire && is_config && length_ok && config_code == ERR_NONE;
   assign load_accept   = header_fire && is_load && length_ok && load_span_ok;
-  assign launch_accept = header_fire && is_launch && length_ok && launch_code == ERR_NONE;
+  assign launch_accept = header_fire && is_launch && length_ok && launch_code_q == ERR_NONE;
   assign status_accept = header_fire && is_status && length_ok;
   assign push          = launch_accept || status_accept;
 

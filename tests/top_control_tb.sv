@@ -149,6 +149,7 @@ module top_control_tb;
   mxu_b_loader u_b_loader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .load_valid     (b_load_valid),
     .load_ready     (b_load_ready),
     .load_partition (b_load_partition),
