@@ -22,22 +22,27 @@ module mxu_a_staging (
   // Write gearbox
   // ---------------------------------------------------------------------------
 
-  // The beat is held upstream for two cycles: low word first, then high word
+  // The beat is held upstream for two cycles: low word first, then high word.
+  // The half flag is kept twice, one copy for the word select and one for the
+  // handshake, so that the decoder does not wait on the select's fanout.
   logic        upper_q;
+  logic        upper_select_q;
   logic [63:0] write_word;
   logic [7:0]  write_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upper_q <= 1'b0;
+      upper_q        <= 1'b0;
+      upper_select_q <= 1'b0;
     end else if (load_valid) begin
-      upper_q <= !upper_q;
+      upper_q        <= !upper_q;
+      upper_select_q <= !upper_select_q;
     end
   end
 
   assign load_ready    = upper_q;
-  assign write_word    = upper_q ? load_data[127:64] : load_data[63:0];
-  assign write_address = load_address + {7'd0, upper_q};
+  assign write_word    = upper_select_q ? load_data[127:64] : load_data[63:0];
+  assign write_address = load_address + {7'd0, upper_select_q};
 
   // ---------------------------------------------------------------------------
   // Banks
@@ -66,7 +71,9 @@ module mxu_a_staging (
   end
 
   always_ff @(posedge clk) begin
-    if (read_enable) begin
+    if (!rst_n) begin
+      read_bank_q <= 1'b0;
+    end else if (read_enable) begin
       read_bank_q <= read_bank;
     end
   end

@@ -26,14 +26,19 @@ module mxu_b_loader
   // Write gearbox
   // ---------------------------------------------------------------------------
 
-  // The beat is held upstream for two cycles: low word first, then high word
+  // The beat is held upstream for two cycles: low word first, then high word.
+  // The half flag is kept twice, one copy for the word select and one for the
+  // handshake, so that the decoder does not wait on the select's fanout.
   logic upper_q;
+  logic upper_select_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upper_q <= 1'b0;
+      upper_q        <= 1'b0;
+      upper_select_q <= 1'b0;
     end else if (load_valid) begin
-      upper_q <= !upper_q;
+      upper_q        <= !upper_q;
+      upper_select_q <= !upper_select_q;
     end
   end
 
@@ -69,8 +74,8 @@ module mxu_b_loader
 
   always_ff @(posedge word_clock) begin
     bank_q    <= load_bank;
-    address_q <= load_address + {7'd0, upper_q};
-    data_q    <= upper_q ? load_data[127:64] : load_data[63:0];
+    address_q <= load_address + {7'd0, upper_select_q};
+    data_q    <= upper_select_q ? load_data[127:64] : load_data[63:0];
   end
 
   assign bwr_valid = valid_q;
