@@ -364,6 +364,7 @@ module top_control_tb;
   int  first_row_cycle;
   int  last_row_cycle;
   int  rows_seen;
+  int  tokens_seen;
   int  last_row_token_cycle;
   bit  handshake_q;
 
@@ -520,6 +521,7 @@ module top_control_tb;
       return;
     end
     expected = expected_tokens.pop_front();
+    tokens_seen++;
     if (status_valid !== expected.status) begin
       fail($sformatf("cycle %0d: got a %s token, expected a %s token", cycle,
                      status_valid ? "status" : "row", expected.status ? "status" : "row"));
@@ -1270,8 +1272,12 @@ module top_control_tb;
 
   // Random packets, legal and not, against the reference model
   task automatic test_random(int packets);
+    int jobs_before;
+    int tokens_before;
     begin_test($sformatf("random traffic, %0d packets", packets));
-    egress_rate = 60;
+    jobs_before   = job_count;
+    tokens_before = tokens_seen;
+    egress_rate   = 60;
     load_a(0, 0, 128);
     load_a(1, 0, 128);
     for (int i = 0; i < packets; i++) begin
@@ -1297,6 +1303,8 @@ module top_control_tb;
       end
     end
     status();
+    drain_all();
+    $display("  %0d jobs accepted, %0d egress tokens", job_count - jobs_before, tokens_seen - tokens_before);
     end_test();
     egress_rate = 100;
   endtask
