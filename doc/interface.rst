@@ -179,7 +179,8 @@ or a payload beat that arrives after its packet is complete, the decoder
 discards every beat up to the next header. Discarded beats set no further
 error. When a header arrives before its predecessor's n payload beats, error
 LENGTH is set, the words already written stay written, and the new header is
-decoded as usual.
+decoded as usual. When that header is a STATUS, the LENGTH error is recorded
+first, so the STATUS reports it.
 
 A STATUS packet enters the job queue like a LAUNCH, and the decoder copies
 the error code into it and clears the code in the same cycle. The status beat
@@ -238,7 +239,10 @@ their outcome.
 
 A job that is queued behind a running job starts its first row in the cycle
 after the running job's last row, unless its accumulator rows overlap or a
-drain pass waits for egress space. Issue never reorders jobs.
+drain pass waits for egress space. A job that enters the queue after the
+last pass of the running job has started, or while the tile is idle, waits
+until 8 cycles after its B words were requested, because its first pass must
+find them in the columns. Issue never reorders jobs.
 
 7 Reset
 =======
@@ -267,5 +271,6 @@ is high is accepted.
 The tile issues one row per cycle, so it performs ``16 * COLUMNS`` BF16 or
 ``32 * COLUMNS`` FP8 multiply-adds per cycle while rows issue back to back.
 A load beat takes two cycles to write, so ``in_ready`` is high at most every
-other cycle during a load. A drain pass issues one row every ``COLUMNS``
+other cycle during a load. ``in_ready`` is also low for one cycle after a
+CONFIG, so that a LAUNCH copies the register that the CONFIG wrote. A drain pass issues one row every ``COLUMNS``
 cycles, so the egress is kept busy when ``out_ready`` is high.
