@@ -76,6 +76,29 @@ foreach lef $macro_lefs {
     set_timing_derate -late  1.10 -cell_check [get_lib_cells */$master]
 }
 
+# The tile's port budgets count from the mean clock arrival at its own
+# registers, as in the top's sign-off, where the partitions are macros. Read
+# flat, the constraints would take the partitions' registers into that mean,
+# so the port delays are set again from the top register nearest to it.
+if {$::clock_tree_built} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[string match */* [get_full_name [$pin instance]]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e20} { lappend arrivals [list $pin $arrival] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+        list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+    }]] 0 1]
+    set outside [list -clock clk -reference_pin $nearest]
+    set_input_delay  {*}$outside -max $::input_budget  [all_inputs -no_clocks]
+    set_input_delay  {*}$outside -min 0                [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max $::output_budget [all_outputs]
+    set_output_delay {*}$outside -min 0                [all_outputs]
+    puts [format "ports: mean clock arrival of the top's registers %.1f ps, from %s" $mean [get_full_name $nearest]]
+}
+
 read_parasitics
 
 # ----------------------------------------------------------------------------
