@@ -210,6 +210,19 @@ $(BUILD)/mxu_partition/views/mxu_partition_SS.lib: $(BUILD)/mxu_partition/views/
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Feed points of the tile's drop analysis, from its routed M9 straps. The
+# file is committed and written again whenever the layout changes.
+.PHONY: kampar_mxu-sources
+kampar_mxu-sources: signoff/kampar_mxu.sources.toml
+
+signoff/kampar_mxu.sources.toml: LEVEL := kampar_mxu
+signoff/kampar_mxu.sources.toml: DIR := $(BUILD)/kampar_mxu
+signoff/kampar_mxu.sources.toml: BLOCKS := $(BLOCKS_kampar_mxu)
+signoff/kampar_mxu.sources.toml: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
+signoff/kampar_mxu.sources.toml: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
+signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
+	$(call run_stage,sources,$^,$@,env SOURCES_OUT=$@ $(LAYOUT) flow/scripts/bump_sources.tcl)
+
 # Both levels to GDS, the partition first since the top is built on its
 # views, then one whole sign-off run a level and the project's own checks.
 # Every step runs, and the target fails if any of them failed.
@@ -218,7 +231,7 @@ OWN_CHECKS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views
-	$(MAKE) kampar_mxu-gds
+	$(MAKE) kampar_mxu-gds kampar_mxu-sources
 	@status=0; \
 	signoff run signoff/mxu_partition.toml || status=1; \
 	signoff run signoff/kampar_mxu.toml || status=1; \

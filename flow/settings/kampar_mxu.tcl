@@ -108,3 +108,14 @@ set hold_margin        2
 
 set route_adjustment   {M2-M3 0.3 M4-M7 0.2}
 set route_margin       20
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# Each rail's bumps stand 50 um apart over its own M9 straps, the VSS lattice
+# offset by half a pitch both ways from the VDD one. Sign-off is fed at
+# points along the strap under each 16 um pad.
+set bump_pitch         50.0
+set bump_pad           16.0
+set bump_point_step    4.0
