@@ -735,12 +735,12 @@ module mxu_column
   // ===========================================================================
 
   // BF16 pairs only with BF16, and format 3 is never issued
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     row_valid |-> ((row_a_format == FMT_BF16) == (row_b_format == FMT_BF16))
                && (row_a_format != 2'd3) && (row_b_format != 2'd3));
 
   // A shadow write never lands on the swap edge that reads the shadow
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(shadow_write && row_valid && row_swap));
 
 endmodule
