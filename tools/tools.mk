@@ -60,6 +60,7 @@ tool-versions:
 	@gatesyn --version
 	@laypnr --version
 	@eqcheck --version
+	@poppy --version
 
 # ----------------------------------------------------------------------------
 # Simulation (poppy), in four states
