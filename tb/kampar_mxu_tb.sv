@@ -18,10 +18,9 @@ module kampar_mxu_tb;
   logic        scan_en;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
+  real         period_ns;
 
   initial begin
-    real period_ns;
-
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
@@ -72,6 +71,7 @@ module kampar_mxu_tb;
   // ===========================================================================
 
   int   cycle_limit;
+  logic early_ready;
   bit   hold_pending;
   logic held_last;
   logic [127:0] held_data;
@@ -118,6 +118,12 @@ module kampar_mxu_tb;
     busy_pending = !head.last && out_ready_percent == 100;
   endfunction
 
+  // in_ready a quarter period after the edge, before the host drives the
+  // next beat at the falling edge
+  always @(posedge clk) begin
+    #(period_ns / 4.0) early_ready = bus.in_ready;
+  end
+
   always @(posedge clk) begin
     logic in_fire;
     logic out_fire;
@@ -151,6 +157,11 @@ module kampar_mxu_tb;
         end
       end else if (released_edges == 3 && bus.in_ready !== 1'b1) begin
         fail("in_ready low in the first cycle after the reset pipeline released");
+      end
+
+      // in_ready independent of what the host drives in the same cycle
+      if (cycle > 1 && bus.in_ready !== early_ready) begin
+        fail("in_ready changed after the host drove the ingress");
       end
 
       // Stalled beat held

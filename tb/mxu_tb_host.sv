@@ -200,6 +200,35 @@ package mxu_tb_host_pkg;
       send_job(make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], ACC_ROWS, 1, 0, 1, 0, 1, 0, 1'b1, 1'b0));
     endtask
 
+    // Each A row and each output column has one special element, in slots
+    // that meet for two columns of every row. The kinds rotate over rows and
+    // columns, and shift moves the B kinds against the A kinds.
+    task fill_specials(input job_t job, input int shift);
+      words_t words;
+      int     slots;
+      int     column;
+
+      slots = (job.a_format == FMT_BF16) ? 4 : 8;
+      for (int pass = 0; pass < job.chunks; pass++) begin
+        for (int row = 0; row < job.rows; row++) begin
+          words.push_back(mxu_tb_operand::pick_special_word(job.a_format, row % slots,
+                                                            (row / slots + pass) % 5));
+        end
+      end
+      send_load(OP_LOAD_A, 0, job.a_bank, job.a_base, words);
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        words.delete();
+        for (int pass = 0; pass < job.chunks; pass++) begin
+          for (int c = 0; c < COLUMNS; c++) begin
+            column = partition * COLUMNS + c;
+            words.push_back(mxu_tb_operand::pick_special_word(job.b_format, column % slots,
+                                                              (column / slots + pass + shift) % 5));
+          end
+        end
+        send_load(OP_LOAD_B, partition, job.b_bank, job.b_base, words);
+      end
+    endtask
+
     // A copy of A words with every element negated, as the model holds them
     task fill_a_negated(input int source_bank, input int source_start,
                         input int bank, input int start, input int count,
@@ -355,6 +384,18 @@ package mxu_tb_host_pkg;
           job.drain = 1'b1;
           prepare(job, PROFILE_EDGES);
           send_job(job);
+
+          // Pairs of special values in every slot
+          for (int shift = 0; shift < 2; shift++) begin
+            job          = make_job(a_format, b_format, 40, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+            job.acc_base = random_range(0, ACC_ROWS - job.rows);
+            job.a_bank   = random_range(0, 1);
+            job.a_base   = 2 * random_range(0, 108);
+            job.b_bank   = random_range(0, 1);
+            job.b_base   = 2 * random_range(0, 100);
+            fill_specials(job, 2 * round + shift);
+            send_job(job);
+          end
 
           // Several passes, then the same sums with A negated on top of them
           job        = random_job(a_format, b_format, 24, 3, BANK_WORDS);
@@ -889,6 +930,13 @@ package mxu_tb_host_pkg;
       prepare(job, PROFILE_MIXED);
       send_job(job);
       sync();
+
+      // Registers and error code away from their reset values
+      send_job(make_job(FMT_E4M3, FMT_E5M2, 24, 3, 40, 1, 17, 1, 9, 1'b1, 1'b0));
+      send_config(REG_A_SOURCE, 32'h0000_3F01);
+      send_config(REG_FLAGS, 32'd1);
+      send_config(11, 32'd0);
+      host_wait(20);
       taken = first_cycle_takes;
       fork
         pulse_reset(2);
@@ -901,6 +949,7 @@ package mxu_tb_host_pkg;
         fail("a header offered through reset was not taken in the first ready cycle");
       end
       send_launch();
+      expect_status(ERR_NONE, "a reset");
       wait_idle();
 
       // Reset inside a LOAD_A, with the sender going on. Payload words look like

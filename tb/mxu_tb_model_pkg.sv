@@ -232,6 +232,37 @@ package mxu_tb_model_pkg;
       return word;
     endfunction
 
+    // A plain word with one chosen element replaced: zero, infinity (the
+    // largest normal for E4M3), NaN, the largest normal or the smallest subnormal
+    static function logic [63:0] pick_special_word(input logic [1:0] format, input int slot, input int kind);
+      logic [63:0] word;
+      logic [15:0] element;
+      logic        sign;
+
+      word = pick_word(format, PROFILE_PLAIN);
+      sign = 1'(random_next());
+      if (format == FMT_BF16) begin
+        case (kind)
+          0:       element = {sign, 15'h0000};
+          1:       element = {sign, 15'h7F80};
+          2:       element = {sign, 15'h7FC1};
+          3:       element = {sign, 15'h7F7F};
+          default: element = {sign, 15'h0001};
+        endcase
+        word[16*slot +: 16] = element;
+      end else begin
+        case (kind)
+          0:       element = {8'h00, sign, 7'h00};
+          1:       element = {8'h00, sign, (format == FMT_E4M3) ? 7'h7E : 7'h7C};
+          2:       element = {8'h00, sign, 7'h7F};
+          3:       element = {8'h00, sign, (format == FMT_E4M3) ? 7'h7E : 7'h7B};
+          default: element = {8'h00, sign, 7'h01};
+        endcase
+        word[8*slot +: 8] = element[7:0];
+      end
+      return word;
+    endfunction
+
   endclass
 
   function automatic logic [63:0] random_word(input logic [1:0] format, input profile_t profile);
