@@ -72,8 +72,36 @@ TAP_CELL = "TAPCELL"
 FILL_CELLS = ["FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4",
               "DECAPx6", "DECAPx10"]
 
-# Clock nets are estimated on M5, as routed, and not by the platform's mean of
-# all layers (51 ohm/um against 19).
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+
+# The platform's fitted setRC.tcl put the estimate of the routed partition
+# 13.7 % over sign-off's extracted capacitance on the estimated nets over
+# 20 um, 15.8 ps under it in slack over the 500 worst endpoints, and its clocks
+# 17 ps late. By least squares on routed length per layer, M4 extracts
+# 0.145 fF/um against the platform's 0.189, and wire resistance matches the
+# extraction rules to 0.3 % once the vias are counted apart, so every value
+# here is derived from the rules.
+
+# Extracted over rule capacitance per layer, on the signal nets over 20 um of
+# the routed partition. The rule value is a wire between the layers below and
+# above with a neighbour at minimum spacing on each side, which few routed
+# wires have. M7 carries no partition wiring and was measured on the routed
+# top. Layers without a measurement take the mean.
+CAPACITANCE_FACTOR = {"M2": 0.76, "M3": 0.72, "M4": 0.64, "M5": 0.65, "M6": 0.73, "M7": 0.93}
+
+# Routed share of signal wire per layer, and cuts per um of that wire, on the
+# signal nets over 20 um of the partition and the top together, since one
+# signal value serves both levels. The placement estimate has no layers, so
+# its resistance takes the via resistance per um as well.
+SIGNAL_SHARE = {"M2": 0.105, "M3": 0.147, "M4": 0.245, "M5": 0.184, "M6": 0.250, "M7": 0.069}
+SIGNAL_CUTS_PER_UM = {"V1": 0.109, "V2": 0.160, "V3": 0.102, "V4": 0.074, "V5": 0.050, "V6": 0.017}
+
+# The router prices clock trunks on the clock layers by their own values and
+# ignores set_wire_rc -clock, which M5 serves for other timers. Clock wires
+# extract about 15 % below signal wires, so clock estimates stay about 10 %
+# high.
 CLOCK_LAYER = "M5"
 
 # ----------------------------------------------------------------------------
@@ -111,62 +139,79 @@ def find_one(folder, pattern):
     return os.path.join(folder, found[0])
 
 
-def platform_layer_rc(path):
-    """Layer and via values of the platform's fitted setRC.tcl."""
-    layers, vias, wires = {}, {}, {}
+def platform_via_rc(path):
+    """Cut resistance per via layer of the platform's setRC.tcl."""
+    vias = {}
     for line in read_text(path).splitlines():
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if words[:1] == ["set_layer_rc"] and "-via" in words:
+            vias[words[words.index("-via") + 1]] = float(words[words.index("-resistance") + 1])
+    return vias
+
+
+def routing_layers(path):
+    """Routing layer -> (width, spacing) in um, from the technology LEF."""
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", read_text(path), re.M | re.S):
+        if not re.fullmatch(r"M\d+", name) or "TYPE ROUTING" not in body:
             continue
-        option = dict(zip(words[1::2], words[2::2]))
-        if words[0] == "set_layer_rc" and "-layer" in words:
-            layer = words[words.index("-layer") + 1]
-            layers[layer] = (float(option["-resistance"]), float(option["-capacitance"]))
-        elif words[0] == "set_layer_rc" and "-via" in words:
-            vias[words[words.index("-via") + 1]] = float(option["-resistance"])
-        elif words[0] == "set_wire_rc":
-            kind = "signal" if "-signal" in words else "clock"
-            wires[kind] = (float(words[words.index("-resistance") + 1]),
-                           float(words[words.index("-capacitance") + 1]))
-    return layers, vias, wires
+        width = float(re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M).group(1))
+        pitch = [float(v) for v in re.search(r"^\s*PITCH ([\d. ]+);", body, re.M).group(1).split()]
+        across = pitch[-1] if "HORIZONTAL" in body else pitch[0]
+        layers[name] = (width, across - width)
+    return layers
 
 
 def extraction_rules(path):
-    """Per metal: (width, resistance per um, capacitance per um at minimum pitch)."""
+    """Resistance per metal and capacitance tables by (metal, below, above)."""
     lines = read_text(path).splitlines()
-    result = {}
-    index = 0
-    while index < len(lines):
-        line = lines[index].strip()
-        resistance = re.fullmatch(r"Metal (\d+) RESOVER 0", line)
-        over = re.fullmatch(r"Metal (\d+) OVER 0", line)
-        if resistance or over:
-            metal = int((resistance or over).group(1))
-            width = float(re.search(r"width ([\d.]+)", lines[index + 1]).group(1))
-            rows = []
-            index += 2
-            while not lines[index].strip().startswith("END"):
-                rows.append([float(v) for v in lines[index].split()])
-                index += 1
-            entry = result.setdefault(metal, {"width": width})
-            if resistance:
-                entry["resistance"] = rows[0][3]
-            else:
-                entry["capacitance"] = coupled_capacitance(rows, width)
-        index += 1
-    return result
+    resistance, tables = {}, {}
+    for index, line in enumerate(lines):
+        header = re.fullmatch(r"Metal (\d+) (RESOVER 0|OVER (\d+) UNDER (\d+)|OVER (\d+)|UNDER (\d+))",
+                              line.strip())
+        if not header or not lines[index + 1].startswith("DIST"):
+            continue
+        rows = []
+        for row in lines[index + 2:]:
+            if row.startswith("END"):
+                break
+            rows.append([float(v) for v in row.split()])
+        metal = int(header.group(1))
+        if header.group(2) == "RESOVER 0":
+            resistance[metal] = rows[0][3]
+        else:
+            below = header.group(3) or header.group(5)
+            above = header.group(4) or header.group(6)
+            tables[(metal, int(below or 0), int(above or 0))] = sorted(rows)
+    return resistance, tables
 
 
-def coupled_capacitance(rows, spacing):
-    """Two neighbours at minimum spacing plus fringe, interpolated, in fF/um."""
-    rows = sorted(rows)
+def neighbour_capacitance(rows, spacing):
+    """Two neighbours at this spacing plus the ground term, in fF/um."""
     for low, high in zip(rows, rows[1:]):
         if low[0] <= spacing <= high[0]:
             share = (spacing - low[0]) / (high[0] - low[0])
             coupling = low[1] + share * (high[1] - low[1])
-            fringe = low[2] + share * (high[2] - low[2])
-            return (2 * coupling + fringe) * 1000.0
+            ground = low[2] + share * (high[2] - low[2])
+            return (2 * coupling + ground) * 1000.0
     return (2 * rows[0][1] + rows[0][2]) * 1000.0
+
+
+def layer_values(tech_lef, rules_path):
+    """Layer -> (resistance, capacitance) per um in kOhm and fF."""
+    layers = routing_layers(tech_lef)
+    resistance, tables = extraction_rules(rules_path)
+    mean_factor = sum(CAPACITANCE_FACTOR.values()) / len(CAPACITANCE_FACTOR)
+    values = {}
+    for name, (_, spacing) in layers.items():
+        metal = int(name[1:])
+        above = metal + 1 if f"M{metal + 1}" in layers else 0
+        rows = tables.get((metal, metal - 1, above))
+        if metal not in resistance or not rows:
+            sys.exit(f"make_tech: no extraction rule for {name} between its neighbours")
+        rule = neighbour_capacitance(rows, spacing)
+        values[name] = (resistance[metal], rule * CAPACITANCE_FACTOR.get(name, mean_factor))
+    return values
 
 
 # ----------------------------------------------------------------------------
@@ -260,18 +305,16 @@ def main():
         sys.exit(f"make_tech: cells missing from the kit: {' '.join(missing)}")
 
     # Wire values
-    layers, vias, wires = platform_layer_rc(os.path.join(platform, "setRC.tcl"))
-    rules = extraction_rules(os.path.join(platform, "rcx_patterns.rules"))
-    reference = 7
-    for metal in (8, 9):
-        name = f"M{metal}"
-        if name in layers:
-            continue
-        scale = rules[metal]["capacitance"] / rules[reference]["capacitance"]
-        layers[name] = (rules[metal]["resistance"], layers[f"M{reference}"][1] * scale)
-    missing_layers = [f"M{m}" for m in range(1, 10) if f"M{m}" not in layers]
-    if missing_layers:
-        sys.exit(f"make_tech: no wire values for {' '.join(missing_layers)}")
+    layers = layer_values(tech_lef, os.path.join(platform, "rcx_patterns.rules"))
+    vias = platform_via_rc(os.path.join(platform, "setRC.tcl"))
+    missing = [name for name in SIGNAL_SHARE if name not in layers]
+    missing += [name for name in SIGNAL_CUTS_PER_UM if name not in vias]
+    if missing:
+        sys.exit(f"make_tech: no wire values for {' '.join(missing)}")
+    total_share = sum(SIGNAL_SHARE.values())
+    signal_resistance = sum(share * layers[name][0] for name, share in SIGNAL_SHARE.items()) / total_share
+    signal_resistance += sum(cuts * vias[name] for name, cuts in SIGNAL_CUTS_PER_UM.items())
+    signal_capacitance = sum(share * layers[name][1] for name, share in SIGNAL_SHARE.items()) / total_share
 
     digest = hashlib.sha256()
     for path in sorted(set(sum(libs.values(), []) + macro_libs + macro_lefs + cell_lefs + [tech_lef])):
@@ -315,18 +358,18 @@ def main():
     with open(os.path.join(options.out, "rc.tcl"), "w") as out:
         out.write(header.format(name="rc.tcl", what="ASAP7 wire values for estimated parasitics",
                                 platform=platform))
-        out.write("# M1 to M7 are the platform's fitted values. M8 and M9 have none there: their\n"
-                  "# resistance is the extraction rules' and their capacitance is M7's, scaled\n"
-                  "# by the rules' ratio at minimum pitch. M1 keeps the platform's near-zero\n"
-                  "# capacitance, which stands for local pin wiring.\n\n")
-        for metal in range(1, 10):
-            resistance, capacitance = layers[f"M{metal}"]
-            out.write(f"set_layer_rc -layer M{metal} -resistance {resistance:.5e} -capacitance {capacitance:.5e}\n")
+        out.write("# Resistance is the extraction rules'. Capacitance is the rules' value for a\n"
+                  "# wire between its neighbour layers with a neighbour at minimum spacing on each\n"
+                  "# side, times a factor measured on the routed design. Vias are the platform's.\n\n")
+        for name in sorted(layers, key=lambda layer: int(layer[1:])):
+            resistance, capacitance = layers[name]
+            out.write(f"set_layer_rc -layer {name:3s} -resistance {resistance:.5e} -capacitance {capacitance:.5e}\n")
         out.write("\n")
         for via in sorted(vias):
             out.write(f"set_layer_rc -via {via}   -resistance {vias[via]:.3e}\n")
         out.write("\n")
-        out.write(f"set_wire_rc -signal -resistance {wires['signal'][0]:.5e} -capacitance {wires['signal'][1]:.5e}\n")
+        out.write("# Signal wire: mean of the layers by routed share, with the vias per um.\n")
+        out.write(f"set_wire_rc -signal -resistance {signal_resistance:.5e} -capacitance {signal_capacitance:.5e}\n")
         out.write(f"set_wire_rc -clock  -layer {CLOCK_LAYER}\n")
 
     # tech.mk
