@@ -58,7 +58,16 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=formats +seed=1"
+   "+test=formats +seed=1",
+   "+test=back_to_back +seed=2",
+   "+test=overlap +seed=3",
+   "+test=order +seed=4",
+   "+test=stalls +seed=5",
+   "+test=errors +seed=6",
+   "+test=reset +seed=7",
+   "+test=workload +seed=8",
+   "+test=random +seed=9",
+   "+test=random +seed=10"
   ]
  },
  "spec": "doc/specification.rst",
