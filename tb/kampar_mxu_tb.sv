@@ -70,12 +70,12 @@ module kampar_mxu_tb;
   // Monitor and checks
   // ===========================================================================
 
-  int   cycle_limit;
-  logic early_ready;
-  bit   hold_pending;
-  logic held_last;
+  int           cycle_limit;
+  logic         early_ready;
+  bit           hold_pending;
+  logic         held_last;
   logic [127:0] held_data;
-  bit   busy_pending;
+  bit           busy_pending;
 
   function automatic void check_offered_beat();
     beat_t head;

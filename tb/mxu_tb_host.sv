@@ -370,10 +370,23 @@ package mxu_tb_host_pkg;
       logic [1:0] a_format;
       logic [1:0] b_format;
       int         words;
+      int         choice;
 
       out_ready_percent = 75;
       gap_percent       = 10;
       for (int round = 0; round < 2; round++) begin
+        // Many passes: Kc from 17 to 32, the most that 8 rows allow
+        choice       = random_range(0, 4);
+        job          = make_job(FORMAT_PAIRS[choice][0], FORMAT_PAIRS[choice][1], 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+        job.chunks   = (round == 0) ? 32 : random_range(17, 31);
+        job.acc_base = random_range(0, ACC_ROWS - job.rows);
+        job.a_bank   = random_range(0, 1);
+        job.a_base   = random_range(0, BANK_WORDS - job.rows * job.chunks);
+        job.b_bank   = random_range(0, 1);
+        job.b_base   = random_range(0, BANK_WORDS - job.chunks * COLUMNS);
+        prepare(job, PROFILE_MIXED);
+        send_job(job);
+
         for (int pair = 0; pair < 5; pair++) begin
           a_format = FORMAT_PAIRS[pair][0];
           b_format = FORMAT_PAIRS[pair][1];
@@ -687,6 +700,7 @@ package mxu_tb_host_pkg;
         end
         begin
           host_wait(200);
+          $display("stalls: %0d STATUS taken into the ingress while the job queue was full", queue_full_takes);
           queue_full        = 1'b0;
           out_ready_percent = 100;
         end
