@@ -85,6 +85,7 @@ $(BUILD)/$(1)/%: SDC := flow/constraints/$(1).func.sdc
 SDC_$(1) := flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc
 VIEWS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/views/$(b)_SS.lib)
 CORNER_VIEWS_$(1) := $$(VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_FF.lib)
+ALL_VIEWS_$(1) := $$(CORNER_VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_TT.lib)
 BLOCK_GDS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-place $(1)-views $(1)-checks
@@ -121,10 +122,14 @@ $(BUILD)/$(1)/3_1_gpl.odb: $(BUILD)/$(1)/2_3_scan.odb flow/scripts/global_place.
 $(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/place.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,3_2_place,$$^,$$@ $(BUILD)/$(1)/3_2_place.def,$$(LAYOUT) flow/scripts/place.tcl)
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(ALL_VIEWS_$(1))
 	$$(call run_stage,views_SS,$$^,$$@ $(BUILD)/$(1)/views/$(1)_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) $$(LAYOUT) flow/scripts/views.tcl)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1))
+# The slow model is written beside the abstract.
+$(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/views/$(1).lef
+	@test -f $$@
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(ALL_VIEWS_$(1))
 	$$(call run_stage,views_$$*,$$^,$$@,env VIEW_CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $$(LAYOUT) flow/scripts/views.tcl)
 
 # ----------------------------------------------------------------------------
@@ -202,10 +207,6 @@ endef
 
 $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 
-# The slow model is written beside the abstract.
-$(BUILD)/mxu_partition/views/mxu_partition_SS.lib: $(BUILD)/mxu_partition/views/mxu_partition.lef
-	@test -f $@
-
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -222,6 +223,11 @@ signoff/kampar_mxu.sources.toml: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_
 signoff/kampar_mxu.sources.toml: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
 signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
 	$(call run_stage,sources,$^,$@,env SOURCES_OUT=$@ $(LAYOUT) flow/scripts/bump_sources.tcl)
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, and the final
+# netlist, SPEF and SDC beside each level's database.
+.PHONY: handoff
+handoff: mxu_partition-gds mxu_partition-views kampar_mxu-gds kampar_mxu-views
 
 # Both levels to GDS, the partition first since the top is built on its
 # views, then one whole sign-off run a level and the project's own checks.

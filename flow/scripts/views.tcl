@@ -12,10 +12,11 @@ file mkdir $view_dir
 # One corner a session: with several loaded, every model would take the slow
 # clock-to-output and hide hold at the top.
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $libs($corner) $macro_libs] {
+set block_views [lmap lib $::env(BLOCK_LIBS) { string map [list _SS.lib _$corner.lib] $lib }]
+foreach lib [concat $libs($corner) $macro_libs $block_views] {
     read_liberty $lib
 }
 read_db $level_dir/$stage.odb
