@@ -45,6 +45,11 @@ model = ["model/macros/fakeram_256x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The tile's FIFO macro, only for the bench, which runs the whole tile
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
