@@ -178,12 +178,12 @@ module kampar_mxu_tb;
         check_offered_beat();
       end
 
-      // Full queue. The ingress buffer may take a few beats before the
-      // decoder stalls, because in_ready cannot depend on in_data.
+      // Full queue. The two-beat ingress skid buffer may take headers before
+      // the decoder stalls, because in_ready cannot depend on in_data.
       if (in_fire && bus.in_first && queue_full
           && (bus.in_data[3:0] == OP_LAUNCH || bus.in_data[3:0] == OP_STATUS)) begin
         queue_full_takes++;
-        if (queue_full_takes > 3) begin
+        if (queue_full_takes > 2) begin
           fail("LAUNCH or STATUS taken while the job queue was full");
         end
       end

@@ -200,30 +200,24 @@ package mxu_tb_host_pkg;
       send_job(make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], ACC_ROWS, 1, 0, 1, 0, 1, 0, 1'b1, 1'b0));
     endtask
 
-    // Each A row and each output column has one special element, in slots
-    // that meet for two columns of every row. The kinds rotate over rows and
-    // columns, and shift moves the B kinds against the A kinds.
-    task fill_specials(input job_t job, input int shift);
+    // Row r of A holds special kind r / slots in slot r % slots. Column c of
+    // B holds b_kind in slot (c + shift) % slots, so that over every shift each
+    // column meets every A kind in every slot.
+    task fill_specials(input job_t job, input int b_kind, input int shift);
       words_t words;
       int     slots;
       int     column;
 
       slots = (job.a_format == FMT_BF16) ? 4 : 8;
-      for (int pass = 0; pass < job.chunks; pass++) begin
-        for (int row = 0; row < job.rows; row++) begin
-          words.push_back(mxu_tb_operand::pick_special_word(job.a_format, row % slots,
-                                                            (row / slots + pass) % 5));
-        end
+      for (int row = 0; row < job.rows; row++) begin
+        words.push_back(mxu_tb_operand::pick_special_word(job.a_format, row % slots, row / slots));
       end
       send_load(OP_LOAD_A, 0, job.a_bank, job.a_base, words);
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         words.delete();
-        for (int pass = 0; pass < job.chunks; pass++) begin
-          for (int c = 0; c < COLUMNS; c++) begin
-            column = partition * COLUMNS + c;
-            words.push_back(mxu_tb_operand::pick_special_word(job.b_format, column % slots,
-                                                              (column / slots + pass + shift) % 5));
-          end
+        for (int c = 0; c < COLUMNS; c++) begin
+          column = partition * COLUMNS + c;
+          words.push_back(mxu_tb_operand::pick_special_word(job.b_format, (column + shift) % slots, b_kind));
         end
         send_load(OP_LOAD_B, partition, job.b_bank, job.b_base, words);
       end
@@ -375,7 +369,7 @@ package mxu_tb_host_pkg;
       out_ready_percent = 75;
       gap_percent       = 10;
       for (int round = 0; round < 2; round++) begin
-        // Many passes: Kc from 17 to 32, the most that 8 rows allow
+        // Kc from 17 to 32, the most passes that 8 rows allow
         choice       = random_range(0, 4);
         job          = make_job(FORMAT_PAIRS[choice][0], FORMAT_PAIRS[choice][1], 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
         job.chunks   = (round == 0) ? 32 : random_range(17, 31);
@@ -398,18 +392,6 @@ package mxu_tb_host_pkg;
           prepare(job, PROFILE_EDGES);
           send_job(job);
 
-          // Pairs of special values in every slot
-          for (int shift = 0; shift < 2; shift++) begin
-            job          = make_job(a_format, b_format, 40, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
-            job.acc_base = random_range(0, ACC_ROWS - job.rows);
-            job.a_bank   = random_range(0, 1);
-            job.a_base   = 2 * random_range(0, 108);
-            job.b_bank   = random_range(0, 1);
-            job.b_base   = 2 * random_range(0, 100);
-            fill_specials(job, 2 * round + shift);
-            send_job(job);
-          end
-
           // Several passes, then the same sums with A negated on top of them
           job        = random_job(a_format, b_format, 24, 3, BANK_WORDS);
           words      = job.rows * job.chunks;
@@ -430,10 +412,44 @@ package mxu_tb_host_pkg;
     endtask
 
     // =========================================================================
+    // Special values
+    // =========================================================================
+
+    // Zero, infinity and NaN in A against the same in B, in every element
+    // slot of every column. Each job loads the bank that the previous one
+    // does not use, so that loads overlap the drain.
+    task test_specials();
+      job_t job;
+      int   slots;
+      int   bank;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      bank              = 0;
+      for (int pair = 0; pair < 5; pair++) begin
+        slots = (FORMAT_PAIRS[pair][0] == FMT_BF16) ? 4 : 8;
+        for (int b_kind = 0; b_kind < 3; b_kind++) begin
+          // E4M3 has no infinity
+          if (b_kind == 1 && FORMAT_PAIRS[pair][1] == FMT_E4M3) begin
+            continue;
+          end
+          for (int shift = 0; shift < slots; shift++) begin
+            job = make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], 3 * slots, 1,
+                           0, bank, 0, bank, 0, 1'b1, 1'b1);
+            job.acc_base = random_range(0, ACC_ROWS - job.rows);
+            fill_specials(job, b_kind, shift);
+            send_job(job);
+            bank = 1 - bank;
+          end
+        end
+      end
+    endtask
+
+    // =========================================================================
     // Back-to-back jobs
     // =========================================================================
 
-    // Drained copy of accumulator rows: zero A leaves C + 0, which is C exactly
+    // Drained copy of accumulator rows. Zero A words leave C + 0, which is C exactly.
     task readback(input int acc_base, input int rows);
       fill_a_zero(1, 0, rows);
       fill_b(1, 0, COLUMNS, FMT_BF16, PROFILE_PLAIN, 1'b0);
@@ -848,7 +864,7 @@ package mxu_tb_host_pkg;
       send_config(12, 32'd0);
       expect_status(ERR_ROWS, "three errors in a row");
 
-      // A refused write leaves the register as it was: this job has 16 rows
+      // A refused write leaves the register as it was, so this job has 16 rows
       send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1));
       send_config(REG_ROWS, 32'd200);
       send_launch();
@@ -938,8 +954,8 @@ package mxu_tb_host_pkg;
       out_ready_percent = 100;
       gap_percent       = 0;
 
-      // Kept over an idle reset: banks, accumulators, and a header offered
-      // while rst_n is low is taken in the first ready cycle
+      // Banks and accumulators kept over an idle reset, and a header offered
+      // while rst_n is low taken in the first ready cycle
       job = make_job(FMT_BF16, FMT_BF16, 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
       prepare(job, PROFILE_MIXED);
       send_job(job);
@@ -1073,7 +1089,8 @@ package mxu_tb_host_pkg;
     // and the STATUS in the cycle after the last job's last row, so the cycles
     // between the marker's last beat and the STATUS beat are the window plus a
     // fixed pipeline difference. That difference is measured first by the
-    // same marker and STATUS around one job of a known row count.
+    // same marker and STATUS around one job of a known row count. Both
+    // transitions are alike in the two runs, so a hold on them cancels too.
     task run_workload(input logic [1:0] a_format, input logic [1:0] b_format,
                       input string name);
       job_t   marker;
@@ -1269,6 +1286,7 @@ package mxu_tb_host_pkg;
     task run(input string name);
       case (name)
         "formats":      test_formats();
+        "specials":     test_specials();
         "back_to_back": test_back_to_back();
         "overlap":      test_overlap();
         "order":        test_order();

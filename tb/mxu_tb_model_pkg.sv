@@ -232,8 +232,9 @@ package mxu_tb_model_pkg;
       return word;
     endfunction
 
-    // A plain word with one chosen element replaced: zero, infinity (the
-    // largest normal for E4M3), NaN, the largest normal or the smallest subnormal
+    // A plain word with one element replaced by kind: 0 zero, 1 infinity (the
+    // largest normal for E4M3), 2 NaN, 3 the largest normal, 4 the smallest
+    // subnormal
     static function logic [63:0] pick_special_word(input logic [1:0] format, input int slot, input int kind);
       logic [63:0] word;
       logic [15:0] element;
