@@ -48,15 +48,24 @@ module mxu_output_stage (
   assign out_load  = out_free && (skid_valid || beat_valid);
   assign skid_load = beat_valid && (skid_valid || !out_free);
 
+  // skid_select repeats skid_valid for the 129 data selects alone, which
+  // keeps that load off the fetch path.
+  logic skid_valid_next;
+  logic skid_select;
+
+  assign skid_valid_next = out_free ? skid_valid && beat_valid : skid_valid || beat_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid  <= skid_valid || beat_valid;
-      skid_valid <= skid_valid && beat_valid;
+      out_valid   <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= 1'b0;
     end else begin
-      skid_valid <= skid_valid || beat_valid;
+      if (out_free) begin
+        out_valid <= skid_valid || beat_valid;
+      end
+      skid_valid  <= skid_valid_next;
+      skid_select <= skid_valid_next;
     end
   end
 
@@ -79,12 +88,12 @@ module mxu_output_stage (
     if (!rst_n) begin
       out_last <= 1'b0;
     end else begin
-      out_last <= skid_valid ? skid_last : beat_last;
+      out_last <= skid_select ? skid_last : beat_last;
     end
   end
 
   always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : beat_data;
+    out_data <= skid_select ? skid_data : beat_data;
   end
 
   always_ff @(posedge skid_clock) begin

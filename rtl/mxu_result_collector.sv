@@ -30,33 +30,52 @@ module mxu_result_collector
   // Beat count
   // ===========================================================================
 
+  // beat_valid, beat_last and shifting are registered from the next count,
+  // so the FIFO write port and the wide slot select start at flops.
   logic [COUNT_BITS-1:0] beats_left;
+  logic [COUNT_BITS-1:0] beats_next;
   logic                  item_last;
+  logic                  item_last_next;
+  logic                  shifting;
+
+  always_comb begin
+    beats_next     = beats_left;
+    item_last_next = item_last;
+    if (row_valid) begin
+      beats_next     = COUNT_BITS'(BEATS);
+      item_last_next = row_last;
+    end else if (status_valid) begin
+      beats_next     = COUNT_BITS'(1);
+      item_last_next = 1'b1;
+    end else if (beats_left != '0) begin
+      beats_next = beats_left - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= '0;
       item_last  <= 1'b0;
-    end else if (row_valid) begin
-      beats_left <= COUNT_BITS'(BEATS);
-      item_last  <= row_last;
-    end else if (status_valid) begin
-      beats_left <= COUNT_BITS'(1);
-      item_last  <= 1'b1;
-    end else if (beats_left != '0) begin
-      beats_left <= beats_left - 1'b1;
+      beat_valid <= 1'b0;
+      beat_last  <= 1'b0;
+      shifting   <= 1'b0;
+    end else begin
+      beats_left <= beats_next;
+      item_last  <= item_last_next;
+      beat_valid <= beats_next != '0;
+      beat_last  <= item_last_next && beats_next == COUNT_BITS'(1);
+      shifting   <= beats_next > COUNT_BITS'(1);
     end
   end
-
-  assign beat_valid = beats_left != '0;
-  assign beat_last  = item_last && beats_left == COUNT_BITS'(1);
 
   // ===========================================================================
   // Beat shift register
   // ===========================================================================
 
   // Slot 0 drives the FIFO write port, and every later slot moves down once a
-  // cycle. A status beat loads slot 0 only, and the others then shift stale data.
+  // cycle. The slots load whenever no beat is left to shift, because row_valid
+  // arrives late and would have to steer every slot bit. The clock gate keeps
+  // them from loading in an idle cycle.
   logic [BEATS-1:0][127:0] slot;
   logic                    slot_clock;
 
@@ -68,12 +87,12 @@ module mxu_result_collector
   );
 
   always_ff @(posedge slot_clock) begin
-    if (row_valid) begin
-      slot <= row_data;
-    end else begin
+    if (shifting) begin
       for (int j = 0; j < BEATS - 1; j++) begin
         slot[j] <= slot[j+1];
       end
+    end else begin
+      slot <= row_data;
       if (status_valid) begin
         slot[0] <= status_beat;
       end
@@ -91,7 +110,7 @@ module mxu_result_collector
     if (rst_n) begin
       assert (!(row_valid && status_valid))
         else $error("result row and status beat in one cycle");
-      assert (!((row_valid || status_valid) && beats_left > COUNT_BITS'(1)))
+      assert (!((row_valid || status_valid) && shifting))
         else $error("result arrived while %0d beats were still to be written", beats_left);
     end
   end

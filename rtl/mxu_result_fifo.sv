@@ -21,18 +21,18 @@ module mxu_result_fifo
   localparam int POINTER_BITS = $clog2(FIFO_ENTRIES);
 
   // ===========================================================================
-  // Pointers and count
+  // Pointers
   // ===========================================================================
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
+  // Pointers carry a wrap bit, so the fill level needs no counter on the late
+  // read_request path.
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
       read_valid    <= 1'b0;
     end else begin
       if (write_valid) begin
@@ -41,13 +41,11 @@ module mxu_result_fifo
       if (read_request) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count      <= count + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(read_request);
       read_valid <= read_request;
     end
   end
 
-  // An entry written at one edge can be read from the next
-  assign not_empty = count != '0;
+  assign not_empty = write_pointer != read_pointer;
 
   // ===========================================================================
   // Data macros
@@ -57,10 +55,10 @@ module mxu_result_fifo
     mxu_regfile_64x64 u_regfile (
       .clk           (clk),
       .read_enable   (read_request),
-      .read_address  (read_pointer),
+      .read_address  (read_pointer[POINTER_BITS-1:0]),
       .read_data     (read_data[64*h +: 64]),
       .write_enable  (write_valid),
-      .write_address (write_pointer),
+      .write_address (write_pointer[POINTER_BITS-1:0]),
       .write_data    (write_data[64*h +: 64])
     );
   end
@@ -80,13 +78,13 @@ module mxu_result_fifo
   );
 
   always_ff @(posedge last_clock) begin
-    last_flag[write_pointer] <= write_last;
+    last_flag[write_pointer[POINTER_BITS-1:0]] <= write_last;
   end
 
   // Read beside the macros, so the flag is valid with the macro data
   always_ff @(posedge clk) begin
     if (read_request) begin
-      read_last <= last_flag[read_pointer];
+      read_last <= last_flag[read_pointer[POINTER_BITS-1:0]];
     end
   end
 
@@ -95,11 +93,15 @@ module mxu_result_fifo
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  logic [POINTER_BITS:0] fill;
+
+  assign fill = write_pointer - read_pointer;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write_valid && count == (POINTER_BITS+1)'(FIFO_ENTRIES)))
+      assert (!(write_valid && fill == (POINTER_BITS+1)'(FIFO_ENTRIES)))
         else $error("result FIFO overflow");
-      assert (!(read_request && count == '0))
+      assert (!(read_request && !not_empty))
         else $error("result FIFO read while empty");
     end
   end
