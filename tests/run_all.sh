@@ -43,8 +43,8 @@ step unit_checks      tests/run_unit_checks.sh
 step top_checks       tests/run_top_checks.sh
 
 # Function at both levels, with mutants
-step signoff_partition_function signoff_step build/ci/partition_function signoff/mxu_partition.toml --only lock,design,bench,mutants --out build/ci/signoff/mxu_partition.function
-step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,mutants --out build/ci/signoff/kampar_mxu.function
+step signoff_partition_function signoff_step build/ci/partition_function signoff/mxu_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/mxu_partition.function
+step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kampar_mxu.function
 
 # Partition through global placement, floorplan check and equivalence
 step partition_flow   make ci-flow
