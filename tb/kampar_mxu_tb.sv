@@ -1,8 +1,8 @@
-`timescale 1ns / 1ps
-
 // =============================================================================
 // kampar_mxu_tb.sv : self-checking testbench of the tile
 // =============================================================================
+
+`timescale 1ns / 1ps
 
 module kampar_mxu_tb;
 

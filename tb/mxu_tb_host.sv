@@ -223,6 +223,66 @@ package mxu_tb_host_pkg;
       end
     endtask
 
+    // Pass 0 of row r sums x b - x b + y c with y = x / 2^r, so that the tree
+    // sum keeps only y c and its leading one walks down the tree as r grows.
+    // Passes 1 and 2 add x b' and take it away again, which cancels in the
+    // accumulator add instead.
+    task fill_residuals(input job_t job);
+      words_t      words;
+      logic [63:0] word;
+      logic [15:0] x_element;
+      logic [15:0] y_element;
+      logic [15:0] b_element;
+      logic [15:0] c_element;
+      int          top;
+      int          bias;
+      int          biased;
+      int          column;
+
+      top = (job.a_format == FMT_BF16) ? 160 : (job.a_format == FMT_E4M3) ? 15 : 30;
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int row = 0; row < job.rows; row++) begin
+          x_element = mxu_tb_operand::make_element(job.a_format, 1'b0, top, 0);
+          biased    = top - row;
+          if (biased >= 1) begin
+            y_element = mxu_tb_operand::make_element(job.a_format, 1'(row / 2), biased, (row % 3) * 2);
+          end else begin
+            y_element = mxu_tb_operand::make_element(job.a_format, 1'(row / 2), 0, 1);
+          end
+          word = '0;
+          if (pass == 0) begin
+            word = mxu_tb_operand::put_element(word, job.a_format, 0, x_element);
+            word = mxu_tb_operand::put_element(word, job.a_format, 1, x_element ^ sign_mask(job.a_format)[15:0]);
+            word = mxu_tb_operand::put_element(word, job.a_format, 2, y_element);
+          end else begin
+            word = mxu_tb_operand::put_element(word, job.a_format, 0,
+                                               (pass == 1) ? x_element : x_element ^ sign_mask(job.a_format)[15:0]);
+          end
+          words.push_back(word);
+        end
+      end
+      send_load(OP_LOAD_A, 0, job.a_bank, job.a_base, words);
+
+      bias = (job.b_format == FMT_BF16) ? 127 : (job.b_format == FMT_E4M3) ? 7 : 15;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        words.delete();
+        for (int pass = 0; pass < 3; pass++) begin
+          for (int c = 0; c < COLUMNS; c++) begin
+            column    = partition * COLUMNS + c;
+            b_element = mxu_tb_operand::make_element(job.b_format, 1'(column), bias + column % 3 - 1, column);
+            c_element = mxu_tb_operand::make_element(job.b_format, 1'(column / 2), bias + column % 4 - 2, 3 * column);
+            word      = mxu_tb_operand::put_element('0, job.b_format, 0, b_element);
+            if (pass == 0) begin
+              word = mxu_tb_operand::put_element(word, job.b_format, 1, b_element);
+              word = mxu_tb_operand::put_element(word, job.b_format, 2, c_element);
+            end
+            words.push_back(word);
+          end
+        end
+        send_load(OP_LOAD_B, partition, job.b_bank, job.b_base, words);
+      end
+    endtask
+
     // A copy of A words with every element negated, as the model holds them
     task fill_a_negated(input int source_bank, input int source_start,
                         input int bank, input int start, input int count,
@@ -416,8 +476,9 @@ package mxu_tb_host_pkg;
     // =========================================================================
 
     // Zero, infinity and NaN in A against the same in B, in every element
-    // slot of every column. Each job loads the bank that the previous one
-    // does not use, so that loads overlap the drain.
+    // slot of every column, and sums that cancel down to a single bit. Each
+    // job loads the bank that the previous one does not use, so that loads
+    // overlap the drain.
     task test_specials();
       job_t job;
       int   slots;
@@ -442,6 +503,13 @@ package mxu_tb_host_pkg;
             bank = 1 - bank;
           end
         end
+
+        // Cancellation down to every bit of the tree and of the accumulator
+        job = make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], 32, 3, 0, bank, 0, bank, 0, 1'b1, 1'b1);
+        job.acc_base = random_range(0, ACC_ROWS - job.rows);
+        fill_residuals(job);
+        send_job(job);
+        bank = 1 - bank;
       end
     endtask
 
@@ -1100,6 +1168,7 @@ package mxu_tb_host_pkg;
       int     status_packet;
       int     offset;
       int     window;
+      int     rows;
       longint macs;
       int     bank;
 
@@ -1118,6 +1187,7 @@ package mxu_tb_host_pkg;
       offset = last_beat_cycle[status_packet] - last_beat_cycle[marker_packet] - probe.rows;
 
       // Eight pairs of jobs
+      rows = 0;
       macs = 0;
       for (int pair = 0; pair < 8; pair++) begin
         bank = pair % 2;
@@ -1131,6 +1201,7 @@ package mxu_tb_host_pkg;
           job = make_job(a_format, b_format, 64, 4, 64 * half, bank, 0, bank, 4 * COLUMNS * half,
                          pair == 0 || random_percent(30), 1'b0);
           send_job(job);
+          rows += job.rows * job.chunks;
           macs += longint'(job.rows * job.chunks) * TILE_COLUMNS * ((a_format == FMT_BF16) ? 4 : 8);
         end
       end
@@ -1141,6 +1212,12 @@ package mxu_tb_host_pkg;
       $display("workload %s: %0d multiply-adds in %0d cycles from the first row to the last",
                name, macs, window);
       $display("FIGURE %s_macs_per_cycle %0.4f", name, real'(macs) / real'(window));
+
+      // Every job was queued long before its turn, so each must start in the
+      // cycle after the last row of the one before
+      if (window != rows) begin
+        fail($sformatf("workload %s: %0d rows took %0d cycles", name, rows, window));
+      end
 
       // Every accumulator after the workload
       send_job(make_job(a_format, b_format, 128, 1, 0, bank, 0, bank, 0, 1'b0, 1'b1));

@@ -232,6 +232,26 @@ package mxu_tb_model_pkg;
       return word;
     endfunction
 
+    // One element from its fields, in the low bits
+    static function logic [15:0] make_element(input logic [1:0] format, input logic sign,
+                                              input int biased, input int fraction);
+      case (format)
+        FMT_BF16: return {sign, 8'(biased), 7'(fraction)};
+        FMT_E4M3: return {8'h00, sign, 4'(biased), 3'(fraction)};
+        default:  return {8'h00, sign, 5'(biased), 2'(fraction)};
+      endcase
+    endfunction
+
+    static function logic [63:0] put_element(input logic [63:0] word, input logic [1:0] format,
+                                             input int slot, input logic [15:0] element);
+      if (format == FMT_BF16) begin
+        word[16*slot +: 16] = element;
+      end else begin
+        word[8*slot +: 8] = element[7:0];
+      end
+      return word;
+    endfunction
+
     // A plain word with one element replaced by kind: 0 zero, 1 infinity (the
     // largest normal for E4M3), 2 NaN, 3 the largest normal, 4 the smallest
     // subnormal
