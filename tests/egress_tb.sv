@@ -8,7 +8,8 @@ module egress_tb;
 
   import mxu_pkg::*;
 
-  localparam int ROW_BITS = PARTITIONS * RESULT_BITS;
+  localparam int  ROW_BITS         = PARTITIONS * RESULT_BITS;
+  localparam real READY_CHANCES [4] = '{0.2, 0.5, 0.9, 1.0};
 
   typedef struct packed {
     logic         last;
@@ -196,10 +197,9 @@ module egress_tb;
   // ===========================================================================
 
   initial begin
-    int  seed;
-    real chances [4] = '{0.2, 0.5, 0.9, 1.0};
-    int  first_beats;
-    int  sent_beats;
+    int seed;
+    int first_beats;
+    int sent_beats;
 
     if (!$value$plusargs("inject=%s", inject)) begin
       inject = "";
@@ -252,8 +252,8 @@ module egress_tb;
     check("stalled FIFO drains in order", expected.size() == 0);
 
     // Random traffic and backpressure
-    foreach (chances[i]) begin
-      ready_chance = chances[i];
+    foreach (READY_CHANCES[i]) begin
+      ready_chance = READY_CHANCES[i];
       for (int n = 0; n < 300; n++) begin
         if ($urandom_range(9) < 7) begin
           send_row($urandom_range(3) == 0);

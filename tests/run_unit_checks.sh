@@ -69,7 +69,9 @@ build_bench() {
     fi
   done
 
+  # The runs are short, so an unoptimised C++ build is the faster way through
   verilator --binary --timing --assert -j "$threads" \
+    -MAKEFLAGS OPT_FAST=-O0 \
     -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module "${name}_tb" \
     --Mdir "$build/obj_$name" -o "${name}_sim" \
