@@ -171,12 +171,14 @@ module egress_tb;
     end
   endtask
 
-  task automatic apply_reset();
+  task automatic apply_reset(input int cycles);
     @(negedge clk);
     rst_n        <= 1'b0;
     row_valid    <= 1'b0;
     status_valid <= 1'b0;
-    @(negedge clk);
+    repeat (cycles) begin
+      @(negedge clk);
+    end
     rst_n   <= 1'b1;
     credits  = FIFO_ENTRIES;
   endtask
@@ -208,7 +210,7 @@ module egress_tb;
       void'($urandom(seed));
     end
 
-    apply_reset();
+    apply_reset(1);
 
     // Full rate with out_ready high
     ready_chance = 1.0;
@@ -275,7 +277,7 @@ module egress_tb;
       send_row(r == 9);
     end
     idle(7);
-    apply_reset();
+    apply_reset(1);
     row_valid <= 1'b1;
     row_last  <= 1'b1;
     for (int w = 0; w < ROW_BITS / 32; w++) begin
@@ -294,6 +296,28 @@ module egress_tb;
     ready_chance = 1.0;
     drain_all();
     check("reset empties the FIFO and the next row passes", expected.size() == 0 && credits == FIFO_ENTRIES);
+
+    // Longer reset with a stalled FIFO, then a status in the first cycle after it
+    ready_chance = 0.0;
+    for (int r = 0; r < 6; r++) begin
+      send_row(1'b0);
+      send_status(4'd2);
+    end
+    idle(3);
+    apply_reset(3);
+    begin
+      beat_t beat;
+      status_valid <= 1'b1;
+      status_code  <= 4'd7;
+      credits     -= 1;
+      beat.data = {116'd0, 4'(COLUMNS), 4'd0, 4'd7};
+      beat.last = 1'b1;
+      expected.push_back(beat);
+    end
+    idle(1);
+    ready_chance = 0.6;
+    drain_all();
+    check("three-cycle reset with a stalled FIFO, then a status", expected.size() == 0 && credits == FIFO_ENTRIES);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

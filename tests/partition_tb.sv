@@ -505,6 +505,20 @@ module partition_tb;
     finish_results();
     check("reset in a drain pass, then a new job", results_seen - seen_before == 8);
 
+    // Longer reset in a pass without drain
+    jobs = {make_job(1'b1, E4M3_BASE, FMT_E4M3, 16, 3, 32, 1'b1, 1'b1, 1'b0, 0)};
+    fork
+      run_jobs(jobs);
+    join_none
+    repeat (30) @(negedge clk);
+    disable fork;
+    pulse_reset(4);
+    seen_before = results_seen + expected.size();
+    jobs = {make_job(1'b0, E5M2_BASE + 12, FMT_E4M3, 8, 1, 32, 1'b1, 1'b1, 1'b0, 0)};
+    run_jobs(jobs);
+    finish_results();
+    check("four-cycle reset in a pass, then a new job", results_seen - seen_before == 8);
+
     // Random jobs
     seen_before = results_seen;
     jobs.delete();
