@@ -49,9 +49,10 @@ step signoff_tile_function      signoff_step build/ci/tile_function signoff/kamp
 # Partition through global placement, floorplan check and equivalence
 step partition_flow   make ci-flow
 
-# Early sign-off: the placed partition, and the tile's synthesized netlist
+# Early sign-off: the placed partition, and the tile's synthesized netlist on
+# the views of the routed partition at every corner
 step partition_early  signoff_step build/ci/partition_early signoff/mxu_partition.toml --early build/mxu_partition/3_1_gpl.def --out build/ci/signoff/mxu_partition.early
-step tile_synthesis   make kampar_mxu-synth
+step tile_synthesis   make kampar_mxu-synth mxu_partition-views
 step tile_early       signoff_step build/ci/tile_early signoff/kampar_mxu.toml --early build/kampar_mxu/1_synth.v --out build/ci/signoff/kampar_mxu.early
 
 echo
