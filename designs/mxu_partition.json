@@ -59,15 +59,16 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=formats +seed=1",
-   "+test=back_to_back +seed=2",
-   "+test=overlap +seed=3",
-   "+test=order +seed=4",
-   "+test=stalls +seed=5",
-   "+test=errors +seed=6",
-   "+test=reset +seed=7",
-   "+test=workload +seed=8",
-   "+test=random +seed=9",
-   "+test=random +seed=10"
+   "+test=specials +seed=2",
+   "+test=back_to_back +seed=3",
+   "+test=overlap +seed=4",
+   "+test=order +seed=5",
+   "+test=stalls +seed=6",
+   "+test=errors +seed=7",
+   "+test=reset +seed=8",
+   "+test=workload +seed=9",
+   "+test=random +seed=10",
+   "+test=random +seed=11"
   ]
  },
  "spec": "doc/specification.rst",
