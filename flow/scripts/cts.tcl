@@ -110,8 +110,8 @@ dict for {inst iterms} $memories {
     if {$leaf eq ""} { error "clock tree: no register leaf for [$inst getName]" }
     set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_buffer] clock_memory_$index]
-    set net [odb::dbNet_create $block clock_memory_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_buffer] memory_clock_buffer_$index]
+    set net [odb::dbNet_create $block memory_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
@@ -120,7 +120,7 @@ dict for {inst iterms} $memories {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "clock tree: [$inst getName] on clock_memory_$index from [$parent getName]"
+    puts "clock tree: [$inst getName] on memory_clock_$index from [$parent getName]"
     incr index
 }
 global_connect
@@ -135,7 +135,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $report_dir/4_1_cts.skew.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -158,8 +157,8 @@ check_placement -verbose -report_file_name $report_dir/4_1_cts.placement.rpt
 # ----------------------------------------------------------------------------
 
 # scan_en must reach every SE and clock gate test enable through buffers or
-# inverter pairs alone, and no net of the tree may carry more loads than the
-# limit below.
+# inverter pairs alone. No net of its tree may drive more than twice the
+# loads of a clock leaf, since case analysis keeps repair off the net.
 set max_enable_fanout 128
 set enable_bad {}
 set enable_sinks 0

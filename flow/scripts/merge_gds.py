@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as tree
@@ -64,10 +65,11 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    # DEF with every LEF given by its full path
+    # The reader takes a relative LEF path from the DEF's folder, and skips a
+    # file that is not there with only a warning, so every path is made full.
     load = db.LoadLayoutOptions()
     config = load.lefdef_config
-    config.lef_files = options.lef
+    config.lef_files = [os.path.abspath(path) for path in options.lef]
     config.read_lef_with_def = False
     # The cells' layouts are drawn on a finer grid than the DEF's units, so
     # the DEF is read on the technology's own grid.

@@ -47,9 +47,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mxu_partition
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
+# A memory draws its current through its M4 rails. M5 straps at a fraction
+# of the core pitch over it, joined to the M6 straps above, spread that
+# current over many vias, where the core's two straps a memory left it on a
+# few.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer M5 \
+    -width   [dict get $strap_width M5] \
+    -spacing [dict get $strap_spacing M5] \
+    -pitch   $macro_strap_pitch \
+    -offset  [dict get $strap_offset M5]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -64,6 +64,9 @@ set strap_pitch        {M5 5.4   M6 5.4   M7 10.8  M8 25.0 M9 25.0}
 set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 5.0  M9 5.0}
 set supply_pin_layer   M9
 
+# M5 straps over the memories, denser than the core's
+set macro_strap_pitch  1.08
+
 # The deck wants 45 nm between V6 cuts and pdngen's arrays stand 34 nm apart;
 # M8 to M9 arrays likewise break the GDS rules unless spread.
 set cut_pitch          {M6 0.078 M8 0.114}

@@ -54,6 +54,9 @@ set strap_pitch        {M5 5.4   M6 5.4}
 set strap_offset       {M5 0.300 M6 0.513}
 set supply_pin_layer   M6
 
+# M5 straps over the memories, denser than the core's
+set macro_strap_pitch  1.08
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
