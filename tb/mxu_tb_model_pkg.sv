@@ -725,6 +725,7 @@ package mxu_tb_model_pkg;
         end
       end
       OP_LOAD_A, OP_LOAD_B: begin
+        // A count above 128 also breaks the span, and is taken as LENGTH
         if (count < 1 || count > 128) begin
           raise_error(ERR_LENGTH);
           decode_state = DECODE_DISCARD;
