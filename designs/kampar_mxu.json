@@ -58,16 +58,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=formats +seed=1",
-   "+test=specials +seed=2",
-   "+test=back_to_back +seed=3",
-   "+test=overlap +seed=4",
-   "+test=order +seed=5",
-   "+test=stalls +seed=6",
-   "+test=errors +seed=7",
-   "+test=reset +seed=8",
-   "+test=workload +seed=9",
-   "+test=random +seed=10",
-   "+test=random +seed=11"
+   "+test=specials +seed=1",
+   "+test=back_to_back +seed=1",
+   "+test=overlap +seed=1",
+   "+test=order +seed=1",
+   "+test=stalls +seed=1",
+   "+test=errors +seed=1",
+   "+test=reset +seed=1",
+   "+test=reset +seed=2",
+   "+test=workload +seed=1",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/specification.rst",
