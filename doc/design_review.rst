@@ -19,7 +19,7 @@ kept only the faults that a failing case shows. The plan was then fixed, and
 
 A finding is serious where the planned design would compute wrong results,
 fail sign-off or break a requirement, and minor otherwise. Testbench runs are
-named by their test argument (``test=first_jobs``). The other covering checks
+named by their test argument (``test=back_to_back``). The other covering checks
 are the scan shift simulation, the four-state reset simulation, the gate-level
 simulation that sign-off runs, the floorplan check in CI and the run records.
 
@@ -35,7 +35,7 @@ run that covers each one.
    No.  Failing case                                  Severity  Fix                                           Covered by
    ===  ============================================  ========  ============================================  ============================
    1    On the first job after reset or after idle,   serious   The shadows are loaded during each pass with  testbench
-        and on back-to-back jobs with M = 8 and                 the next pass in issue order, the issue       ``test=first_jobs``
+        and on back-to-back jobs with M = 8 and                 the next pass in issue order, the issue       ``test=back_to_back``
         Kc = 1, the first pass swapped in B words               stage sends that pass's B bank and base, and
         that had not been loaded yet.                           a first row is held until the
                                                                 8-cycle load time has passed.
@@ -77,7 +77,7 @@ run that covers each one.
         the synchronous reset, so a stale W-stage               reset.                                        sign-off gate-level
         valid wrote an accumulator row when the gate                                                          simulation from random start
         next opened.                                                                                          states
-   11   A STATUS between two back-to-back drains      minor     A STATUS passes the issue stage as a row of   testbench ``test=status``
+   11   A STATUS between two back-to-back drains      minor     A STATUS passes the issue stage as a row of   testbench ``test=order`` 
         that used every FIFO write cycle found no               its own with one FIFO credit.
         free slot, so it collided or left late.
    12   With the workload's bank use and packet       minor     The two jobs of a pair share one A and one B  testbench ``test=workload``
