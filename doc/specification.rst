@@ -30,9 +30,15 @@ defined bit for bit in *Kampar-MXU numerics*. Neither is repeated here.
 1.1 Sizing parameter
 --------------------
 
-``COLUMNS``, in the RTL package, is the one sizing parameter. It is planned at
-4, and trial synthesis may set it from 3 to 5, whichever brings the partition
-nearest 26,000 cells. The quantities that follow from it are listed below.
+``COLUMNS``, in the RTL package, is the one sizing parameter. The plan set it
+at 4 and allowed 3 to 5 after trial synthesis, whichever brought the
+partition nearest 26,000 cells. Trial synthesis kept it at 4. One column
+came to 6,319 cells (commit 1666f90) and the partition to 25,667 cells
+(commit 04d6362), 1.3 percent under the plan. Three columns would give about
+19,400 cells and five about 32,000 and a third accumulator macro, both
+figures derived from the column's count (*Trial synthesis and the COLUMNS
+choice*, section 2). The quantities that follow from ``COLUMNS`` are listed
+below.
 
 .. table::
 
@@ -48,9 +54,14 @@ nearest 26,000 cells. The quantities that follow from it are listed below.
    peak FP8 multiply-adds per cycle        ``32 * COLUMNS``      128
    ======================================  ====================  ==============
 
-The value is set at trial synthesis and recorded in the run records, together
-with the cell count that it gave and the outline derived from it. Until then
-the figures in this document are for ``COLUMNS`` = 4.
+1.2 Status
+----------
+
+The RTL is frozen at the commit named in the README (section 11). Both
+levels have been taken to GDS on the frozen outline, and neither has yet
+passed sign-off as a whole. The run records say what failed and what did not
+run. Figures in this document that come from a run name it, and those that
+rest on the memories' typical-only timing views are marked as estimates.
 
 2 Operation
 ===========
@@ -91,10 +102,20 @@ at least ``B_LOAD_CYCLES`` (8) cycles, which covers ``COLUMNS`` reads and the
 read latency. A pass of M >= 8 rows therefore always covers the preload for the
 pass after it.
 
-When no preload was sent with the previous pass, because the tile was idle or
-the next job reached the queue after the last pass had started, the issue
-stage sends the preload on its own once no pass is running. It then holds the
-job's first row until ``B_LOAD_CYCLES`` cycles have passed.
+A job that was not yet waiting when the first row of the running job's last
+pass issued gets its preload on its own. It is sent in the first cycle after
+that row, or at once when the head of the queue is a STATUS. A job that
+reaches an empty queue is preloaded on its own before its first row. In each
+case the issue stage holds the job's first row until ``B_LOAD_CYCLES`` cycles
+have passed since the preload.
+
+In the partition the preload is registered at the pins, the B words are read
+on the edges that end cycles 2 to ``COLUMNS`` + 1 and each is registered once
+more, so the last shadow is written on the edge that ends cycle
+``COLUMNS`` + 3. Cycles here count from the cycle in which ``iss_bload`` is at
+the pins. A swap row that follows the preload by ``B_LOAD_CYCLES`` cycles
+swaps on the edge that ends cycle ``B_LOAD_CYCLES`` + 1. At ``COLUMNS`` = 4
+that is cycle 9, two edges after the last shadow write.
 
 2.3 Ordering
 ------------
@@ -123,18 +144,23 @@ The egress writes every result beat and status beat into a FIFO of 64
 entries of 128 bits, and sends them from a registered output stage. The issue
 stage counts the free FIFO entries as credits, 64 after reset. It issues a
 drain row only when ``COLUMNS`` credits are free and a STATUS only when one
-is free, and takes them at issue. Each FIFO read returns one credit, so the
-FIFO cannot overflow. In a drain pass one row is issued every ``COLUMNS``
-cycles, which matches the egress rate of one beat a cycle.
+is free, and takes them at issue. Each FIFO read returns one credit a cycle
+after the read. The return is the FIFO's read-valid flag, which is high in
+the cycle after the read edge, and the count takes it on the edge that ends
+that cycle. A late return can only delay an issue, so the FIFO cannot
+overflow. In a drain pass one row is issued every ``COLUMNS`` cycles, which
+matches the egress rate of one beat a cycle, and a STATUS also waits until
+the last drain row's ``COLUMNS`` cycles have passed.
 
 A STATUS enters the job queue like a LAUNCH and passes through the issue
 stage as a row of its own. Its beat therefore leaves after the results of
 every job launched before it and before those of any job launched after it.
 
 A token with each issued row's drain, last-row and status marks travels
-through a delay line in the top. The line is as long as the top's broadcast
-stages plus ``PARTITION_LATENCY``, so the token reaches the egress in the
-cycle in which the partitions present that row's results.
+through a delay line in the top. The line has 2 + ``PARTITION_LATENCY`` (14)
+stages, as many as the top's two issue stages and the partition's latency,
+so the token reaches the egress in the cycle in which the partitions present
+that row's results.
 
 2.5 Errors
 ----------
@@ -154,9 +180,11 @@ In the top it passes through two flops, ``rst_q0`` and ``rst_q1``. The top's
 own registers reset on ``rst_q1``, and each partition registers ``rst_q0``
 once more at its pins. Every register of the tile therefore enters and leaves
 reset on the same edge, and one cycle of low time is a full reset.
-``in_ready`` and ``out_valid`` are gated with ``rst_q0``, so they drop at the
-first edge at which ``rst_n`` is sampled low. Their release is given in
-*Kampar-MXU interface*, section 7.
+``in_ready`` and ``out_valid`` are gated with both ``rst_q0`` and ``rst_q1``.
+They drop at the first edge at which ``rst_n`` is sampled low, and stay low
+for the edge after a one-cycle reset, at which the port registers still hold
+their values from before it. Their release is given in *Kampar-MXU
+interface*, section 7.
 
 Reset returns the decoder, issue stage, loaders and egress to idle. It
 empties the job queue, the ingress buffer, every pipeline and the egress
@@ -214,39 +242,63 @@ Accumulator macro m holds column 2m in bits [31:0] and column 2m+1 in bits
 3.3 Stages
 ----------
 
-The stages of one row are listed below. The RTL may merge or split stages
-where timing shows the need, but the accumulator loop is fixed.
+A row passes through the register stages listed below. The cycle is the one
+in which the stage's registers hold the row, counted from the cycle in which
+the row is at a partition's ``iss_*`` pins. The work is done by the logic
+ahead of those registers.
 
 .. table::
 
-   =========  ===========  ======================================================
-   Stage      Level        Work
-   =========  ===========  ======================================================
-   I0         top          A bank read, row control formed
-   I1         top          broadcast register, one copy for each pair of
-                           partitions
-   P0         partition    input register at the pins
-   P1         column       column register, local fan-out, B swap
-   M1         column       operand decode, exponent sums, partial products and
-                           compression
-   M2         column       product carry-propagate add, eight-way exponent
-                           maximum
-   X1         column       shift amounts, eight aligners, truncation
-   T1         column       8:2 carry-save tree, carry-propagate add,
-                           accumulator read issued
-   A1 to A5   column       exponent compare and swap, align, add, normalize,
-                           round
-   W          column       accumulator write
-   R0         partition    result register
-   R1         top          result collector
-   =========  ===========  ======================================================
+   =====  ===========  =====  ====================================================
+   Stage  Level        Cycle  Work
+   =====  ===========  =====  ====================================================
+   I0     top          -1     issue decision and A bank read (cycle -2), row
+                              control and result token registered
+   I1     top          0      broadcast registers, one copy for each pair of
+                              partitions, driving ``iss_*``
+   P0     partition    1      pin registers and the local reset
+   P1     column       2      column register, formats decoded ahead of it, B
+                              swap on the edge that loads it
+   M1     column       3      operand decode, partial products and compression,
+                              exponent sums, maximum within each lane
+   M2     column       4      product carry-propagate add, four-way exponent
+                              maximum, eight shift distances
+   X1     column       5      eight aligners with truncation, first carry-save
+                              level, accumulator read request
+   T1     column       6      rest of the carry-save tree, carry-propagate add
+   A1     column       7      tree normalize, accumulator decode, exponent
+                              compare
+   A2     column       8      swap and align
+   A3     column       9      add
+   A4     column       10     normalize
+   A5     column       11     round, registers that drive the accumulator
+                              write and the column result
+   R0     partition    12     result register driving ``res_*``
+   =====  ===========  =====  ====================================================
 
-The accumulator macro samples a row's read on edge E and the column's write
-of that row on edge E + ``ACC_LOOP``, exactly. A read and a write of one row
-on the same edge return the old data. A row at a partition's ``iss_*`` pins in
-cycle t gives its result at ``res_*`` in cycle t + ``PARTITION_LATENCY``.
-``PARTITION_LATENCY`` is ``COLUMN_LATENCY`` + 2, and both are in the RTL
-package.
+The column thus has ten register stages from P1 to A5 (``COLUMN_LATENCY`` =
+10), and a row at a partition's ``iss_*`` pins in cycle t gives its result
+at ``res_*`` in cycle t + ``PARTITION_LATENCY`` (12). Both values are in the
+RTL package. A5 has no separate write stage after it, because its registers
+drive the macro's write port directly.
+
+The accumulator macro samples a row's read on the edge that ends cycle 5,
+which is the edge that loads T1, and the read data is used in cycle 6. It
+samples the write of that row on the edge that ends cycle 11, ``ACC_LOOP``
+(6) edges later, exactly. A read and a write of one row on the same edge
+return the old data, so a row may be issued again at the earliest
+``ACC_LOOP`` + 1 cycles after it, and the interlock of section 2.3 holds it
+until then.
+
+The top decides to issue a row two cycles before it reaches the pins, and
+the row's token meets its results in cycle 12. The collector's slot registers
+load ``res_data`` straight from the partitions on the edge that ends cycle
+12, so the top has no result register of its own ahead of them. The slots
+write one beat a cycle into the FIFO on the edges that end cycles 13 to
+12 + ``COLUMNS``.
+With the FIFO empty and ``out_ready`` high, the first beat of a drained row
+is read on the edge that ends cycle 14 and offered at ``out_*`` in cycle 16,
+18 cycles after the issue decision.
 
 4 Memories
 ==========
@@ -272,7 +324,7 @@ outlines from the kit's LEF.
 The wrappers are ``mxu_sram_256x64``, ``mxu_regfile_64x64`` and
 ``mxu_regfile_128x64``. Read data is valid in the cycle after an enabled
 read. The count of accumulator macros follows ``COLUMNS`` (section 1.1), so
-the tile holds 20 macros at ``COLUMNS`` = 4 and 24 at 5.
+the tile holds 20 macros.
 
 Only typical timing exists for these views. Sign-off therefore derates them
 by 10 percent, so their clock-to-output of 218 ps is taken as 240 ps at the
@@ -298,9 +350,20 @@ The tile has one clock and two modes, listed below.
    ``shift``  scan shift mode                         ``scan_en`` = 1
    =========  ======================================  ===============================
 
-Both modes are timed at SS (0.63 V, 100 C) with maximum RC and at FF
-(0.77 V, 0 C) with minimum RC, with 5 percent derates for on-chip variation.
-The setup uncertainty is 30 ps and the hold uncertainty 8 ps.
+Both modes are timed at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), with
+5 percent derates for on-chip variation. The kit has one set of extraction
+rules, and the flow's parasitics from it serve both corners. The setup
+uncertainty is 30 ps and the hold uncertainty 8 ps.
+
+The clock tree is built with a skew bound of 40 ps and a slew bound of 60 ps
+at SS. The memories are taken off the tree while it is built and then hung
+on it, each on a buffer of its own beside its clock pins, driven from the net
+above the register leaf nearest to it. A memory is thus clocked at the depth
+of a leaf, with the registers that feed it, and never behind a clock gate.
+The top's tree balances the partitions by the insertion delay in their
+Liberty views against its own registers. In the routed run at commit 15e8edd
+the partition's tree has 211 buffers for 4,537 sinks and the top's has 69
+for 1,795, each with four memory buffers beside them.
 
 5.2 Scan
 --------
@@ -309,19 +372,81 @@ Every flop is a scan flop. ASAP7's scan flop has only an inverted output and
 no reset, so the chains invert at each flop and every reset is synchronous.
 Each partition has four chains and the top four of its own, and all 20 are
 brought to the top's ports, none longer than 2,000 flops. The chains are
-stitched in layout by placement, so ``scan_out`` is 0 in the RTL.
+stitched in layout, so ``scan_out`` is 0 in the RTL.
+
+The flops are replaced by their scan twins after the power grid and stitched
+after global placement. At each level the placed flops are sorted by height
+and cut into equal chains, and each chain runs back and forth through strips
+5 um tall, so that its links stay short. The chain lengths of the routed run
+at commit 15e8edd are listed below. A chain of odd length leaves its data
+inverted.
+
+.. table::
+
+   ===========  =======================  ==========================  =====
+   Level        Ports                    Flops per chain             Total
+   ===========  =======================  ==========================  =====
+   partition    ``scan_in[3:0]``         1,134, 1,134, 1,134, 1,135  4,537
+   top, own     ``scan_in[19:16]``       447, 448, 448, 448          1,791
+   ===========  =======================  ==========================  =====
+
+The scan shift simulation (``make scan-check``) shifts a pattern through
+every chain of both levels, measures each chain's length and polarity at
+``scan_out``, and fails on a broken chain or a scan flop left off the chains.
+It passed on an earlier routed run and has not yet been repeated on the
+netlists of commit 15e8edd.
 
 ``scan_en`` is never registered. It reaches every scan enable and every clock
 gate test enable through buffers alone. A flop on ``scan_en`` would itself sit
-on a chain, so the first shift edge would capture instead of shifting.
+on a chain, so the first shift edge would capture instead of shifting. The
+clock tree stage checks that the tree from ``scan_en`` holds only buffers and
+inverter pairs, and that none of its nets drives more than 128 loads, twice a
+clock leaf's. The trees of the routed run at commit 15e8edd are listed below.
+The top's enables include the four partitions' ``scan_en`` pins.
+
+.. table::
+
+   ===========  ==========  ==========  =======
+   Level        Enables     Cells       Depth
+   ===========  ==========  ==========  =======
+   partition    4,589       118         6
+   top, own     1,802       62          9
+   ===========  ==========  ==========  =======
 
 5.3 Clock gates
 ---------------
 
 Every clock gate is an ICG cell inside the wrapper ``mxu_clock_gate``, with
-its test enable on ``scan_en``. Clock gates are placed on the stationary B
-shadow registers, on the column pipelines when idle, and on the top's A and
-result paths when idle. Each enable is forced on while reset is applied.
+its test enable on ``scan_en``. Valid bits stay on the free clock, and the
+gated registers are the wide data registers behind them. Each enable is
+forced on while reset is applied. The gates are listed below.
+
+.. table::
+
+   ==============  =====  ====================================  ==============================
+   Level           Count  Registers gated                       Enabled by
+   ==============  =====  ====================================  ==============================
+   column          10     stage registers P1 to A5, one gate    the valid bit of the row that
+                          a stage                               enters the stage
+   column          1      active B word                         a swap row at the column's
+                                                                inputs
+   column          1      shadow B word                         the column's shadow write
+   partition       1      P0 row operands (A word, formats,     ``iss_valid``
+                          accumulator row)
+   partition       1      P0 B write address and data           ``bwr_valid``
+   partition       1      B read data on its way to the         a B word read in the previous
+                          shadows                               cycle
+   partition       1      R0 result data                        a drained row's result
+   top             2      I1 row payload, one gate a copy       a row in I0
+   top             1      B loader word registers               a B load beat
+   top             1      collector slots                       a result row, a status beat or
+                                                                beats left to shift
+   top             1      FIFO last flags                       a FIFO write
+   top             2      output and skid registers             a beat loaded into each
+   ==============  =====  ====================================  ==============================
+
+A partition thus holds 4 x 12 + 4 = 52 gates and the top 7 of its own, 215 in
+the tile, as the routed run at commit 15e8edd reports.
 
 6 Levels and interfaces
 =======================
@@ -402,9 +527,9 @@ The partition's ports are listed below.
 
 Every input but ``clk`` and ``scan_en`` is registered at the pins (P0), and
 the partition's internal reset is ``rst_n`` registered there. Every output
-comes from a flop. ``iss_bload`` comes either with a row that has
-``iss_swap`` set, or alone while no pass runs. ``res_valid`` is high only for
-drain rows. The budget at the partition's boundary is derived in
+comes from a flop. ``iss_bload`` comes with a row that has ``iss_swap`` set,
+or on its own (section 2.2), in a cycle with no row or with a later row of a
+job's last pass. ``res_valid`` is high only for drain rows. The budget at the partition's boundary is derived in
 section 8.1.
 
 7 Floorplan
@@ -413,81 +538,142 @@ section 8.1.
 7.1 Die and partitions
 ----------------------
 
-The die is a rectangle with an aspect ratio of 2:1 (1.8 to 2.2). The
-partitions lie in a west and an east column, with their pin edges facing
-each other across a central channel. The east column sits about 44 um lower
-than the west column, which frees a pocket at the south-west and one at the
-north-east for the top's own logic. The placement is listed below.
+The die is a rectangle of about 2:1 (1.8 to 2.2). As built it is 357.97 x
+193.32 um, an aspect ratio of 1.85, derived in section 8.2. The partitions lie in a west and an east column, with
+their pin edges facing each other across a central channel. The east column
+sits 43.97 um lower than the west column, which frees a pocket at the
+south-west and one at the north-east for the top's own logic. The south
+edge of each partition stands on a grid of 0.192 um, the common grid of the
+M4 and M6 pitches, so that its pins meet the top's tracks. The placement of
+the routed run at commit 15e8edd is listed below, with the lower-left corner
+of each partition and the broadcast copy that feeds it.
 
 .. table::
 
-   ==========  ============  ===========
-   Instance    Position      Orientation
-   ==========  ============  ===========
-   u_part0     north-west    R0
-   u_part1     north-east    MY
-   u_part2     south-west    R0
-   u_part3     south-east    MY
-   ==========  ============  ===========
+   ==========  ============  ===========  ====================  ==============
+   Instance    Position      Orientation  Corner (um)           Broadcast copy
+   ==========  ============  ===========  ====================  ==============
+   u_part0     north-west    R0           2.160, 124.032        0
+   u_part1     north-east    MY           184.842, 80.064       0
+   u_part2     south-west    R0           2.160, 46.272         1
+   u_part3     south-east    MY           184.842, 2.304        1
+   ==========  ============  ===========  ====================  ==============
 
-7.2 Pockets and channels
+Every gap between two partitions and between a partition and the die edge
+is a channel of at most 12 um. The gaps as built are listed below.
+
+.. table::
+
+   ==============================================  ==========
+   Gap                                             Width (um)
+   ==============================================  ==========
+   between the two partitions of a column          11.71
+   central channel, between the pin edges          11.72
+   west and east die edges                         2.16
+   south die edge, below u_part3                   2.30
+   north die edge, above u_part0                   3.24
+   ==============================================  ==========
+
+The central channel carries the broadcast from the south-west pocket to the
+four pin groups and the results to the north-east pocket. The top's vertical
+routes may also cross the partitions on M7.
+
+7.2 Pockets and keep-out
 ------------------------
 
-The pockets hold the top's units as listed below.
+The south-west pocket lies below ``u_part2`` and the south end of the central
+channel and is 44.11 um tall. The north-east pocket lies above ``u_part1``
+and is 45.05 um tall up to the north core edge. The macros of the top are
+placed in the pockets as listed below, with their positions in the routed
+run at commit 15e8edd.
 
 .. table::
 
-   ===========  ==============  ===================================================
-   Pocket       Place           Contents
-   ===========  ==============  ===================================================
-   south-west   below u_part2   ingress, decoder, B loader, issue stage, and the
-                                two A banks flush with the south core edge
-   north-east   above u_part1   egress collector, FIFO macros and output stage,
-                                west of the keep-out
-   ===========  ==============  ===================================================
+   ===============  ==================  ===========  ===================  =====================================
+   Macro            Pocket              Orientation  Corner (um)          Placement
+   ===============  ==================  ===========  ===================  =====================================
+   A bank 0         south-west          MY           2.160, 2.160         flush with the south and west core
+                                                                          edges
+   A bank 1         south-west          MY           35.880, 2.160        flush with the south core edge, 17 um
+                                                                          east of bank 0
+   FIFO half 1      north-east          MX           277.246, 163.160     flush with the north core edge, 17 um
+                                                                          west of half 0
+   FIFO half 0      north-east          MX           302.606, 163.160     flush with the north core edge, 17 um
+                                                                          west of the keep-out
+   ===============  ==================  ===========  ===================  =====================================
 
-Every gap between two partitions, between a partition and a pocket, and
-between a partition and the die edge is a channel of at most 12 um. The
-central channel carries the broadcast from the south-west pocket to the four
-pin groups and the results to the north-east pocket. The second copy of the
-broadcast register is placed in it. The top's vertical routes may also cross
-the partitions on M7.
+The A banks are mirrored so that their pins face the pocket's logic to the
+east, and the FIFO macros keep theirs facing the collector to the west. A
+FIFO macro is 28 um tall, which is no multiple of the 0.048 um M4 pitch. Flush
+with a core edge on that grid in R0, its pins would miss the M4 tracks. It is
+therefore mirrored north to south, and the north core edge is raised by whole
+rows until it lies half an M4 pitch off the grid, where the mirrored pins meet
+the tracks (*Tile back end: clock tree to GDS*, section 2).
 
-A 30 x 30 um keep-out in the north-east corner holds the tile's process
-monitor and thermal sensor. It carries a hard placement blockage and routing
-blockages on M1 to M4, and no pin lies on its edges.
+The top's own logic is placed freely. In the routed run at commit 15e8edd the
+ingress, decoder, A staging and B loader landed in the south-west pocket, the
+FIFO control and output stage in the north-east pocket, and both broadcast
+copies and most of the collector's slot registers in the central channel.
+
+A 30 x 30 um keep-out in the north-east corner of the die holds the tile's
+process monitor and thermal sensor. It carries a hard placement blockage and
+routing blockages on M1 to M4, the rows that reach into it end at its west
+edge, and no pin lies on its edges.
 
 7.3 Pins
 --------
 
-The ingress pins lie on the south edge below the south-west pocket and the
-central channel, and the egress pins on the north edge above the central
-channel and the north-east pocket, each group in an order that the pin
-placement script sets. Clock, reset and test pins lie on the south edge.
+The top's pins are on M5, spread evenly at a pitch of at least 0.48 um, and
+buses run in ascending bit order from west to east. The ingress, clock, reset
+and scan pins lie on the south edge below the south-west pocket and the
+central channel, between x = 2.16 um and 184.84 um. The scan pins come last,
+at the channel end nearest the partitions' pin edges. The egress pins lie on
+the north edge above the central channel and the north-east pocket, between
+x = 173.12 um and 326.97 um, which ends 1 um west of the keep-out.
+
+The partition's pins are on its east edge in R0, placed from north to
+south. The row and preload inputs, clock, reset and scan pins use M4 at a
+pitch of 0.096 um on the part of the edge above B bank 0. The B write inputs
+and the results use M6 at a pitch of 0.128 um over that bank, skipping slots
+that fall on the M6 supply straps.
 
 7.4 Partition
 -------------
 
-The partition is about 170 x 64 um, with its pins on one short edge. Its two
-B banks are each 42 um tall and cannot both stand along that edge, so they
-are staggered. One is flush with the pin edge and the south core edge. The
-other is set back by its width and a gap and is flush with the north core
-edge. Pins use M4 where the edge is free and M6 over the outer bank. The
-columns run as lanes away from the pin edge, and the accumulator macros sit
-at the far end beside the accumulate stages. Two accumulator macros stacked
-measure 67.2 um, more than the partition's height, so they are staggered in
-the same way.
+The partition's die is 170.96 x 66.05 um around a core of 168.80 x 62.64 um,
+derived in section 8.2, with its pins on the east edge. Its two B banks are
+each 42 um tall and cannot both stand along that edge, so they are staggered.
+The columns run as lanes away from the pin edge, and the accumulator macros
+sit at the far end beside the accumulate stages. Two accumulator macros
+stacked measure 67.2 um, more than the core's height, so they are staggered
+in the same way. The macros of the routed run at commit 15e8edd are listed
+below, with the core from 1.08, 2.16 um to 169.88, 64.80 um.
+
+.. table::
+
+   ===============  ===========  ===================  ============================================
+   Macro            Orientation  Corner (um)          Placement
+   ===============  ===========  ===================  ============================================
+   B bank 0         R0           153.164, 2.160       flush with the east (pin) and south core
+                                                      edges
+   B bank 1         R0           119.444, 22.800      flush with the north core edge, 17 um west
+                                                      of bank 0
+   accumulator 0    MY           1.080, 2.160         flush with the west and south core edges
+   accumulator 1    MY           26.440, 31.200       flush with the north core edge, 17 um east
+                                                      of accumulator 0
+   ===============  ===========  ===================  ============================================
 
 Every macro obeys these rules:
 
-* Its pins (left edge, M4) face the logic.
+* Its pins (left edge in R0, M4) face the logic, so the B banks stay in R0
+  and the accumulator macros are mirrored.
 * It is flush with a core edge, or 60 um or more from any other macro.
+* Its south edge lies on the 0.048 um M4 pitch, on which its pins lie, so
+  the south core edge is the first row boundary on that grid (2.16 um) and
+  the core height a multiple of it.
 * It keeps room for about five hold buffers on each input, for the hold time
-  given in section 4.
-
-At ``COLUMNS`` = 5 the partition holds three accumulator macros. The outline
-and the macro count are derived again for the value chosen at trial
-synthesis.
+  given in section 4, within the 17 um between staggered macros and a halo of
+  1 um.
 
 7.5 Layers and power
 --------------------
@@ -496,17 +682,26 @@ The use of the metal layers is listed below.
 
 .. table::
 
-   ==========  =========  ====================================================
-   Level       Signals    Power
-   ==========  =========  ====================================================
-   partition   M1 to M6   a grid ending in M6 straps, which are its supply
-                          pins
-   top         M1 to M7   M8 and M9 carry power only, and reach the
-                          partitions' M6 straps through M7
-   ==========  =========  ====================================================
+   ==========  ========  ========  ==========================================================
+   Level       Signals   Clock     Power
+   ==========  ========  ========  ==========================================================
+   partition   M2 to M6  M4 to M6  M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um,
+                                   the M6 straps being its supply pins, and M5 straps at
+                                   1.08 um over the memories
+   top         M2 to M7  M4 to M7  M1 and M2 rails, M5 and M6 straps at 5.4 um over its own
+                                   rows, M7 straps at 10.8 um that join the partitions' M6
+                                   pins, M8 and M9 straps at 25 um, and M5 straps at 1.08 um
+                                   over the memories
+   ==========  ========  ========  ==========================================================
 
-The tile is fed from bumps of each rail on a 50 um pitch. Sign-off is given
-the feed points as points on the M9 straps under each bump, never as whole
+M8 and M9 carry power only. A memory draws its current through its M4 rails,
+and the dense M5 straps over it, joined to the M6 straps above, spread that
+current over many vias (*Tile back end: clock tree to GDS*, section 4).
+
+The tile is fed from bumps of each rail on a 50 um pitch, the VSS lattice
+offset by half a pitch both ways from the VDD one. Sign-off is given the feed
+points as points every 4 um along the M9 strap under each 16 um bump, never
+as whole straps. ``make kampar_mxu-sources`` writes them from the routed M9
 straps. The static drop budget is derived in section 8.3.
 
 8 Budgets
@@ -562,8 +757,6 @@ Hold is checked with 8 ps of uncertainty at both corners.
 8.2 Area
 --------
 
-The area is estimated from the cell counts, with about a fifth of the cells
-being scan flops of 0.36 um2 on average and the rest at 0.09 um2 on average.
 The macro outlines give the macro areas listed below.
 
 .. table::
@@ -577,37 +770,64 @@ The macro outlines give the macro areas listed below.
    total                                              1,966      1,873
    ====================  ===============  ==========  =========  ===========
 
-The cell and core areas follow below. Utilization is the synthesized cells,
-taps and macros over the core area at the floorplan, and the final routed
-figure is reported beside it.
+The partition's outline is derived from its synthesized netlist at the
+floorplan, with flops counted at the area of the scan twins that replace
+them two stages later. Utilization is the synthesized cells, taps and macros
+over the core area at the floorplan, and the final routed figure is reported
+beside it. The figures are listed below, from trial synthesis (commit
+04d6362) and from the routed run at commit 15e8edd.
 
 .. table::
 
-   ==========  ======  ===================================  ==========  ===================
-   Level       Cells   Cell area (um2)                      Macros      Core at 53 %
-   ==========  ======  ===================================  ==========  ===================
-   partition   26,000  5,200 x 0.36 + 20,800 x 0.09         1,966       (3,800 + 1,966) /
-                       = 3,744, rounded up to 3,800                     0.53 = 10,880 um2
-   top, own    14,000  2,800 x 0.36 + 11,200 x 0.09         1,873       (2,016 + 1,873) /
-                       = 2,016                                          0.53 = 7,340 um2
-   ==========  ======  ===================================  ==========  ===================
+   ===================================  ===================
+   Figure                               Value
+   ===================================  ===================
+   cells at synthesis                   25,667
+   cell area, scan flops swapped        3,576.4 um2
+   macro area                           1,966.3 um2
+   taps placed                          1,523, 44.4 um2
+   core                                 168.80 x 62.64 um
+   die                                  170.96 x 66.05 um
+   utilization at the floorplan         52.8 %
+   utilization after routing            55.2 %
+   ===================================  ===================
 
-A partition core of 170 x 64 um is 10,880 um2. With four such partitions,
-12 um channels and the 44 um offset of the east column, the die is:
+The outline follows from these figures:
 
-* 2 x 170 + 12 + 2 x 4 = 360 um wide, with the central channel and a 4 um
-  channel at the west and east edges.
-* 2 x 64 + 12 + 44 = 184 um tall, with the channel between the two
-  partitions of a column and the pocket below or above them.
+* Core height. The 64 um of the pin edge hold 237 rows of 0.27 um. The
+  height is cut to 232 rows (62.64 um), the most rows whose height is also a
+  multiple of the 0.048 um M4 pitch, to which the macros are flush.
+* Core width. (3,576.4 + 1,966.3 + 60.9) / (0.53 x 62.64) = 168.79 um, where
+  60.9 um2 is the area of 2,088 taps estimated at nine in each of the 232
+  rows. It is rounded up to 3,126 sites of 0.054 um, which is 168.80 um.
+* Die. The core is kept 1.08 um from the west and east die edges, its south
+  edge moves up to 2.16 um, and the height of 2.16 + 62.64 + 1.08 = 65.88 um
+  is rounded up to 66.05 um, a multiple of 0.192 um.
 
-That is about 360 x 184 um, an aspect ratio of 1.96. The two pockets are each
-about 174 x 44 um. Less the keep-out they give 2 x 7,656 - 900 = 14,412 um2,
-against the 7,340 um2 that the top's own cells and macros need.
+Fewer taps are placed than estimated, because a row piece under 14 um beside
+a macro gets none, so the utilization at the floorplan is 52.8 percent.
 
-At ``COLUMNS`` = 5 the third accumulator macro raises the partition's macro
-area to 2,247 um2 and its core to about 11,400 um2. The outline is derived
-again from the cell count at trial synthesis and is fixed at RTL freeze,
-which is not yet declared.
+The top's own logic came to 6,363 cells at trial synthesis (commit 43b0308),
+less than half of the plan's estimate of 14,000, because the job queue holds
+two entries and the egress keeps its data in the FIFO macros. Nothing was
+added to reach the estimate. Its routed cell area is 1,523.5 um2 (routed run
+at commit 15e8edd), so with its macros it needs (1,523.5 + 1,873) / 0.53 =
+6,410 um2 at 53 percent. The top's outline follows from the partition's:
+
+* Width. 2.16 + 170.96 + 11.72 + 170.96 + 2.16 = 357.97 um. The core width of
+  2 x 170.96 + 11.71 um is rounded up to whole sites, which widens the
+  central channel to 11.72 um.
+* Height. 2.16 + 44.11 + 66.05 + 11.71 + 66.05 + 1.08 + 2.16 = 193.32 um. The
+  pocket holds the 42 um A banks and 2 um of margin, rounded up to the
+  0.192 um partition grid. The channel of 11.71 um is 61 steps of that grid.
+  The core is raised by 1.08 um, four rows, for the FIFO macros' pins
+  (section 7.2).
+
+That is 357.97 x 193.32 um, an aspect ratio of 1.85, as the top's floorplan
+of the routed run at commit 15e8edd reports. The pockets give about
+15,000 um2 of core outside the keep-out, against the 6,410 um2 that the
+top's own cells and macros need. The outline is fixed at RTL freeze
+(section 11).
 
 8.3 Power and static drop
 -------------------------
@@ -688,26 +908,43 @@ The loads of a pair go to the banks of the pair before last, which finished
 before the current pair started, so no load waits on a busy bank. The next
 LAUNCH enters after 396 cycles, before the last pass of the running pair
 starts at cycle 448, so its B words are preloaded and no first row is held.
+In the tile's first whole sign-off run the workload reached the peak, a
+fraction of 1.0 in both BF16 and FP8 (*Tile back end: clock tree to GDS*,
+section 5).
 
 10 Known risks
 ==============
 
-The known risks and the plan for each are listed below.
+The known risks and how the design meets each are listed below.
 
 .. table::
 
    ====================  ====================================  =============================================
-   Risk                  Case                                  Plan
+   Risk                  Case                                  As built
    ====================  ====================================  =============================================
-   exponent compare      the eight-way FP8 compare fans out    exponent sums in M1 and the maximum in M2,
-                         to eight aligners in every column     beside the product add, so that the aligners
-                         under the SLVT cap                    in X1 get a registered maximum with its own
-                                                               buffer tree
-   A broadcast           one A word reaches 16 columns in      one register copy for each pair of
-                         four partitions every cycle           partitions, the second in the central
-                                                               channel, then one register at each
-                                                               partition's pins and one in each column
-   accumulator loop      at most 6 cycles from read to         read issued in T1, five stages of add,
-                         write, with M as small as 8 and       write at the sixth edge, and a row
-                         short jobs issued back to back        interlock for jobs that overlap
+   exponent compare      the eight-way FP8 compare fans out    exponent sums and the maximum within each
+                         to eight aligners in every column     lane in M1, the four-way maximum and the
+                         under the SLVT cap                    eight shift distances in M2, so that the
+                                                               aligners in X1 start from registered
+                                                               distances. SLVT cells are 0.8 % of the
+                                                               routed partition (commit 15e8edd).
+   A broadcast           one A word reaches 16 columns in      one I1 register copy for each pair of
+                         four partitions every cycle           partitions, both placed in the central
+                                                               channel, then P0 at each partition's pins
+                                                               and P1 in each column
+   accumulator loop      at most 6 cycles from read to         read sampled on the edge that loads T1,
+                         write, with M as small as 8 and       write six edges later from the A5 registers,
+                         short jobs issued back to back        and a row interlock over the last six issue
+                                                               cycles for jobs that overlap
    ====================  ====================================  =============================================
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the commit named in the README. From that commit on, the
+outline of section 7 is fixed, with the partition's die at 170.96 x 66.05 um
+and the top's at 357.97 x 193.32 um, together with the macro places, the
+partition places and the pin edges given there. A later change to the RTL
+needs a reason from a report, a review or a failing test, and its commit
+message names that reason. A change that moves the outline is a change to
+the architecture and is reviewed as such.
