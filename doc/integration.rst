@@ -17,34 +17,45 @@ on its north edge, and 20 scan chains. The behaviour at its ports is defined
 in *Kampar-MXU interface*, and its design, floorplan and budgets in
 *Kampar-MXU specification*.
 
-The tile is not yet signed off. Every figure below that a run will give is
-marked open, and section 9 lists what is still open.
+``COLUMNS`` is 4 in this release, so the tile has 16 output columns, and the
+status beat reports it. The RTL is frozen at the commit named in the README,
+and the outline is fixed from then on. The tile is not yet signed off. The
+figures below come from the routed run of both levels at commit 15e8edd,
+and section 9 lists what is still open.
 
 2 Views
 =======
 
-The Makefile builds the hand-off views from a clean checkout. They are listed
-below.
+``make handoff`` builds the hand-off views of both levels from a clean
+checkout. They are listed below, with their files under ``build/``.
 
 .. table::
 
-   ==========  ============================================  =======================
-   View        Content                                       Corners or modes
-   ==========  ============================================  =======================
-   GDS         the top's layout with the partitions merged
-   LEF         the top's abstract, and the partition's
-   Liberty     the top's timing model, and the               SS 0.63 V 100 C,
-               partition's                                   FF 0.77 V 0 C
-   netlist     routed Verilog of the top and of the
-               partition, with the scan chains stitched
-   SPEF        parasitics of the top and of the              maximum RC at SS,
-               partition                                     minimum RC at FF
-   SDC         the tile's constraints                        ``func``, ``shift``
-   ==========  ============================================  =======================
+   ==========  ============================================  =================================================
+   View        Content                                       Files
+   ==========  ============================================  =================================================
+   GDS         the top's layout with the partitions          ``kampar_mxu/final.gds``,
+               merged, and the partition's own               ``mxu_partition/final.gds``
+   LEF         the top's abstract, and the partition's       ``kampar_mxu/views/kampar_mxu.lef``,
+                                                             ``mxu_partition/views/mxu_partition.lef``
+   Liberty     timing models in ``func`` at SS (0.63 V,      ``mxu_partition/views/mxu_partition_SS.lib``,
+               100 C), TT (0.70 V, 25 C) and FF (0.77 V,     ``_TT.lib`` and ``_FF.lib``, and the same for
+               0 C)                                          ``kampar_mxu``
+   netlist     routed Verilog with the scan chains           ``kampar_mxu/final.v``,
+               stitched, without taps and fill               ``mxu_partition/final.v``
+   SPEF        extracted parasitics, one file a level for    ``kampar_mxu/final.spef``,
+               every corner                                  ``mxu_partition/final.spef``
+   SDC         the functional constraints as the flow        ``kampar_mxu/final.sdc``,
+               wrote them after routing                      ``mxu_partition/final.sdc``
+   ==========  ============================================  =================================================
 
-The macros inside have typical timing only, derated by 10 percent for the
-slow corner, so the Liberty models are estimates where a path touches a
-macro.
+The constraints of both modes stand in the repository, one file for each level
+and mode (``flow/constraints/kampar_mxu.func.sdc`` and
+``flow/constraints/kampar_mxu.shift.sdc``). The kit has one set of extraction
+rules, so one SPEF serves every corner. Each Liberty model is written in a
+session of its own from the functional constraints without port drivers. The
+macros inside have typical timing only, derated by 10 percent for the slow
+corner, so the Liberty models are estimates where a path touches a macro.
 
 3 Clock and reset
 =================
@@ -52,7 +63,18 @@ macro.
 ``clk`` is the tile's only clock and is used on its rising edge, at 900 MHz
 (1.111 ns) in functional mode and at 100 MHz (10 ns) in scan shift. The tile
 contains no divider and no second clock domain. Its clock tree starts at the
-``clk`` pin, and its insertion delay comes from the routed run.
+``clk`` pin. The insertion delay from that pin to the tile's registers,
+partitions included, is listed below from the top's Liberty models, for a
+rising edge with zero transition at the pin.
+
+.. table::
+
+   ======  ===========  ===========
+   Corner  Minimum      Maximum
+   ======  ===========  ===========
+   SS      290 ps       372 ps
+   FF      187 ps       236 ps
+   ======  ===========  ===========
 
 ``rst_n`` is synchronous and active low. The tile contains no reset
 synchronizer, so ``rst_n`` must be driven from a register on ``clk`` and
@@ -106,8 +128,11 @@ handshakes therefore form no combinational loop with the router.
 
 A NoC router abuts the tile on the ingress at the south edge and on the
 egress at the north edge. The ingress pins lie below the south-west pocket
-and the central channel, and the egress pins above the central channel and
-the north-east pocket. Their order and layers are given in the LEF.
+and the central channel, between x = 2.16 um and 184.84 um, and the egress
+pins above the central channel and the north-east pocket, between
+x = 173.12 um and 326.97 um. Every pin is on M5, and each bus runs in
+ascending bit order from west to east. The exact places are given in the
+LEF.
 
 The router must send packets framed as *Kampar-MXU interface*, section 2,
 defines them, and must allow ``in_ready`` to stay low for many cycles. The
@@ -120,24 +145,26 @@ the tile stops issuing drain rows, so results are never lost.
 ======
 
 The tile has 20 scan chains, shifted at 100 MHz with ``scan_en`` high. They
-are listed below. The lengths are estimated from a fifth of the estimated
-cells being flops, and none may exceed 2,000 flops.
+are listed below with their lengths in the routed run at commit 15e8edd.
+Every partition is the same hardened block, so its four chains have the same
+lengths in each instance.
 
 .. table::
 
-   =================================  ==========  ======  =================
-   ``scan_in`` and ``scan_out`` bits  Level       Chains  Length, estimate
-   =================================  ==========  ======  =================
-   [3:0]                              u_part0     4       about 1,300
-   [7:4]                              u_part1     4       about 1,300
-   [11:8]                             u_part2     4       about 1,300
-   [15:12]                            u_part3     4       about 1,300
-   [19:16]                            top         4       about 700
-   =================================  ==========  ======  =================
+   =================================  ==========  ======  ==========================  ====================
+   ``scan_in`` and ``scan_out`` bits  Level       Chains  Flops per chain             Inverting chain
+   =================================  ==========  ======  ==========================  ====================
+   [3:0]                              u_part0     4       1,134, 1,134, 1,134, 1,135  [3]
+   [7:4]                              u_part1     4       1,134, 1,134, 1,134, 1,135  [7]
+   [11:8]                             u_part2     4       1,134, 1,134, 1,134, 1,135  [11]
+   [15:12]                            u_part3     4       1,134, 1,134, 1,134, 1,135  [15]
+   [19:16]                            top         4       447, 448, 448, 448          [16]
+   =================================  ==========  ======  ==========================  ====================
 
 Every scan flop has an inverted output, so a bit is inverted at each flop of
-a chain and leaves a chain of odd length inverted. The final lengths come
-from the stitched netlist.
+a chain and leaves a chain of odd length inverted. The lengths and the order
+of the flops are those of the stitched netlist, and they change whenever the
+layout is built again.
 
 ``scan_en`` is not registered inside the tile. It drives every scan enable
 and every clock gate test enable through a buffer tree, and every clock gate
@@ -149,18 +176,22 @@ is open while it is high. It must be held low in functional operation, where
 
 The tile's supplies are the kit's ``VDD`` and ``VSS``. M8 and M9 carry only
 power, and the tile is fed from bumps of each rail on a 50 um pitch, which
-land on its M9 straps. The static drop inside the tile is limited to
+land on its M9 straps. The VSS bumps are offset from the VDD bumps by half a
+pitch in both directions, and each bump is 16 um wide. The feed points of
+the drop analysis are written from the routed M9 straps under the bumps by
+``make kampar_mxu-sources``. The static drop inside the tile is limited to
 3 percent of the supply, counted from those bumps to the cells, of which
 2 percent is allowed in the top and 1 percent in the partitions. The drop
 above the bumps is outside this budget. The macro power used for the drop
-analysis is given in *Kampar-MXU specification*, section 8.3, and the
-tile's power on the workload comes from the routed run.
+analysis is given in *Kampar-MXU specification*, section 8.3. The tile's
+power on the workload is still open (section 9).
 
 8 Keep-out
 ==========
 
-A 30 x 30 um area in the north-east corner of the tile is kept out for the
-process monitor and thermal sensor, which the integrator places. It holds no
+A 30 x 30 um area in the north-east corner of the tile, from x = 327.97 um
+and y = 163.32 um to the corner, is kept out for the process monitor and
+thermal sensor, which the integrator places. It holds no
 cell or macro of the tile, the tile's routing on M1 to M4 is blocked there,
 and no pin lies on its edges. The tile's wires on M5 to M9 may cross it, so
 the monitor and sensor must be wired on M1 to M4, through the north or east
@@ -175,8 +206,6 @@ An integrator must not assume any of the following:
   undefined after power-up, and reset does not change them. The first job
   after power-up on each accumulator row must therefore have the clear flag
   set.
-* ``COLUMNS`` = 4. The value is set at trial synthesis, and the status beat
-  reports it.
 * The peak throughput at all times. It is reached only while rows issue back
   to back, and a first row after idle is held for up to 8 cycles.
 * A bounded wait on either port, as section 5 describes.
@@ -189,15 +218,19 @@ The items that are still open are listed below.
 
 .. table::
 
-   ==================================  ===================================================
-   Item                                Where it will be set
-   ==================================  ===================================================
-   ``COLUMNS`` and the cell counts     trial synthesis, recorded in the run records
-   outline and pin order               fixed at RTL freeze, which is not yet declared
-   chain lengths and polarities        the stitched netlist
-   clock insertion delay               the routed run
-   power on the workload               the routed run with extracted parasitics
-   bump positions                      the top's power grid
-   view file names and make target     the hand-off build
-   sign-off                            a sign-off run passing at every level
-   ==================================  ===================================================
+   ==================================  ==============================================================
+   Item                                State
+   ==================================  ==============================================================
+   sign-off                            Neither level has passed a whole sign-off run. In the runs
+                                       recorded so far the partition's testbench checks did not run,
+                                       and the tile's gate-level simulation failed on an assertion of
+                                       ``mxu_column`` (*Partition back end: clock tree to GDS*,
+                                       section 5, and *Tile back end: clock tree to GDS*, section 5).
+   static drop inside the partition    not yet checked, because the partition's testbench checks,
+                                       which give its activity, did not run
+   power on the workload               the partitions' share not yet measured, for that reason
+   scan shift simulation               passed on an earlier routed run, not yet repeated on the
+                                       netlists of commit 15e8edd
+   macro timing                        typical views only, so every timing figure through a macro is
+                                       an estimate
+   ==================================  ==============================================================
