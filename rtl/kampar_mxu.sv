@@ -387,8 +387,18 @@ module kampar_mxu
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_q1) begin
+    if (!rst_q1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q1 && checks_armed) begin
       assert (res_valid[0] == row_valid)
         else $error("partition result valid %0b against drain token %0b", res_valid[0], row_valid);
     end

@@ -85,8 +85,18 @@ module mxu_a_staging (
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(read_enable && load_valid && read_bank == load_bank))
         else $error("A bank %0d read and written in one cycle", read_bank);
     end

@@ -734,13 +734,25 @@ module mxu_column
   // Assertions
   // ===========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // BF16 pairs only with BF16, and format 3 is never issued
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     row_valid |-> ((row_a_format == FMT_BF16) == (row_b_format == FMT_BF16))
                && (row_a_format != 2'd3) && (row_b_format != 2'd3));
 
   // A shadow write never lands on the swap edge that reads the shadow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(shadow_write && row_valid && row_swap));
+`endif
 
 endmodule

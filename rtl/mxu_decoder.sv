@@ -499,8 +499,18 @@ module mxu_decoder
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && queue_full && !pop))
         else $error("job queue written while full");
       assert (!(pop && !head_valid_q))

@@ -432,8 +432,18 @@ module mxu_issue
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (credits_next <= 8'(FIFO_ENTRIES))
         else $error("egress credits out of range: %0d", $signed(credits_next));
     end

@@ -253,6 +253,16 @@ module mxu_partition
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [PARTITION_LATENCY-1:0] drain_history;
 
   // Drain rows seen at the pins, aligned with res_valid
@@ -265,7 +275,7 @@ module mxu_partition
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (rst_n_q && checks_armed) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(read_enable[b] && bank_write[b]))
           else $error("B bank %0d read and written in one cycle", b);

@@ -106,8 +106,18 @@ module mxu_result_collector
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(row_valid && status_valid))
         else $error("result row and status beat in one cycle");
       assert (!((row_valid || status_valid) && shifting))

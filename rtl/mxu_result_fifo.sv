@@ -93,12 +93,22 @@ module mxu_result_fifo
   // ===========================================================================
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because gate-level runs start from
+  // random state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [POINTER_BITS:0] fill;
 
   assign fill = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_valid && fill == (POINTER_BITS+1)'(FIFO_ENTRIES)))
         else $error("result FIFO overflow");
       assert (!(read_request && !not_empty))
