@@ -2,7 +2,7 @@
 # kampar_mxu.toml : sign-off configuration of the tile
 # ============================================================================
 
-include = "signoff/kampar_mxu.limits.toml"
+include = ["signoff/kampar_mxu.limits.toml", "signoff/kampar_mxu.sources.toml"]
 design = "designs/kampar_mxu.json"
 patience = 3
 
