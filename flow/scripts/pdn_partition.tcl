@@ -57,6 +57,39 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+
+# The top's drop analysis draws a block's current at the middle of each of
+# its supply pin shapes. Each M6 strap is therefore given as pin segments
+# of about one top M7 pitch, so that the current enters near the top's vias
+# along the whole strap, as the cells below draw it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set straps {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+    }
+    foreach strap $straps {
+        lassign $strap layer x0 y0 x1 y1
+        set pieces [expr {max(1, round(($x1 - $x0) / ($pin_segment * $dbu)))}]
+        set step [expr {($x1 - $x0) / $pieces}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            set left [expr {$x0 + $piece * $step}]
+            set right [expr {$piece == $pieces - 1 ? $x1 : $left + $step}]
+            set segment [odb::dbBPin_create $bterm]
+            odb::dbBox_create $segment $layer $left $y0 $right $y1
+            $segment setPlacementStatus FIRM
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

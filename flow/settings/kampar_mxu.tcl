@@ -56,12 +56,14 @@ set pins_north {
 # ----------------------------------------------------------------------------
 
 # M5 and M6 feed the top's own rows, M7 joins the partitions' M6 pins, and
-# M8 and M9 carry power alone.
+# M8 and M9 carry power alone. The partitions draw about 40 mW each, so M8
+# and M9 take straps near the deck's 2 um width limit every 6 um, and M7 a
+# strap of each rail every 5.4 um, one pin segment of the partitions.
 set strap_layers       {M5 M6 M7 M8 M9}
-set strap_width        {M5 0.12  M6 0.288 M7 0.544 M8 1.6  M9 1.6}
-set strap_spacing      {M5 0.072 M6 0.096 M7 0.256 M8 1.0  M9 1.0}
-set strap_pitch        {M5 5.4   M6 5.4   M7 10.8  M8 25.0 M9 25.0}
-set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 5.0  M9 5.0}
+set strap_width        {M5 0.12  M6 0.288 M7 0.544 M8 1.92 M9 1.92}
+set strap_spacing      {M5 0.072 M6 0.096 M7 0.256 M8 1.08 M9 1.08}
+set strap_pitch        {M5 5.4   M6 5.4   M7 5.4   M8 6.0  M9 6.0}
+set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 1.0  M9 1.0}
 set supply_pin_layer   M9
 
 # M5 straps over the memories, denser than the core's
@@ -116,9 +118,9 @@ set route_margin       20
 # Bumps
 # ----------------------------------------------------------------------------
 
-# Each rail's bumps stand 50 um apart over its own M9 straps, the VSS lattice
-# offset by half a pitch both ways from the VDD one. Sign-off is fed at
-# points along the strap under each 16 um pad.
+# Each rail's bumps stand 50 um apart, the VSS lattice offset by half a
+# pitch both ways from the VDD one. Sign-off is fed at points 4 um apart
+# along each of the rail's M9 straps under a 16 um pad.
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_point_step    4.0

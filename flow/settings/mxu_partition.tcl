@@ -57,6 +57,9 @@ set supply_pin_layer   M6
 # M5 straps over the memories, denser than the core's
 set macro_strap_pitch  1.08
 
+# Length of the supply pin segments along each M6 strap
+set pin_segment        5.4
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
