@@ -231,7 +231,7 @@ handoff: mxu_partition-gds mxu_partition-views kampar_mxu-gds kampar_mxu-views
 
 # Both levels to GDS, the partition first since the top is built on its
 # views, then one whole sign-off run a level and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, every own check too, and the target fails if any failed.
 OWN_CHECKS ?=
 
 .PHONY: signoff
@@ -241,7 +241,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/mxu_partition.toml || status=1; \
 	signoff run signoff/kampar_mxu.toml || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
