@@ -1,0 +1,95 @@
+..
+   ============================================================================
+   runs.rst : table of the layout runs
+   ============================================================================
+
+==========================================
+Kampar-MXU layout runs
+==========================================
+
+1 Back end
+==========
+
+The runs of the back end that decided something are listed below, oldest
+first. Timing figures are the flow's own on extracted parasitics (setup at SS,
+hold at FF), overflow counts the gcell edges of the last global route over
+their capacity, DRC counts the router's markers, and area is the standard
+cell area without fillers and taps. The record of each run gives its cause and fix.
+
+.. table::
+
+   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
+   Run  Level          Stage reached       WNS     TNS    Hold    Overflow  DRC  Area       Record
+                                           (ps)    (ps)   (ps)                   (um2)
+   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
+   1    mxu_partition  detailed route,     --      --     --      0         --   --         *Partition back end*, sections 2
+                       stopped (DRT-0073)                                                   and 3
+   2    mxu_partition  GDS                 172.2   0      7.0     0         0    3,821      *Partition back end*, section 3
+   3    mxu_partition  sign-off, layout    161.2   0      5.3     0         0    3,844      *Partition back end*, section 5
+                       checks pass
+   4    kampar_mxu     detailed route,     --      --     --      0         --   --         *Tile back end*, section 2
+                       stopped (DRT-0073)
+   5    kampar_mxu     sign-off, DRC, LVS  96.2    0      8.6     0         0    1,545      *Tile back end*, sections 3 and 4
+                       and IR fail
+   6    kampar_mxu     sign-off, IR from   --      --     --      --        --   --         *Power grid*, section 3
+                       bumps 8.75 %
+   7    mxu_partition  sign-off, all but   164.2   0      6.6     0         0    3,823      this table, section 2
+                       record pass
+   8    kampar_mxu     sign-off, all but   128.6   0      7.6     0         0    1,550      this table, section 2
+                       levels and record
+                       pass
+   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
+
+2 Clean build
+=============
+
+Runs 7 and 8 come from one ``make signoff`` on emptied level folders, with
+8 threads. It took 34 minutes, of which the layout of both levels took about
+two. The figures of sign-off itself for both levels are listed below.
+
+.. table::
+
+   ==========================  =============  ===========
+   Figure                      mxu_partition  kampar_mxu
+   ==========================  =============  ===========
+   setup slack, SS (ns)        0.176          0.138
+   hold slack, FF (ns)         0.006          0.008
+   die area (um2)              11,292         69,202
+   core utilization            55.2 %         72.8 %
+   cell area (um2)             3,823          1,550
+   wire length (um)            143,600        143,720
+   power on the workload (mW)  39.5           187.7
+   static drop                 0.47 %         0.97 %
+   ==========================  =============  ===========
+
+The utilization counts cells, taps and macros (the partitions, at the top)
+over the core. The wall time of each stage is listed below, in seconds. The
+views are the partition's three corners, each in a session of its own.
+
+.. table::
+
+   ==============  =============  ===========
+   Stage           mxu_partition  kampar_mxu
+   ==============  =============  ===========
+   synthesis       8              2
+   floorplan       1              1
+   power grid      1              1
+   scan swap       0              1
+   global place    2              2
+   placement       4              3
+   clock tree      8              5
+   global route    6              7
+   detailed route  8              6
+   fill            1              1
+   ECO             3              3
+   final           4              7
+   GDS merge       4              13
+   picture         3              5
+   views           3              --
+   ==============  =============  ===========
+
+The partition failed only its ``record`` check, since ``runs/signoff.csv``
+held no row yet. The tile failed ``record`` for the same reason and
+``levels``, which follows the partition's verdict. The project's reset check
+failed on an assertion of ``mxu_column`` in RTL simulation, which lies
+outside the back end.
