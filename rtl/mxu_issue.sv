@@ -434,7 +434,11 @@ module mxu_issue
 `ifndef SYNTHESIS
   // Checks wait for the first reset, because gate-level runs start from
   // random state
-  bit checks_armed = 1'b0;
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
