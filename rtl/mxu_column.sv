@@ -736,7 +736,8 @@ module mxu_column
 
 `ifndef SYNTHESIS
   // Checks wait for the first reset, because gate-level runs start from
-  // random state
+  // random state, and pass unknown values, which idle stages hold in a
+  // four-state simulation
   bit checks_armed;
 
   initial begin
@@ -751,12 +752,12 @@ module mxu_column
 
   // BF16 pairs only with BF16, and format 3 is never issued
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    row_valid |-> ((row_a_format == FMT_BF16) == (row_b_format == FMT_BF16))
-               && (row_a_format != 2'd3) && (row_b_format != 2'd3));
+    (row_valid && !(((row_a_format == FMT_BF16) == (row_b_format == FMT_BF16))
+                    && (row_a_format != 2'd3) && (row_b_format != 2'd3))) !== 1'b1);
 
   // A shadow write never lands on the swap edge that reads the shadow
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    !(shadow_write && row_valid && row_swap));
+    (shadow_write && row_valid && row_swap) !== 1'b1);
 `endif
 
 endmodule
