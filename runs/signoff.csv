@@ -1,4 +1,23 @@
 name,figure,value
+kampar_mxu,bench_bf16_macs_per_cycle,64
+kampar_mxu,bench_columns,4
+kampar_mxu,bench_fp8_macs_per_cycle,128
+kampar_mxu,bench_workload_end_ns,12194.2
+kampar_mxu,bench_workload_start_ns,8.9
+kampar_mxu,bf16_peak_fraction,1
+kampar_mxu,cell_area_um2,1550.35
+kampar_mxu,core_area_um2,66839.1
+kampar_mxu,die_area_um2,69202
+kampar_mxu,excepted_endpoints,0
+kampar_mxu,exceptions,1
+kampar_mxu,fp8_peak_fraction,1
+kampar_mxu,hold_slack_ns,0.0075
+kampar_mxu,period_ns,1.111
+kampar_mxu,power_mw,187.722
+kampar_mxu,setup_slack_ns,0.13817
+kampar_mxu,synth_cells,6271
+kampar_mxu,timed_endpoints,9430
+kampar_mxu,wire_length_um,143722
 mxu_partition,bench_bf16_macs_per_cycle,64
 mxu_partition,bench_columns,4
 mxu_partition,bench_fp8_macs_per_cycle,128
