@@ -93,3 +93,9 @@ held no row yet. The tile failed ``record`` for the same reason and
 ``levels``, which follows the partition's verdict. The project's reset check
 failed on an assertion of ``mxu_column`` in RTL simulation, which lies
 outside the back end.
+
+Both levels were then run again on the same build with ``--record``. The
+partition gave SIGNOFF PASS with all 27 checks. The tile passed 28 checks and
+failed ``levels`` alone, because RTL files had changed since the partition's
+run (``rtl/mxu_column.sv`` and others, in changes to their assertions), so the
+partition's verdict no longer covered them. Its figures equal those of run 8.
