@@ -29,7 +29,7 @@ include tools/tools.mk
 -include $(TECH)/tech.mk
 
 .PHONY: all tech ci-flow clean-tech
-all: kampar_mxu-place
+all: handoff
 
 # ----------------------------------------------------------------------------
 # Technology set-up
