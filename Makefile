@@ -236,8 +236,8 @@ OWN_CHECKS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) mxu_partition-gds mxu_partition-views
-	$(MAKE) kampar_mxu-gds kampar_mxu-sources
+	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-checks
+	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-checks
 	@status=0; \
 	signoff run signoff/mxu_partition.toml || status=1; \
 	signoff run signoff/kampar_mxu.toml || status=1; \

@@ -155,6 +155,11 @@ if {![llength $long_nets]} {
     set_propagated_clock [all_clocks]
     set scene [sta::cmd_scene]
 
+    # The estimate prices no net that case analysis holds constant, so the
+    # scan enable is freed while wires are priced and held again for slack.
+    set held_inputs [get_ports -quiet scan_en]
+    unset_case_analysis $held_inputs
+
     # Wire capacitance of each long net and slack of every endpoint, first
     # with the extracted parasitics, then with the flow's estimate. In this
     # order a net that the extraction lacks shows as one without wire.
@@ -168,11 +173,13 @@ if {![llength $long_nets]} {
         foreach net $long_nets {
             lappend capacitance($source) [[sta::db_net_to_sta $net] wire_capacitance $scene max]
         }
+        set_case_analysis 0 $held_inputs
         set endpoint_slack($source) {}
         foreach pin [sta::endpoints] {
             set value [get_property $pin slack_max]
             if {$value ne "" && abs($value) < 1e20} { dict set endpoint_slack($source) [get_full_name $pin] $value }
         }
+        unset_case_analysis $held_inputs
     }
 
     set estimated [tcl::mathop::+ {*}$capacitance(estimated)]
