@@ -38,6 +38,10 @@ cell area without fillers and taps. The record of each run gives its cause and f
    8    kampar_mxu     sign-off, all but   128.6   0      7.6     0         0    1,550      this table, section 2
                        levels and record
                        pass
+   9    mxu_partition  SIGNOFF PASS at     164.2   0      6.6     0         0    3,823      this table, section 3
+                       RTL freeze
+   10   kampar_mxu     SIGNOFF PASS at     128.6   0      7.6     0         0    1,550      this table, section 3
+                       RTL freeze
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -99,3 +103,41 @@ partition gave SIGNOFF PASS with all 27 checks. The tile passed 28 checks and
 failed ``levels`` alone, because RTL files had changed since the partition's
 run (``rtl/mxu_column.sv`` and others, in changes to their assertions), so the
 partition's verdict no longer covered them. Its figures equal those of run 8.
+
+3 Signed-off build
+==================
+
+Runs 9 and 10 come from one ``make signoff`` at the frozen RTL (commit
+56fc34a), on the layouts of runs 7 and 8, which the RTL change left
+unchanged (every stage kept its inputs' content). Both levels gave
+``SIGNOFF PASS``::
+
+   SIGNOFF PASS mxu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS kampar_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks of the same build are listed below. The
+targets check first failed because the signoff target had not built the
+synthesis timing and floorplan check reports that it reads. The target now
+builds them, and the check passed on the same layouts.
+
+.. table::
+
+   ===================================  =============  ===========
+   Check                                mxu_partition  kampar_mxu
+   ===================================  =============  ===========
+   scan shift, chains and flops         4, 4,537       20, 19,939
+   four-state reset, RTL and netlists   pass           pass
+   flat timing, setup SS / hold FF      --             +113.9 / +6.3 ps
+   setup after synthesis (estimate)     +170.8 ps      +169.8 ps
+   setup after placement                +182.5 ps      +236.3 ps
+   setup after clock tree               +184.1 ps      +181.3 ps
+   setup after route                    +164.2 ps      +128.6 ps
+   SLVT share                           0.8 %          3.3 %
+   RC, net capacitance                  +0.4 %         -2.8 %
+   RC, slack of 500 worst endpoints     -9.2 ps        +1.1 ps
+   ===================================  =============  ===========
+
+The RC figures compare the flow's estimate with sign-off's extraction, with
+the scan enable tree priced (case analysis freed while the wires are
+compared).
+
