@@ -104,23 +104,6 @@ failed ``levels`` alone, because RTL files had changed since the partition's
 run (``rtl/mxu_column.sv`` and others, in changes to their assertions), so the
 partition's verdict no longer covered them. Its figures equal those of run 8.
 
-A later ``make signoff`` on the changed RTL rebuilt both levels and gave
-SIGNOFF PASS at both, with the figures below.
-
-.. table::
-
-   ==========================  =============  ===========
-   Figure                      mxu_partition  kampar_mxu
-   ==========================  =============  ===========
-   setup slack, SS (ns)        0.176          0.138
-   hold slack, FF (ns)         0.006          0.008
-   clock latency (ns)          0.230          0.358
-   clock skew (ns)             0.017          0.034
-   port skew (ns)              0.006          0.020
-   static drop                 0.47 %         0.97 %
-   router violations           0              0
-   ==========================  =============  ===========
-
 3 Signed-off build
 ==================
 
