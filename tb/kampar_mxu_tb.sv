@@ -196,6 +196,9 @@ module kampar_mxu_tb;
 
     if (out_fire) begin
       take_beat();
+      if (port_capture) begin
+        port_beats.push_back('{data: bus.out_data, last: bus.out_last, cycle: cycle});
+      end
     end
     if (in_fire) begin
       model_beat(bus.in_first, bus.in_data);

@@ -23,6 +23,14 @@ package mxu_tb_host_pkg;
   import mxu_pkg::*;
   import mxu_tb_model_pkg::*;
 
+  // One beat of an expected egress stream as the port must show it. The data
+  // is compared only for status beats.
+  typedef struct {
+    logic         last;
+    logic         status;
+    logic [127:0] data;
+  } shape_t;
+
   class mxu_tb_host;
 
     virtual mxu_tb_bus bus;
@@ -32,11 +40,23 @@ package mxu_tb_host_pkg;
     bit header_noise;
     bit all_registers;
 
+    // A deliberate bench fault, to see the directed checks fail
+    string inject;
+
     function new(input virtual mxu_tb_bus bus);
       this.bus      = bus;
       gap_percent   = 0;
       header_noise  = 1'b1;
       all_registers = 1'b0;
+      if (!$value$plusargs("inject=%s", inject)) begin
+        inject = "";
+      end
+      if (inject != "") begin
+        $display("bench fault injected: %s", inject);
+      end
+      if (inject != "" && inject != "config") begin
+        fail($sformatf("unknown fault %s", inject));
+      end
     endfunction
 
     // =========================================================================
@@ -411,6 +431,57 @@ package mxu_tb_host_pkg;
     task wait_released();
       while (released_edges < 4) begin
         @(negedge bus.clk);
+      end
+    endtask
+
+    // =========================================================================
+    // Streams judged at the port
+    // =========================================================================
+
+    function void shape_rows(ref shape_t shape [$], input int rows);
+      for (int k = 0; k < rows * COLUMNS; k++) begin
+        shape.push_back('{last: k == rows * COLUMNS - 1, status: 1'b0, data: '0});
+      end
+    endfunction
+
+    function void shape_status(ref shape_t shape [$], input logic [3:0] code);
+      shape.push_back('{last: 1'b1, status: 1'b1, data: {116'd0, 4'(COLUMNS), 4'd0, code}});
+    endfunction
+
+    task start_capture();
+      wait_idle();
+      port_beats.delete();
+      port_capture = 1'b1;
+    endtask
+
+    // The whole stream must leave within bound cycles of the call, and no
+    // further beat in the settle time after it
+    task check_shape(input shape_t shape [$], input int bound, input string what);
+      int limit;
+
+      limit = cycle + bound;
+      while (port_beats.size() < shape.size() && cycle < limit) begin
+        @(negedge bus.clk);
+      end
+      if (port_beats.size() < shape.size()) begin
+        fail($sformatf("%s: %0d of %0d beats left within %0d cycles",
+                       what, port_beats.size(), shape.size(), bound));
+        port_capture = 1'b0;
+        return;
+      end
+      host_wait(4 * COLUMNS + 16);
+      port_capture = 1'b0;
+      if (port_beats.size() != shape.size()) begin
+        fail($sformatf("%s: %0d beats left, expected %0d", what, port_beats.size(), shape.size()));
+      end
+      foreach (shape[k]) begin
+        if (port_beats[k].last !== shape[k].last
+            || (shape[k].status && port_beats[k].data !== shape[k].data)) begin
+          fail($sformatf("%s: beat %0d at cycle %0d has out_last %b data %h, expected out_last %b%s",
+                         what, k, port_beats[k].cycle, port_beats[k].last, port_beats[k].data,
+                         shape[k].last, shape[k].status ? $sformatf(" data %h", shape[k].data) : ""));
+          break;
+        end
       end
     endtask
 
@@ -837,6 +908,9 @@ package mxu_tb_host_pkg;
 
     task test_errors();
       logic [127:0] beat;
+      shape_t       shape [$];
+      job_t         job;
+      int           rows;
 
       out_ready_percent = 100;
       gap_percent       = 0;
@@ -1008,6 +1082,56 @@ package mxu_tb_host_pkg;
       expect_status(ERR_NONE, "loads ending at word 255");
       send_job(make_job(FMT_BF16, FMT_BF16, 8, 4, 32, 0, 224, 0, 240, 1'b1, 1'b1));
       expect_status(ERR_NONE, "a job over the ends of the banks");
+
+      // Refused ROWS and CHUNKS first after reset. The job must run on the
+      // reset values, 8 rows and one pass, and report ROWS.
+      wait_idle();
+      fill_a(1, 64, 8, FMT_BF16, PROFILE_MIXED);
+      fill_b(1, 20, COLUMNS, FMT_BF16, PROFILE_MIXED, 1'b0);
+      sync();
+      pulse_reset(1);
+      wait_released();
+      start_capture();
+      send_config(REG_ROWS, 32'd4);
+      send_config(REG_CHUNKS, 32'd0);
+      send_config(REG_ACC_BASE, 32'd40);
+      send_config(REG_A_SOURCE, 32'h0000_4001);
+      send_config(REG_B_SOURCE, 32'h0000_1401);
+      send_config(REG_FLAGS, 32'd3);
+      send_launch();
+      send_status();
+      rows = (inject == "config") ? 4 : 8;
+      shape.delete();
+      shape_rows(shape, rows);
+      shape_status(shape, ERR_ROWS);
+      check_shape(shape, 400, "LAUNCH after a refused ROWS and CHUNKS from reset");
+
+      // LAUNCH with every register at its reset value. Nothing drains, but
+      // the STATUS must come back.
+      pulse_reset(1);
+      wait_released();
+      start_capture();
+      send_launch();
+      send_status();
+      shape.delete();
+      shape_status(shape, ERR_NONE);
+      check_shape(shape, 200, "LAUNCH with no CONFIG after reset");
+      readback(0, 8);
+
+      // Refused ROWS and CHUNKS after a job of 24 rows and 3 passes
+      job = make_job(FMT_BF16, FMT_BF16, 24, 3, 64, 0, 100, 0, 40, 1'b1, 1'b0);
+      prepare(job, PROFILE_MIXED);
+      send_job(job);
+      start_capture();
+      send_config(REG_FLAGS, 32'd2);
+      send_config(REG_ROWS, 32'd200);
+      send_config(REG_CHUNKS, 32'd0);
+      send_launch();
+      send_status();
+      shape.delete();
+      shape_rows(shape, 24);
+      shape_status(shape, ERR_ROWS);
+      check_shape(shape, 800, "LAUNCH after a refused ROWS and CHUNKS following M = 24, Kc = 3");
     endtask
 
     // =========================================================================

@@ -457,6 +457,17 @@ package mxu_tb_model_pkg;
   int first_cycle_takes;
   int last_beat_cycle [int];
 
+  // Egress beats as the port showed them, for checks that must not lean on
+  // the model. The monitor records while port_capture is set.
+  typedef struct {
+    logic [127:0] data;
+    logic         last;
+    int           cycle;
+  } port_beat_t;
+
+  port_beat_t port_beats [$];
+  bit         port_capture;
+
   // Set by the host
   bit list_jobs;
   int out_ready_percent;
@@ -486,6 +497,8 @@ package mxu_tb_model_pkg;
       acc_known[row][column] = 1'b0;
     end
     packet_number      = 0;
+    port_capture       = 1'b0;
+    port_beats.delete();
     jobs_launched      = 0;
     jobs_refused       = 0;
     status_decoded     = 0;
