@@ -54,7 +54,7 @@ package mxu_tb_host_pkg;
       if (inject != "") begin
         $display("bench fault injected: %s", inject);
       end
-      if (inject != "" && inject != "config") begin
+      if (inject != "" && inject != "config" && inject != "pacing") begin
         fail($sformatf("unknown fault %s", inject));
       end
     endfunction
@@ -740,6 +740,77 @@ package mxu_tb_host_pkg;
     // Result and status order
     // =========================================================================
 
+    // Two drained jobs, STATUS, a third drained job and STATUS, sent back to
+    // back with out_ready high. The idle cycles at the port are printed, since
+    // only the spacing inside a drain pass is fixed.
+    task drain_pacing(input logic [1:0] a_format, input logic [1:0] b_format,
+                      input int first_chunks, input string name);
+      job_t   first;
+      job_t   second;
+      job_t   third;
+      shape_t shape [$];
+      int     job_beats;
+      int     gap;
+      int     idle_inside;
+      int     idle_between;
+      int     idle_before_status;
+      int     idle_after_status;
+      int     span;
+
+      first  = make_job(a_format, b_format, 8, first_chunks, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      second = make_job(a_format, b_format, 8, 1, 16, 0, 64, 0, 32, 1'b1, 1'b1);
+      third  = make_job(a_format, b_format, 8, 1, 32, 0, 128, 0, 0, 1'b0, 1'b1);
+      fill_a(0, 0, 8 * first_chunks, a_format, PROFILE_MIXED);
+      fill_a(0, 64, 8, a_format, PROFILE_MIXED);
+      fill_a(0, 128, 8, a_format, PROFILE_MIXED);
+      fill_b(0, 0, first_chunks * COLUMNS, b_format, PROFILE_MIXED, 1'b0);
+      fill_b(0, 32, COLUMNS, b_format, PROFILE_MIXED, 1'b0);
+
+      start_capture();
+      send_job(first);
+      send_job(second);
+      send_status();
+      send_job(third);
+      send_status();
+
+      shape_rows(shape, 8);
+      shape_rows(shape, 8);
+      shape_status(shape, ERR_NONE);
+      shape_rows(shape, 8);
+      shape_status(shape, ERR_NONE);
+      if (inject == "pacing") begin
+        shape.delete(0);
+      end
+      check_shape(shape, 800, {"drain pacing ", name});
+      if (port_beats.size() != 24 * COLUMNS + 2) begin
+        return;
+      end
+
+      // Idle cycles at the port, by place in the stream
+      job_beats          = 8 * COLUMNS;
+      idle_inside        = 0;
+      idle_between       = 0;
+      idle_before_status = 0;
+      idle_after_status  = 0;
+      for (int k = 1; k < port_beats.size(); k++) begin
+        gap = port_beats[k].cycle - port_beats[k - 1].cycle - 1;
+        if (k == job_beats) begin
+          idle_between += gap;
+        end else if (k == 2 * job_beats || k == 3 * job_beats + 1) begin
+          idle_before_status += gap;
+        end else if (k == 2 * job_beats + 1) begin
+          idle_after_status += gap;
+        end else begin
+          idle_inside += gap;
+        end
+      end
+      span = port_beats[port_beats.size() - 1].cycle - port_beats[0].cycle + 1;
+      $display("drain pacing %s: %0d beats in %0d cycles from the first result to the last STATUS",
+               name, port_beats.size(), span);
+      $display("drain pacing %s: idle cycles %0d between jobs 1 and 2, %0d before the STATUS beats, %0d after the first STATUS, %0d inside jobs",
+               name, idle_between, idle_before_status, idle_after_status, idle_inside);
+    endtask
+
     task test_order();
       job_t first;
       job_t second;
@@ -792,6 +863,13 @@ package mxu_tb_host_pkg;
       send_status();
       wait_idle();
       all_registers = 1'b0;
+
+      // Drain pacing across jobs and STATUS
+      out_ready_percent = 100;
+      gap_percent       = 0;
+      drain_pacing(FMT_BF16, FMT_BF16, 1, "bf16");
+      drain_pacing(FMT_BF16, FMT_BF16, 2, "bf16 Kc 2");
+      drain_pacing(FMT_E4M3, FMT_E5M2, 1, "fp8");
     endtask
 
     // =========================================================================
