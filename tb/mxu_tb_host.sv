@@ -54,7 +54,8 @@ package mxu_tb_host_pkg;
       if (inject != "") begin
         $display("bench fault injected: %s", inject);
       end
-      if (inject != "" && inject != "config" && inject != "pacing") begin
+      if (inject != "" && inject != "config" && inject != "pacing"
+          && inject != "a_layout" && inject != "b_layout") begin
         fail($sformatf("unknown fault %s", inject));
       end
     endfunction
@@ -486,6 +487,158 @@ package mxu_tb_host_pkg;
     endtask
 
     // =========================================================================
+    // Word layout judged by hand
+    // =========================================================================
+
+    function logic [15:0] bf16_power(input int exponent);
+      return {1'b0, 8'(127 + exponent), 7'd0};
+    endfunction
+
+    function logic [7:0] e4m3_power(input int exponent);
+      return {1'b0, 4'(7 + exponent), 3'd0};
+    endfunction
+
+    // 2^low + 2^high in FP32, for high - low below 24
+    function logic [31:0] fp32_power_pair(input int low, input int high);
+      return {1'b0, 8'(127 + high), 23'(1 << (23 - high + low))};
+    endfunction
+
+    // Each A word of an A layout run carries its own power of two, and each B
+    // word of a B layout run does, so that every accumulator sums two powers
+    // that name the words it read. In E4M3 the A words of the second pass use
+    // element 5, which B scales by 2^4, to keep the exponents in range. E4M3
+    // values sit in elements 1, 5 and 6, so that a mirrored element order
+    // meets zeros.
+    function void layout_powers(input logic [1:0] format, input bit b_side,
+                                input int row, input int column,
+                                output int low, output int high);
+      int partition;
+      int c;
+
+      partition = column / COLUMNS;
+      c         = column % COLUMNS;
+      if (!b_side) begin
+        low  = (format == FMT_BF16) ? row : row - 3;
+        high = (format == FMT_BF16) ? row + 8 : row + 1;
+      end else begin
+        low  = (format == FMT_BF16) ? c + 2 * COLUMNS * partition : c + partition - 5;
+        high = low + COLUMNS;
+      end
+    endfunction
+
+    function logic [63:0] layout_a_word(input logic [1:0] format, input bit b_side, input int t);
+      logic [63:0] word;
+
+      word = '0;
+      if (b_side) begin
+        if (format == FMT_BF16) begin
+          word[15:0] = 16'h3F80;
+        end else begin
+          word[55:48] = 8'h38;
+        end
+      end else if (format == FMT_BF16) begin
+        word[15:0] = bf16_power(t);
+      end else if (t < 8) begin
+        word[15:8] = e4m3_power(t - 3);
+      end else begin
+        word[47:40] = e4m3_power(t - 11);
+      end
+      return word;
+    endfunction
+
+    function logic [63:0] layout_b_word(input logic [1:0] format, input bit b_side,
+                                        input int partition, input int t);
+      logic [63:0] word;
+
+      word = '0;
+      if (!b_side) begin
+        if (format == FMT_BF16) begin
+          word[15:0] = 16'h3F80;
+        end else begin
+          word[15:8]  = 8'h38;
+          word[47:40] = e4m3_power(4);
+        end
+      end else if (format == FMT_BF16) begin
+        word[15:0] = bf16_power(t + 2 * COLUMNS * partition);
+      end else begin
+        word[55:48] = e4m3_power(t + partition - 5);
+      end
+      return word;
+    endfunction
+
+    task layout_run(input logic [1:0] format, input bit b_side, input string name);
+      job_t        job;
+      words_t      ordered;
+      words_t      placed;
+      shape_t      shape [$];
+      logic [31:0] want;
+      logic [31:0] got;
+      int          low;
+      int          high;
+      int          column;
+      int          differ;
+
+      job = make_job(format, format, 8, 2, 64, 1, 40, 1, 100, 1'b1, 1'b1);
+
+      // A words
+      for (int t = 0; t < job.rows * job.chunks; t++) begin
+        ordered.push_back(layout_a_word(format, b_side, t));
+      end
+      placed = ordered;
+      if (inject == "a_layout") begin
+        for (int k = 0; k < job.chunks; k++) begin
+          for (int r = 0; r < job.rows; r++) begin
+            placed[r * job.chunks + k] = ordered[k * job.rows + r];
+          end
+        end
+      end
+      send_load(OP_LOAD_A, 0, job.a_bank, job.a_base, placed);
+
+      // B words of every partition
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        ordered.delete();
+        for (int t = 0; t < job.chunks * COLUMNS; t++) begin
+          ordered.push_back(layout_b_word(format, b_side, partition, t));
+        end
+        placed = ordered;
+        if (inject == "b_layout") begin
+          for (int k = 0; k < job.chunks; k++) begin
+            for (int c = 0; c < COLUMNS; c++) begin
+              placed[c * job.chunks + k] = ordered[k * COLUMNS + c];
+            end
+          end
+        end
+        send_load(OP_LOAD_B, partition, job.b_bank, job.b_base, placed);
+      end
+
+      start_capture();
+      send_job(job);
+      shape_rows(shape, job.rows);
+      check_shape(shape, 600, {"layout ", name});
+
+      // Every lane against its two powers
+      differ = 0;
+      for (int k = 0; k < port_beats.size() && k < job.rows * COLUMNS; k++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          column = 4 * (k % COLUMNS) + lane;
+          layout_powers(format, b_side, k / COLUMNS, column, low, high);
+          want = fp32_power_pair(low, high);
+          got  = port_beats[k].data[32*lane +: 32];
+          if (got !== want) begin
+            differ++;
+            if (differ <= 4) begin
+              fail($sformatf("layout %s: row %0d column %0d is %h, expected %h",
+                             name, k / COLUMNS, column, got, want));
+            end
+          end
+        end
+      end
+      if (differ > 4) begin
+        fail($sformatf("layout %s: %0d result lanes differ", name, differ));
+      end
+    endtask
+
+    // =========================================================================
     // Formats
     // =========================================================================
 
@@ -540,6 +693,12 @@ package mxu_tb_host_pkg;
           send_job(negated);
         end
       end
+
+      // Word layout, A then B, in BF16 and E4M3
+      layout_run(FMT_BF16, 1'b0, "A bf16");
+      layout_run(FMT_BF16, 1'b1, "B bf16");
+      layout_run(FMT_E4M3, 1'b0, "A e4m3");
+      layout_run(FMT_E4M3, 1'b1, "B e4m3");
     endtask
 
     // =========================================================================
