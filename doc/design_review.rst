@@ -95,5 +95,38 @@ run that covers each one.
         2,016 um2.
    ===  ============================================  ========  ============================================  ============================
 
+3 Second review
+===============
+
+A second review read the plan against the requirements again and worked
+three more cases. Each held for the plan as written. The specification had
+already settled all three, so the design needed no change. Each case now has
+a directed testbench section whose expected values do not come from the
+reference model. ``tests/run_planted_faults.sh`` puts the plan's behaviour
+back into a copy of the design and shows that the run holding the section
+fails on it. The cases are listed below.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  As specified                                  Covered by
+   ===  ============================================  ========  ============================================  ============================
+   16   With job registers cleared by reset, a        serious   The job registers reset to legal values       testbench ``test=errors``,
+        LAUNCH after an omitted or dropped CONFIG               (M = 8, Kc = 1), and a dropped CONFIG keeps   planted fault
+        queued a job with M = 0. Its last row is                the value in force, so M and Kc are always    ``rows_reset``
+        255, which the row count never reaches, so              within limits. A LAUNCH runs on the values
+        the tile hung with the STATUS behind it.                in force and STATUS reports the drop.
+   17   Drain pacing held only within a pass, so      serious   One spacing counter serves every drained row  testbench ``test=order``,
+        the first drained row of a queued job, or a             and STATUS and is not cleared between passes  planted faults
+        STATUS, reached the egress one cycle after              or jobs, so any two of them issue at least    ``pacing_jobs`` and
+        the last drained row of the job before and              ``COLUMNS`` cycles apart.                     ``pacing_status``
+        overwrote three of its beats.
+   18   The plan gave a load only its start word      serious   A word ``a_base + k * M + r`` and B word      testbench ``test=formats``,
+        and count, so a host storing A row by row               ``b_base + k * COLUMNS + c``, low half of a   planted faults
+        and a tile reading chunk by chunk agreed on             beat first, element ``i`` in the ``i``-th     ``a_row_major``,
+        every check and computed wrong products for             field from bit 0. The section checks hand-    ``a_halves`` and
+        Kc > 1.                                                 computed sums of powers of two.               ``b_halves``
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
-findings are added to this table.
+findings are added to these tables.

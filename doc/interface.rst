@@ -107,6 +107,11 @@ pass ``k`` (0 to Kc-1) of row ``r`` (0 to M-1) uses:
   the job's B bank of that partition;
 * accumulator row ``acc_base + r`` of output column ``p * COLUMNS + c``.
 
+The A words of a job are thus stored chunk by chunk, and the B words of a
+partition chunk by chunk with the columns of one chunk together. With M = 8
+and Kc = 2, for example, A word ``a_base + 1`` is row 1 of chunk 0 and word
+``a_base + 8`` is row 0 of chunk 1.
+
 3 Job registers
 ===============
 
@@ -131,6 +136,13 @@ the error code given. The registers are listed below with their reset values.
    6      FLAGS       [0] clear        0        clear: the first pass adds to zero
                       [1] drain        0        drain: the last pass sends its results
    =====  ==========  ===============  =======  ======================================  ============
+
+Every reset value is legal, and a dropped CONFIG keeps the value in force,
+so M and Kc are always within their limits. A LAUNCH copies the registers as
+they stand. After a dropped CONFIG it therefore runs with the previous value
+of that register, and the error code tells the host of the drop at the next
+STATUS. A host that must not run a job on a stale value sends STATUS after
+its CONFIG packets and launches only on code NONE.
 
 An index from 7 to 15 sets error REGISTER. A LAUNCH checks the limits that
 span fields, in this order, and the first that fails drops the LAUNCH:
@@ -272,5 +284,10 @@ The tile issues one row per cycle, so it performs ``16 * COLUMNS`` BF16 or
 ``32 * COLUMNS`` FP8 multiply-adds per cycle while rows issue back to back.
 A load beat takes two cycles to write, so ``in_ready`` is high at most every
 other cycle during a load. ``in_ready`` is also low for one cycle after a
-CONFIG, so that a LAUNCH copies the register that the CONFIG wrote. A drain pass issues one row every ``COLUMNS``
-cycles, so the egress is kept busy when ``out_ready`` is high.
+CONFIG, so that a LAUNCH copies the register that the CONFIG wrote.
+
+A drained row gives ``COLUMNS`` beats, and the egress writes one beat a
+cycle. Any two drained rows therefore issue at least ``COLUMNS`` cycles apart,
+whether they belong to one pass or to two jobs, and a STATUS issues at least
+``COLUMNS`` cycles after a drained row. A drain pass issues one row every
+``COLUMNS`` cycles, so the egress is kept busy when ``out_ready`` is high.

@@ -149,8 +149,12 @@ after the read. The return is the FIFO's read-valid flag, which is high in
 the cycle after the read edge, and the count takes it on the edge that ends
 that cycle. A late return can only delay an issue, so the FIFO cannot
 overflow. In a drain pass one row is issued every ``COLUMNS`` cycles, which
-matches the egress rate of one beat a cycle, and a STATUS also waits until
-the last drain row's ``COLUMNS`` cycles have passed.
+matches the egress rate of one beat a cycle. The spacing counter is one for
+the issue stage and is not cleared at the end of a pass or job, so the first
+drained row of the next job and any STATUS also wait until the last drained
+row's ``COLUMNS`` cycles have passed. Without that, a row or status beat
+arriving while the egress still shifts out the previous row would overwrite
+its last beats.
 
 A STATUS enters the job queue like a LAUNCH and passes through the issue
 stage as a row of its own. Its beat therefore leaves after the results of
@@ -167,7 +171,10 @@ that row's results.
 
 CONFIG checks the range of its own field, LAUNCH checks the limits that span
 fields, and a load checks its address range. A failing packet is dropped and
-sets a sticky error code, which the next STATUS returns and clears. After
+sets a sticky error code, which the next STATUS returns and clears. The job
+registers reset to legal values (M = 8, Kc = 1) and a dropped CONFIG leaves
+its register unchanged, so a queued job always has 8 to 128 rows and 1 to
+255 passes and always ends. After
 reset or an error the decoder discards beats up to the next header
 (``in_first`` high). The limits and codes are listed in *Kampar-MXU
 interface*, sections 3 and 4.
