@@ -42,6 +42,9 @@ step column_check     tests/run_column_check.sh
 step unit_checks      tests/run_unit_checks.sh
 step top_checks       tests/run_top_checks.sh
 
+# Tile testbench on the design and on planted faults
+step planted_faults   tests/run_planted_faults.sh
+
 # Function at both levels, with mutants
 step signoff_partition_function signoff_step build/ci/partition_function signoff/mxu_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/mxu_partition.function
 step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kampar_mxu.function
