@@ -235,12 +235,15 @@ handoff: mxu_partition-gds mxu_partition-views kampar_mxu-gds kampar_mxu-views
 OWN_CHECKS ?=
 
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-checks
 	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-checks
 	@status=0; \
-	signoff run signoff/mxu_partition.toml || status=1; \
-	signoff run signoff/kampar_mxu.toml || status=1; \
+	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
