@@ -42,6 +42,12 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        RTL freeze
    10   kampar_mxu     SIGNOFF PASS at     128.6   0      7.6     0         0    1,550      this table, section 3
                        RTL freeze
+   11   mxu_partition  SIGNOFF PASS with   164.2   0      6.6     0         0    3,823      this table, section 4
+                       the second review's
+                       testbench
+   12   kampar_mxu     SIGNOFF PASS with   128.6   0      7.6     0         0    1,550      this table, section 4
+                       the second review's
+                       testbench
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -141,3 +147,35 @@ The RC figures compare the flow's estimate with sign-off's extraction, with
 the scan enable tree priced (case analysis freed while the wires are
 compared).
 
+4 Second review
+===============
+
+The second review of the plan added directed sections to three testbench
+runs (``test=errors``, ``test=order`` and ``test=formats``) and changed no
+RTL and no layout script. Runs 11 and 12 come from one ``make signoff`` at
+commit 388efb9 with ``--record``. Every stage of the layout kept its inputs'
+content, so the databases are those of runs 9 and 10, and sign-off reran the
+testbench, coverage, mutants and gate-level simulation on the new runs::
+
+   SIGNOFF PASS mxu_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS kampar_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ``record`` check is not applicable here because the figures equal the
+recorded ones, so ``runs/signoff.csv`` is unchanged. The project's own
+checks passed with the figures of section 3. The testbench figures of runs
+11 and 12 are listed below.
+
+.. table::
+
+   ==================================  =============  ===========
+   Figure                              mxu_partition  kampar_mxu
+   ==================================  =============  ===========
+   line coverage                       100 %          99.87 %
+   mutants caught                      100 %          93.3 %
+   control mutants caught              75 %           85 %
+   BF16 / FP8 multiply-adds per cycle  64 / 128       64 / 128
+   ==================================  =============  ===========
+
+The planted-fault check (``tests/run_planted_faults.sh``) passed on the same
+commit: the three runs pass on the design, and each of the six faults makes
+its run fail.
