@@ -59,3 +59,8 @@ min = 1.0
 figure = "fp8_peak_fraction"
 value = "bench_fp8_macs_per_cycle / (32 * bench_columns)"
 min = 1.0
+
+# Outline fixed at RTL freeze: 357.97 x 193.32 um, from the partitions, pockets and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 69203

@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 # Macro power for the drop analysis
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeregfile_128x64 = 3.0 }
+
+# Outline fixed at RTL freeze: 170.96 x 66.05 um, from the 53 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11292
