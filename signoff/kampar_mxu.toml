@@ -45,3 +45,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/rows_reset.patch"
+fails = "bench:run/test=errors,seed=1"
+
+[[fault]]
+patch = "tests/faults/pacing_jobs.patch"
+fails = "bench:run/test=order,seed=1"
+
+[[fault]]
+patch = "tests/faults/pacing_status.patch"
+fails = "bench:run/test=order,seed=1"
+
+[[fault]]
+patch = "tests/faults/a_row_major.patch"
+fails = "bench:run/test=formats,seed=1"
+
+[[fault]]
+patch = "tests/faults/a_halves.patch"
+fails = "bench:run/test=formats,seed=1"
+
+[[fault]]
+patch = "tests/faults/b_halves.patch"
+fails = "bench:run/test=formats,seed=1"

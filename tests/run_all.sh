@@ -42,12 +42,9 @@ step column_check     tests/run_column_check.sh
 step unit_checks      tests/run_unit_checks.sh
 step top_checks       tests/run_top_checks.sh
 
-# Tile testbench on the design and on planted faults
-step planted_faults   tests/run_planted_faults.sh
-
-# Function at both levels, with mutants
+# Function at both levels, with mutants, and the tile's planted faults
 step signoff_partition_function signoff_step build/ci/partition_function signoff/mxu_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/mxu_partition.function
-step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/kampar_mxu.function
+step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff/kampar_mxu.function
 
 # Partition through global placement, floorplan check and equivalence
 step partition_flow   make ci-flow
