@@ -368,6 +368,22 @@ timing-flat: $(CHECK_INPUTS)
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 
+# Hold buffers of each level by the paths they serve, with the slack of both
+# modes, on the checked stage and its parasitics
+hold_run = $(PYTHON) flow/stage.py --name checks/$(1)/hold_buffers --stamp $(CHECKS)/$(1)/hold_buffers.sha \
+    --log $(CHECKS)/$(1)/hold_buffers.log --inputs $(BUILD)/$(1)/$(CHECK_STAGE).odb $(call check_spef,$(1),SS) \
+    flow/checks/hold_buffers.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) \
+    --outputs $(CHECKS)/$(1)/hold_buffers.rpt -- env $(call check_env,$(1)) BLOCK_NAMES="$(BLOCKS_$(1))" \
+    CHECK_SPEF=$(call check_spef,$(1),SS) HOLD_REPORT=$(CHECKS)/$(1)/hold_buffers.rpt \
+    $(LAYOUT) flow/checks/hold_buffers.tcl
+
+.PHONY: hold-buffers
+hold-buffers: $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
+	@$(call hold_run,mxu_partition)
+	@$(call hold_run,kampar_mxu)
+	@paste $(CHECKS)/mxu_partition/hold_buffers.rpt $(CHECKS)/kampar_mxu/hold_buffers.rpt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
+
 # Targets that sign-off does not measure, for one level
 targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,env $(call check_env,$(1)) \
     CHECK_SPEF=$(if $(filter estimated,$(CHECK_PARASITICS)),none,$(call check_spef,$(1),SS)) \

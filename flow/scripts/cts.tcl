@@ -92,10 +92,29 @@ proc nearest_leaf {root x y} {
     return $best
 }
 
+# Latest arrival at a pin, at SS
+proc arrival {iterm} {
+    get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
 # A memory clock pin holds 25 fF, too much to share a leaf with registers.
-# Each memory gets a buffer of its own beside its clock pins, driven from
-# the net above the nearest register leaf, so that it stands at the depth of
-# a leaf buffer and is clocked with the registers.
+# Each memory gets a buffer of its own beside its clock pins. The memories
+# need 55 ps of hold on every input, and their inputs have setup slack to
+# spare, so the buffer is clocked memory_clock_lead ahead of the mean arrival
+# at the registers. It is driven from the net above the nearest register
+# leaf, or from the ancestor of that net whose arrival at the memory comes
+# nearest to that aim.
+proc register_aim {lead} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$inst getMaster] findMTerm QN] ne "NULL"} {
+            lappend arrivals [arrival $pin]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}
+}
+
 set memory_buffer [lindex $tree_buffers 1]
 set memories [dict create]
 foreach {iterm net} $memory_clocks {
@@ -108,21 +127,66 @@ dict for {inst iterms} $memories {
     if {!$found} { lassign [center $inst] x y }
     set leaf [nearest_leaf $roots($inst) $x $y]
     if {$leaf eq ""} { error "clock tree: no register leaf for [$inst getName]" }
-    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_buffer] memory_clock_buffer_$index]
     set net [odb::dbNet_create $block memory_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "clock tree: [$inst getName] on memory_clock_$index from [$parent getName]"
+    [$buffer findITerm A] connect [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    lappend memory_buffers $buffer $iterms $leaf
     incr index
 }
+
+# Moves a clock input up the tree, from the leaf's parent towards the root
+# buffer's output, to the net that brings the latest of the measured pins
+# nearest to the aim. Only the tree's own nets are candidates.
+proc lift_clock {input measured leaf aim} {
+    estimate_parasitics -placement
+    set best [$input getNet]
+    set best_arrival [tcl::mathfunc::max {*}[lmap iterm $measured { arrival $iterm }]]
+    set best_error [expr {abs($best_arrival - $aim)}]
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    while {$parent ne "NULL"} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[[[$driver getInst] getMaster] getName] ni [concat $::tree_buffers $::tree_root]} break
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        set late [tcl::mathfunc::max {*}[lmap iterm $measured { arrival $iterm }]]
+        set error [expr {abs($late - $aim)}]
+        if {$error < $best_error} {
+            set best $parent
+            set best_error $error
+            set best_arrival $late
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
+    $input disconnect
+    $input connect $best
+    list $best $best_arrival
+}
+
+# A choice loads its net and moves the arrivals of the others, so every
+# memory is chosen twice.
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set aim [register_aim $memory_clock_lead]
+    foreach {buffer iterms leaf} $memory_buffers {
+        lassign [lift_clock [$buffer findITerm A] $iterms $leaf $aim] best arrival
+        if {$pass == 2} {
+            puts [format "clock tree: %s on %s from %s, at %.1f ps, aim %.1f ps" \
+                [[[lindex $iterms 0] getInst] getName] [[[$buffer findITerm Y] getNet] getName] \
+                [$best getName] $arrival $aim]
+        }
+    }
+}
+
 global_connect
 detailed_placement
 

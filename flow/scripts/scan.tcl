@@ -102,38 +102,56 @@ proc drive_scan_out {name net} {
     }
 }
 
-# Flops are cut into equal chains by height, and each chain snakes through
-# horizontal strips so that its links stay short.
+# Flops in snake order through horizontal strips, so that links stay short
+proc snake_order {entries strip} {
+    set ordered {}
+    foreach entry $entries {
+        lassign $entry x y item
+        set band [expr {$y / $strip}]
+        lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $item]
+    }
+    # lsort is stable, so the second sort keeps the order within a strip
+    set ordered [lsort -integer -index 1 $ordered]
+    lmap entry [lsort -integer -index 0 $ordered] { lindex $entry 2 }
+}
+
+# Flops are grouped by the net on their clock pin, which is a clock gate's
+# output or the free clock, and each group is snaked on its own. The groups
+# follow each other in snake order of their centres, and the whole order is
+# cut into equal chains. Links then cross from one gated branch to another
+# only between groups, since every such crossing costs hold buffers in shift.
 proc stitch_scan_chains {chains first_port strip_height} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set strip [expr {int($strip_height * $dbu)}]
-    set placed {}
+    set groups [dict create]
     foreach inst [scan_flops] {
         if {[$inst getPlacementStatus] eq "NONE"} { error "scan: [$inst getName] is not placed" }
-        lassign [center $inst] x y
-        lappend placed [list $y $x $inst]
+        set clock [[$inst findITerm CLK] getNet]
+        set key [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+        dict lappend groups $key [list {*}[center $inst] $inst]
     }
-    set placed [lsort -integer -index 0 $placed]
+    set centres {}
+    dict for {key entries} $groups {
+        set count [llength $entries]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
+        lappend centres [list $x $y $key]
+    }
+    set placed {}
+    foreach key [snake_order $centres $strip] {
+        lappend placed {*}[snake_order [dict get $groups $key] $strip]
+    }
+
     set total [llength $placed]
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last  [expr {($chain + 1) * $total / $chains - 1}]
-        set ordered {}
-        foreach entry [lrange $placed $first $last] {
-            lassign $entry y x inst
-            set band [expr {$y / $strip}]
-            set key [expr {$band % 2 ? -$x : $x}]
-            lappend ordered [list $band $key $inst]
-        }
-        # lsort is stable, so the second sort keeps the order within a strip
-        set ordered [lsort -integer -index 1 $ordered]
-        set ordered [lsort -integer -index 0 $ordered]
+        set ordered [lrange $placed $first $last]
 
         set port [expr {$first_port + $chain}]
         set net [port_net "scan_in\[$port\]"]
-        foreach entry $ordered {
-            set inst [lindex $entry 2]
+        foreach inst $ordered {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} { $si disconnect }
             $si connect $net

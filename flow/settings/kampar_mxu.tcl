@@ -105,6 +105,11 @@ set place_margin       111
 set cts_max_skew       40
 set cts_max_slew       60
 set cts_margin         56
+
+# Time by which a memory is clocked ahead of the mean arrival at the
+# registers, in ps at SS, bought from the setup slack of its inputs
+set memory_clock_lead  60
+
 set hold_margin        2
 
 # ----------------------------------------------------------------------------

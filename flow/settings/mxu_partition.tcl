@@ -94,6 +94,10 @@ set cts_max_skew       40
 set cts_max_slew       60
 set cts_margin         56
 
+# Time by which a memory is clocked ahead of the mean arrival at the
+# registers, in ps at SS, bought from the setup slack of its inputs
+set memory_clock_lead  60
+
 # Hold inside the partition reads a few ps worse in flat timing of the tile
 # than in the partition alone, so the partition keeps 6 ps in hand.
 set hold_margin        6
