@@ -92,11 +92,24 @@ FILL_CELLS = ["FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4",
 CAPACITANCE_FACTOR = {"M2": 0.76, "M3": 0.72, "M4": 0.64, "M5": 0.65, "M6": 0.73, "M7": 0.93}
 
 # Routed share of signal wire per layer, and cuts per um of that wire, on the
-# signal nets over 20 um of the partition and the top together, since one
-# signal value serves both levels. The placement estimate has no layers, so
-# its resistance takes the via resistance per um as well.
-SIGNAL_SHARE = {"M2": 0.105, "M3": 0.147, "M4": 0.245, "M5": 0.184, "M6": 0.250, "M7": 0.069}
-SIGNAL_CUTS_PER_UM = {"V1": 0.109, "V2": 0.160, "V3": 0.102, "V4": 0.074, "V5": 0.050, "V6": 0.017}
+# signal nets over 20 um of each routed level (flow/checks/rc_split.tcl). The
+# partition routes on M2-M6 and the top on M2-M7, so each level has its own
+# signal value. One value for both had put the top's M7 into the partition's
+# estimate. The placement estimate has no layers, so its resistance takes the
+# via resistance per um as well.
+SIGNAL_SHARE = {
+    "mxu_partition": {"M2": 0.070, "M3": 0.099, "M4": 0.232, "M5": 0.165, "M6": 0.433},
+    "kampar_mxu":    {"M2": 0.169, "M3": 0.182, "M4": 0.207, "M5": 0.183, "M6": 0.156, "M7": 0.101},
+}
+SIGNAL_CUTS_PER_UM = {
+    "mxu_partition": {"V1": 0.161, "V2": 0.234, "V3": 0.110, "V4": 0.082, "V5": 0.055},
+    "kampar_mxu":    {"V1": 0.070, "V2": 0.101, "V3": 0.084, "V4": 0.063, "V5": 0.042, "V6": 0.024},
+}
+
+# The placement estimate runs from the centre of each pin. The full adder's
+# inputs are M2 bars across the cell that the router joins anywhere, so nets
+# of the partition's adder tree are priced about 20 % over extraction. No value
+# per um corrects that without pricing the other nets low.
 
 # The router prices clock trunks on the clock layers by their own values and
 # ignores set_wire_rc -clock, which M5 serves for other timers. Clock wires
@@ -307,14 +320,17 @@ def main():
     # Wire values
     layers = layer_values(tech_lef, os.path.join(platform, "rcx_patterns.rules"))
     vias = platform_via_rc(os.path.join(platform, "setRC.tcl"))
-    missing = [name for name in SIGNAL_SHARE if name not in layers]
-    missing += [name for name in SIGNAL_CUTS_PER_UM if name not in vias]
-    if missing:
-        sys.exit(f"make_tech: no wire values for {' '.join(missing)}")
-    total_share = sum(SIGNAL_SHARE.values())
-    signal_resistance = sum(share * layers[name][0] for name, share in SIGNAL_SHARE.items()) / total_share
-    signal_resistance += sum(cuts * vias[name] for name, cuts in SIGNAL_CUTS_PER_UM.items())
-    signal_capacitance = sum(share * layers[name][1] for name, share in SIGNAL_SHARE.items()) / total_share
+    signal_wires = {}
+    for level, shares in SIGNAL_SHARE.items():
+        cuts = SIGNAL_CUTS_PER_UM[level]
+        missing = [name for name in shares if name not in layers] + [name for name in cuts if name not in vias]
+        if missing:
+            sys.exit(f"make_tech: no wire values for {' '.join(missing)}")
+        total_share = sum(shares.values())
+        resistance = sum(share * layers[name][0] for name, share in shares.items()) / total_share
+        resistance += sum(count * vias[name] for name, count in cuts.items())
+        capacitance = sum(share * layers[name][1] for name, share in shares.items()) / total_share
+        signal_wires[level] = (resistance, capacitance)
 
     digest = hashlib.sha256()
     for path in sorted(set(sum(libs.values(), []) + macro_libs + macro_lefs + cell_lefs + [tech_lef])):
@@ -368,8 +384,13 @@ def main():
         for via in sorted(vias):
             out.write(f"set_layer_rc -via {via}   -resistance {vias[via]:.3e}\n")
         out.write("\n")
-        out.write("# Signal wire: mean of the layers by routed share, with the vias per um.\n")
-        out.write(f"set_wire_rc -signal -resistance {signal_resistance:.5e} -capacitance {signal_capacitance:.5e}\n")
+        out.write("# Signal wire of each level: mean of its layers by routed share, with its\n"
+                  "# vias per um.\n")
+        out.write("switch -- $::env(LEVEL) {\n")
+        for level, (resistance, capacitance) in signal_wires.items():
+            out.write(f"    {level:14s} {{ set_wire_rc -signal -resistance {resistance:.5e} -capacitance {capacitance:.5e} }}\n")
+        out.write("    default        { error \"rc.tcl: no signal wire for level $::env(LEVEL)\" }\n")
+        out.write("}\n")
         out.write(f"set_wire_rc -clock  -layer {CLOCK_LAYER}\n")
 
     # tech.mk
