@@ -1,0 +1,144 @@
+#!/usr/bin/env bash
+# ============================================================================
+# probe.sh : one own check on good, damaged and restored input
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+
+name=${1:?usage: tests/probes/probe.sh NAME}
+threads=${THREADS:-4}
+parasitics=${CHECK_PARASITICS:-signoff}
+probes=tests/probes
+logs=build/probes/$name
+scratch=$(mktemp -d)
+
+# ----------------------------------------------------------------------------
+# Damage and restore
+# ----------------------------------------------------------------------------
+
+# The damaged file is put back with its date, and make is told with -o that
+# it is old while damaged. Otherwise a damaged final.odb rebuilds the views
+# and every stage of the tile above it.
+target=""
+backup=$scratch/good
+trap '[ -n "$target" ] && [ -f "$backup" ] && cp -p "$backup" "$target"; rm -rf "$scratch"' EXIT
+
+keep() {
+    target=$1
+    cp -p "$target" "$backup"
+}
+
+restore() {
+    cp -p "$backup" "$target"
+    rm -f "$backup"
+}
+
+run_make() {
+    make THREADS="$threads" CHECK_PARASITICS="$parasitics" ${target:+-o "$target"} "$@"
+}
+
+layout() {
+    local command
+    command=$(make -s --no-print-directory --eval 'probe-layout: ; @echo $(LAYOUT)' probe-layout THREADS="$threads")
+    $command "$@"
+}
+
+# The reports of a level's stage checks are removed first, or make would
+# keep those of the last good run.
+level_checks() {
+    rm -f build/$1/reports/check_floorplan.rpt build/$1/reports/checks_func.rpt build/$1/reports/checks_shift.rpt
+    run_make -k $1-checks
+}
+
+# ----------------------------------------------------------------------------
+# Probes
+# ----------------------------------------------------------------------------
+
+case $name in
+keep_out)
+    keep build/kampar_mxu/3_1_gpl.odb
+    check() { level_checks kampar_mxu; }
+    damage() { PROBE_IN=$backup PROBE_OUT=$target layout $probes/macro_in_keep_out.tcl; }
+    ;;
+pin_edge)
+    keep build/mxu_partition/3_1_gpl.odb
+    check() { level_checks mxu_partition; }
+    damage() { PROBE_IN=$backup PROBE_OUT=$target PROBE_PIN=${PROBE_PIN:-iss_valid} layout $probes/pin_on_west_edge.tcl; }
+    ;;
+long_chain)
+    keep build/mxu_partition/3_1_gpl.odb
+    check() { level_checks mxu_partition; }
+    damage() { PROBE_IN=$backup PROBE_OUT=$target layout $probes/long_chain.tcl; }
+    ;;
+stage_margin)
+    keep build/kampar_mxu/reports/3_2_place.rpt
+    check() { run_make targets-check; }
+    damage() {
+        sed -i "s/^\(setup_wns_ps *\).*/\1${PROBE_SLACK:-95.0}/" $target
+        grep '^setup_wns_ps' $target
+    }
+    ;;
+slvt_share)
+    keep build/mxu_partition/final.odb
+    check() { run_make targets-check; }
+    damage() {
+        LEVEL=mxu_partition LEVEL_DIR=build/mxu_partition TECH_DIR=build/tech \
+            PROBE_IN=$backup PROBE_OUT=$target layout $probes/slvt_share.tcl
+    }
+    ;;
+flat_period)
+    # The check names its constraint files in its recipe, so the damaged run
+    # is that recipe with a copy of the files in their place.
+    check() { run_make timing-flat; }
+    damage() {
+        cp -r flow/constraints "$scratch/constraints"
+        sed -i "s/^set period .*/set period ${PROBE_PERIOD:-900}/" "$scratch/constraints/kampar_mxu.func.sdc"
+        grep '^set period' "$scratch/constraints/kampar_mxu.func.sdc"
+        run_make -n timing-flat | sed "s#FLAT_SDC=flow/constraints/#FLAT_SDC=$scratch/constraints/#" > "$scratch/timing_flat.sh"
+        grep -c "FLAT_SDC=$scratch/" "$scratch/timing_flat.sh"
+    }
+    damaged_check() { sh "$scratch/timing_flat.sh"; }
+    ;;
+scan_cut)
+    keep build/checks/mxu_partition/final/netlist.v
+    check() { run_make scan-check; }
+    damage() { python3 $probes/cut_scan_in.py $target; }
+    ;;
+reset_unknown)
+    keep build/checks/kampar_mxu/final/netlist.v
+    check() { run_make reset-check; }
+    damage() { python3 $probes/reset_to_unknown.py $target; }
+    ;;
+*)
+    echo "probe: no probe $name" >&2
+    exit 2
+    ;;
+esac
+
+# ----------------------------------------------------------------------------
+# Good, damaged, good again
+# ----------------------------------------------------------------------------
+
+declare -F damaged_check > /dev/null || damaged_check() { check; }
+mkdir -p "$logs"
+
+check > "$logs/good.log" 2>&1
+good=$?
+tail -n 3 "$logs/good.log"
+
+damage > "$logs/damage.log" 2>&1 || { cat "$logs/damage.log"; echo "probe $name: damage failed"; exit 1; }
+grep -v '^\[INFO\|^read\|^Notice\|^generated-by' "$logs/damage.log"
+damaged_check > "$logs/bad.log" 2>&1
+bad=$?
+grep -E 'FAIL|^Error|^ERROR|^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges' "$logs/bad.log" \
+    | grep -v '^make' | head -n 12
+
+[ -n "$target" ] && restore
+check > "$logs/restored.log" 2>&1
+again=$?
+tail -n 3 "$logs/restored.log"
+
+verdict() { [ "$1" -eq 0 ] && echo pass || echo FAIL; }
+echo "probe $name: good $(verdict $good), damaged $(verdict $bad), restored $(verdict $again)"
+[ $good -eq 0 ] && [ $bad -ne 0 ] && [ $again -eq 0 ]
