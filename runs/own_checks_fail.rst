@@ -1,0 +1,140 @@
+..
+   ============================================================================
+   own_checks_fail.rst : each own check failing on a damaged input
+   ============================================================================
+
+==========================================
+Own checks on damaged inputs
+==========================================
+
+1 Runs
+======
+
+The project's own checks were run on a complete build of both levels,
+through the final database and GDS, in their default mode, which reads the
+netlist and parasitics that sign-off extracts. Sign-off's parasitics check
+was run alone on each level to provide them. Every check passed on this
+build, with the figures of the signed-off run: 4 chains of 4,537 flops in
+the partition and 20 of 19,939 in the tile, every control output known after
+reset, flat setup of +113.9 ps at SS and hold of +6.3 ps at FF, and every
+target met, with RC differences of -2.8 % and +1.1 ps at the tile.
+
+Each probe then ran one check three times: on the good input, on a copy of
+that input with one fault put in, and on the good input again. A damaged
+file is written in place, in the build folder, after a copy of it is taken,
+and is put back with its date, so that make rebuilds nothing afterwards. The
+stage checks of a level are run with their reports removed first, so that
+make runs them again rather than keeping those of the last good run.
+
+2 Results
+=========
+
+The fault put into each input and the lines of the log that show it are
+listed below. Every check passed on the good input, failed on the damaged
+one and passed again once the input was restored.
+
+.. table::
+
+   ==  ==========================  =============================================  ===================  ==============================================================
+   #   Check                       Bad input                                      Good / bad / again   Log line of the damaged run
+   ==  ==========================  =============================================  ===================  ==============================================================
+   1   Floorplan check, tile       FIFO memory u_egress.u_fifo.g_half[0] moved    pass / FAIL / pass   ``keep_out  FAIL  1  u_egress.u_fifo.g_half\[0\].u_regfile.u_macro inside``
+                                   30.3 um east, into x 332.9-341.3 um,
+                                   y 163.2-191.2 um
+   2   Floorplan check, partition  Pin iss_valid moved from the east edge to      pass / FAIL / pass   ``pin_sides  FAIL  1  iss_valid on the west edge``
+                                   the west edge, same layer and height
+   3   Floorplan check, partition  Chain 0 restitched through the first 867       pass / FAIL / pass   ``scan_chains  FAIL  1  chain 0 has 2001 flops (4 chains, 4537 flops)``
+                                   flops of chain 1, which keeps 267
+   4   Targets check               Tile placement report with setup_wns_ps        pass / FAIL / pass   ``setup_placement_ps  95.0  >= 111  FAIL  3_2_place.rpt``
+                                   95.0 instead of 236.3
+   5   Targets check               Partition final database with LVT cells        pass / FAIL / pass   ``slvt_percent  40.0  <= 35  FAIL  final, 28120 cells``
+                                   swapped to their SLVT twins up to 40 %
+   6   Flat timing                 Copy of the tile's functional constraints      pass / FAIL / pass   ``func_SS  setup_wns_ps  -97.1  >= 0  FAIL``
+                                   with a period of 900 ps instead of 1,111
+   7   Scan shift simulation       Partition netlist with the SI pin of           pass / FAIL / pass   ``chain  0  no data after 2256 edges``, and at the tile the
+                                   g_column[0].u_column.negative_m2[6] open                            same for chains 0, 4, 8 and 12
+   8   Four-state reset            Tile netlist with both reset inputs (A1, B1)   pass / FAIL / pass   ``edges 1 to 100 from the one that samples rst_n low, unknown
+       simulation                  of the AO32 gate in front of                                        control outputs at 98``
+                                   u_ingress.ready_q tied to 1'bx
+   ==  ==========================  =============================================  ===================  ==============================================================
+
+Further lines of the damaged runs are given below.
+
+- Row 1: the stage checks of the same target failed too, since the moved
+  memory's supply pins no longer meet the grid (``grid_VDD FAIL 1 PSM-0069``,
+  likewise for VSS). The channel and spacing rules still passed.
+- Row 3: no other rule failed, because each chain still runs from its own
+  scan input to its own scan output and every scan flop stays on one chain.
+- Row 6: func_FF setup fell from +310.0 ps to +99.0 ps, by the same 211 ps,
+  and both shift runs passed.
+- Row 8: ``after reset, edge 11: in_ready x out_valid 0 out_last 0 res_valid
+  0000``. The RTL and synthesized netlist runs of the same check passed.
+
+3 Notes
+=======
+
+The flat timing check names its constraint files in its recipe, so it could
+not be pointed at a damaged copy through a make variable. The damaged run is
+the recipe as ``make -n timing-flat`` prints it, with the constraint path
+replaced by the copy. The good runs are the make target itself.
+
+With ``CHECK_PARASITICS=flow`` the targets check fails on the good tile.
+It then compares the estimate with the flow's own extraction, and reads
+-7.4 % on net capacitance and +11.1 ps on slack, against -2.8 % and +1.1 ps
+with sign-off's extraction. The partition passes in either mode (-3.4 % and
++0.9 ps with the flow's extraction). The targets were set against extracted
+parasitics, and these runs use sign-off's.
+
+The floorplan check reads the globally placed database only. A memory or pin
+moved in a later stage is not seen by it. It checks the edge of each pin,
+not the pin order along that edge.
+
+The first run of probe 5 damaged the partition's final database in place
+while make was free to rebuild from it. Make took the database as new,
+rebuilt the partition's views and then every stage of the tile, and the
+targets check failed at the tile too. The probe driver now passes the
+damaged file to make with ``-o``, so that nothing is rebuilt from it. The
+views and the tile were then rebuilt from the restored database. The tile's
+final DEF, read and written again as sign-off does, equals sign-off's copy
+of the earlier one, and the stage runner found the inputs of both GDS files
+unchanged.
+
+The probe driver was seen to fail once on its own. With the placement figure
+set to 150.0 ps, above the 111 ps margin, the targets check passed on the
+damaged input, and the driver reported ``damaged pass`` and exited with 1.
+
+4 Commands
+==========
+
+The build had been made with ``THREADS=8``, which the stage runner counts
+among the inputs of every stage. With 4 threads make would have run every
+stage again, so the dates of the stages below the checks were first brought
+forward by a run with 8 threads, which kept every output::
+
+   make mxu_partition-gpl mxu_partition-final mxu_partition-views kampar_mxu-gpl kampar_mxu-final THREADS=8
+
+The parasitics were extracted on each level as follows::
+
+   signoff run signoff/mxu_partition.toml --only parasitics -j 4 --out build/signoff/mxu_partition
+   signoff run signoff/kampar_mxu.toml --only parasitics -j 4 --out build/signoff/kampar_mxu
+
+The good runs were::
+
+   make -k mxu_partition-checks kampar_mxu-checks THREADS=4
+   make scan-check reset-check timing-flat targets-check THREADS=4
+
+Each row of section 2 is repeated by one run of the probe driver, in table
+order::
+
+   tests/probes/probe.sh keep_out
+   tests/probes/probe.sh pin_edge
+   tests/probes/probe.sh long_chain
+   tests/probes/probe.sh stage_margin
+   tests/probes/probe.sh slvt_share
+   tests/probes/probe.sh flat_period
+   tests/probes/probe.sh scan_cut
+   tests/probes/probe.sh reset_unknown
+
+The driver exits with 0 only when the check passes, fails and passes again,
+and keeps the three logs of each probe in build/probes/. PROBE_PIN,
+PROBE_SLACK and PROBE_PERIOD change the damage of probes 2, 4 and 6.
