@@ -224,10 +224,49 @@ signoff/kampar_mxu.sources.toml: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_
 signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
 	$(call run_stage,sources,$^,$@,env SOURCES_OUT=$@ $(LAYOUT) flow/scripts/bump_sources.tcl)
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, and the final
-# netlist, SPEF and SDC beside each level's database.
+# Hand-off views of both levels, gathered under build/handoff/LEVEL: GDS,
+# LEF, Liberty per corner, the routed netlist, SPEF per corner and the
+# constraints of each mode. The kit has one set of extraction rules, so the
+# SPEF of every corner is the same extraction under the corner's name.
+HANDOFF   := $(BUILD)/handoff
+CORNERS   := SS TT FF
+MODES     := func shift
+
+define handoff_rules
+HANDOFF_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+    $(foreach c,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).spef) \
+    $(foreach m,$(MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc)
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.odb flow/scripts/handoff_sdc.tcl $$(BACK_END_$(1))
+	@mkdir -p $$(@D)
+	$$(call run_stage,handoff_$$*,$$^,$$@,env HANDOFF_MODE=$$* HANDOFF_SDC=$$@ $$(LAYOUT) flow/scripts/handoff_sdc.tcl)
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $$(HANDOFF_$(1))
+endef
+
+$(HANDOFF)/kampar_mxu/%: LEVEL := kampar_mxu
+$(HANDOFF)/kampar_mxu/%: DIR := $(BUILD)/kampar_mxu
+$(HANDOFF)/kampar_mxu/%: BLOCKS := $(BLOCKS_kampar_mxu)
+$(HANDOFF)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
+$(HANDOFF)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
+$(HANDOFF)/mxu_partition/%: LEVEL := mxu_partition
+$(HANDOFF)/mxu_partition/%: DIR := $(BUILD)/mxu_partition
+
+$(foreach level,mxu_partition kampar_mxu,$(eval $(call handoff_rules,$(level))))
+
 .PHONY: handoff
-handoff: mxu_partition-gds mxu_partition-views kampar_mxu-gds kampar_mxu-views
+handoff: mxu_partition-handoff kampar_mxu-handoff
 
 # Both levels to GDS, the partition first since the top is built on its
 # views, then one whole sign-off run a level and the project's own checks.
