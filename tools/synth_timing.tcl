@@ -24,16 +24,24 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 
 report_checks -path_count 20 > $reports/1_synth_scan_paths.rpt
 set slack [worst_slack -max]
+if {$slack >= 1e20} {
+    error "synth_timing: no timed path in $top"
+}
 
-# The synthesis estimate counts the buffers that layout will add to wide nets,
-# which the timing of the netlist as written leaves out. It was made with the
-# stage margin in the uncertainty, which is given back here.
+# The synthesis estimate prices wires by a rough placement and counts the
+# widest nets as buffered. The netlist as written is timed with wires by
+# fan-out from its area, and with the scan flops' setup, so it reads lower.
+# The estimate was made with the stage margin in the uncertainty, which is
+# given back here.
 set handle [open $reports/1_synth_estimate.rpt]
 set estimate 1e30
 foreach {match value} [regexp -all -inline {slack (-?[0-9.]+)} [read $handle]] {
     set estimate [expr {min($estimate, $value)}]
 }
 close $handle
+if {$estimate >= 1e20} {
+    error "synth_timing: no slack in $reports/1_synth_estimate.rpt"
+}
 set estimate [expr {$estimate + $::env(SYNTH_MARGIN)}]
 
 set handle [open $reports/1_synth_timing.rpt w]
