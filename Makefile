@@ -88,8 +88,9 @@ CORNER_VIEWS_$(1) := $$(VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/vie
 ALL_VIEWS_$(1) := $$(CORNER_VIEWS_$(1)) $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_TT.lib)
 BLOCK_GDS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-place $(1)-views $(1)-checks
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-place $(1)-views $(1)-checks $(1)-synth-buffers
 $(1)-synth:     $(BUILD)/$(1)/reports/1_synth_timing.rpt
+$(1)-synth-buffers: $(BUILD)/$(1)/reports/check_synth_buffers.rpt
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-pdn:       $(BUILD)/$(1)/2_2_pdn.odb
 $(1)-scan:      $(BUILD)/$(1)/2_3_scan.odb
@@ -183,6 +184,14 @@ $(BUILD)/$(1)/reports/checks_%.rpt: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/check
 $(BUILD)/$(1)/reports/check_floorplan.rpt: $(BUILD)/$(1)/3_1_gpl.odb flow/check_floorplan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(VIEWS_$(1))
 	$$(call run_stage,check_floorplan,$$^,$$@,env CHECK_STAGE=3_1_gpl $$(LAYOUT) flow/check_floorplan.tcl)
 
+# Nets that synthesis times as buffered, against what placement built. The
+# list is written beside the netlist.
+$(BUILD)/$(1)/reports/1_synth_layout_nets.rpt: $(BUILD)/$(1)/1_synth.v
+	@test -f $$@
+
+$(BUILD)/$(1)/reports/check_synth_buffers.rpt: $(BUILD)/$(1)/3_2_place.odb $(BUILD)/$(1)/reports/1_synth_layout_nets.rpt flow/checks/synth_buffers.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
+	$$(call run_stage,check_synth_buffers,$$^,$$@,$$(LAYOUT) flow/checks/synth_buffers.tcl)
+
 $(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(TECH_FILES) $$(VIEWS_$(1))
 	$$(call run_stage,eq_ref,$$^,$$@,$$(REFERENCE) --top $(1) $$(addprefix --lib ,$$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS)) -o $$@ $$(RTL))
 
@@ -239,8 +248,8 @@ OWN_CHECKS ?=
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-checks
-	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-checks
+	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
+	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
