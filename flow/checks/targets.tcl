@@ -104,16 +104,21 @@ if {$level eq "kampar_mxu"} {
 # Stage margins at SS
 # ----------------------------------------------------------------------------
 
-# The synthesis figure is its own estimate, which counts the buffers that
-# layout adds to wide nets. The netlist as written is timed without them and
-# is shown beside it.
+# The synthesis figure is its own estimate, which counts the widest nets as
+# buffered. It stands only where the placed design buffered those nets and
+# kept the margin through them (check_synth_buffers.rpt). The netlist as
+# written, timed with wires by fan-out, is shown beside it.
 set synthesis [figures $report_dir/1_synth_timing.rpt]
-if {[dict exists $synthesis estimate_wns_ps]} {
-    set slack [dict get $synthesis estimate_wns_ps]
-    judged setup_synthesis_ps $slack ">= 167" [expr {$slack >= 167}] \
-        "as written [dict get $synthesis setup_wns_ps]"
-} else {
+set buffering [figures $report_dir/check_synth_buffers.rpt]
+if {![dict exists $synthesis estimate_wns_ps] || ![string is double -strict [dict get $synthesis estimate_wns_ps]]} {
     row setup_synthesis_ps - ">= 167" FAIL "no estimate_wns_ps in 1_synth_timing.rpt"
+} elseif {![dict exists $buffering result] || ![dict exists $buffering nets]} {
+    row setup_synthesis_ps [dict get $synthesis estimate_wns_ps] ">= 167" FAIL "no result in check_synth_buffers.rpt"
+} else {
+    set slack [dict get $synthesis estimate_wns_ps]
+    set written [expr {[dict exists $synthesis setup_wns_ps] ? [dict get $synthesis setup_wns_ps] : "-"}]
+    judged setup_synthesis_ps $slack ">= 167" [expr {$slack >= 167 && [dict get $buffering result] eq "pass"}] \
+        "estimate, placed buffering [dict get $buffering result] on [dict get $buffering nets] nets, as written $written"
 }
 
 # Routing is judged on the final report, which is timed with extracted
