@@ -25,15 +25,34 @@ set core  [$block getCoreArea]
 # Targets
 # ----------------------------------------------------------------------------
 
-# The targets of the specification, against which the settings are held too.
-set target(max_signal_layer) [dict get {mxu_partition M6 kampar_mxu M7} $level]
-set target(supply_layers)    [dict get {mxu_partition {M6} kampar_mxu {M8 M9}} $level]
+# The targets of the specification by level, against which the settings are
+# held too. An empty target is not one of that level's, and a level missing
+# here fails the check.
+set targets {
+    mxu_partition {
+        max_signal_layer M6
+        supply_layers    {M6}
+        pin_sides        {* east}
+        utilization      0.53
+        aspect           {}
+        channel          {}
+        keep_out         {}
+    }
+    kampar_mxu {
+        max_signal_layer M7
+        supply_layers    {M8 M9}
+        pin_sides        {out_* north * south}
+        utilization      {}
+        aspect           {1.8 2.2}
+        channel          12.0
+        keep_out         30.0
+    }
+}
+if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
+array set target [dict get $targets $level]
 set target(chains)           4
 set target(chain_length)     2000
-set target(utilization)      0.53
-set target(channel)          12.0
-set target(keep_out)         30.0
-set target(aspect)           {1.8 2.2}
+set target(keep_out_layers)  {M1 M2 M3 M4}
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -95,10 +114,12 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     set side [pin_side $bterm]
-    if {$level eq "mxu_partition"} {
-        set want east
-    } else {
-        set want [expr {[string match out_* $name] ? "north" : "south"}]
+    set want ""
+    foreach {pattern edge} $target(pin_sides) {
+        if {[string match $pattern $name]} {
+            set want $edge
+            break
+        }
     }
     if {$side ne $want} { lappend side_bad "$name on the $side edge" }
 }
@@ -123,7 +144,7 @@ foreach inst $macros {
 # Every macro is flush with a core edge or 60 um from every other macro.
 set flush_bad {}
 foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "mxu_partition"} continue
+    if {[[$inst getMaster] getName] in $::env(BLACK_BOXES)} continue
     set box [$inst getBBox]
     set flush [expr {[$box xMin] == [$core xMin] || [$box xMax] == [$core xMax]
                   || [$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}]
@@ -145,7 +166,7 @@ result macro_spacing [llength $flush_bad] [lindex $flush_bad 0]
 # Utilization
 # ----------------------------------------------------------------------------
 
-if {$level eq "mxu_partition"} {
+if {$target(utilization) ne ""} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -162,17 +183,19 @@ if {$level eq "mxu_partition"} {
 # Outline, channels and keep-out of the top
 # ----------------------------------------------------------------------------
 
-if {$level eq "kampar_mxu"} {
+if {$target(aspect) ne ""} {
     set ratio [expr {double([$die dx]) / [$die dy]}]
     lassign $target(aspect) low high
     result aspect_ratio [expr {$ratio < $low || $ratio > $high}] [format "%.2f" $ratio]
+}
 
+if {$target(channel) ne ""} {
     # Gaps between partitions, pockets and the die edge, measured where two
     # of them face each other across an empty strip. The pockets are the
     # spaces below the lower west partition and above the upper east one.
     set boxes {}
     foreach inst $macros {
-        if {[[$inst getMaster] getName] eq "mxu_partition"} {
+        if {[[$inst getMaster] getName] eq $partition_master} {
             set box [$inst getBBox]
             lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -208,7 +231,9 @@ if {$level eq "kampar_mxu"} {
         }
     }
     result channels [llength $channel_bad] [lindex $channel_bad 0]
+}
 
+if {$target(keep_out) ne ""} {
     # Keep-out in the north-east corner: a hard placement blockage, routing
     # blockages on M1 to M4, no cell, macro or signal pin on it. Supply
     # straps above M4 may cross it.
@@ -223,7 +248,7 @@ if {$level eq "kampar_mxu"} {
                 && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} { set blocked 1 }
     }
     if {!$blocked} { lappend keep_bad "no hard placement blockage" }
-    foreach layer {M1 M2 M3 M4} {
+    foreach layer $target(keep_out_layers) {
         set found 0
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]

@@ -85,25 +85,25 @@ source $tracks_tcl
 # B banks at the pin edge, staggered: bank 0 flush with the east and south
 # core edges, bank 1 one width and a gap further west, flush with the north
 # edge.
-set banks [macros_of fakeram_256x64]
+set banks [macros_of $bank_master]
 foreach inst $banks index {0 1} {
     lassign [macro_size $inst] macro_width macro_height
     set x [expr {$core_right - ($index + 1) * $macro_width - $index * $macro_gap}]
     set y [expr {$index ? $core_top - $macro_height : $core_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
-        -orientation [dict get $macro_orient fakeram_256x64] -exact
+        -orientation [dict get $macro_orient $bank_master] -exact
 }
 
 # Accumulator macros at the far (west) end beside the accumulate stages,
 # alternating south and north and stepping east.
-set accumulators [macros_of fakeregfile_128x64]
+set accumulators [macros_of $accumulator_master]
 set index 0
 foreach inst $accumulators {
     lassign [macro_size $inst] macro_width macro_height
     set x [expr {$core_left + $index * ($macro_width + $macro_gap)}]
     set y [expr {$index % 2 ? $core_top - $macro_height : $core_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
-        -orientation [dict get $macro_orient fakeregfile_128x64] -exact
+        -orientation [dict get $macro_orient $accumulator_master] -exact
     incr index
 }
 foreach inst [concat $banks $accumulators] {

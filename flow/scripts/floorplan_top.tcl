@@ -21,9 +21,9 @@ proc on_grid {value step} {
 
 # The pocket takes the A banks flush with the south core edge below the
 # south-west partition, and the east column sits one pocket lower.
-set partitions [macros_of mxu_partition]
-set banks      [macros_of fakeram_256x64]
-set fifos      [macros_of fakeregfile_64x64]
+set partitions [macros_of $partition_master]
+set banks      [macros_of $bank_master]
+set fifos      [macros_of $fifo_master]
 lassign [macro_size [lindex $partitions 0]] part_width part_height
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 lassign [macro_size [lindex $fifos 0]] fifo_width fifo_height
@@ -94,7 +94,7 @@ set index 0
 foreach inst $banks {
     set x [expr {$core_left + $index * ($bank_width + $macro_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $core_bottom] \
-        -orientation [dict get $macro_orient fakeram_256x64] -exact
+        -orientation [dict get $macro_orient $bank_master] -exact
     $inst setPlacementStatus FIRM
     incr index
 }
@@ -105,7 +105,7 @@ set index 0
 foreach inst $fifos {
     set x [expr {$die_right - $keep_out - ($index + 1) * ($fifo_width + $macro_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $fifo_height}]] \
-        -orientation [dict get $macro_orient fakeregfile_64x64] -exact
+        -orientation [dict get $macro_orient $fifo_master] -exact
     $inst setPlacementStatus FIRM
     incr index
 }
@@ -115,12 +115,12 @@ foreach inst $fifos {
 # ----------------------------------------------------------------------------
 
 # The process monitor and thermal sensor take the north-east corner: no cell
-# is placed there and M1 to M4 stay free.
+# is placed there and the keep-out layers stay free.
 set dbu [$block getDbUnitsPerMicron]
 set keep_box [list [expr {round(($die_right - $keep_out) * $dbu)}] [expr {round(($die_top - $keep_out) * $dbu)}] \
                    [expr {round($die_right * $dbu)}] [expr {round($die_top * $dbu)}]]
 odb::dbBlockage_create $block {*}$keep_box
-foreach layer {M1 M2 M3 M4} {
+foreach layer $keep_out_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keep_box
 }
 

@@ -16,7 +16,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # taken up again with the new links and with timing.
 global_placement -density $place_density -skip_io
 
-set lengths [stitch_scan_chains $scan_chains $scan_first_port 5.0]
+set lengths [stitch_scan_chains $scan_chains $scan_first_port $scan_strip]
 puts "scan: chains of [join $lengths {, }] flops"
 if {[tcl::mathfunc::max {*}$lengths] > $max_chain_length} {
     error "scan: a chain is longer than $max_chain_length flops"

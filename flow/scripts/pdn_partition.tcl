@@ -32,9 +32,18 @@ foreach layer $strap_layers {
         -pitch   [dict get $strap_pitch $layer] \
         -offset  [dict get $strap_offset $layer]
 }
+
+# Each strap layer is joined to the one below it, from the M2 rails up.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+set below M2
+foreach layer $strap_layers {
+    set spread {}
+    if {[dict exists $cut_pitch $below]} {
+        set spread [list -cut_pitch [dict get $cut_pitch $below]]
+    }
+    add_pdn_connect -grid core -layers [list $below $layer] {*}$spread
+    set below $layer
+}
 
 # ----------------------------------------------------------------------------
 # Macro grid

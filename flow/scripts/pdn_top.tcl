@@ -32,20 +32,27 @@ foreach layer $strap_layers {
         -pitch   [dict get $strap_pitch $layer] \
         -offset  [dict get $strap_offset $layer]
 }
+
+# Each strap layer is joined to the one below it, from the M2 rails up.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
+set below M2
+foreach layer $strap_layers {
+    set spread {}
+    if {[dict exists $cut_pitch $below]} {
+        set spread [list -cut_pitch [dict get $cut_pitch $below]]
+    }
+    add_pdn_connect -grid core -layers [list $below $layer] {*}$spread
+    set below $layer
+}
 
 # ----------------------------------------------------------------------------
 # Partitions and macros
 # ----------------------------------------------------------------------------
 
-# The partitions' M6 straps are their supply pins, met by the M7 straps.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mxu_partition
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+# The partitions' top straps are their supply pins, met by the next layer.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition_master]
+add_pdn_connect -grid partitions -layers $partition_connect \
+    -cut_pitch [dict get $cut_pitch [lindex $partition_connect 0]]
 
 # A memory draws its current through its M4 rails. M5 straps at a fraction
 # of the core pitch over it, joined to the M6 straps above, spread that

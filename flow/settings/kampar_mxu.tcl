@@ -12,6 +12,7 @@ set channel            11.712
 set edge_gap           2.16
 set pocket_margin      2.0
 set keep_out           30.0
+set keep_out_layers    {M1 M2 M3 M4}
 set macro_gap          17.0
 set macro_halo         1.0
 set min_row_width      5.0
@@ -32,10 +33,15 @@ set partition_places {
     3 {south east MY}
 }
 
+# Macro masters: the hardened partition, the A banks and the result FIFOs
+set partition_master   mxu_partition
+set bank_master        fakeram_256x64
+set fifo_master        fakeregfile_64x64
+
 # A banks face the south-west pocket's logic to the east; the FIFO macros
 # face the collector to the west, mirrored north to south so that their pins
 # meet the M4 tracks.
-set macro_orient       {fakeram_256x64 MY fakeregfile_64x64 MX mxu_partition {R0 MY}}
+set macro_orient       [dict create $bank_master MY $fifo_master MX $partition_master {R0 MY}]
 
 # Ingress, clock, reset and scan on the south edge below the south-west pocket
 # and the channel; egress on the north edge above the channel and the
@@ -73,6 +79,9 @@ set macro_strap_pitch  1.08
 # M8 to M9 arrays likewise break the GDS rules unless spread.
 set cut_pitch          {M6 0.078 M8 0.114}
 
+# The partitions' M6 supply pins meet the M7 straps.
+set partition_connect  {M6 M7}
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -90,6 +99,7 @@ set max_clock_layer    M7
 set scan_chains        4
 set scan_first_port    16
 set max_chain_length   2000
+set scan_strip         5.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -129,3 +139,6 @@ set route_margin       20
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_point_step    4.0
+
+# Name of this level in the banner of the feed point file
+set level_title        tile

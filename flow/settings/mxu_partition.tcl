@@ -22,9 +22,13 @@ set min_row_width      14.0
 set tap_distance       25.0
 set macro_halo         1.0
 
+# Macro masters by their place in the floorplan
+set bank_master        fakeram_256x64
+set accumulator_master fakeregfile_128x64
+
 # Macros face their pins (left edge, M4) towards the logic: the B banks at
 # the east end stay R0 and the accumulator macros at the west end are MY.
-set macro_orient       {fakeram_256x64 R0 fakeregfile_128x64 MY}
+set macro_orient       [dict create $bank_master R0 $accumulator_master MY]
 
 # Pins on the east edge, from north to south. The free part of the edge, above
 # the outer B bank, takes M4, and the part over that bank takes M6.
@@ -54,6 +58,9 @@ set strap_pitch        {M5 5.4   M6 5.4}
 set strap_offset       {M5 0.300 M6 0.513}
 set supply_pin_layer   M6
 
+# Via arrays spread by lower layer, none at this level
+set cut_pitch          {}
+
 # M5 straps over the memories, denser than the core's
 set macro_strap_pitch  1.08
 
@@ -76,6 +83,9 @@ set max_clock_layer    M6
 set scan_chains        4
 set scan_first_port    0
 set max_chain_length   2000
+
+# Height in um of the strips through which the flops are snaked into chains
+set scan_strip         5.0
 
 # ----------------------------------------------------------------------------
 # Placement
