@@ -1,0 +1,273 @@
+..
+   ============================================================================
+   flow_guide.rst : starting a new block from this flow
+   ============================================================================
+
+=====================
+Kampar-MXU flow guide
+=====================
+
+1 Flow
+======
+
+The flow takes each level of a design from RTL to GDS through a fixed order
+of stages, one Tcl script a stage, driven by make. A stage opens the
+checkpoint of the stage before it and saves its own in ``build/LEVEL/``, with
+its figures in ``reports/`` and its log in ``logs/`` below that folder.
+Kampar-MXU has two levels. The partition (``mxu_partition``) is hardened once,
+and the top (``kampar_mxu``) places four copies of it from its views.
+
+The layout scripts use OpenROAD's commands and variables. Synthesis, the
+router, the simulator and equivalence are called through make variables of
+the tools folder, and *Flow tools*, section 2, lists which tool runs each
+step.
+
+2 Technology set-up
+===================
+
+``make tech`` runs ``flow/setup/make_tech.py`` on the installed ASAP7 platform
+(``PLATFORM``) and writes four files to ``build/tech/``. ``tech.tcl`` names
+the kit's LEF and Liberty files at SS, TT and FF where they lie, and holds
+the cell lists (don't-use, hold, clock tree, tie, tap, fill and scan twins)
+and the SLVT cap. ``rc.tcl`` holds the resistance and capacitance of every
+layer and via for estimated parasitics. ``tech.mk`` and
+``synth_dont_use.txt`` give make and synthesis the same lists. Nothing of the
+kit is copied, and the set-up only restricts what the flow may take from it.
+The script stops when a file pattern matches no file or several, or when a
+cell that it names is missing from the slow corner.
+
+The restrictions are listed below. Every layout stage sets the don't-use list
+when it reads the constraints, and synthesis sets its own longer list.
+
+.. table::
+
+   ============================================  ==========================================
+   Restriction                                   Reason
+   ============================================  ==========================================
+   RVT is not read                               slower than LVT, and no leakage target
+   SLVT at most 32 % of cells                    stays under the 35 % limit after repair
+   drives xp33, xp25 and xp2                     slowest at SS
+   cells of seven inputs or more                 crowd the M1 pins of a 7.5-track row
+   DFFHQx4, DFFLQ, DFFASRHQNx1, SDFL, latches    no scan twin, or unused by the design
+   ICG..DC clock gates                           twice the area of the plain gates
+   HB delay cells, CKINVDC inverters             hold and clock tree use other buffers
+   SDF scan flops, in synthesis                  swapped in by the flow
+   ============================================  ==========================================
+
+The capacitance of a layer is the extraction rules' value between
+minimum-spaced neighbours, scaled by a factor measured on routed Kampar-MXU
+nets. A new block keeps these factors until its first routed run, and refits
+them when the targets check reports an RC correlation miss.
+
+3 Level inputs
+==============
+
+A level is named in the Makefile's level list, with its kind (``partition``
+or ``top``) in ``KIND_LEVEL``, the hardened blocks that it places in
+``BLOCKS_LEVEL`` and its scan port count in ``SCAN_PORTS_LEVEL``. Everything
+else that a level needs stands in the files below, where MODE is ``func`` or
+``shift`` and KIND is the level's kind.
+
+.. table::
+
+   ======================================  =============================================
+   File                                    Content
+   ======================================  =============================================
+   ``designs/LEVEL.json``                  top module, RTL file list, clocks, reset,
+                                           testbench and macros
+   ``flow/settings/LEVEL.tcl``             settings by stage, read by every layout stage
+   ``flow/constraints/LEVEL.MODE.sdc``     period, ``scan_en`` value and macro masters,
+                                           ``common.sdc``, then the port delays
+   ``flow/scripts/floorplan_KIND.tcl``     outline, macros, rows, taps and pins
+   ``flow/scripts/pdn_KIND.tcl``           power grid and supply pins
+   ``signoff/LEVEL.toml``                  the sign-off command's files, modes, port
+                                           budgets, macro models and block views
+   ``signoff/LEVEL.limits.toml``           the specification's targets, locked
+   ======================================  =============================================
+
+The settings are grouped by stage, as listed below. The margins are those of
+*Kampar-MXU specification*, section 8.1, in ps at SS, and the synthesis
+margin (167) is ``MARGIN_SYNTH`` in the Makefile.
+
+.. table::
+
+   ==============  ===============================================================
+   Stage           Settings
+   ==============  ===============================================================
+   floorplan       outline sizes, ``utilization`` (partition), ``channel`` and
+                   ``keep_out`` (top), macro masters by role (``bank_master`` and
+                   the like), ``macro_orient``, grids, halos, taps, pin lists
+   power grid      ``strap_layers`` with width, spacing, pitch and offset,
+                   ``supply_pin_layer``, ``cut_pitch``, ``macro_strap_pitch``
+   layers          ``min_signal_layer`` to ``max_signal_layer``, and the same
+                   for the clock
+   scan            ``scan_chains``, ``scan_first_port``, ``max_chain_length``,
+                   ``scan_strip``
+   placement       ``place_density``, ``place_margin`` (111)
+   clock tree      ``cts_max_skew``, ``cts_max_slew``, ``cts_margin`` (56),
+                   ``memory_clock_lead``, ``hold_margin``
+   routing         ``route_adjustment``, ``route_margin``
+   bumps (top)     bump pitch, pad and feed point step
+   ==============  ===============================================================
+
+Each strap layer of the power grid is joined to the layer below it, from the
+M2 rails up, with a spread cut pitch where ``cut_pitch`` names the lower
+layer. Every layout stage reads the functional constraints. The checks read
+both modes, and the views are written from a copy of the functional file
+without ``set_driving_cell``.
+
+4 Stages
+========
+
+The stages of one level are listed below in the order in which they run.
+Each target builds its stage and every stage before it, and a checkpoint is
+saved as ``.odb`` and ``.def``.
+
+.. table::
+
+   ======================  ======================================  ====================================
+   Target                  Output                                  Script
+   ======================  ======================================  ====================================
+   ``tech``                ``build/tech/``                         ``make_tech.py``
+   ``LEVEL-synth``         ``1_synth.v``, ``1_synth_scan.v``       synthesis, ``synth_scan.tcl``
+   ``LEVEL-floorplan``     ``2_1_floorplan``                       ``floorplan_KIND.tcl``
+   ``LEVEL-pdn``           ``2_2_pdn``                             ``pdn_KIND.tcl``
+   ``LEVEL-scan``          ``2_3_scan``, scan flops swapped        ``scan_swap.tcl``
+   ``LEVEL-gpl``           ``3_1_gpl``, chains stitched            ``global_place.tcl``
+   ``LEVEL-place``         ``3_2_place``                           ``place.tcl``
+   ``LEVEL-cts``           ``4_1_cts``                             ``cts.tcl``
+   ``LEVEL-grt``           ``5_1_grt``                             ``global_route.tcl``
+   ``LEVEL-route``         ``5_2_route``                           ``detail_route.tcl``
+   ``LEVEL-fill``          ``5_3_fill``                            ``fill.tcl``
+   ``LEVEL-eco``           ``6_1_eco`` and its SPEF                ``eco.tcl``
+   ``LEVEL-final``         ``final``, with netlist, SPEF and SDC   ``final.tcl``
+   ``LEVEL-views``         ``views/``, LEF and Liberty by corner   ``views.tcl``
+   ``LEVEL-gds``           ``final.gds``, ``reports/final.png``    ``merge_gds.py``, ``picture.tcl``
+   ``kampar_mxu-sources``  ``signoff/kampar_mxu.sources.toml``     ``bump_sources.tcl``
+   ======================  ======================================  ====================================
+
+The project's own checks are listed below. The first three read the globally
+placed checkpoint and run in continuous integration on the partition. The
+others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
+``CHECK_PARASITICS`` names (``signoff``, ``flow`` or ``estimated``).
+
+.. table::
+
+   ==================  ===============================================================
+   Target              Check
+   ==================  ===============================================================
+   ``LEVEL-checks``    constraints and endpoints in both modes, macros, supplies, and
+                       ``check_floorplan.tcl`` against the floorplan and scan targets
+   ``LEVEL-equiv``     the placed netlist against the RTL, with ``scan_en`` at 0
+   ``LEVEL-early``     the sign-off command's early run on ``3_1_gpl.def``
+   ``scan-check``      a shift through every chain of both levels in the simulator
+   ``reset-check``     no unknown control output after reset, in RTL and netlists
+   ``timing-flat``     the top timed flat through its partitions, both modes, SS and FF
+   ``targets-check``   SLVT share, utilization, channels, stage margins, RC correlation
+   ==================  ===============================================================
+
+``make signoff`` builds both levels, runs the sign-off command on each and
+then every own check.
+
+5 Rerunning a stage
+===================
+
+Every stage runs through ``flow/stage.py``. It hashes the names and content
+of the stage's inputs, ``THREADS`` and the command line, and compares the
+hash with the stamp of the last good run in ``build/LEVEL/stamps/``. When
+they match and every output exists, the stage is kept and only the outputs'
+dates move forward. Otherwise the outputs and the stamp are deleted and the
+stage runs. A failed stage leaves no output and no stamp, prints the end of
+its log, and runs again at the next call. The checkpoints come out the same byte for byte
+from the same inputs, so a stage whose result did not change lets the stages
+after it be kept.
+
+The usual cases are listed below.
+
+.. table::
+
+   ==========================================  ==================================================
+   Case                                        Result
+   ==========================================  ==================================================
+   the target is made again, nothing changed   every stage reports ``inputs unchanged, kept``
+   a settings file, script or SDC changes      every stage that reads it runs, in order
+   a checkpoint is deleted                     its stage runs, and the later ones only if its
+                                               outputs came out different
+   only the stamp is deleted                   the stage runs the next time that make calls it
+   ``THREADS`` changes                         every stage runs
+   ``make BUILD=DIR ...``                      a separate build with its own set-up and stamps
+   ==========================================  ==================================================
+
+The sign-off configurations read ``build/`` only, so a trial in a separate
+build never changes what is signed off. ``RTL_LEVEL`` replaces a level's RTL
+list and ``RTL_EXTRA`` adds files for such a trial.
+
+6 Hierarchy
+===========
+
+A partition hands its abstract, its timing models and its GDS to the top.
+The views are written from ``VIEW_STAGE`` (``final``, with the flow's
+extracted parasitics), each corner in a session of its own, so that no model
+takes the slow clock-to-output. The abstract blocks every layer that the
+partition occupies, so the top routes over a partition on M7 and above.
+
+The top's stages from synthesis through placement read the partition's LEF
+and SS model. The clock tree and later stages add the FF model, and the
+top's own views the TT model. The top's GDS merges the partition's
+``final.gds``. Because the views are inputs of the top's stages, a partition
+run that changes them reruns the top from synthesis, and one that leaves them
+the same keeps the top.
+
+The partition's height is a multiple of the partition grid (0.192 um), and
+the top places each partition on that grid, so that its M4 and M6 pins meet
+the top's tracks. Its M6 straps are its supply pins, cut into pieces of
+``pin_segment`` so that the top's drop analysis feeds them along their
+length.
+
+7 Kampar-MXU in the flow
+========================
+
+The places where a shared script or file still holds something of Kampar-MXU
+alone are listed below. A new block keeps the same names or changes each
+place.
+
+.. table::
+
+   ====================  ======================================================  ==============================
+   Item                  Place and content                                       Reason it stays
+   ====================  ======================================================  ==============================
+   partition floorplan   ``floorplan_partition.tcl`` places exactly two B        the partition's own floorplan,
+                         banks staggered at the east pin edge, the accumulator   from its data flow
+                         macros alternating at the west end, every pin east.
+   tile floorplan        ``floorplan_top.tcl`` places two columns of two         the tile's own floorplan, from
+                         partitions, the south-west and north-east pockets,      its data flow
+                         the keep-out in the north-east corner, ingress south
+                         and egress north.
+   floorplan targets     ``check_floorplan.tcl`` holds the targets by level in   targets of the specification,
+                         its Targets section, and measures channels and          held apart from the settings
+                         keep-out in the tile's arrangement.
+   flow targets          ``flow/checks/targets.tcl`` holds ``mxu_partition`` to  targets of the specification
+                         53 % utilization and ``kampar_mxu`` to 12 um channels,
+                         with margins of 167, 111, 56 and 0 ps and RC limits.
+   set-up                ``make_tech.py`` lists the three memory macros, layer   the macros are the design's,
+                         factors and routed shares fitted on Kampar-MXU, and     the factors are measured
+                         sequential bars for one rising clock and no latches.
+   levels                The ``Makefile`` holds the level list, kinds, blocks,   the design's levels
+                         scan port counts, ``MARGIN_SYNTH``, the sources
+                         target, flat timing and reset checks on
+                         ``kampar_mxu``, ``ci-flow`` on the partition and
+                         ``GDS_ALLOW_EMPTY`` (``fake.*``).
+   scan enable tree      ``cts.tcl`` allows 128 loads a net on the ``scan_en``   fixed in the script
+                         tree and buffers memory clocks with the second tree
+                         buffer size.
+   scan ports            ``scan.tcl``, ``netlist.tcl``, ``cts.tcl``,             the design's scan ports
+                         ``check_floorplan.tcl`` and the tools folder name
+                         ``scan_en``, ``scan_in[N]`` and ``scan_out[N]``.
+   clock and ports       ``common.sdc``, ``timing_flat.tcl`` and the tools       the design's clock and the
+                         folder name the clock ``clk``. ``common.sdc`` sets      specification's targets
+                         uncertainties of 30 and 8 ps, the ``BUFx2`` driver and
+                         a 5 fF load. Synthesis keeps the clock gates by their
+                         instance name (``u_icg``).
+   macro power grid      ``pdn_partition.tcl`` and ``pdn_top.tcl`` put M5        the kit's memory pins
+                         straps over the memories' M4 pins, joined to M6.
+   ====================  ======================================================  ==============================
