@@ -105,6 +105,15 @@ proc logic_instances {} {
     return $found
 }
 
+# The set-up bars the delay cells everywhere but in hold repair, where one
+# of them stands for several small buffers.
+proc repair_hold {margin} {
+    set delay_cells [lsearch -all -inline $::hold_cells HB*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -setup_margin 0
+    set_dont_use $delay_cells
+}
+
 proc slvt_share {} {
     set total 0
     set slvt 0

@@ -207,7 +207,7 @@ estimate_parasitics -placement
 # Setup is repaired against SS and hold against FF, both loaded.
 repair_design
 repair_timing -setup -setup_margin $cts_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold $hold_margin
 
 estimate_parasitics -placement
 set swapped [hold_slvt_cap]

@@ -56,7 +56,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    repair_hold $hold_margin
     detailed_placement
 
     set touched [dict create]

@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_hold $hold_margin
 
 set swapped [hold_slvt_cap]
 puts "slvt: $swapped cells back to LVT, share [format %.1f [expr {100 * [slvt_share]}]] %"
