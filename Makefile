@@ -288,11 +288,12 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
-	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
+	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks handoff
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	$(MAKE) hold-buffers || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -397,7 +398,16 @@ flat_run = $(call check_step,timing-flat $(1) $(2),$(CHECKS)/timing_flat/$(1)_$(
     FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
     FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,mxu_partition) $(call check_netlist,kampar_mxu)" \
     FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS="mxu_partition $(call check_spef,mxu_partition,$(2))" \
+    FLAT_BLOCK_CELLS="u_part*" \
     FLAT_REPORT=$(CHECKS)/timing_flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(1)_$(2).paths.rpt \
+    $(LAYOUT) flow/checks/timing_flat.tcl)
+
+# The same on the partitions' timing models, as sign-off of the top reads them
+views_run = $(call check_step,timing-flat $(1) $(2) on views,$(CHECKS)/timing_flat/$(1)_$(2)_views.log,env TECH_DIR=$(TECH) \
+    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
+    FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,kampar_mxu)" FLAT_BLOCK_VIEWS=$(BUILD)/mxu_partition/views/mxu_partition_$(2).lib \
+    FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS= FLAT_BLOCK_CELLS="u_part*" \
+    FLAT_REPORT=$(CHECKS)/timing_flat/$(1)_$(2)_views.rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(1)_$(2)_views.paths.rpt \
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # Sign-off's own files are not made here, so they are read when present.
@@ -412,7 +422,9 @@ timing-flat: $(CHECK_INPUTS)
 	$(call flat_run,func,FF); \
 	$(call flat_run,shift,SS); \
 	$(call flat_run,shift,FF); \
-	cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
+	$(call views_run,func,SS); \
+	$(call views_run,func,FF); \
+	cat $(foreach run,func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views,$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 

@@ -14,12 +14,16 @@ set report $::env(FLAT_REPORT)
 # ----------------------------------------------------------------------------
 
 # The partitions are read as netlists, so neither their abstract nor their
-# timing model is loaded.
+# timing model is loaded. With FLAT_BLOCK_VIEWS the tile is timed on the
+# partitions' timing models instead, as sign-off of the top does, to compare
+# the two on the paths across the boundary.
+set block_views [expr {[info exists ::env(FLAT_BLOCK_VIEWS)] ? $::env(FLAT_BLOCK_VIEWS) : ""}]
+if {$block_views ne ""} { append run _views }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat $libs($corner) $macro_libs] {
+foreach lib [concat $libs($corner) $macro_libs $block_views] {
     read_liberty $lib
 }
 
@@ -130,11 +134,20 @@ set paths $::env(FLAT_PATHS)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
 
+# Paths across the partitions' pins
+set boundary [get_pins -of_objects [get_cells $::env(FLAT_BLOCK_CELLS)]]
+report_checks -path_delay max -through $boundary -fields {slew cap fanout} -digits 1 >> $paths
+report_checks -path_delay min -through $boundary -fields {slew cap fanout} -digits 1 >> $paths
+set boundary_setup [get_property [lindex [find_timing_paths -path_delay max -through $boundary] 0] slack]
+set boundary_hold [get_property [lindex [find_timing_paths -path_delay min -through $boundary] 0] slack]
+
 set rows [list \
     setup_wns_ps     [worst_slack -max] \
     setup_tns_ps     [total_negative_slack -max] \
     hold_wns_ps      [worst_slack -min] \
     hold_tns_ps      [total_negative_slack -min] \
+    boundary_setup_ps $boundary_setup \
+    boundary_hold_ps $boundary_hold \
     unannotated_nets [llength $unannotated] \
     spef_warnings    [llength $spef_warnings]]
 
