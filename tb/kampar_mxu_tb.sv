@@ -76,6 +76,8 @@ module kampar_mxu_tb;
   logic         held_last;
   logic [127:0] held_data;
   bit           busy_pending;
+  bit [2:0]     reset_line = '0;
+  bit           reset_has_acted = 1'b0;
 
   function automatic void check_offered_beat();
     beat_t head;
@@ -127,6 +129,7 @@ module kampar_mxu_tb;
   always @(posedge clk) begin
     logic in_fire;
     logic out_fire;
+    bit   reset_near;
 
     cycle++;
     if (cycle > cycle_limit) begin
@@ -134,6 +137,14 @@ module kampar_mxu_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Reset near the last edge. The ports drop out_valid from the first edge
+    // at which rst_n is sampled low, and registers see reset two edges
+    // later, so in that window out_valid does not show what the output
+    // registers loaded.
+    reset_near       = reset_line != '0;
+    reset_has_acted |= reset_line[2];
+    reset_line       = {reset_line[1:0], bus.rst_n !== 1'b1};
 
     in_fire  = reset_seen && bus.in_valid && bus.in_ready === 1'b1;
     out_fire = reset_seen && bus.out_valid === 1'b1 && bus.out_ready;
@@ -167,6 +178,13 @@ module kampar_mxu_tb;
       // Stalled beat held
       if (hold_pending && (bus.out_valid !== 1'b1 || bus.out_last !== held_last || bus.out_data !== held_data)) begin
         fail("egress beat changed while out_ready was low");
+      end
+
+      // The output registers sit behind a clock gate that opens only to load
+      // a beat, or in reset, so they hold between beats
+      if (reset_has_acted && !reset_near && bus.out_valid !== 1'b1
+          && (bus.out_last !== held_last || bus.out_data !== held_data)) begin
+        fail("out_data or out_last changed with no beat offered");
       end
 
       // Egress paced within a drained job

@@ -55,7 +55,7 @@ package mxu_tb_host_pkg;
         $display("bench fault injected: %s", inject);
       end
       if (inject != "" && inject != "config" && inject != "pacing"
-          && inject != "a_layout" && inject != "b_layout") begin
+          && inject != "a_layout" && inject != "b_layout" && inject != "reset_pass") begin
         fail($sformatf("unknown fault %s", inject));
       end
     endfunction
@@ -1375,6 +1375,130 @@ package mxu_tb_host_pkg;
     // Reset
     // =========================================================================
 
+    // One cycle of reset while a pass issues its rows. Each accumulator row
+    // then holds its old value or the pass's sum. Rows issue in order and
+    // every register leaves the pipeline on the same edge, so the rows with
+    // the sum come first and are the same rows in all columns.
+    task reset_in_pass();
+      localparam int ROWS = 64;
+
+      job_t        job;
+      logic [31:0] kept_value  [ROWS][TILE_COLUMNS];
+      logic [31:0] taken_value [ROWS][TILE_COLUMNS];
+      logic [63:0] b_word;
+      logic [31:0] value;
+      int          taken;
+      int          kept;
+      int          rows_taken;
+      bit          row_kept;
+      int          limit;
+      int          launch_cycle;
+      int          reset_cycle;
+      int          written_limit;
+
+      out_ready_percent = 100;
+      gap_percent       = 0;
+
+      // Known accumulators
+      job = make_job(FMT_BF16, FMT_BF16, ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
+      prepare(job, PROFILE_PLAIN);
+      send_job(job);
+      sync();
+      for (int r = 0; r < ROWS; r++) begin
+        for (int column = 0; column < TILE_COLUMNS; column++) begin
+          if (!acc_known[r][column]) begin
+            fail($sformatf("reset in a pass: accumulator row %0d column %0d unknown before the pass", r, column));
+          end
+          kept_value[r][column] = acc_image[r][column];
+        end
+      end
+
+      // The pass, cut by one cycle of reset while its rows issue
+      job.clear = 1'b0;
+      send_job(job);
+      launch_cycle = cycle;
+      for (int r = 0; r < ROWS; r++) begin
+        for (int column = 0; column < TILE_COLUMNS; column++) begin
+          taken_value[r][column] = acc_image[r][column];
+        end
+      end
+      host_wait(40);
+      reset_cycle = cycle + 1;
+      pulse_reset(1);
+      wait_released();
+
+      // Read back, and add the zero A words to both candidates as the tile does
+      start_capture();
+      readback(0, ROWS);
+      limit = cycle + 40 * ROWS;
+      while (port_beats.size() < ROWS * COLUMNS && cycle < limit) begin
+        @(negedge bus.clk);
+      end
+      port_capture = 1'b0;
+      if (port_beats.size() < ROWS * COLUMNS) begin
+        fail($sformatf("reset in a pass: %0d of %0d readback beats left", port_beats.size(), ROWS * COLUMNS));
+        return;
+      end
+
+      // The fault takes row 2's two candidates for each other and moves one
+      // kept value of row 40 by one unit in the last place
+      if (inject == "reset_pass") begin
+        for (int column = 0; column < TILE_COLUMNS; column++) begin
+          value                  = kept_value[2][column];
+          kept_value[2][column]  = taken_value[2][column];
+          taken_value[2][column] = value;
+        end
+        kept_value[40][0] += 32'd1;
+      end
+
+      // Old value or sum, in every column alike, sums first
+      rows_taken = 0;
+      row_kept   = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        taken = 0;
+        kept  = 0;
+        for (int column = 0; column < TILE_COLUMNS; column++) begin
+          b_word = b_image[column / COLUMNS][1][column % COLUMNS];
+          kept_value[r][column]  = mxu_tb_reference::column(kept_value[r][column], 1'b0, '0, b_word,
+                                                            FMT_BF16, FMT_BF16);
+          taken_value[r][column] = mxu_tb_reference::column(taken_value[r][column], 1'b0, '0, b_word,
+                                                            FMT_BF16, FMT_BF16);
+          value = port_beats[r * COLUMNS + column / 4].data[32 * (column % 4) +: 32];
+          if (value === taken_value[r][column] && value !== kept_value[r][column]) begin
+            taken++;
+          end else if (value === kept_value[r][column] && value !== taken_value[r][column]) begin
+            kept++;
+          end else if (value !== kept_value[r][column]) begin
+            fail($sformatf("reset in a pass: row %0d column %0d is %h, expected %h kept or %h with the pass",
+                           r, column, value, kept_value[r][column], taken_value[r][column]));
+          end
+        end
+        if (taken > 0 && kept > 0) begin
+          fail($sformatf("reset in a pass: row %0d took the pass in %0d columns and kept its value in %0d",
+                         r, taken, kept));
+        end
+        if (taken > 0 && row_kept) begin
+          fail($sformatf("reset in a pass: row %0d took the pass after an earlier row had not", r));
+        end
+        row_kept   |= kept > 0;
+        rows_taken += int'(taken > 0);
+      end
+
+      // Row r reaches the partition pins no earlier than the cycle that ends
+      // 2 + B_LOAD_CYCLES + r edges after the LAUNCH is taken, its write
+      // follows 11 edges later, and reset acts two edges after rst_n is
+      // sampled low. More rows with the sum were written after the reset.
+      written_limit = reset_cycle - launch_cycle - B_LOAD_CYCLES - 10;
+      $display("reset in a pass: %0d of %0d rows took the pass, at most %0d could", rows_taken, ROWS,
+               written_limit);
+      if (rows_taken == 0 || rows_taken == ROWS) begin
+        fail("reset in a pass: the reset missed the pass");
+      end
+      if (rows_taken > written_limit) begin
+        fail($sformatf("reset in a pass: %0d rows took the pass, so rows were written after reset", rows_taken));
+      end
+    endtask
+
     task test_reset();
       job_t   job;
       words_t words;
@@ -1497,6 +1621,8 @@ package mxu_tb_host_pkg;
         join
         sync();
       end
+
+      reset_in_pass();
 
       // A fresh job reads what it loads after all of it
       out_ready_percent = 100;
