@@ -50,6 +50,12 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
 
+# Bench of the partition alone, which sees res_data between drained rows
+[[extra_bench]]
+top      = "mxu_partition_tb"
+files    = ["model/mxu_ref_pkg.sv", "tb/mxu_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
