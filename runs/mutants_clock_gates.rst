@@ -210,3 +210,70 @@ items each, on the netlists of the last build, whose RTL this work left
 unchanged. Coverage was not run again, and no whole sign-off run was made.
 The probe of section 2 was run on the survivors in ``test=order`` and
 ``test=reset`` only.
+
+8 Partition bench
+=================
+
+Mutant 96 is now caught by a bench of the partition alone
+(``tb/mxu_partition_tb.sv``), which the partition's sign-off configuration
+lists as an extra bench with two seeds. It drives the partition's pins as
+the issue stage and B loader do. After the power-up reset, 20 B words are
+written over ``bwr_*`` from the first cycle after reset, and a preload is
+sent on its own. Three jobs on accumulator rows 40 to 47 follow: a BF16 job
+of three passes, cleared in the first and drained in the last, an FP8 job
+(E4M3 by E5M2) that adds to the same rows without a drain, and a BF16 job
+that drains them again. Drained rows are issued ``COLUMNS`` cycles apart and
+all other rows back to back, and idle inputs carry random values. A run
+takes 134 cycles and under 15 ms.
+
+With ``scan_en`` low, ``res_data`` must hold on every edge at which
+``res_valid`` is low, from the second edge after ``rst_n`` is sampled high.
+The first edge is not judged, because the internal reset is registered at
+the pins and still holds the gates open. ``res_valid`` must be high exactly
+``PARTITION_LATENCY`` cycles after each drained row, in issue order, with
+the four results of the column reference model.
+
+The checks were seen to fail on the bad inputs listed below, built by hand
+with the simulator and the bench's macro and clock gate models.
+``+inject=hold`` makes the hold check ignore the second drained row's
+``res_valid``, and ``+inject=order`` swaps the expected results of drained
+rows 0 and 1.
+
+.. table::
+
+   ==================================  =====================================================
+   Bad input                           Result
+   ==================================  =====================================================
+   RTL copy, R0 gate enable tied high  both seeds fail on 24 edges, the rows of the first
+                                       two passes and of the FP8 job
+   ``+inject=hold``                    ``[cycle 65] ERROR res_data changed with no drained
+                                       row presented``
+   ``+inject=order``                   ``job 0 row 0: res_data c7ec4b11..., expected
+                                       46ff4bd2...``, and the same for row 1
+   ==================================  =====================================================
+
+In sign-off's mutant run, mutant 96 fails ``seed=1`` on the same 24 edges::
+
+   [cycle 93] ERROR res_data changed with no drained row presented: 45b9e114...
+   BENCH FAIL: 24 checks failed
+
+The partition's figures before and after the bench are listed below, from
+runs with the same draw.
+
+.. table::
+
+   ==========================  ==============  ==============
+   Figure                      Before          After
+   ==========================  ==============  ==============
+   mutants caught              30 of 30        30 of 30
+   control mutants caught      15 of 20        16 of 20
+   control mutants (%)         75              80
+   mutant check (s)            132             134
+   ==========================  ==============  ==============
+
+The design, bench and coverage checks pass, with 312 of 312 lines and 106 of
+106 branches covered. The bench check runs the tile bench alone, and an
+extra bench does not count at a release, where sign-off takes the control
+figure from the tile bench and it stays at 75 %. The partition bench has not
+been run on netlists, and gatesim was not run. Mutants 95, 102, 106 and 108
+still survive for the reason given in section 6.
