@@ -54,6 +54,15 @@ set width      [expr {($cell_area + $macro_area) / ($utilization * $height)}]
 set taps       [expr {$rows * (ceil($width / $tap_distance) + 2)}]
 set width      [expr {($cell_area + $macro_area + $taps * $tap_area) / ($utilization * $height)}]
 set sites      [expr {int(ceil($width / $site_width))}]
+
+# The outline is fixed at RTL freeze, since the top is built around it. A
+# later netlist that needs more sites than the fixed width stops here.
+if {$core_sites ne ""} {
+    if {$sites > $core_sites} {
+        error "floorplan: $sites sites needed at [expr {100 * $utilization}] %, the fixed core has $core_sites"
+    }
+    set sites $core_sites
+}
 set width      [expr {$sites * $site_width}]
 
 # ----------------------------------------------------------------------------

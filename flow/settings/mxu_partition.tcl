@@ -12,6 +12,10 @@ set core_height        64.0
 set utilization        0.53
 set core_margin        1.08
 
+# Core width in sites, fixed at RTL freeze (die 170.96 x 66.05 um). Empty
+# derives it from the utilization.
+set core_sites         3126
+
 # Macro origins stand on the M4 pitch, on which the macros' pins lie. The
 # partition's height is a multiple of both the M4 and the M6 pitch, since its
 # pins use both and it is placed on that grid at the top.
@@ -104,9 +108,9 @@ set cts_max_skew       40
 set cts_max_slew       60
 set cts_margin         56
 
-# Time by which a memory is clocked ahead of the mean arrival at the
-# registers, in ps at SS, bought from the setup slack of its inputs
-set memory_clock_lead  60
+# Time by which a memory is clocked ahead of the earliest register that
+# feeds it, in ps at SS, bought from the setup slack of its inputs
+set memory_clock_lead  30
 
 # Hold inside the partition reads a few ps worse in flat timing of the tile
 # than in the partition alone, so the partition keeps 6 ps in hand.
