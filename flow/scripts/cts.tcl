@@ -100,19 +100,23 @@ proc arrival {iterm} {
 # A memory clock pin holds 25 fF, too much to share a leaf with registers.
 # Each memory gets a buffer of its own beside its clock pins. The memories
 # need 55 ps of hold on every input, and their inputs have setup slack to
-# spare, so the buffer is clocked memory_clock_lead ahead of the mean arrival
-# at the registers. It is driven from the net above the nearest register
-# leaf, or from the ancestor of that net whose arrival at the memory comes
-# nearest to that aim.
-proc register_aim {lead} {
-    set arrivals {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set pin [$inst findITerm CLK]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$inst getMaster] findMTerm QN] ne "NULL"} {
-            lappend arrivals [arrival $pin]
-        }
+# spare, so the buffer is clocked memory_clock_lead ahead of the earliest
+# register that feeds the memory. It is driven from the net above the
+# nearest register leaf, or from the ancestor of that net whose arrival at
+# the memory comes nearest to that aim.
+proc feeder_aim {inst lead} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![sta::is_clock $pin]} { lappend inputs $pin }
     }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}
+    set arrivals {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    if {![llength $arrivals]} { error "clock tree: no register feeds [$inst getName]" }
+    expr {[tcl::mathfunc::min {*}$arrivals] - $lead}
 }
 
 set memory_buffer [lindex $tree_buffers 1]
@@ -176,8 +180,8 @@ proc lift_clock {input measured leaf aim} {
 # memory is chosen twice.
 foreach pass {1 2} {
     estimate_parasitics -placement
-    set aim [register_aim $memory_clock_lead]
     foreach {buffer iterms leaf} $memory_buffers {
+        set aim [feeder_aim [[lindex $iterms 0] getInst] $memory_clock_lead]
         lassign [lift_clock [$buffer findITerm A] $iterms $leaf $aim] best arrival
         if {$pass == 2} {
             puts [format "clock tree: %s on %s from %s, at %.1f ps, aim %.1f ps" \

@@ -116,9 +116,9 @@ set cts_max_skew       40
 set cts_max_slew       60
 set cts_margin         56
 
-# Time by which a memory is clocked ahead of the mean arrival at the
-# registers, in ps at SS, bought from the setup slack of its inputs
-set memory_clock_lead  60
+# Time by which a memory is clocked ahead of the earliest register that
+# feeds it, in ps at SS, bought from the setup slack of its inputs
+set memory_clock_lead  30
 
 set hold_margin        2
 
