@@ -102,9 +102,10 @@ A second review read the plan against the requirements again and worked
 three more cases. Each held for the plan as written. The specification had
 already settled all three, so the design needed no change. Each case now has
 a directed testbench section whose expected values do not come from the
-reference model. ``tests/run_planted_faults.sh`` puts the plan's behaviour
-back into a copy of the design and shows that the run holding the section
-fails on it. The cases are listed below.
+reference model. Each plan behaviour is a planted fault of the tile's
+sign-off configuration (its ``faults`` check), which puts it back into a
+copy of the design and requires the run holding the section to fail. The
+cases are listed below.
 
 .. table::
 
@@ -126,6 +127,43 @@ fails on it. The cases are listed below.
         and a tile reading chunk by chunk agreed on             beat first, element ``i`` in the ``i``-th     ``a_row_major``,
         every check and computed wrong products for             field from bit 0. The section checks hand-    ``a_halves`` and
         Kc > 1.                                                 computed sums of powers of two.               ``b_halves``
+   ===  ============================================  ========  ============================================  ============================
+
+4 Closure review
+================
+
+A review of the signed-off layouts, their constraints, scripts, settings and
+run records raised the cases below where they touch the plan. Each was
+fixed at its cause in the flow, and the design and its budgets are
+unchanged. The run records named in the last column give the figures.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   19   The outline fixed at RTL freeze was checked   minor     The locked limits hold the outline as a goal  sign-off ``goals`` at both
+        by the floorplan check alone, so a wider                on ``die_area_um2``: 11,292 um2 for the       levels
+        partition or tile would still have passed               partition and 69,203 um2 for the tile.
+        sign-off.
+   20   Memories clocked at the depth of a leaf,      minor     Each memory is clocked 30 ps at SS ahead of   *Hold repair at its cause*,
+        with the registers that feed them, took                 the earliest register that feeds it, from     sections 2 and 4;
+        about 560 hold buffers in the partition and             the tree net nearest to that aim, bought      ``make hold-buffers``
+        650 in the tile on their 55 ps hold                     from hundreds of ps of setup slack at their
+        requirement.                                            inputs.
+   21   Scan chains stitched by location crossed      minor     The flops are grouped by the clock gate       *Hold repair at its cause*,
+        clock-gate branches at almost every link,               that clocks them, each group is snaked on     section 3;
+        and shift took about 625 hold buffers in                its own, and chains are cut from the whole    ``make scan-check``
+        the partition.                                          order.
+   22   The synthesis stage margin was met on the     minor     The margin stays on the estimate, which is    *Synthesis margin, estimate
+        estimate only, and the difference to the                passed only where the placed design buffered  and netlist*
+        netlist as written was put down to the                  the nets that synthesis left to layout and
+        buffers of wide nets. Buffering accounts for            kept the margin through them. The difference
+        none of it.                                             comes from the scan swap and the wire model.
+   23   One signal wire value served both levels      minor     Each level has its own signal wire value      *RC correlation of the
+        and carried the top's M7 into the                       from its own routed layer shares and vias.    partition and the tile*
+        partition's estimate, which read 9.2 ps                 The remaining difference lies on full-adder
+        pessimistic against extraction.                         nets priced from their pin centres.
    ===  ============================================  ========  ============================================  ============================
 
 A later change to the architecture is reviewed in the same way, and its

@@ -364,9 +364,13 @@ uncertainty is 30 ps and the hold uncertainty 8 ps.
 
 The clock tree is built with a skew bound of 40 ps and a slew bound of 60 ps
 at SS. The memories are taken off the tree while it is built and then hung
-on it, each on a buffer of its own beside its clock pins, driven from the net
-above the register leaf nearest to it. A memory is thus clocked at the depth
-of a leaf, with the registers that feed it, and never behind a clock gate.
+on it, each on a buffer of its own beside its clock pins. The memories need
+55 ps of hold on every input (10 percent more under their derate), while
+their inputs have hundreds of picoseconds of setup slack. Each memory is
+therefore clocked 30 ps at SS ahead of the earliest register that feeds its
+inputs. Its buffer is driven from the tree net, between the net above the
+nearest register leaf and the root buffer's output, whose arrival at the
+memory comes nearest to that aim. A memory is never behind a clock gate.
 The top's tree balances the partitions by the insertion delay in their
 Liberty views against its own registers. In the routed run at commit 15e8edd
 the partition's tree has 211 buffers for 4,537 sinks and the top's has 69
@@ -382,9 +386,13 @@ brought to the top's ports, none longer than 2,000 flops. The chains are
 stitched in layout, so ``scan_out`` is 0 in the RTL.
 
 The flops are replaced by their scan twins after the power grid and stitched
-after global placement. At each level the placed flops are sorted by height
-and cut into equal chains, and each chain runs back and forth through strips
-5 um tall, so that its links stay short. The chain lengths of the routed run
+after global placement. At each level the placed flops are grouped by the
+clock gate that clocks them (or the free clock), and each group runs back
+and forth through strips 5 um tall, so that its links stay short. The groups
+follow each other in the same order of their centres, and the whole order
+is cut into equal chains. A link thus crosses from one gated branch of the
+tree to another only between groups, since every such crossing needs hold
+buffers in shift. The chain lengths of the routed run
 at commit 15e8edd are listed below. A chain of odd length leaves its data
 inverted.
 
