@@ -398,7 +398,7 @@ flat_run = $(call check_step,timing-flat $(1) $(2),$(CHECKS)/timing_flat/$(1)_$(
     FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
     FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,mxu_partition) $(call check_netlist,kampar_mxu)" \
     FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS="mxu_partition $(call check_spef,mxu_partition,$(2))" \
-    FLAT_BLOCK_CELLS="u_part*" \
+    FLAT_BLOCK_CELLS="u_part*/*" \
     FLAT_REPORT=$(CHECKS)/timing_flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(1)_$(2).paths.rpt \
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
@@ -406,7 +406,8 @@ flat_run = $(call check_step,timing-flat $(1) $(2),$(CHECKS)/timing_flat/$(1)_$(
 views_run = $(call check_step,timing-flat $(1) $(2) on views,$(CHECKS)/timing_flat/$(1)_$(2)_views.log,env TECH_DIR=$(TECH) \
     FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
     FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,kampar_mxu)" FLAT_BLOCK_VIEWS=$(BUILD)/mxu_partition/views/mxu_partition_$(2).lib \
-    FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS= FLAT_BLOCK_CELLS="u_part*" \
+    FLAT_BLOCK_LEFS=$(BUILD)/mxu_partition/views/mxu_partition.lef \
+    FLAT_TOP_SPEF=$(call check_spef,kampar_mxu,$(2)) FLAT_BLOCK_SPEFS= FLAT_BLOCK_CELLS="u_part?" \
     FLAT_REPORT=$(CHECKS)/timing_flat/$(1)_$(2)_views.rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(1)_$(2)_views.paths.rpt \
     $(LAYOUT) flow/checks/timing_flat.tcl)
 

@@ -19,8 +19,9 @@ set report $::env(FLAT_REPORT)
 # the two on the paths across the boundary.
 set block_views [expr {[info exists ::env(FLAT_BLOCK_VIEWS)] ? $::env(FLAT_BLOCK_VIEWS) : ""}]
 if {$block_views ne ""} { append run _views }
+set block_lefs [expr {[info exists ::env(FLAT_BLOCK_LEFS)] ? $::env(FLAT_BLOCK_LEFS) : ""}]
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
     read_lef $lef
 }
 foreach lib [concat $libs($corner) $macro_libs $block_views] {
@@ -134,12 +135,32 @@ set paths $::env(FLAT_PATHS)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
 
-# Paths across the partitions' pins
-set boundary [get_pins -of_objects [get_cells $::env(FLAT_BLOCK_CELLS)]]
-report_checks -path_delay max -through $boundary -fields {slew cap fanout} -digits 1 >> $paths
-report_checks -path_delay min -through $boundary -fields {slew cap fanout} -digits 1 >> $paths
-set boundary_setup [get_property [lindex [find_timing_paths -path_delay max -through $boundary] 0] slack]
-set boundary_hold [get_property [lindex [find_timing_paths -path_delay min -through $boundary] 0] slack]
+# Paths between the top's registers and the partitions', both ways. On the
+# timing models a partition is one sequential cell.
+set block_side {}
+set top_side {}
+foreach cell [all_registers -cells] {
+    if {[string match $::env(FLAT_BLOCK_CELLS) [get_full_name $cell]]} {
+        lappend block_side $cell
+    } else {
+        lappend top_side $cell
+    }
+}
+proc boundary_slack {kind} {
+    set worst 1e30
+    foreach {from to} [list $::top_side $::block_side $::block_side [concat $::top_side [all_outputs]]] {
+        set path [lindex [find_timing_paths -path_delay $kind -from $from -to $to] 0]
+        if {$path ne ""} { set worst [expr {min($worst, [get_property $path slack])}] }
+    }
+    return $worst
+}
+set boundary_setup [boundary_slack max]
+set boundary_hold [boundary_slack min]
+foreach kind {max min} {
+    foreach {from to} [list $top_side $block_side $block_side $top_side] {
+        report_checks -path_delay $kind -from $from -to $to -fields {slew cap fanout} -digits 1 >> $paths
+    }
+}
 
 set rows [list \
     setup_wns_ps     [worst_slack -max] \
