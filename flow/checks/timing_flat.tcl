@@ -157,7 +157,7 @@ proc boundary_slack {kind} {
 set boundary_setup [boundary_slack max]
 set boundary_hold [boundary_slack min]
 foreach kind {max min} {
-    foreach {from to} [list $top_side $block_side $block_side $top_side] {
+    foreach {from to} [list $top_side $block_side $block_side [concat $top_side [all_outputs]]] {
         report_checks -path_delay $kind -from $from -to $to -fields {slew cap fanout} -digits 1 >> $paths
     }
 }
