@@ -114,7 +114,7 @@ the FIFO's read pointer::
 
 The handshake from ``out_ready`` to the pop of the FIFO is the tile's
 longest path inside one cycle. The budget gives it 45 % of the period, and
-the read pointer's leaf is 58 ps later than the reference. Two hold buffers
+the read pointer's leaf is clocked 53 ps before the reference. Two hold buffers
 that the pin's minimum delay of 0 calls for stand in it. Registering
 ``out_ready`` before the pop would move it, at the cost of a deeper skid
 buffer, which the plan does not have.
