@@ -68,4 +68,41 @@ if {[file exists $spef]} {
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }
+
+# The abstract blocks every occupied layer over the whole outline. A level
+# with a keep-out corner leaves it open on the keep-out's layers, where the
+# integrator places and wires what it is kept for.
+if {$corner eq "SS" && [info exists keep_out]} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set open_x [expr {$width - $keep_out}]
+    set open_y [expr {$height - $keep_out}]
+    set handle [open $view_dir/$level.lef]
+    set text [read $handle]
+    close $handle
+    set layer ""
+    set opened 0
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            lappend lines $line
+            continue
+        }
+        if {$layer in $keep_out_layers && [regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;} $line -> indent x y]} {
+            lappend lines [format "%sRECT  0 0 %s %.3f ;" $indent $x $open_y]
+            lappend lines [format "%sRECT  0 %.3f %.3f %s ;" $indent $open_y $open_x $y]
+            incr opened
+            continue
+        }
+        lappend lines $line
+    }
+    if {$opened != [llength $keep_out_layers]} {
+        error "views: the keep-out was opened on $opened of [llength $keep_out_layers] layers"
+    }
+    set handle [open $view_dir/$level.lef w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+}
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
