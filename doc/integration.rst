@@ -11,72 +11,142 @@ Kampar-MXU integration notes
 ======
 
 Kampar-MXU is delivered as one hard block, ``kampar_mxu``, with its four
-partitions hardened inside it. It has one clock, one synchronous reset, a
-128-bit valid/ready ingress on its south edge, a 128-bit valid/ready egress
-on its north edge, and 20 scan chains. The behaviour at its ports is defined
-in *Kampar-MXU interface*, and its design, floorplan and budgets in
-*Kampar-MXU specification*.
+partitions (``mxu_partition``) hardened inside it. It has one clock, one
+synchronous reset, a 128-bit valid/ready ingress on its south edge, a 128-bit
+valid/ready egress on its north edge, and 20 scan chains. The behaviour at
+its ports is defined in *Kampar-MXU interface*, and its design, floorplan and
+budgets in *Kampar-MXU specification*. ``COLUMNS`` is 4 in this release, so
+the tile has 16 output columns, and the status beat reports it.
 
-``COLUMNS`` is 4 in this release, so the tile has 16 output columns, and the
-status beat reports it. The RTL is frozen at the commit named in the README,
-and the outline is fixed from then on. The tile is not yet signed off. The
-figures below come from the routed run of both levels at commit 15e8edd,
-and section 9 lists what is still open.
+The figures in these notes come from one ``make signoff`` at commit 4b166d1
+from emptied level folders, which is recorded as runs 13 (``mxu_partition``)
+and 14 (``kampar_mxu``) of *Kampar-MXU layout runs*. Sign-off gave
+``SIGNOFF PASS`` at both levels in both modes::
+
+   SIGNOFF PASS mxu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kampar_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The project's scan shift, reset and targets checks passed on the same build.
+The flat timing check first stopped on its runs on the partition's timing
+models, because it did not read the partition's abstract. Once mended, it
+ran again on the same build and passed, and section 11 gives its figures.
 
 2 Views
 =======
 
-``make handoff`` builds the hand-off views of both levels from a clean
-checkout. They are listed below, with their files under ``build/``.
+``make handoff`` builds the views of both levels under
+``build/handoff/LEVEL/``, and ``make LEVEL-handoff`` those of one level, where
+LEVEL is ``mxu_partition`` or ``kampar_mxu``. Each view is copied from the
+output of the target named in the table, except the constraints, which the
+hand-off rule writes from the routed database. The views are listed below.
+The run column gives the partition's run first and the tile's second.
 
 .. table::
 
-   ==========  ============================================  =================================================
-   View        Content                                       Files
-   ==========  ============================================  =================================================
-   GDS         the top's layout with the partitions          ``kampar_mxu/final.gds``,
-               merged, and the partition's own               ``mxu_partition/final.gds``
-   LEF         the top's abstract, and the partition's       ``kampar_mxu/views/kampar_mxu.lef``,
-                                                             ``mxu_partition/views/mxu_partition.lef``
-   Liberty     timing models in ``func`` at SS (0.63 V,      ``mxu_partition/views/mxu_partition_SS.lib``,
-               100 C), TT (0.70 V, 25 C) and FF (0.77 V,     ``_TT.lib`` and ``_FF.lib``, and the same for
-               0 C)                                          ``kampar_mxu``
-   netlist     routed Verilog with the scan chains           ``kampar_mxu/final.v``,
-               stitched, without taps and fill               ``mxu_partition/final.v``
-   SPEF        extracted parasitics, one file a level for    ``kampar_mxu/final.spef``,
-               every corner                                  ``mxu_partition/final.spef``
-   SDC         the functional constraints as the flow        ``kampar_mxu/final.sdc``,
-               wrote them after routing                      ``mxu_partition/final.sdc``
-   ==========  ============================================  =================================================
+   ========  ===========================  =================  ==============================  ======
+   View      File                         Target             Corner or mode                  Run
+   ========  ===========================  =================  ==============================  ======
+   GDS       ``LEVEL.gds``                ``LEVEL-gds``      --                              13, 14
+   LEF       ``LEVEL.lef``                ``LEVEL-views``    --                              13, 14
+   Liberty   ``LEVEL_SS.lib``             ``LEVEL-views``    ``func``, SS (0.63 V, 100 C)    13, 14
+   Liberty   ``LEVEL_TT.lib``             ``LEVEL-views``    ``func``, TT (0.70 V, 25 C)     13, 14
+   Liberty   ``LEVEL_FF.lib``             ``LEVEL-views``    ``func``, FF (0.77 V, 0 C)      13, 14
+   netlist   ``LEVEL.v``                  ``LEVEL-final``    both modes                      13, 14
+   SPEF      ``LEVEL_SS.spef``,           ``LEVEL-final``    one extraction under the name   13, 14
+             ``LEVEL_TT.spef``,                              of each corner
+             ``LEVEL_FF.spef``
+   SDC       ``LEVEL.func.sdc``           ``LEVEL-handoff``  ``func``, 1.111 ns              13, 14
+   SDC       ``LEVEL.shift.sdc``          ``LEVEL-handoff``  ``shift``, 10 ns                13, 14
+   ========  ===========================  =================  ==============================  ======
 
-The constraints of both modes stand in the repository, one file for each level
-and mode (``flow/constraints/kampar_mxu.func.sdc`` and
-``flow/constraints/kampar_mxu.shift.sdc``). The kit has one set of extraction
-rules, so one SPEF serves every corner. Each Liberty model is written in a
-session of its own from the functional constraints without port drivers. The
-macros inside have typical timing only, derated by 10 percent for the slow
-corner, so the Liberty models are estimates where a path touches a macro.
+The tile's GDS holds the partitions' layouts merged in, and every memory as an
+empty cell, because the kit's memories have no layout (section 13). The
+netlists are the routed ones with the scan chains stitched, without taps and
+fill. The tile's netlist instantiates ``mxu_partition`` four times and is read
+together with the partition's netlist. The kit has one set of extraction
+rules, so the three SPEF files of a level are the same extraction of its
+final database.
 
-3 Clock and reset
-=================
+Each Liberty model is written in a session of its own from the functional
+constraints without port drivers, on the final database with its extracted
+parasitics. The memories inside have typical timing only, derated by 10
+percent in the constraints, so the models are estimates on every path that
+touches a memory. The SDC files are written after the clock tree is built,
+so the port delays stand as numbers against a reference pin (section 6).
+
+3 Pins
+======
+
+The tile measures 357.966 x 193.32 um. Its signal pins are on M5 at a pitch
+of 0.96 um, and every bus runs in ascending bit order from west to east. The
+pin groups of the run 14 abstract are listed below, with the x range of the
+pin centres. The exact places are given in the LEF.
+
+.. table::
+
+   =====  =====  ===============================================  ====  ===================
+   Edge   Layer  Pins, west to east                               Pins  x (um)
+   =====  =====  ===============================================  ====  ===================
+   south  M5     ``in_valid``, ``in_ready``, ``in_first``         3     2.652 to 4.572
+   south  M5     ``in_data[127:0]``                               128   5.532 to 127.452
+   south  M5     ``rst_n``, ``clk``, ``scan_en``                  3     128.412 to 130.332
+   south  M5     ``scan_in[19:0]``                                20    131.292 to 149.532
+   south  M5     ``scan_out[19:0]``                               20    150.492 to 168.732
+   north  M5     ``out_valid``, ``out_ready``, ``out_last``       3     173.628 to 175.548
+   north  M5     ``out_data[127:0]``                              128   176.508 to 298.428
+   --     M9     ``VDD``, ``VSS``                                 2     whole width
+   =====  =====  ===============================================  ====  ===================
+
+The south pins lie below the south-west pocket and the central channel, and
+the north pins above the central channel and the north-east pocket, clear of
+the keep-out. No pin lies on the west or east edge. Each pin shape is
+0.024 um wide and 0.084 um deep. The supply pins are described in section 9.
+The abstract obstructs the whole outline on M1 to M9, so no wire of the chip
+may cross the tile.
+
+The partition's pins matter only inside the tile. In R0 they lie on its east
+edge, on M4 for the clock, reset, scan and row inputs (y = 54.68 to
+64.19 um) and on M6 for the B write inputs and the results (y = 12.43 to
+43.54 um), as its run 13 abstract gives them.
+
+4 Clock
+=======
 
 ``clk`` is the tile's only clock and is used on its rising edge, at 900 MHz
 (1.111 ns) in functional mode and at 100 MHz (10 ns) in scan shift. The tile
 contains no divider and no second clock domain. Its clock tree starts at the
-``clk`` pin. The insertion delay from that pin to the tile's registers,
-partitions included, is listed below from the top's Liberty models, for a
-rising edge with zero transition at the pin.
+``clk`` pin and reaches the partitions' ``clk`` pins, which the tree balances
+by the insertion delay of their Liberty models against the top's own
+registers.
+
+The insertion delay from the ``clk`` pin to the tile's registers, partitions
+included, is listed below from the tile's Liberty models of run 14
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of the pin, rising edge
+at zero transition). Beside it stands the mean clock arrival at the top's own
+registers that sign-off measured in the same run. At 20 ps of transition at
+the pin the Liberty figures grow by 4 ps (FF) to 6 ps (SS).
 
 .. table::
 
-   ======  ===========  ===========
-   Corner  Minimum      Maximum
-   ======  ===========  ===========
-   SS      290 ps       372 ps
-   FF      187 ps       236 ps
-   ======  ===========  ===========
+   ======  ========  ========  ============
+   Corner  Minimum   Maximum   Mean arrival
+   ======  ========  ========  ============
+   SS      238.0 ps  346.6 ps  335.5 ps
+   TT      183.0 ps  258.5 ps  251.0 ps
+   FF      150.1 ps  212.9 ps  202.7 ps
+   ======  ========  ========  ============
 
-``rst_n`` is synchronous and active low. The tile contains no reset
+In run 14 the tree reached 1,799 clock pins of the top with 31.3 ps of skew
+and at most 45.7 ps of slew at TT. The 411 registers on the tile's port paths
+stand within 16.3 ps of the mean arrival at SS, against sign-off's bound of
+55.6 ps.
+
+5 Reset
+=======
+
+``rst_n`` is synchronous and active low. It is registered twice in the top,
+and the partitions register it once more, so every register of the tile
+enters and leaves reset on the same edge. The tile contains no reset
 synchronizer, so ``rst_n`` must be driven from a register on ``clk`` and
 meets the same input budget as the other inputs. One cycle low is a full
 reset of the tile. From the first edge at which ``rst_n`` is sampled low,
@@ -93,112 +163,199 @@ holds ``out_ready`` low during its reset loses no beat. An ingress packet cut
 short by the router's reset is ended by the next header, which sets error
 LENGTH, and the words already written stay written.
 
-4 Port timing
+6 Port timing
 =============
 
-The budgets at the tile's ports are listed below. Delays are measured against
-the mean clock arrival at the tile's port registers.
+The budgets at the tile's ports are listed below. They stand in the tile's
+constraints and in its sign-off configuration, which holds the SDC to them.
 
 .. table::
 
-   =========  =========================================  ===========  ==========  ==========  ================
-   Direction  Ports                                      ``func``     ``func``    ``shift``   Electrical
-                                                         maximum      minimum     maximum
-   =========  =========================================  ===========  ==========  ==========  ================
-   input      ``in_valid``, ``in_first``, ``in_data``,   450 ps       0           4 ns        driven by
-              ``out_ready``, ``rst_n``, ``scan_en``,                                          BUFx2_ASAP7_75t_L
+   =========  =========================================  ==========  ==========  ==========  ==================
+   Direction  Ports                                      ``func``    ``func``    ``shift``   Electrical
+                                                         maximum     minimum     maximum
+   =========  =========================================  ==========  ==========  ==========  ==================
+   input      ``in_valid``, ``in_first``, ``in_data``,   450 ps      0           4 ns        driven by
+              ``out_ready``, ``rst_n``, ``scan_en``,                                         BUFx2_ASAP7_75t_L
               ``scan_in``
-   output     ``in_ready``, ``out_valid``,               500 ps       0           4 ns        5 fF load
+   output     ``in_ready``, ``out_valid``,               500 ps      0           4 ns        5 fF load
               ``out_last``, ``out_data``, ``scan_out``
-   =========  =========================================  ===========  ==========  ==========  ================
+   =========  =========================================  ==========  ==========  ==========  ==================
+
+The delays count from the mean clock arrival at the tile's own registers, the
+memories and partitions left out, which section 4 gives for run 14. The
+hand-off SDC stands for that mean by the clock pin of the register nearest to
+it at every corner, given as ``-reference_pin`` on each delay
+(``u_egress.u_fifo.last_flag[0]$_DFFE_PP_/CLK`` in run 14). The router's
+launching and capturing registers must be clocked at that mean arrival. A
+difference between the two comes out of these budgets, and the integrator
+must keep it within them.
 
 The input delay is the part of the cycle that the router's register and wire
 take before the tile's pin. The output delay is the part that the router's
-wire and setup take after it, so the tile's outputs settle within 611 ps of
-the clock edge. A difference between the router's clock arrival and the
-tile's mean arrival comes out of these budgets, and the integrator must keep
-it within them.
+wire and setup take after it, so the tile's outputs must settle within
+581 ps of the clock edge at the mean arrival, after the 30 ps of setup
+uncertainty. Every output is driven from a register inside the tile, and
+no path runs from an input port to an output port without a register. The
+valid/ready handshakes therefore form no combinational loop with the router.
 
-Every output is driven from a register inside the tile, and no path runs from
-an input port to an output port without a register. The valid/ready
-handshakes therefore form no combinational loop with the router.
+In run 14 the worst setup slack of the tile was +131.2 ps at SS and the worst
+hold slack +7.8 ps at FF, both in ``func``. Inside the tile each partition is
+constrained with 611 ps of input and output delay at its pins, against the
+mean arrival at its own registers.
 
-5 NoC router
+7 NoC router
 ============
 
 A NoC router abuts the tile on the ingress at the south edge and on the
-egress at the north edge. The ingress pins lie below the south-west pocket
-and the central channel, between x = 2.16 um and 184.84 um, and the egress
-pins above the central channel and the north-east pocket, between
-x = 173.12 um and 326.97 um. Every pin is on M5, and each bus runs in
-ascending bit order from west to east. The exact places are given in the
-LEF.
+egress at the north edge. The router must send packets framed as
+*Kampar-MXU interface*, section 2, defines them, and must allow ``in_ready``
+to stay low for many cycles. The tile holds it low while a load waits for a
+busy bank or a LAUNCH waits for a full job queue, and it has no time-out. The
+egress holds its beat while ``out_ready`` is low. When ``out_ready`` stays
+low, the egress FIFO fills and the tile stops issuing drain rows, so results
+are never lost.
 
-The router must send packets framed as *Kampar-MXU interface*, section 2,
-defines them, and must allow ``in_ready`` to stay low for many cycles. The
-tile holds it low while a load waits for a busy bank or a LAUNCH waits for a
-full job queue, and it has no time-out. The egress holds its beat while
-``out_ready`` is low. When ``out_ready`` stays low, the egress FIFO fills and
-the tile stops issuing drain rows, so results are never lost.
-
-6 Scan
+8 Scan
 ======
 
 The tile has 20 scan chains, shifted at 100 MHz with ``scan_en`` high. They
-are listed below with their lengths in the routed run at commit 15e8edd.
-Every partition is the same hardened block, so its four chains have the same
-lengths in each instance.
+are listed below with their lengths and polarity as the scan shift
+simulation of run 14 measured them at ``scan_out``. Every partition is the
+same hardened block, so its four chains have the same lengths in each
+instance.
 
 .. table::
 
-   =================================  ==========  ======  ==========================  ====================
+   =================================  ==========  ======  ==========================  ===============
    ``scan_in`` and ``scan_out`` bits  Level       Chains  Flops per chain             Inverting chain
-   =================================  ==========  ======  ==========================  ====================
+   =================================  ==========  ======  ==========================  ===============
    [3:0]                              u_part0     4       1,134, 1,134, 1,134, 1,135  [3]
    [7:4]                              u_part1     4       1,134, 1,134, 1,134, 1,135  [7]
    [11:8]                             u_part2     4       1,134, 1,134, 1,134, 1,135  [11]
    [15:12]                            u_part3     4       1,134, 1,134, 1,134, 1,135  [15]
    [19:16]                            top         4       447, 448, 448, 448          [16]
-   =================================  ==========  ======  ==========================  ====================
+   =================================  ==========  ======  ==========================  ===============
 
-Every scan flop has an inverted output, so a bit is inverted at each flop of
-a chain and leaves a chain of odd length inverted. The lengths and the order
-of the flops are those of the stitched netlist, and they change whenever the
-layout is built again.
+The chains hold 19,939 flops, every scan flop of the netlist, and the
+simulation found no mismatch on any chain. ASAP7's scan flop has only an
+inverted output, so a chain of odd length leaves its data inverted. The
+lengths and the order of the flops are those of the stitched netlist, and
+they change whenever the layout is built again.
 
 ``scan_en`` is not registered inside the tile. It drives every scan enable
 and every clock gate test enable through a buffer tree, and every clock gate
 is open while it is high. It must be held low in functional operation, where
-``scan_in`` is ignored and ``scan_out`` follows internal state.
+``scan_in`` is ignored and ``scan_out`` follows internal state. In run 14 the
+tile met ``shift`` with +5,470 ps of setup slack at SS and +7.8 ps of hold
+slack at FF. No ATPG patterns are delivered.
 
-7 Power
+9 Power
 =======
 
-The tile's supplies are the kit's ``VDD`` and ``VSS``. M8 and M9 carry only
-power, and the tile is fed from bumps of each rail on a 50 um pitch, which
-land on its M9 straps. The VSS bumps are offset from the VDD bumps by half a
-pitch in both directions, and each bump is 16 um wide. The feed points of
-the drop analysis are written from the routed M9 straps under the bumps by
-``make kampar_mxu-sources``. The static drop inside the tile is limited to
-3 percent of the supply, counted from those bumps to the cells, of which
-2 percent is allowed in the top and 1 percent in the partitions. The drop
-above the bumps is outside this budget. The macro power used for the drop
-analysis is given in *Kampar-MXU specification*, section 8.3. The tile's
-power on the workload is still open (section 9).
+The tile's supplies are the kit's ``VDD`` and ``VSS``, at 0.7 V typical. In
+the run 14 abstract its supply pins are its M9 straps, 59 of each rail,
+1.92 um wide and 189.02 um long, from y = 2.15 um to 191.17 um. The straps of each rail are 6 um apart,
+the first ``VDD`` strap at x = 5.20 um and the first ``VSS`` strap at
+x = 2.20 um. M8 and M9 carry power only. The partitions' supply pins are
+segments of their M6 straps, 372 of each rail, which the tile's M7 straps
+join.
 
-8 Keep-out
-==========
+The drop analysis assumes a bump of each rail every 50 um in both directions,
+each 16 um wide, and both lattices centred on the die. The bump places are
+listed below from the tile's origin, with i = 0 to 6 and j = 0 to 3. Each
+bump lands on the two or three M9 straps of its rail under it.
+
+.. table::
+
+   ======  =====  ===============  ==============
+   Rail    Bumps  x (um)           y (um)
+   ======  =====  ===============  ==============
+   VDD     28     16.48 + 50 i     9.16 + 50 j
+   VSS     28     41.48 + 50 i     34.16 + 50 j
+   ======  =====  ===============  ==============
+
+``make kampar_mxu-sources`` writes the drop analysis's feed points from the
+routed M9 straps under these bumps (361 points on ``VDD`` and 342 on ``VSS``
+in run 14). The macro power used for the drop analysis is listed below. The
+memories' Liberty is typical only, so the power and drop figures are
+estimates.
+
+.. table::
+
+   ====================  ==========  =========  =========
+   Macro                 Power each  Partition  Top, own
+   ====================  ==========  =========  =========
+   fakeram_256x64        4.0 mW      2          2
+   fakeregfile_128x64    3.0 mW      2
+   fakeregfile_64x64     1.5 mW                 2
+   ====================  ==========  =========  =========
+
+The static drop from the bumps to the cells is limited to 3 percent of the
+supply (21 mV) on each rail. The drop in the top and the drop in a partition
+add, so 2 percent is allowed in the top, counted from the bumps to its own
+cells and macros and to the partitions' supply pins, and 1 percent in the
+partition, counted from its own supply pins. The drop above the bumps is outside this budget. The power on
+the workload at TT and the worst static drop of each level are listed below.
+
+.. table::
+
+   =============  ===  ========  =====  ================  ================  ==================
+   Level          Run  Power     Limit  VDD drop          VSS drop          Worst at
+   =============  ===  ========  =====  ================  ================  ==================
+   mxu_partition  13   39.22 mW  1 %    0.456 %, 3.19 mV  0.440 %, 3.08 mV  a memory's clock
+                                                                            buffer
+   kampar_mxu     14   186.3 mW  2 %    0.973 %, 6.81 mV  0.834 %, 5.84 mV  a FIFO macro (VDD)
+                                                                            and an A bank (VSS)
+   =============  ===  ========  =====  ================  ================  ==================
+
+The tile's power counts each partition at the 39.22 mW of run 13, and its
+activity comes from a run without cell delays, so glitch power is left out.
+The drops add to 1.43 percent on ``VDD`` and 1.27 percent on ``VSS``.
+
+10 Keep-out
+===========
 
 A 30 x 30 um area in the north-east corner of the tile, from x = 327.97 um
 and y = 163.32 um to the corner, is kept out for the process monitor and
-thermal sensor, which the integrator places. It holds no
-cell or macro of the tile, the tile's routing on M1 to M4 is blocked there,
-and no pin lies on its edges. The tile's wires on M5 to M9 may cross it, so
-the monitor and sensor must be wired on M1 to M4, through the north or east
-edge of the tile.
+thermal sensor. It holds no cell or macro of the tile, and the tile's
+routing on M1 to M4 is blocked there. No pin lies on its edges, and the
+egress pins end 1 um west of it. In run 14 no signal wire of the tile
+crossed it. Only the supply straps on M5 to M9 cross it, and one ``VSS``
+bump lies over it. The monitor and sensor may use M1 to M4 inside it, and
+must be wired on M1 to M4 through the north or east edge of the tile. The
+tile's abstract obstructs its whole outline on every layer it uses but
+leaves the keep-out open on M1 to M4.
 
-9 Assumptions and open items
-============================
+11 Partition model against flat timing
+======================================
+
+Sign-off times the tile with each partition as its Liberty model, and it does
+not judge that model against the partition's layout. The project's flat
+timing check gives the difference. It times the routed netlists of run 14
+with sign-off's extracted parasitics, once with the partitions' netlists and
+once with ``mxu_partition_SS.lib`` or ``mxu_partition_FF.lib`` in their
+place. The worst paths between the top's registers or ports and the
+partitions' registers, both ways, are listed below. Each row is the same
+path in both (*Worst paths of the closure run*, section 4).
+
+.. table::
+
+   =====  ======  =========  =========  ==========  ================================
+   Check  Corner  Flat       On model   Difference  Path
+   =====  ======  =========  =========  ==========  ================================
+   setup  SS      +137.5 ps  +131.9 ps  -5.6 ps     ``u_part2`` chain end to
+                                                    ``scan_out[10]``
+   hold   FF      +63.8 ps   +65.6 ps   +1.8 ps     ``u_issue`` drain copy to
+                                                    ``u_part1/row_drain``
+   =====  ======  =========  =========  ==========  ================================
+
+The model thus costs 5.6 ps of setup slack on the boundary at SS and gives
+1.8 ps of hold slack at FF that the layout does not have. Both are small
+against the slack on those paths.
+
+12 Assumptions
+==============
 
 An integrator must not assume any of the following:
 
@@ -208,29 +365,39 @@ An integrator must not assume any of the following:
   set.
 * The peak throughput at all times. It is reached only while rows issue back
   to back, and a first row after idle is held for up to 8 cycles.
-* A bounded wait on either port, as section 5 describes.
+* A bounded wait on either port, as section 7 describes.
 * Synchronizers on any input. Every input must be synchronous to ``clk``.
 * Scan chains in the RTL. ``scan_out`` is 0 there, and only the netlist
   carries the chains.
-* Test patterns. No ATPG patterns are delivered with the tile.
+
+The figures of these notes rest on the following conditions at the chip:
+
+* The router's registers are clocked at the tile's mean arrival (section 6).
+* A bump of each rail stands at every place of section 9.
+* The chip's drop above the bumps is budgeted separately from the tile's
+  3 percent.
+
+13 Open items
+=============
 
 The items that are still open are listed below.
 
 .. table::
 
-   ==================================  ==============================================================
-   Item                                State
-   ==================================  ==============================================================
-   sign-off                            Neither level has passed a whole sign-off run. In the runs
-                                       recorded so far the partition's testbench checks did not run,
-                                       and the tile's gate-level simulation failed on an assertion of
-                                       ``mxu_column`` (*Partition back end: clock tree to GDS*,
-                                       section 5, and *Tile back end: clock tree to GDS*, section 5).
-   static drop inside the partition    not yet checked, because the partition's testbench checks,
-                                       which give its activity, did not run
-   power on the workload               the partitions' share not yet measured, for that reason
-   scan shift simulation               passed on an earlier routed run, not yet repeated on the
-                                       netlists of commit 15e8edd
-   macro timing                        typical views only, so every timing figure through a macro is
-                                       an estimate
-   ==================================  ==============================================================
+   ====================================  ===========================================================
+   Item                                  State
+   ====================================  ===========================================================
+   memories                              The 20 memories are the kit's placeholder macros, with
+                                         typical-only timing and no layout. Every timing figure
+                                         through a memory, and the power and drop figures, are
+                                         estimates. The GDS holds them as empty cells, and DRC and
+                                         LVS took them as their LEF pins.
+   LVS                                   The kit has no LVS deck. Sign-off traced the GDS's metal
+                                         and vias to the cells' pins, and no device was extracted.
+                                         At the tile the partitions were traced to their pins and
+                                         checked inside in run 13.
+   DRC coverage                          The deck ran on 36 of the partition's 126 windows (run 13)
+                                         and 144 of the tile's 720 (run 14). Markers in the rules
+                                         that stock blocks also break (12,608 and 223,382) were not
+                                         judged.
+   ====================================  ===========================================================

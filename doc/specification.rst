@@ -704,9 +704,9 @@ The use of the metal layers is listed below.
                                    the M6 straps being its supply pins, and M5 straps at
                                    1.08 um over the memories
    top         M2 to M7  M4 to M7  M1 and M2 rails, M5 and M6 straps at 5.4 um over its own
-                                   rows, M7 straps at 10.8 um that join the partitions' M6
-                                   pins, M8 and M9 straps at 25 um, and M5 straps at 1.08 um
-                                   over the memories
+                                   rows, M7 straps at 5.4 um that join the partitions' M6
+                                   pins, M8 and M9 straps 1.92 um wide at 6 um, and M5 straps
+                                   at 1.08 um over the memories
    ==========  ========  ========  ==========================================================
 
 M8 and M9 carry power only. A memory draws its current through its M4 rails,
