@@ -43,11 +43,15 @@ cell area without fillers and taps. The record of each run gives its cause and f
    10   kampar_mxu     SIGNOFF PASS at     128.6   0      7.6     0         0    1,550      this table, section 3
                        RTL freeze
    11   mxu_partition  SIGNOFF PASS with   164.2   0      6.6     0         0    3,823      this table, section 4
-                       the second review's
-                       testbench
+                       the second
+                       review's testbench
    12   kampar_mxu     SIGNOFF PASS with   128.6   0      7.6     0         0    1,550      this table, section 4
-                       the second review's
-                       testbench
+                       the second
+                       review's testbench
+   13   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 5
+                       closure
+   14   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 5
+                       closure
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -179,3 +183,82 @@ checks passed with the figures of section 3. The testbench figures of runs
 The planted-fault check (``tests/run_planted_faults.sh``) passed on the same
 commit: the three runs pass on the design, and each of the six faults makes
 its run fail.
+
+5 Closure
+=========
+
+Runs 13 and 14 come from one ``make signoff`` with ``--record``, 8 threads,
+at commit 4b166d1, on emptied level folders. The closure changed the
+layout scripts and settings, not the RTL, which stays frozen at 56fc34a.
+Every stage ran again, from synthesis. The run took 35 minutes: 3 for the
+layout of both levels, 12 for sign-off of the partition and 20 for the
+tile. Both levels gave ``SIGNOFF PASS`` in both modes, with the outline
+goals of the locked limits met::
+
+   SIGNOFF PASS mxu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kampar_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The changes of the closure and their records are listed below.
+
+.. table::
+
+   ====================================  =============================================
+   Change                                Record
+   ====================================  =============================================
+   outline goals on ``die_area_um2``,    ``signoff/*.limits.toml``; partition core
+   partition core fixed at 3,126 sites   in ``flow/settings/mxu_partition.tcl``
+   memories clocked 30 ps ahead of       *Hold repair at its cause*
+   their earliest feeding register,
+   chains within clock-gate groups,
+   delay cells in hold repair
+   worst paths on record                 *Worst paths of the closure run*
+   synthesis margin on the estimate      *Synthesis margin, estimate and netlist*
+   with a placed-buffering check
+   a signal wire value per level         *RC correlation of the partition and the tile*
+   bench checks of the output and        *Surviving mutants and clock gating*
+   accumulator gating, a partition
+   bench
+   own checks seen to fail               *Own checks on damaged inputs*
+   planted faults in sign-off            ``signoff/kampar_mxu.toml``, ``tests/faults/``
+   ====================================  =============================================
+
+The project's own checks passed in the same run except the flat timing,
+whose two new runs on the partitions' timing models stopped at once: the
+script did not read the partition's abstract, so the tile's netlist did not
+link. The script was mended (commit 15dabdb) and ``make timing-flat`` ran
+again on the same build, and passed. Its boundary rows were then taken
+between the top's registers and the partitions' registers in both
+directions (commit 01a51b4), since a path through the partitions' pins also
+matched the paths inside them. The figures of sign-off and of the own checks
+are listed below.
+
+.. table::
+
+   ===================================  =============  ===========
+   Figure                               mxu_partition  kampar_mxu
+   ===================================  =============  ===========
+   setup slack, SS, func (ns)           0.186          0.131
+   hold slack, FF, func (ns)            0.009          0.008
+   setup / hold slack, shift (ns)       5.740 / 0.009  5.470 / 0.008
+   die area (um2)                       11,292         69,202
+   cell area (um2)                      3,715          1,479
+   wire length (um)                     144,546        142,385
+   power on the workload (mW)           39.2           186.3
+   static drop, VDD / VSS               0.46 / 0.44 %  0.97 / 0.83 %
+   hold buffers                         884            676
+   control mutants caught               80 %           90 %
+   scan shift, chains and flops         4, 4,537       20, 19,939
+   four-state reset                     pass           pass
+   flat timing, setup SS / hold FF      --             +131.4 / +7.8 ps
+   setup after synthesis (estimate)     +169.8 ps      +170.5 ps
+   setup after placement                +170.0 ps      +211.8 ps
+   setup after clock tree               +153.2 ps      +183.2 ps
+   setup after route                    +173.8 ps      +126.3 ps
+   SLVT share                           1.8 %          3.3 %
+   RC, net capacitance                  +1.1 %         -1.9 %
+   RC, slack of 500 worst endpoints     -7.1 ps        -5.2 ps
+   ===================================  =============  ===========
+
+Global routing of the tile left two gcell edges one track over the
+capacity that it keeps back for the detailed router, and none over the
+real capacity. Detailed routing ended with no violation at both levels.
