@@ -50,7 +50,9 @@ when it reads the constraints, and synthesis sets its own longer list.
    cells of seven inputs or more                 crowd the M1 pins of a 7.5-track row
    DFFHQx4, DFFLQ, DFFASRHQNx1, SDFL, latches    no scan twin, or unused by the design
    ICG..DC clock gates                           twice the area of the plain gates
-   HB delay cells, CKINVDC inverters             hold and clock tree use other buffers
+   HB delay cells, but in hold repair            one of them stands for several buffers
+                                                 there, and nowhere else
+   CKINVDC inverters                             the clock tree uses buffers
    SDF scan flops, in synthesis                  swapped in by the flow
    ============================================  ==========================================
 
@@ -144,6 +146,7 @@ saved as ``.odb`` and ``.def``.
    ``LEVEL-views``         ``views/``, LEF and Liberty by corner   ``views.tcl``
    ``LEVEL-gds``           ``final.gds``, ``reports/final.png``    ``merge_gds.py``, ``picture.tcl``
    ``kampar_mxu-sources``  ``signoff/kampar_mxu.sources.toml``     ``bump_sources.tcl``
+   ``LEVEL-handoff``       ``build/handoff/LEVEL/``, every view    copies, ``handoff_sdc.tcl``
    ======================  ======================================  ====================================
 
 The project's own checks are listed below. The first three read the globally
@@ -164,10 +167,12 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
    ``reset-check``     no unknown control output after reset, in RTL and netlists
    ``timing-flat``     the top timed flat through its partitions, both modes, SS and FF
    ``targets-check``   SLVT share, utilization, channels, stage margins, RC correlation
+   ``hold-buffers``    the hold buffers of each level by the paths they serve (a count,
+                       not a check)
    ==================  ===============================================================
 
-``make signoff`` builds both levels, runs the sign-off command on each and
-then every own check.
+``make signoff`` builds both levels and their hand-off views, runs the
+sign-off command on each, then every own check and the hold-buffer count.
 
 5 Rerunning a stage
 ===================
