@@ -56,6 +56,8 @@ one and passed again once the input was restored.
    8   Four-state reset            Tile netlist with both reset inputs (A1, B1)   pass / FAIL / pass   ``edges 1 to 100 from the one that samples rst_n low, unknown
        simulation                  of the AO32 gate in front of                                        control outputs at 98``
                                    u_ingress.ready_q tied to 1'bx
+   9   Flat timing on the          Copy of the tile's functional constraints      pass / FAIL          ``func_SS_views  boundary_setup_ps  -179.1  >= 0  FAIL``
+       partitions' timing models   with a period of 800 ps, on the closure run
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -69,6 +71,11 @@ Further lines of the damaged runs are given below.
   and both shift runs passed.
 - Row 8: ``after reset, edge 11: in_ready x out_valid 0 out_last 0 res_valid
   0000``. The RTL and synthesized netlist runs of the same check passed.
+- Row 9: the runs that time the tile on the partitions' timing models were
+  added to the flat timing at the closure, and were run once by hand with
+  the damaged copy on the build of runs 13 and 14. Setup and total negative
+  slack failed with the boundary row (``setup_wns_ps -179.1``), and hold
+  passed. The check passed on the good constraints of the same build.
 
 3 Notes
 =======
