@@ -31,6 +31,11 @@ The flat timing check first stopped on its runs on the partition's timing
 models, because it did not read the partition's abstract. Once mended, it
 ran again on the same build and passed, and section 11 gives its figures.
 
+Release 1.0 is commit 5ca4402. Its ``make signoff`` in a fresh clone (runs
+15 and 16) built the same layouts and views, with every figure below
+unchanged, and passed every check. Its tile abstract leaves the keep-out
+open (section 10).
+
 2 Views
 =======
 

@@ -52,6 +52,10 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        closure
    14   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 5
                        closure
+   15   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 6
+                       release 1.0
+   16   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 6
+                       release 1.0
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -262,3 +266,27 @@ are listed below.
 Global routing of the tile left two gcell edges one track over the
 capacity that it keeps back for the detailed router, and none over the
 real capacity. Detailed routing ended with no violation at both levels.
+
+6 Release 1.0
+=============
+
+Runs 15 and 16 come from one ``make signoff`` in a fresh clone of main at
+commit 5ca4402, with an empty build folder and 8 threads, without
+``--record``. The run took 38 minutes: 3 for the layout and hand-off views
+of both levels, 14 for sign-off of the partition, 21 for the tile and one
+for the own checks. Both levels gave ``SIGNOFF PASS``, now with the
+``record`` check passing against the figures of runs 13 and 14::
+
+   SIGNOFF PASS mxu_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kampar_mxu: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every own check passed (``scan-check``, ``reset-check``, ``timing-flat`` with
+its runs on the partitions' timing models, and ``targets-check``), and the
+target ended with exit status 0. The hand-off views of both levels were
+built under ``build/handoff/``. Every stage gave the same result as in the
+closure run: the tile's final DEF and the targets report are identical, and
+the sign-off figures, hold buffers and flat timing equal those of section 5.
+The only difference is the tile's abstract, which now leaves the keep-out
+open on M1 to M4 (commit bae52dd). Continuous integration ran on a clean
+clone of the same commit with an empty home folder, beside this run, and
+passed 10 of 10 steps in 20 minutes.
