@@ -217,6 +217,28 @@ endef
 $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# ECO 1: a LAUNCH is refused while an error is held (release 1.1)
+# ----------------------------------------------------------------------------
+
+# The released RTL, model and bench stay as they are, so that the targets
+# above rebuild release 1.0. ECO 1 is a patch applied to a copy of them, and
+# a script on the routed tile of release 1.0.
+ECO1       := $(BUILD)/kampar_mxu_eco1
+ECO1_PATCH := eco/eco1.patch
+ECO1_TREES := rtl model tb
+ECO1_SRC   := $(ECO1)/src/stamp
+
+.PHONY: kampar_mxu_eco1-src
+kampar_mxu_eco1-src: $(ECO1_SRC)
+
+$(ECO1_SRC): $(ECO1_PATCH) $(shell find $(ECO1_TREES) -type f)
+	@rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
+	@cp -r $(ECO1_TREES) $(ECO1)/src/
+	@patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO1)/src < $(ECO1_PATCH)
+	@sha256sum $(ECO1_PATCH) > $@
+	@echo "kampar_mxu_eco1/src: $(ECO1_PATCH) applied to a copy of $(ECO1_TREES)"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -15,6 +15,11 @@ Numbers are decimal unless written as Verilog literals. ``COLUMNS`` is the
 columns per partition (4 in this release), so the tile has ``4 * COLUMNS``
 output columns.
 
+Two releases of the tile exist. Release 1.1 is release 1.0 with ECO 1, which
+refuses a LAUNCH while an error is held (section 4.1). Where the two differ,
+both outcomes are given, each marked with its release. Everything else holds
+for both.
+
 1 Ports
 =======
 
@@ -33,7 +38,8 @@ The tile has a single clock domain. The ports are listed below.
    ``in_data``         in     128     ingress beat
    ``out_valid``       out    1       egress beat offered
    ``out_ready``       in     1       egress beat taken when both are high
-   ``out_last``        out    1       last beat of a job's results, or a STATUS beat
+   ``out_last``        out    1       last beat of a job's results, a STATUS beat or
+                                      (release 1.1) a REFUSED beat
    ``out_data``        out    128     egress beat
    ``scan_en``         in     1       scan shift enable, 0 in functional mode
    ``scan_in``         in     20      scan chain inputs
@@ -83,7 +89,9 @@ The opcodes are listed below.
    1       CONFIG    0       writes one job register (section 3)
    2       LOAD_A    1-128   writes 2n words into A bank ``bank`` from ``start``
    3       LOAD_B    1-128   writes 2n words into B bank ``bank`` of ``partition``
-   4       LAUNCH    0       copies the job registers into the job queue
+   4       LAUNCH    0       copies the job registers into the job queue; in
+                                 release 1.1 refused while an error is held
+                                 (section 4.1)
    5       STATUS    0       enters the job queue and returns one status beat
    ======  ========  ======  ======================================================
 
@@ -139,13 +147,19 @@ the error code given. The registers are listed below with their reset values.
 
 Every reset value is legal, and a dropped CONFIG keeps the value in force,
 so M and Kc are always within their limits. A LAUNCH copies the registers as
-they stand. After a dropped CONFIG it therefore runs with the previous value
-of that register, and the error code tells the host of the drop at the next
-STATUS. A host that must not run a job on a stale value sends STATUS after
-its CONFIG packets and launches only on code NONE.
+they stand.
+
+* Release 1.0: after a dropped CONFIG the LAUNCH runs with the previous value
+  of that register, and the error code tells the host of the drop at the next
+  STATUS. A host that must not run a job on a stale value sends STATUS after
+  its CONFIG packets and launches only on code NONE.
+* Release 1.1: the dropped CONFIG leaves its code held, so the LAUNCH is
+  refused (section 4.1). A STATUS between the CONFIG and the LAUNCH clears
+  the code, and the LAUNCH after it then runs with the previous value.
 
 An index from 7 to 15 sets error REGISTER. A LAUNCH checks the limits that
-span fields, in this order, and the first that fails drops the LAUNCH:
+span fields, in this order. The first that fails drops the LAUNCH in release
+1.0 and refuses it in release 1.1 (section 4.1):
 
 .. table::
 
@@ -164,7 +178,9 @@ load writes nothing.
 ===================
 
 The error code is sticky. It holds the code of the first error since reset or
-since the last STATUS was decoded. The codes are listed below.
+since the last STATUS was decoded. The codes are listed below. Code 12 is not
+an error code: it appears only in the beat of a refused LAUNCH (release 1.1)
+and is never held.
 
 .. table::
 
@@ -184,6 +200,8 @@ since the last STATUS was decoded. The codes are listed below.
    9     A_SPAN      LAUNCH with a_base + M * Kc > 256
    10    B_SPAN      LAUNCH with b_base + Kc * COLUMNS > 256
    11    LOAD_SPAN   load with start + 2n > 256
+   12    REFUSED     release 1.1: beat of a LAUNCH refused while an error was pending or
+                     failing its span check (section 4.1); never held
    ====  ==========  ====================================================================
 
 After a header with error OPCODE or LENGTH (n out of range), a failing load,
@@ -210,6 +228,50 @@ before those of every job launched after it. The status beat is listed below.
    ========  ====================================================
 
 ``out_last`` is high on every status beat.
+
+4.1 Refused LAUNCH (release 1.1)
+--------------------------------
+
+The *pending code* of a LAUNCH header is the error code held when it is
+decoded or, if none is held and the header arrives before its predecessor
+load's n payload beats, LENGTH, which that header records (section 4). In
+release 1.1 a LAUNCH whose n is 0 is refused when its pending code is not
+NONE or when one of its span limits fails (section 3). A refused LAUNCH:
+
+* enters the job queue like a STATUS, with the same wait for a free entry,
+  and the job registers stay as they are;
+* returns one beat in the format of the status beat, with code 12 (REFUSED)
+  in bits [3:0], ``COLUMNS`` in bits [11:8] and ``out_last`` high, in queue
+  order: after the results and beats of every LAUNCH and STATUS before it
+  and before those of every one after it, where the job's results would
+  have left;
+* sets or clears no error code, apart from the codes that a LAUNCH records in
+  release 1.0 as well: LENGTH when its header cuts a load short, or its span
+  code when no error is held.
+
+A LAUNCH whose n is not 0 is a malformed header in both releases: it records
+LENGTH if no error is held, enters nothing into the queue and returns no
+beat, and the decoder discards beats up to the next header. STATUS is the
+same in both releases, and jobs queued before the error run. The cases are
+listed below.
+
+.. table::
+
+   ==============================================  ==============================  ==============================
+   Case                                            Release 1.0                     Release 1.1
+   ==============================================  ==============================  ==============================
+   LAUNCH with an error code held                  queued, the job runs            refused, one REFUSED beat
+   LAUNCH whose header cuts a load short           LENGTH recorded, queued         LENGTH recorded, refused
+   LAUNCH failing its own span check               span code recorded if first,    refused, span code recorded
+                                                   dropped without a beat          if first
+   LAUNCH after a STATUS that cleared the code     queued                          queued
+   STATUS, and jobs queued before the error        as in section 4                 unchanged
+   ==============================================  ==============================  ==============================
+
+The protection ends at the next STATUS, which clears the code: a host that
+must not run a stale job either waits for that STATUS beat with code NONE
+before it launches, or sends its STATUS after the LAUNCH and reads the
+REFUSED beat or the results first.
 
 5 Results
 =========
@@ -239,6 +301,9 @@ their outcome.
    job uses (A bank, or B bank of any              that bank; the words are then written and a later job reads them
    partition with the same bank number)
    LAUNCH or STATUS with the queue full            ``in_ready`` stays low until an entry leaves the queue
+   LAUNCH with an error code held or a failing     release 1.0: runs (held code) or is dropped (span);
+   span check                                      release 1.1: refused, its REFUSED beat leaves in
+                                                   queue order (section 4.1)
    (one running and one waiting entry)
    CONFIG while jobs run or wait                   takes effect for the next LAUNCH only
    two jobs on overlapping accumulator rows        the later job's rows wait until the earlier job's writes of those
