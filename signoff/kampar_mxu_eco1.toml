@@ -76,3 +76,33 @@ fails = "bench:run/test=formats,seed=1"
 [[fault]]
 patch = "tests/faults/b_halves.patch"
 fails = "bench:run/test=formats,seed=1"
+
+# The routed tile of release 1.0 is the start. The ECO adds cells on fill
+# sites and routes its nets again; ports, pins, outline, clock tree and the
+# place of every released cell stay.
+[frozen]
+start  = "build/kampar_mxu/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells carry no logic; those on the sites that the ECO's gates take are removed, and the rows are filled again around them"
+
+# Targets of the ECO. Cells: three for the refusal (pending code NONE, its
+# AO211 with the span check, ~push and the STATUS bit, and an inverter), and
+# one gate for each polarity in which the two queue slots read each of the
+# five entry bits that change (status and the four code bits), at most two a
+# bit: 3 + 2 x 5 = 13.
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
