@@ -259,7 +259,7 @@ $(ECO1)/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
 $(ECO1)/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
 $(ECO1)/%: SDC := flow/constraints/kampar_mxu.func.sdc
 $(ECO1)/%: RTL = $(ECO1_RTL)
-$(ECO1)/%: STAGE_GROUP := kampar_mxu_eco1
+$(ECO1)/%: private STAGE_GROUP := kampar_mxu_eco1
 
 $(ECO1)/1_synth.v: $(ECO1_SRC) tools/synth.tcl $(TECH_FILES) $(SDC_kampar_mxu) flow/constraints/common.sdc $(VIEWS_kampar_mxu)
 	$(call run_stage,1_synth,$(ECO1_RTL) $(filter-out $(ECO1_SRC),$^),$@,$(SYNTHESIS))
@@ -409,7 +409,7 @@ $(R11)/kampar_mxu/kampar_mxu.%.sdc: $(ECO1)/final.odb flow/scripts/handoff_sdc.t
 
 $(R11)/kampar_mxu/%: LEVEL := kampar_mxu
 $(R11)/kampar_mxu/%: DIR := $(ECO1)
-$(R11)/kampar_mxu/%: STAGE_GROUP := kampar_mxu_eco1
+$(R11)/kampar_mxu/%: private STAGE_GROUP := kampar_mxu_eco1
 $(R11)/kampar_mxu/%: BLOCKS := $(BLOCKS_kampar_mxu)
 $(R11)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
 $(R11)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib

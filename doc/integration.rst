@@ -168,6 +168,18 @@ holds ``out_ready`` low during its reset loses no beat. An ingress packet cut
 short by the router's reset is ended by the next header, which sets error
 LENGTH, and the words already written stay written.
 
+What follows differs between the releases. In release 1.0 a LAUNCH after
+such a cut is queued. If the host has not resent the load, the job runs on
+the words that the cut load left, partly stale, and the host learns of the
+cut only at the next STATUS. A LAUNCH that fails its span check is dropped
+without a beat, so a host that waits for its drained results waits for
+ever. In release 1.1 a LAUNCH is refused while the LENGTH code, or any other,
+is held, even when the load has been resent in full: one status beat with
+code 12 (REFUSED) and ``out_last`` high leaves where the job's results would
+have, and the job registers are unchanged. The host then sends a STATUS,
+which reports LENGTH and clears it, and launches again. A LAUNCH after that
+STATUS runs (*Kampar-MXU interface*, section 4.1).
+
 6 Port timing
 =============
 

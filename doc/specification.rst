@@ -179,6 +179,14 @@ reset or an error the decoder discards beats up to the next header
 (``in_first`` high). The limits and codes are listed in *Kampar-MXU
 interface*, sections 3 and 4.
 
+Release 1.1 (release 1.0 with ECO 1) refuses a LAUNCH while an error code is
+held, when its header cuts a load short, or when its span check fails. The
+decoder then writes a status entry into the job queue in place of the job,
+with code 12 (REFUSED) in place of the error code, so the refusal returns
+one beat in queue order and a host that waits for a drained job does not
+hang. The decoder's registers, the queue's fields and every other unit are
+as in release 1.0; *Kampar-MXU interface*, section 4.1, gives the outcome.
+
 2.6 Reset
 ---------
 

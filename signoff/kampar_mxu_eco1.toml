@@ -79,12 +79,11 @@ fails = "bench:run/test=formats,seed=1"
 
 # The routed tile of release 1.0 is the start. The ECO adds cells on fill
 # sites and routes its nets again; ports, pins, outline, clock tree and the
-# place of every released cell stay.
+# place of every released cell stay. The logic changes by design, and wires
+# of the changed nets and of neighbours that the router moves change too.
 [frozen]
 start  = "build/kampar_mxu/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells carry no logic; those on the sites that the ECO's gates take are removed, and the rows are filled again around them"
 
 # Targets of the ECO. Cells: three for the refusal (pending code NONE, its
 # AO211 with the span check, ~push and the STATUS bit, and an inverter), and
@@ -106,3 +105,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets routed again: those that the script changes, at most one output for
+# each added cell (13), the eight nets that the refusal reads (four error
+# code bits, packet_open_q, the span check, ~push and opcode bit 0), one
+# source net for each polarity of an entry bit (10) and the opcode term that
+# push now reads (1): 32. A neighbour whose wires the router moves counts
+# too, and is held to the same bound.
+[[goal]]
+figure = "nets_rerouted"
+max = 32
