@@ -250,6 +250,7 @@ BLOCKS_kampar_mxu_eco1 := $(BLOCKS_kampar_mxu)
 SDC_kampar_mxu_eco1    := $(SDC_kampar_mxu)
 VIEWS_kampar_mxu_eco1  := $(VIEWS_kampar_mxu)
 SCAN_PORTS_kampar_mxu_eco1 := 20
+STAGES_FROM_kampar_mxu_eco1 := kampar_mxu
 design_of = $(or $(DESIGN_$(1)),$(1))
 
 $(ECO1)/%: LEVEL := kampar_mxu
@@ -608,6 +609,7 @@ hold-buffers: $(CHECK_INPUTS)
 # Targets that sign-off does not measure, for one level
 targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,env $(call check_env,$(1)) \
     CHECK_SPEF=$(if $(filter estimated,$(CHECK_PARASITICS)),none,$(call check_spef,$(1),SS)) \
+    STAGE_REPORTS=$(if $(STAGES_FROM_$(1)),$(BUILD)/$(STAGES_FROM_$(1))/reports) \
     TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
 
 targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(ECO1)/$(CHECK_STAGE).odb $(CHECK_INPUTS)

@@ -8,6 +8,14 @@ set stage  $::env(CHECK_STAGE)
 set report $::env(TARGETS_REPORT)
 set rows   {}
 
+# An ECO keeps the stages of the layout that it starts from: their reports
+# are read from that layout's folder, and only the final one from this.
+if {[info exists ::env(STAGE_REPORTS)] && $::env(STAGE_REPORTS) ne ""} {
+    set stage_dir $::env(STAGE_REPORTS)
+} else {
+    set stage_dir $report_dir
+}
+
 proc row {name value limit verdict {note ""}} {
     lappend ::rows [format "%-24s %10s %12s  %-5s %s" $name $value $limit $verdict $note]
 }
@@ -31,7 +39,7 @@ proc figures {file} {
 # The last stage report of a step, such as 4_2_repair.rpt for step 4.
 proc last_stage_report {step} {
     set found {}
-    foreach file [glob -nocomplain -directory $::report_dir ${step}_*.rpt] {
+    foreach file [glob -nocomplain -directory $::stage_dir ${step}_*.rpt] {
         if {[regexp "^${step}_\\d+_\\w+\\.rpt\$" [file tail $file]]} { lappend found $file }
     }
     lindex [lsort $found] end
@@ -57,12 +65,12 @@ judged slvt_percent [format %.1f $share] [format "<= %.0f" [expr {100 * $slvt_li
 # Utilization and channels
 # ----------------------------------------------------------------------------
 
-set floorplan [figures $report_dir/2_1_floorplan.rpt]
+set floorplan [figures $stage_dir/2_1_floorplan.rpt]
 
 # The floorplan check judges the placed design; its verdicts are taken over.
 set checked {}
-if {[file exists $report_dir/check_floorplan.rpt]} {
-    set handle [open $report_dir/check_floorplan.rpt]
+if {[file exists $stage_dir/check_floorplan.rpt]} {
+    set handle [open $stage_dir/check_floorplan.rpt]
     foreach line [split [read $handle] "\n"] {
         if {[llength $line] >= 2} { dict set checked [lindex $line 0] [lindex $line 1] }
     }
@@ -108,8 +116,8 @@ if {$level eq "kampar_mxu"} {
 # buffered. It stands only where the placed design buffered those nets and
 # kept the margin through them (check_synth_buffers.rpt). The netlist as
 # written, timed with wires by fan-out, is shown beside it.
-set synthesis [figures $report_dir/1_synth_timing.rpt]
-set buffering [figures $report_dir/check_synth_buffers.rpt]
+set synthesis [figures $stage_dir/1_synth_timing.rpt]
+set buffering [figures $stage_dir/check_synth_buffers.rpt]
 if {![dict exists $synthesis estimate_wns_ps] || ![string is double -strict [dict get $synthesis estimate_wns_ps]]} {
     row setup_synthesis_ps - ">= 167" FAIL "no estimate_wns_ps in 1_synth_timing.rpt"
 } elseif {![dict exists $buffering result] || ![dict exists $buffering nets]} {
@@ -214,9 +222,9 @@ if {![llength $long_nets]} {
 # ----------------------------------------------------------------------------
 
 set handle [open $report w]
-puts $handle [format "%-24s %10s %12s  %-5s %s" "$level target" value limit result note]
+puts $handle [format "%-24s %10s %12s  %-5s %s" "[file tail $level_dir] target" value limit result note]
 puts $handle [join $rows "\n"]
 close $handle
 if {[lsearch -regexp $rows {\sFAIL\s}] >= 0} {
-    error "targets: $level misses a target, see $report"
+    error "targets: [file tail $level_dir] misses a target, see $report"
 }
