@@ -171,8 +171,10 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
                        not a check)
    ==================  ===============================================================
 
-``make signoff`` builds both levels and their hand-off views, runs the
-sign-off command on each, then every own check and the hold-buffer count.
+``make signoff`` builds both levels, ECO 1 on the tile (section 8) and the
+hand-off views, runs the sign-off command on the partition, the tile and the
+ECO tile, then every own check and the hold-buffer count. The scan, reset,
+flat timing and targets checks run on the ECO tile too.
 
 5 Rerunning a stage
 ===================
@@ -276,3 +278,60 @@ place.
    macro power grid      ``pdn_partition.tcl`` and ``pdn_top.tcl`` put M5        the kit's memory pins
                          straps over the memories' M4 pins, joined to M6.
    ====================  ======================================================  ==============================
+
+8 ECOs
+======
+
+A functional change to a released level is made as an ECO, so that the
+released RTL, scripts and database stay as they are and ``make`` still
+builds the release. An ECO has three parts:
+
+* a patch in ``eco/``, which ``make`` applies to a copy of ``rtl/``,
+  ``model/`` and ``tb/`` under ``build/LEVEL_ecoN/src/``. The copy's RTL is
+  synthesized with the level's script and constraints, for the proof;
+* a script that changes the routed database of the release, in a folder of
+  its own, ``build/LEVEL_ecoN/``. Its output is the folder's ``6_1_eco``
+  checkpoint, and the level's ``final.tcl``, GDS merge, picture and views
+  then run there unchanged;
+* a sign-off configuration of its own with the level's locked limits, a
+  ``[frozen]`` table against the release's final DEF and the ECO's goals
+  (cells added, removed, moved and resized, nets routed again).
+
+The ECO tile of ECO 1 (``kampar_mxu_eco1``) has the targets below. Its
+folder is ``build/kampar_mxu_eco1/``, and its stages run with the tile's
+settings (``LEVEL`` is ``kampar_mxu``).
+
+.. table::
+
+   ===========================  ===================================  ==================================
+   Target                       Output                               Script
+   ===========================  ===================================  ==================================
+   ``kampar_mxu_eco1-src``      ``src/``, the patched copy           ``eco/eco1.patch``
+   ``kampar_mxu_eco1-synth``    ``1_synth.v`` of the patched RTL     synthesis
+   ``kampar_mxu_eco1-eco``      ``6_1_eco`` and its SPEF, report     ``eco1.tcl``
+   ``kampar_mxu_eco1-final``    ``final``, netlist, SPEF and SDC     ``final.tcl``
+   ``kampar_mxu_eco1-gds``      ``final.gds``, ``final.png``,        ``merge_gds.py``, ``picture.tcl``,
+                                ``eco1_cells.png``                   ``picture_eco.tcl``
+   ``kampar_mxu_eco1-views``    ``views/``, LEF and Liberty          ``views.tcl``
+   ``kampar_mxu_eco1-equiv``    the ECO's routed netlist against     equivalence
+                                the patched RTL
+   ``release_1.1-handoff``      ``build/handoff/release_1.1/``       copies, ``handoff_sdc.tcl``
+   ===========================  ===================================  ==================================
+
+The ECO script finds what it changes from the registers that it names, and
+follows the netlist from them; it stops with an error when the structure is
+not the one that it expects, rather than change a wrong cell. New cells go
+on fill sites nearest the centre of the cells on their nets: the fill cells
+on those sites are removed, no released cell moves, and the rows are filled
+again after routing. Global route is opened for incremental work before the
+edit; the wires of every net whose pins change are removed, and global and
+detailed route then route those nets alone. The script's report
+(``reports/6_1_eco.rpt``) lists the cells added with their places, the nets
+routed again and the fill cells removed, with the flow's timing before and
+after.
+
+The own checks take an ECO folder as a level: ``DESIGN_LEVEL_ecoN`` names
+the design whose settings and constraints it uses, and ``STAGES_FROM_...``
+the folder whose stage reports the targets check reads for the stages that
+the ECO kept.
+
