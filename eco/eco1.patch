@@ -164,7 +164,7 @@
        end else begin
          send_config(REG_FLAGS, 32'(random_range(0, 3)));
        end
-@@ -1844,6 +1862,413 @@
+@@ -1844,6 +1862,421 @@
      endtask
  
      // =========================================================================
@@ -236,9 +236,9 @@
 +    task refused_dropped_config();
 +      job_t        job;
 +      shape_t      shape [$];
-+      int          index [6]  = '{REG_ROWS, REG_CHUNKS, REG_FORMAT, REG_FORMAT, REG_ACC_BASE, 9};
-+      logic [31:0] value [6]  = '{32'd200, 32'd0, 32'h3, 32'h4, 32'd200, 32'd1};
-+      logic [3:0]  code [6]   = '{ERR_ROWS, ERR_CHUNKS, ERR_FORMAT, ERR_FORMAT, ERR_ACC_BASE, ERR_REGISTER};
++      int          index [6] = '{REG_ROWS, REG_CHUNKS, REG_FORMAT, REG_FORMAT, REG_ACC_BASE, 9};
++      logic [31:0] value [6] = '{32'd200, 32'd0, 32'h3, 32'h4, 32'd200, 32'd1};
++      logic [3:0]  code [6]  = '{ERR_ROWS, ERR_CHUNKS, ERR_FORMAT, ERR_FORMAT, ERR_ACC_BASE, ERR_REGISTER};
 +
 +      job = make_job(FMT_E4M3, FMT_E5M2, 16, 2, 16, 1, 0, 1, 0, 1'b1, 1'b1);
 +      prepare(job, PROFILE_MIXED);
@@ -322,6 +322,14 @@
 +      send_status();
 +      shape_status(shape, CODE_REFUSED);
 +      shape_status(shape, ERR_ACC_SPAN);
++
++      // A header that cuts a load short records LENGTH before its span is checked
++      send_load_header(OP_LOAD_A, 0, 1, 200, 4);
++      send_beat(1'b0, random_beat());
++      send_launch();
++      send_status();
++      shape_status(shape, CODE_REFUSED);
++      shape_status(shape, ERR_LENGTH);
 +
 +      // The job as it stood
 +      send_config(REG_ACC_BASE, 32'd0);
@@ -578,7 +586,7 @@
      // Test selection
      // =========================================================================
  
-@@ -1859,6 +2284,7 @@
+@@ -1859,6 +2292,7 @@
          "reset":        test_reset();
          "workload":     test_workload();
          "random":       test_random();
