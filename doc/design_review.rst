@@ -166,5 +166,38 @@ unchanged. The run records named in the last column give the figures.
         pessimistic against extraction.                         nets priced from their pin centres.
    ===  ============================================  ========  ============================================  ============================
 
+5 ECO 1 review
+==============
+
+ECO 1 makes release 1.1: a LAUNCH is refused while an error is held
+(*Kampar-MXU interface*, section 4.1). The change was reviewed once against
+the released interface and decoder before it was made, and the plan already
+carries the fixes below. The tests are the phases of the patched bench's run
+``test=refused`` (``+phase=NAME`` runs one alone), which runs in the sign-off
+of the ECO tile (``kampar_mxu_eco1``).
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   E1   A silently dropped LAUNCH hangs a host that   serious   A refused LAUNCH enters the queue as a        ``test=refused``, phases
+        waits for a drained job. The router is                  status entry and returns one beat with code   ``cut_load``,
+        reset alone in the middle of a LOAD_A and               12 (REFUSED) and ``out_last`` high, in queue  ``dropped_config``,
+        resends it; LENGTH is recorded; the reload,             order, where the job's results would have     ``span`` and
+        CONFIG and drained LAUNCH follow, and no                left.                                         ``accumulate``
+        beat ever leaves.
+   E2   A STATUS between the failing packet and its   minor     The protection ends at the STATUS, which      ``test=refused``, phase
+        LAUNCH clears the code, so the stale job                clears the code; the specification states     ``stale_job``
+        runs.                                                   that the LAUNCH after it runs on the value
+                                                                in force, and that a host which must not
+                                                                run a stale job waits for that STATUS's
+                                                                beat with code NONE before it launches.
+   E3   The released specification and bench state    minor     Both outcomes are specified side by side.     sign-off of ``kampar_mxu``
+        release 1.0's outcome, so a bench written               The released bench is unchanged and passes    (released bench) and of
+        from them fails release 1.1 and one written             on release 1.0; the patched bench, from the   ``kampar_mxu_eco1``
+        for release 1.1 fails release 1.0.                      ECO's patch, passes on release 1.1.           (patched bench)
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.

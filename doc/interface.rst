@@ -251,7 +251,11 @@ NONE or when one of its span limits fails (section 3). A refused LAUNCH:
 
 A LAUNCH whose n is not 0 is a malformed header in both releases: it records
 LENGTH if no error is held, enters nothing into the queue and returns no
-beat, and the decoder discards beats up to the next header. STATUS is the
+beat, and the decoder discards beats up to the next header. Like every
+LAUNCH header it is taken only when the queue has a free entry and not in
+the cycle after a CONFIG. A REFUSED beat is paced like a status beat
+(section 8), and a beat that a reset finds still queued does not leave
+(section 7). STATUS is the
 same in both releases, and jobs queued before the error run. The cases are
 listed below.
 
@@ -301,10 +305,10 @@ their outcome.
    job uses (A bank, or B bank of any              that bank; the words are then written and a later job reads them
    partition with the same bank number)
    LAUNCH or STATUS with the queue full            ``in_ready`` stays low until an entry leaves the queue
+   (one running and one waiting entry)
    LAUNCH with an error code held or a failing     release 1.0: runs (held code) or is dropped (span);
    span check                                      release 1.1: refused, its REFUSED beat leaves in
                                                    queue order (section 4.1)
-   (one running and one waiting entry)
    CONFIG while jobs run or wait                   takes effect for the next LAUNCH only
    two jobs on overlapping accumulator rows        the later job's rows wait until the earlier job's writes of those
                                                    rows are complete, so the later job sees the earlier results
@@ -333,7 +337,8 @@ following:
 
 * returns the decoder, issue stage, loaders and egress to idle;
 * empties the job queue, the ingress buffer, the egress FIFO and every
-  pipeline, so that no beat of a job that was running leaves after reset;
+  pipeline, so that no beat of a job that was running leaves after reset,
+  and no status or REFUSED beat of a queued entry either;
 * sets every job register to its reset value and the error code to NONE;
 * leaves the A banks, B banks and accumulators unchanged; their contents are
   undefined after power-up.
@@ -353,6 +358,7 @@ CONFIG, so that a LAUNCH copies the register that the CONFIG wrote.
 
 A drained row gives ``COLUMNS`` beats, and the egress writes one beat a
 cycle. Any two drained rows therefore issue at least ``COLUMNS`` cycles apart,
-whether they belong to one pass or to two jobs, and a STATUS issues at least
-``COLUMNS`` cycles after a drained row. A drain pass issues one row every
+whether they belong to one pass or to two jobs, and a STATUS, or in release
+1.1 a refused LAUNCH, issues at least ``COLUMNS`` cycles after a drained
+row. A drain pass issues one row every
 ``COLUMNS`` cycles, so the egress is kept busy when ``out_ready`` is high.

@@ -52,29 +52,37 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Planted faults of the tile, on the patched design
+# Planted faults of the tile, on the patched design. Each patch plants its
+# fault in the released RTL, and the build applies ECO 1 on top of it in
+# the patched copy that the design reads.
 [[fault]]
 patch = "tests/faults/rows_reset.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=errors,seed=1"
 
 [[fault]]
 patch = "tests/faults/pacing_jobs.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=order,seed=1"
 
 [[fault]]
 patch = "tests/faults/pacing_status.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=order,seed=1"
 
 [[fault]]
 patch = "tests/faults/a_row_major.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=formats,seed=1"
 
 [[fault]]
 patch = "tests/faults/a_halves.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=formats,seed=1"
 
 [[fault]]
 patch = "tests/faults/b_halves.patch"
+build = "make kampar_mxu_eco1-src"
 fails = "bench:run/test=formats,seed=1"
 
 # The routed tile of release 1.0 is the start. The ECO adds cells on fill

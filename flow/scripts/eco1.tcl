@@ -510,6 +510,16 @@ puts $handle [format "%-24s %.1f" setup_wns_ps_after [worst_slack -max]]
 puts $handle [format "%-24s %.1f" setup_tns_ps_after [total_negative_slack -max]]
 puts $handle [format "%-24s %.1f" hold_wns_ps_after [worst_slack -min]]
 puts $handle [format "%-24s %.1f" hold_tns_ps_after [total_negative_slack -min]]
+# Worst paths through the added cells: setup at SS and hold at FF
+set through [lmap inst $added { get_pins [$inst getName]/Y }]
+set setup_path [lindex [find_timing_paths -through $through -path_delay max -corner SS] 0]
+set hold_path [lindex [find_timing_paths -through $through -path_delay min -corner FF] 0]
+puts $handle [format "%-24s %.1f" eco_cells_setup_ps [get_property $setup_path slack]]
+puts $handle [format "%-24s %.1f" eco_cells_hold_ps [get_property $hold_path slack]]
+report_checks -through $through -path_delay max -corner SS -fields {slew cap fanout} -digits 1 \
+    > $report_dir/6_1_eco.setup.rpt
+report_checks -through $through -path_delay min -corner FF -fields {slew cap fanout} -digits 1 \
+    > $report_dir/6_1_eco.hold.rpt
 foreach inst $added {
     set box [$inst getBBox]
     puts $handle [format "cell %-22s %-20s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
