@@ -36,6 +36,15 @@ Release 1.0 is commit 5ca4402. Its ``make signoff`` in a fresh clone (runs
 unchanged, and passed every check. Its tile abstract leaves the keep-out
 open (section 10).
 
+Release 1.1 is commit 39d344f: release 1.0 with ECO 1, which refuses a
+LAUNCH while an error is held (section 5 and *Kampar-MXU interface*,
+section 4.1). The partition is release 1.0's. The tile is release 1.0's
+routed tile with nine gates added on fill sites in the decoder and 22 nets
+routed again; its pins, outline, clock tree and every released cell's place
+are unchanged, and its abstract is the same file. Section 14 lists its views
+and the figures that differ. The figures of sections 3 to 11 hold for both
+releases.
+
 2 Views
 =======
 
@@ -418,3 +427,35 @@ The items that are still open are listed below.
                                          that stock blocks also break (12,608 and 223,382) were not
                                          judged.
    ====================================  ===========================================================
+
+14 Release 1.1
+==============
+
+``make handoff`` (or ``make release_1.1-handoff``) builds the views of
+release 1.1 under ``build/handoff/release_1.1/``, in a folder for each level
+with the file names of section 2. The partition's files are copies of
+release 1.0's. The tile's come from the ECO tile (``kampar_mxu_eco1``), as
+listed below.
+
+.. table::
+
+   ========  ===============================  ==================================================
+   View      Source                           Against release 1.0
+   ========  ===============================  ==================================================
+   GDS       ``build/kampar_mxu_eco1/``       nine more cells and the changed nets' wires
+             ``final.gds``
+   LEF       ``views/kampar_mxu.lef``         the same file
+   Liberty   ``views/kampar_mxu_CORNER.lib``  area +0.9 um2; delays within 0.1 ps
+   netlist   ``final.v``                      nine more cells; one pin of a released gate
+                                              moved to another net
+   SPEF      ``final.spef``                   the changed nets
+   SDC       written from ``final.odb``       the same constraints
+   ========  ===============================  ==================================================
+
+A host that integrates release 1.1 sees one change at the ports: a LAUNCH
+while an error code is held, after a header that cut a load short, or with
+a failing span check, returns one status beat with code 12 (REFUSED) and
+``out_last`` high in place of the job's results, or in place of nothing
+for a failing span check. The ECO's sign-off figures are in *ECO 1: a
+LAUNCH refused while an error is held*, section 5.
+

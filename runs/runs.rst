@@ -56,6 +56,15 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        release 1.0
    16   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 6
                        release 1.0
+   17   kampar_mxu     ECO 1 trial, all    126.3   0      7.9     0         0    1,480      *ECO 1*, section 4
+        _eco1          layout checks but
+                       frozen pass
+   18   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 7
+                       release 1.1
+   19   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 7
+                       release 1.1 run
+   20   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,480      this table, section 7;
+        _eco1          release 1.1                                                          *ECO 1*, section 5
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -290,3 +299,39 @@ The only difference is the tile's abstract, which now leaves the keep-out
 open on M1 to M4 (commit bae52dd). Continuous integration ran on a clean
 clone of the same commit with an empty home folder, beside this run, and
 passed 10 of 10 steps in 20 minutes.
+
+7 Release 1.1
+=============
+
+Run 17 was the first sign-off of the ECO tile, its layout, logic and timing
+checks alone, on the ECO stage's output in the main build. It passed all
+of them but the frozen check, whose exception for fill cells matched no
+change and was dropped (*ECO 1: a LAUNCH refused while an error is held*,
+section 4).
+
+Runs 18 to 20 come from one ``make signoff`` in a fresh clone of main at
+commit 39d344f, with an empty build folder, 8 threads and ``--record``. The
+run took 72 minutes: 5 for the layout of both levels, ECO 1 and the
+hand-off views of both releases, 15 for sign-off of the partition, 24 for
+the tile, 25 for the ECO tile and 2 for the own checks. All three gave
+``SIGNOFF PASS``::
+
+   SIGNOFF PASS mxu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kampar_mxu: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS kampar_mxu_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+Every own check passed (``scan-check``, ``reset-check``, ``timing-flat`` and
+``targets-check``), each on the partition, the tile and the ECO tile, and
+the target ended with exit status 0. ``--record`` added the ECO tile's
+figures to ``runs/signoff.csv``; the rows of both release 1.0 levels came
+out unchanged.
+
+Release 1.0 was rebuilt in that run from its committed RTL and scripts.
+Its final DEF, netlist and SPEF and the LEF and Liberty views of both
+levels are byte for byte those of the release 1.0 build, and the GDS files,
+which carry the time they were written, match it as layouts. The figures of
+runs 18 and 19 equal those of runs 15 and 16, and the hold buffers are
+still 884 and 676. Continuous integration ran on a clean clone of the same
+commit with an empty home folder, beside this run, and passed 11 of 11
+steps in 23 minutes, of which the patched bench of release 1.1 took 84 s.
+

@@ -18,6 +18,25 @@ kampar_mxu,setup_slack_ns,0.131174
 kampar_mxu,synth_cells,6266
 kampar_mxu,timed_endpoints,9430
 kampar_mxu,wire_length_um,142385
+kampar_mxu_eco1,bench_bf16_macs_per_cycle,64
+kampar_mxu_eco1,bench_columns,4
+kampar_mxu_eco1,bench_fp8_macs_per_cycle,128
+kampar_mxu_eco1,bench_workload_end_ns,12194.2
+kampar_mxu_eco1,bench_workload_start_ns,8.9
+kampar_mxu_eco1,bf16_peak_fraction,1
+kampar_mxu_eco1,cell_area_um2,1479.71
+kampar_mxu_eco1,core_area_um2,66839.1
+kampar_mxu_eco1,die_area_um2,69202
+kampar_mxu_eco1,excepted_endpoints,0
+kampar_mxu_eco1,exceptions,1
+kampar_mxu_eco1,fp8_peak_fraction,1
+kampar_mxu_eco1,hold_slack_ns,0.00778
+kampar_mxu_eco1,period_ns,1.111
+kampar_mxu_eco1,power_mw,186.313
+kampar_mxu_eco1,setup_slack_ns,0.131099
+kampar_mxu_eco1,synth_cells,6280
+kampar_mxu_eco1,timed_endpoints,9430
+kampar_mxu_eco1,wire_length_um,142420
 mxu_partition,bench_bf16_macs_per_cycle,64
 mxu_partition,bench_columns,4
 mxu_partition,bench_fp8_macs_per_cycle,128
