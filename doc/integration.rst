@@ -446,8 +446,8 @@ listed below.
              ``final.gds``
    LEF       ``views/kampar_mxu.lef``         the same file
    Liberty   ``views/kampar_mxu_CORNER.lib``  area +0.9 um2; delays within 0.1 ps
-   netlist   ``final.v``                      nine more cells; one pin of a released gate
-                                              moved to another net
+   netlist   ``final.v``                      nine more cells; 14 input pins of 13 released
+                                              gates moved to other nets
    SPEF      ``final.spef``                   the changed nets
    SDC       written from ``final.odb``       the same constraints
    ========  ===============================  ==================================================

@@ -222,7 +222,8 @@ before those of every job launched after it. The status beat is listed below.
    ========  ====================================================
    Bits      Content
    ========  ====================================================
-   [3:0]     error code copied when the STATUS was decoded
+   [3:0]     error code copied when the STATUS was decoded, or 12
+             (REFUSED) in the beat of a refused LAUNCH (release 1.1)
    [11:8]    ``COLUMNS``
    others    0
    ========  ====================================================

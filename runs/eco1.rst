@@ -93,6 +93,12 @@ their nets among the decoder's cells, with fill and other wires hidden.
    :alt: the nine added cells and their nets beside the decoder's queue
          registers
 
+Against the routed netlist of release 1.0, the ECO's netlist has the nine
+cells more, none fewer, and 14 input pins of 13 released gates on other
+nets: the push gate's OR input, which now reads the opcode term, and 13
+slot inputs, which now read the added entry gates. No other connection
+differs.
+
 Global route was opened for incremental work before the edit. The wires of
 the 22 nets whose pins changed (the nine new nets and 13 released ones)
 were removed, and global and detailed route routed them again: the router
