@@ -58,6 +58,9 @@ one and passed again once the input was restored.
                                    u_ingress.ready_q tied to 1'bx
    9   Flat timing on the          Copy of the tile's functional constraints      pass / FAIL          ``func_SS_views  boundary_setup_ps  -179.1  >= 0  FAIL``
        partitions' timing models   with a period of 800 ps, on the closure run
+   10  ECO 1 stage                 The release 1.0 tile's final database          pass / FAIL / pass   ``eco1: the span check feeds AO211x2_ASAP7_75t_L``
+                                   replaced by the ECO tile's, which already
+                                   holds the change
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -71,6 +74,12 @@ Further lines of the damaged runs are given below.
   and both shift runs passed.
 - Row 8: ``after reset, edge 11: in_ready x out_valid 0 out_last 0 res_valid
   0000``. The RTL and synthesized netlist runs of the same check passed.
+- Row 10: the ECO script stops when the structure that it changes is not
+  the released one. Given a tile that already holds ECO 1, the span check's
+  one load is the added AO211 rather than the push gate, and the stage
+  failed there, changing nothing. Run with ``tests/probes/probe.sh
+  eco_twice`` on the build of run 20's commit; the restored run gave the
+  same DEF as before, byte for byte.
 - Row 9: the runs that time the tile on the partitions' timing models were
   added to the flat timing at the closure, and were run once by hand with
   the damaged copy on the build of runs 13 and 14. Setup and total negative
