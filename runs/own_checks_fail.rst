@@ -74,17 +74,17 @@ Further lines of the damaged runs are given below.
   and both shift runs passed.
 - Row 8: ``after reset, edge 11: in_ready x out_valid 0 out_last 0 res_valid
   0000``. The RTL and synthesized netlist runs of the same check passed.
+- Row 9: the runs that time the tile on the partitions' timing models were
+  added to the flat timing at the closure, and were run once by hand with
+  the damaged copy on the build of runs 13 and 14. Setup and total negative
+  slack failed with the boundary row (``setup_wns_ps -179.1``), and hold
+  passed. The check passed on the good constraints of the same build.
 - Row 10: the ECO script stops when the structure that it changes is not
   the released one. Given a tile that already holds ECO 1, the span check's
   one load is the added AO211 rather than the push gate, and the stage
   failed there, changing nothing. Run with ``tests/probes/probe.sh
   eco_twice`` on the build of run 20's commit; the restored run gave the
   same DEF as before, byte for byte.
-- Row 9: the runs that time the tile on the partitions' timing models were
-  added to the flat timing at the closure, and were run once by hand with
-  the damaged copy on the build of runs 13 and 14. Setup and total negative
-  slack failed with the boundary row (``setup_wns_ps -179.1``), and hold
-  passed. The check passed on the good constraints of the same build.
 
 3 Notes
 =======
