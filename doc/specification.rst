@@ -58,10 +58,11 @@ below.
 ----------
 
 The RTL is frozen at the commit named in the README (section 11). Both
-levels have been taken to GDS on the frozen outline, and neither has yet
-passed sign-off as a whole. The run records say what failed and what did not
-run. Figures in this document that come from a run name it, and those that
-rest on the memories' typical-only timing views are marked as estimates.
+levels have been taken to GDS on the frozen outline and signed off: release
+1.0, and release 1.1, which is release 1.0 with ECO 1 (section 2.5), as the
+README states with their commits and runs. Figures in this document that
+come from a run name it, and those that rest on the memories' typical-only
+timing views are marked as estimates.
 
 2 Operation
 ===========
