@@ -335,5 +335,6 @@ still 884 and 676. Continuous integration ran on a clean clone of the same
 commit with an empty home folder, beside this run, and passed 11 of 11
 steps in 23 minutes, of which the patched bench of release 1.1 took 84 s.
 Run alone on a clean clone of commit 8804739, which differs from 39d344f
-only in documents and records, it passed 11 of 11 in 21 minutes.
+only in documents, records and a probe script, it passed 11 of 11 in 21
+minutes.
 
