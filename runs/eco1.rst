@@ -183,7 +183,10 @@ violation on the whole die. Sign-off's DRC ran the deck on 144 of the die's
 223,381 in 14. The new rule is GATE.ACTIVE.S.4, with one marker at the
 west edge of ``eco1_u_refused_n``, where the AO211 abuts a one-site filler;
 two M4.S.5 markers of release 1.0 are gone. That marker also shows that the
-window holding the west end of the change was in the sample. LVS traced the
+window holding the west end of the change was in the sample. Two further
+draws of windows (``--only drc --seed 2`` and ``--seed 3`` on the same
+build) passed too, each on 144 other windows of the 720, and each placed
+the same single GATE.ACTIVE.S.4 marker at the AO211. LVS traced the
 GDS's metal and vias to the cells' pins, with no open or short; the kit
 has no device extraction.
 
