@@ -216,115 +216,8 @@ endef
 
 $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 
-# ----------------------------------------------------------------------------
-# ECO 1: a LAUNCH is refused while an error is held (release 1.1)
-# ----------------------------------------------------------------------------
-
-# The released RTL, model and bench stay as they are, so that the targets
-# above rebuild release 1.0. ECO 1 is a patch applied to a copy of them, and
-# a script on the routed tile of release 1.0.
-ECO1       := $(BUILD)/kampar_mxu_eco1
-ECO1_PATCH := eco/eco1.patch
-ECO1_TREES := rtl model tb
-ECO1_SRC   := $(ECO1)/src/stamp
-
-.PHONY: kampar_mxu_eco1-src
-kampar_mxu_eco1-src: $(ECO1_SRC)
-
-$(ECO1_SRC): $(ECO1_PATCH) $(shell find $(ECO1_TREES) -type f)
-	@rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
-	@cp -r $(ECO1_TREES) $(ECO1)/src/
-	@patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO1)/src < $(ECO1_PATCH)
-	@sha256sum $(ECO1_PATCH) > $@
-	@echo "kampar_mxu_eco1/src: $(ECO1_PATCH) applied to a copy of $(ECO1_TREES)"
-
-# The patched RTL is synthesized with the tile's script and constraints: the
-# ECO's layout is proved equal to this netlist. Stages of the ECO run with the
-# tile's settings, in the ECO's own folder.
-ECO1_RTL = $(call rtl_files,kampar_mxu_eco1)
-
-# The ECO tile is the tile's design in a folder of its own, for the project's
-# checks too.
-DESIGN_kampar_mxu_eco1 := kampar_mxu
-BLOCKS_kampar_mxu_eco1 := $(BLOCKS_kampar_mxu)
-SDC_kampar_mxu_eco1    := $(SDC_kampar_mxu)
-VIEWS_kampar_mxu_eco1  := $(VIEWS_kampar_mxu)
-SCAN_PORTS_kampar_mxu_eco1 := 20
-STAGES_FROM_kampar_mxu_eco1 := kampar_mxu
+# A level's design name, where a check runs on a copy in a folder of its own
 design_of = $(or $(DESIGN_$(1)),$(1))
-
-$(ECO1)/%: LEVEL := kampar_mxu
-$(ECO1)/%: DIR := $(ECO1)
-$(ECO1)/%: BLOCKS := $(BLOCKS_kampar_mxu)
-$(ECO1)/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-$(ECO1)/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-$(ECO1)/%: SDC := flow/constraints/kampar_mxu.func.sdc
-$(ECO1)/%: RTL = $(ECO1_RTL)
-$(ECO1)/%: private STAGE_GROUP := kampar_mxu_eco1
-
-$(ECO1)/1_synth.v: $(ECO1_SRC) tools/synth.tcl $(TECH_FILES) $(SDC_kampar_mxu) flow/constraints/common.sdc $(VIEWS_kampar_mxu)
-	$(call run_stage,1_synth,$(ECO1_RTL) $(filter-out $(ECO1_SRC),$^),$@,$(SYNTHESIS))
-
-.PHONY: kampar_mxu_eco1-synth
-kampar_mxu_eco1-synth: $(ECO1)/1_synth.v
-
-# The ECO stage: the change on the routed tile of release 1.0, its nets
-# routed again and the rows filled, then the tile's final stage, GDS and
-# picture in the ECO's folder.
-$(ECO1)/6_1_eco.odb: $(BUILD)/kampar_mxu/final.odb $(BUILD)/kampar_mxu/final.spef flow/scripts/eco1.tcl $(RCX_RULES) $(BACK_END_kampar_mxu)
-	$(call run_stage,6_1_eco,$^,$@ $(ECO1)/6_1_eco.def,env ECO_START=$(BUILD)/kampar_mxu/final.odb \
-	    ECO_START_SPEF=$(BUILD)/kampar_mxu/final.spef RCX_RULES=$(RCX_RULES) $(LAYOUT) flow/scripts/eco1.tcl)
-
-FINAL_ECO1 := $(foreach f,odb def v spef sdc,$(ECO1)/final.$(f))
-$(ECO1)/final.odb: $(ECO1)/6_1_eco.odb flow/scripts/final.tcl $(RCX_RULES) $(BACK_END_kampar_mxu)
-	$(call run_stage,final,$^,$(FINAL_ECO1),env RCX_RULES=$(RCX_RULES) $(LAYOUT) flow/scripts/final.tcl)
-
-$(foreach f,def v spef sdc,$(ECO1)/final.$(f)): $(ECO1)/final.odb
-	@test -f $@
-
-$(ECO1)/final.gds: $(ECO1)/final.def flow/scripts/merge_gds.py $(TECH_FILES) $(LAYER_MAP) $(BLOCK_GDS_kampar_mxu) $(VIEWS_kampar_mxu)
-	$(call run_stage,gds,$^,$@,$(STREAM) flow/scripts/merge_gds.py --top kampar_mxu --def $(ECO1)/final.def \
-	    --layer-map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) \
-	    --gds $(BLOCK_GDS_kampar_mxu) $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
-
-$(ECO1)/reports/final.png: $(ECO1)/final.def flow/scripts/picture.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,picture,$^,$@,env PICTURE_DEF=$(ECO1)/final.def PICTURE_PNG=$@ $(PICTURE) flow/scripts/picture.tcl)
-
-# Proof of the ECO's routed netlist against the patched RTL, as for a level
-$(ECO1)/eq/in/ref.v: $(ECO1_SRC) $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,eq_ref,$(ECO1_RTL) $(filter-out $(ECO1_SRC),$^),$@,$(REFERENCE) --top kampar_mxu \
-	    $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS)) $(addprefix --blackbox ,$(BLOCKS)) -o $@ $(ECO1_RTL))
-
-$(ECO1)/eq/in/net.v: $(ECO1)/6_1_eco.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(VIEWS_kampar_mxu)
-	$(call run_stage,eq_netlist,$^,$@,env NETLIST_STAGE=6_1_eco NETLIST_OUT=$@ $(LAYOUT) flow/scripts/netlist.tcl)
-
-$(ECO1)/eq/report.json: $(ECO1)/eq/in/ref.v $(ECO1)/eq/in/net.v
-	$(file > $(ECO1)/eq/job.yaml,$(call equivalence_job,kampar_mxu,$(realpath $(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS))))
-	$(call run_stage,equivalence,$^ $(ECO1)/eq/job.yaml,$@,sh -c 'cd $(realpath $(ECO1)/eq) && $(EQUIVALENCE) job.yaml')
-
-.PHONY: kampar_mxu_eco1-equiv
-kampar_mxu_eco1-equiv: $(ECO1)/eq/report.json
-
-# The added cells and their nets, close up
-$(ECO1)/reports/eco1_cells.png: $(ECO1)/final.def flow/scripts/picture_eco.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,picture_cells,$^,$@,env PICTURE_DEF=$(ECO1)/final.def PICTURE_PNG=$@ PICTURE_PREFIX=eco1_ \
-	    $(PICTURE) flow/scripts/picture_eco.tcl)
-
-# Abstract and timing models of the ECO tile, one corner a session
-$(ECO1)/views/kampar_mxu.lef: $(ECO1)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
-	$(call run_stage,views_SS,$^,$@ $(ECO1)/views/kampar_mxu_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
-
-$(ECO1)/views/kampar_mxu_SS.lib: $(ECO1)/views/kampar_mxu.lef
-	@test -f $@
-
-$(ECO1)/views/kampar_mxu_%.lib: $(ECO1)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
-	$(call run_stage,views_$*,$^,$@,env VIEW_CORNER=$* VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
-
-.PHONY: kampar_mxu_eco1-eco kampar_mxu_eco1-final kampar_mxu_eco1-gds kampar_mxu_eco1-views
-kampar_mxu_eco1-eco:   $(ECO1)/6_1_eco.odb
-kampar_mxu_eco1-final: $(ECO1)/final.def
-kampar_mxu_eco1-gds:   $(ECO1)/final.gds $(ECO1)/reports/final.png $(ECO1)/reports/eco1_cells.png
-kampar_mxu_eco1-views: $(ECO1)/views/kampar_mxu.lef $(ECO1)/views/kampar_mxu_TT.lib $(ECO1)/views/kampar_mxu_FF.lib
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -385,43 +278,11 @@ $(HANDOFF)/mxu_partition/%: DIR := $(BUILD)/mxu_partition
 $(foreach level,mxu_partition kampar_mxu,$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: mxu_partition-handoff kampar_mxu-handoff release_1.1-handoff
-
-# Release 1.1: the tile with ECO 1 beside the unchanged partition, under
-# build/handoff/release_1.1, with the same file names as release 1.0.
-R11 := $(HANDOFF)/release_1.1
-HANDOFF_R11 := $(patsubst $(HANDOFF)/%,$(R11)/%,$(HANDOFF_mxu_partition) $(HANDOFF_kampar_mxu))
-
-$(R11)/mxu_partition/%: $(HANDOFF)/mxu_partition/%
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu.gds: $(ECO1)/final.gds
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu.v: $(ECO1)/final.v
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu.lef: $(ECO1)/views/kampar_mxu.lef
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu_%.lib: $(ECO1)/views/kampar_mxu_%.lib
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu_%.spef: $(ECO1)/final.spef
-	@mkdir -p $(@D) && cp $< $@
-$(R11)/kampar_mxu/kampar_mxu.%.sdc: $(ECO1)/final.odb flow/scripts/handoff_sdc.tcl $(BACK_END_kampar_mxu)
-	@mkdir -p $(@D)
-	$(call run_stage,handoff_$*,$^,$@,env HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT) flow/scripts/handoff_sdc.tcl)
-
-$(R11)/kampar_mxu/%: LEVEL := kampar_mxu
-$(R11)/kampar_mxu/%: DIR := $(ECO1)
-$(R11)/kampar_mxu/%: private STAGE_GROUP := kampar_mxu_eco1
-$(R11)/kampar_mxu/%: BLOCKS := $(BLOCKS_kampar_mxu)
-$(R11)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-$(R11)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-
-.PHONY: release_1.1-handoff
-release_1.1-handoff: $(HANDOFF_R11)
+handoff: mxu_partition-handoff kampar_mxu-handoff
 
 # Both levels to GDS, the partition first since the top is built on its
-# views, then ECO 1 on the routed tile, one whole sign-off run a level (the
-# ECO tile counts as one) and the project's own checks. Every step runs,
-# every own check too, and the target fails if any failed.
+# views, one whole sign-off run a level and the project's own checks. Every
+# step runs, every own check too, and the target fails if any failed.
 OWN_CHECKS ?=
 
 .PHONY: signoff
@@ -431,11 +292,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
 	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
-	$(MAKE) kampar_mxu_eco1-synth kampar_mxu_eco1-gds kampar_mxu_eco1-views kampar_mxu_eco1-equiv handoff
+	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/kampar_mxu_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	$(MAKE) hold-buffers || status=1; \
 	exit $$status
@@ -512,7 +372,7 @@ $$(CHECK_EXPORT_$(1)) &: $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/checks/export.tcl
 	    BLOCK_FLOPS="$(foreach b,$(BLOCKS_$(1)),$(b) $(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)" \
 	    $$(LAYOUT) flow/checks/export.tcl
 endef
-$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco1,$(eval $(call check_export,$(level))))
+$(foreach level,mxu_partition kampar_mxu,$(eval $(call check_export,$(level))))
 
 # Shift through every chain of a level: level, netlists
 scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(call gate_simulation,scan_shift_tb, \
@@ -520,11 +380,10 @@ scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(cal
     +flops=$(word 2,$(file <$(CHECKS)/$(1)/$(CHECK_STAGE)/flops.rpt)),SCAN_LEVEL=$(call design_of,$(1)) SCAN_CHAINS=$(SCAN_PORTS_$(1))), \
     grep -h '^chain' $(CHECKS)/$(1)/scan_check.log)
 
-scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco1)
+scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
 	@status=0; \
 	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
 	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call scan_run,kampar_mxu_eco1,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco1/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,scan-check)
 
 # Control outputs of the tile after reset from unknown state: name, netlists.
@@ -532,19 +391,16 @@ scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampa
 reset_run = $(call check_step,reset-check $(1),$(CHECKS)/reset_$(1).log,$(call $(if $(filter %rtl,$(1)),simulation,gate_simulation),reset_tb, \
     $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv))
 
-reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v $(ECO1)/1_synth.v \
-        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco1)
+reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v \
+        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
 	@status=0; \
 	$(call reset_run,rtl,$(call rtl_files,kampar_mxu)); \
 	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
 	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call reset_run,eco1_rtl,$(ECO1_RTL)); \
-	$(call reset_run,eco1_synthesis,$(BUILD)/mxu_partition/1_synth.v $(ECO1)/1_synth.v); \
-	$(call reset_run,eco1_$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco1/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,reset-check)
 
 # The tile and its partitions timed as one netlist: mode, corner and tile
-# (release 1.0 unless named). Runs of the ECO tile carry its name first.
+# (kampar_mxu unless named; a run of another copy carries its name first).
 flat_tile = $(or $(3),kampar_mxu)
 flat_name = $(if $(3),$(3)_)$(1)_$(2)
 flat_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2),$(CHECKS)/timing_flat/$(flat_name).log,env TECH_DIR=$(TECH) \
@@ -565,7 +421,7 @@ views_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2) on views,$(C
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # Sign-off's own files are not made here, so they are read when present.
-CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco1,\
+CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu,\
     $(call check_netlist,$(level)) $(call check_spef,$(level),SS) $(call check_spef,$(level),FF)))
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views
@@ -580,13 +436,7 @@ timing-flat: $(CHECK_INPUTS)
 	$(call flat_run,shift,FF); \
 	$(call views_run,func,SS); \
 	$(call views_run,func,FF); \
-	$(call flat_run,func,SS,kampar_mxu_eco1); \
-	$(call flat_run,func,FF,kampar_mxu_eco1); \
-	$(call flat_run,shift,SS,kampar_mxu_eco1); \
-	$(call flat_run,shift,FF,kampar_mxu_eco1); \
-	$(call views_run,func,SS,kampar_mxu_eco1); \
-	$(call views_run,func,FF,kampar_mxu_eco1); \
-	cat $(foreach run,$(FLAT_RUNS) $(addprefix kampar_mxu_eco1_,$(FLAT_RUNS)),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
+	cat $(foreach run,$(FLAT_RUNS),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 
@@ -612,13 +462,12 @@ targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,en
     STAGE_REPORTS=$(if $(STAGES_FROM_$(1)),$(BUILD)/$(STAGES_FROM_$(1))/reports) \
     TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
 
-targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(ECO1)/$(CHECK_STAGE).odb $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu $(CHECKS)/kampar_mxu_eco1
+targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
 	@rm -f $(CHECKS)/*/targets.rpt
 	@status=0; \
 	$(call targets_run,mxu_partition); \
 	$(call targets_run,kampar_mxu); \
-	$(call targets_run,kampar_mxu_eco1); \
-	cat $(foreach level,mxu_partition kampar_mxu kampar_mxu_eco1,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
+	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)

@@ -63,4 +63,7 @@ package mxu_pkg;
   localparam logic [3:0] ERR_B_SPAN   = 4'd10;
   localparam logic [3:0] ERR_LOAD_SPAN = 4'd11;
 
+  // Status code of a refused LAUNCH (ECO 1); never held as the error code
+  localparam logic [3:0] ERR_REFUSED  = 4'd12;
+
 endpackage

@@ -411,6 +411,10 @@ package mxu_tb_model_pkg;
 
   beat_t expected [$];
 
+  // Code of a refused LAUNCH's beat. The bench keeps its own copy, because
+  // the design package of release 1.0 has none.
+  localparam logic [3:0] CODE_REFUSED = 4'd12;
+
   // Writes whose completion no port has shown yet. A reset makes their
   // targets unknown, because the tile may have dropped them.
   typedef enum int {EFFECT_A, EFFECT_B, EFFECT_ACC} effect_kind_t;
@@ -674,6 +678,21 @@ package mxu_tb_model_pkg;
     end
   endfunction
 
+  function automatic beat_t status_beat(input logic [3:0] code);
+    beat_t beat;
+
+    beat        = '0;
+    beat.data   = {116'd0, 4'(COLUMNS), 4'd0, code};
+    beat.known  = 4'hF;
+    beat.last   = 1'b1;
+    beat.status = 1'b1;
+    beat.packet = packet_number;
+    return beat;
+  endfunction
+
+  // A failing span records its code only when none is held, as in release
+  // 1.0. The LAUNCH is then refused if any code is held, and its beat takes
+  // the place of the job's results.
   function automatic void launch();
     job_t job;
 
@@ -684,28 +703,27 @@ package mxu_tb_model_pkg;
       raise_error(ERR_A_SPAN);
     end else if (job.b_base + job.chunks * COLUMNS > BANK_WORDS) begin
       raise_error(ERR_B_SPAN);
-    end else begin
-      jobs_launched++;
-      last_launch_packet = packet_number;
+    end
+
+    if (error_code != ERR_NONE) begin
+      jobs_refused++;
       if (list_jobs) begin
-        $display("[cycle %0d] packet %0d launches %s", cycle, packet_number, job_text(job));
+        $display("[cycle %0d] packet %0d refused with code %0d held", cycle, packet_number, error_code);
       end
-      run_job(job);
+      expected.push_back(status_beat(CODE_REFUSED));
       return;
     end
-    jobs_refused++;
+
+    jobs_launched++;
+    last_launch_packet = packet_number;
+    if (list_jobs) begin
+      $display("[cycle %0d] packet %0d launches %s", cycle, packet_number, job_text(job));
+    end
+    run_job(job);
   endfunction
 
   function automatic void status();
-    beat_t beat;
-
-    beat        = '0;
-    beat.data   = {116'd0, 4'(COLUMNS), 4'd0, error_code};
-    beat.known  = 4'hF;
-    beat.last   = 1'b1;
-    beat.status = 1'b1;
-    beat.packet = packet_number;
-    expected.push_back(beat);
+    expected.push_back(status_beat(error_code));
     status_decoded++;
     last_status_packet = packet_number;
     last_status_code   = error_code;

@@ -46,13 +46,6 @@ step top_checks       tests/run_top_checks.sh
 step signoff_partition_function signoff_step build/ci/partition_function signoff/mxu_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/mxu_partition.function
 step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff/kampar_mxu.function
 
-# Release 1.1: the patched bench on the patched design of ECO 1
-eco1_function() {
-  make kampar_mxu_eco1-src && \
-    signoff_step build/ci/eco1_function signoff/kampar_mxu_eco1.toml --only lock,design,bench --out build/ci/signoff/kampar_mxu_eco1.function
-}
-step signoff_eco1_function eco1_function
-
 # Partition through global placement, floorplan check and equivalence
 step partition_flow   make ci-flow
 

@@ -48,8 +48,12 @@ failed=0
 
 for seed in "${seeds[@]}"; do
   log=$build/seed_$seed.log
-  "$build/obj_unit/Vtop_control_tb" +seed="$seed" >"$log" 2>&1
+  # A run that hangs (a token or row that never comes) is stopped and fails
+  timeout 300 "$build/obj_unit/Vtop_control_tb" +seed="$seed" >"$log" 2>&1
   status=$?
+  if [[ $status -eq 124 ]]; then
+    echo "seed $seed: time-out after 300 s"
+  fi
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
 
   # A run that stops without its summary counts as one failure

@@ -288,6 +288,7 @@ module top_control_tb;
 
   int packet_order;
   int job_count;
+  int refused_count;
   int global_pass_count;
 
   task automatic reset_model();
@@ -674,9 +675,15 @@ module top_control_tb;
         model_load_address   = int'(fields[31:24]);
       end
     end else if (opcode == OP_LAUNCH) begin
+      // Interface specification, section 4.1: a LAUNCH is refused while an
+      // error is pending (LENGTH from a load that this header cut short
+      // included) or when its own span check fails. It becomes one status
+      // token with code REFUSED, and records its span code if first.
       code = launch_check();
-      if (code != ERR_NONE) begin
+      if (code != ERR_NONE || model_error != ERR_NONE) begin
         record_error(code);
+        expected_tokens.push_back('{status: 1'b1, last: 1'b0, code: 4'(ERR_REFUSED)});
+        refused_count++;
       end else begin
         launch_expect();
       end
@@ -1065,6 +1072,46 @@ module top_control_tb;
     end_test();
   endtask
 
+  // Interface specification, section 4.1 (release 1.1): each refused LAUNCH
+  // gives one status token with code REFUSED in queue order, holds no code
+  // of its own and clears none; STATUS alone reads and clears the code.
+  task automatic test_refused_launch();
+    int refused_before;
+    begin_test("a LAUNCH is refused while an error is pending or its span fails");
+    refused_before = refused_count;
+    load_a(0, 0, 128);
+    // Jobs queued before the error run; the refused LAUNCH follows them
+    job(8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+    job(8, 2, 8, 0, 8, 1, 0, 1'b1, 1'b1);
+    config_write(REG_ROWS, 32'd3);
+    launch();
+    launch();
+    expect_code(ERR_ROWS);
+    // After the STATUS the same registers launch
+    launch();
+    // A header that cuts a load short refuses the LAUNCH it belongs to
+    send_header(OP_LOAD_A, 4, (32'd8 << 24), 32'd0);
+    send_payload({4{$urandom()}});
+    launch();
+    expect_code(ERR_LENGTH);
+    // A failing span is refused and recorded; a second span failure keeps
+    // the first code, and a good LAUNCH after it is refused too
+    job(8, 1, 124, 0, 0, 0, 0, 1'b0, 1'b1);
+    config_write(REG_ACC_BASE, 32'd0);
+    config_write(REG_A_SOURCE, 32'h0000_FF00);
+    launch();
+    config_write(REG_A_SOURCE, 32'h0000_0000);
+    launch();
+    expect_code(ERR_ACC_SPAN);
+    launch();
+    expect_code(ERR_NONE);
+    drain_all();
+    if (refused_count - refused_before != 6) begin
+      fail($sformatf("%0d LAUNCHes refused by the model, the test expects 6", refused_count - refused_before));
+    end
+    end_test();
+  endtask
+
   task automatic test_load_span();
     begin_test("load span limit");
     send_header(OP_LOAD_A, 3, (32'd250 << 24), 32'd0);
@@ -1290,6 +1337,17 @@ module top_control_tb;
       end else if (choice < 55) begin
         config_write($urandom_range(7), random_value());
       end else if (choice < 80) begin
+        // Mostly clear a held code first, so that jobs keep running; the
+        // rest are refused (interface specification, section 4.1)
+        if (model_error != ERR_NONE && $urandom_range(3) != 0) begin
+          status();
+        end
+        if (launch_check() != ERR_NONE && $urandom_range(1) != 0) begin
+          config_write(REG_CHUNKS, 32'd1);
+          config_write(REG_ACC_BASE, 32'd0);
+          config_write(REG_A_SOURCE, 32'(reg_a_bank));
+          config_write(REG_B_SOURCE, 32'(reg_b_bank));
+        end
         launch();
       end else if (choice < 88) begin
         status();
@@ -1340,6 +1398,7 @@ module top_control_tb;
     reset_model();
     clear_monitor();
     job_count       = 0;
+    refused_count   = 0;
     packet_order = 0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -1352,6 +1411,7 @@ module top_control_tb;
     test_truncated_load();
     test_config_errors();
     test_launch_spans();
+    test_refused_launch();
     test_load_span();
     test_sticky_code();
     test_back_to_back();

@@ -110,14 +110,6 @@ reset_unknown)
     check() { run_make reset-check; }
     damage() { python3 $probes/reset_to_unknown.py $target; }
     ;;
-eco_twice)
-    # ECO 1 on a tile that already has it: the script must stop rather than
-    # change a wrong cell.
-    # make must see the damaged database as new, so -o is not given.
-    keep build/kampar_mxu/final.odb
-    check() { make THREADS="$threads" kampar_mxu_eco1-eco; }
-    damage() { cp build/kampar_mxu_eco1/final.odb $target; }
-    ;;
 *)
     echo "probe: no probe $name" >&2
     exit 2
