@@ -69,7 +69,7 @@
    "+test=reset +seed=2",
    "+test=workload +seed=1",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=refused +seed=1"
   ]
  },
  "spec": "doc/specification.rst",
