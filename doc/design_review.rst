@@ -169,34 +169,39 @@ unchanged. The run records named in the last column give the figures.
 5 ECO 1 review
 ==============
 
-ECO 1 makes release 1.1: a LAUNCH is refused while an error is held
+ECO 1 made release 1.1: a LAUNCH is refused while an error is held
 (*Kampar-MXU interface*, section 4.1). The change was reviewed once against
 the released interface and decoder before it was made, and the plan already
-carries the fixes below. The tests are the phases of the patched bench's run
-``test=refused`` (``+phase=NAME`` runs one alone), which runs in the sign-off
-of the ECO tile (``kampar_mxu_eco1``).
+carries the fixes below. The change has since been folded into the RTL. The
+tests are the phases of the testbench's run ``test=refused``
+(``+phase=NAME`` runs one alone), which runs in the sign-off of both levels,
+and the control unit's own test "a LAUNCH is refused while an error is
+pending or its span fails" (``tests/top_control_tb.sv``).
 
 .. table::
 
    ===  ============================================  ========  ============================================  ============================
    No.  Failing case                                  Severity  Fix                                           Covered by
    ===  ============================================  ========  ============================================  ============================
-   E1   A silently dropped LAUNCH hangs a host that   serious   A refused LAUNCH enters the queue as a        ``test=refused``, phases
-        waits for a drained job. The router is                  status entry and returns one beat with code   ``cut_load``,
-        reset alone in the middle of a LOAD_A and               12 (REFUSED) and ``out_last`` high, in queue  ``dropped_config``,
-        resends it; LENGTH is recorded; the reload,             order, where the job's results would have     ``span`` and
-        CONFIG and drained LAUNCH follow, and no                left.                                         ``accumulate``
-        beat ever leaves.
-   E2   A STATUS between the failing packet and its   minor     The protection ends at the STATUS, which      ``test=refused``, phase
-        LAUNCH clears the code, so the stale job                clears the code; the specification states     ``stale_job``
-        runs.                                                   that the LAUNCH after it runs on the value
-                                                                in force, and that a host which must not
+   E1   A silently dropped LAUNCH hangs a host that   serious   A refused LAUNCH enters the queue as a        ``test=refused`` on both
+        waits for a drained job. The router is                  status entry and returns one beat with code   levels, phases
+        reset alone in the middle of a LOAD_A and               12 (REFUSED) and ``out_last`` high, in queue  ``cut_load``,
+        resends it; LENGTH is recorded; the reload,             order, where the job's results would have     ``dropped_config``,
+        CONFIG and drained LAUNCH follow, and no                left.                                         ``span`` and
+        beat ever leaves.                                                                                     ``accumulate``; the
+                                                                                                              control unit's refused
+                                                                                                              LAUNCH test
+   E2   A STATUS between the failing packet and its   minor     The protection ends at the STATUS, which      ``test=refused`` on both
+        LAUNCH clears the code, so the stale job                clears the code; the specification states     levels, phase
+        runs.                                                   that the LAUNCH after it runs on the value    ``stale_job``; the control
+                                                                in force, and that a host which must not      unit's refused LAUNCH test
                                                                 run a stale job waits for that STATUS's
                                                                 beat with code NONE before it launches.
-   E3   The released specification and bench state    minor     Both outcomes are specified side by side.     sign-off of ``kampar_mxu``
-        release 1.0's outcome, so a bench written               The released bench is unchanged and passes    (released bench) and of
-        from them fails release 1.1 and one written             on release 1.0; the patched bench, from the   ``kampar_mxu_eco1``
-        for release 1.1 fails release 1.0.                      ECO's patch, passes on release 1.1.           (patched bench)
+   E3   The released specification and bench state    minor     Release 1.1 specified both outcomes side by   ``test=refused`` and
+        release 1.0's outcome, so a bench written               side and patched the bench from that text.    ``test=errors`` on both
+        from them fails release 1.1 and one written             The interface now states the refusal, with    levels; the control
+        for release 1.1 fails release 1.0.                      release 1.0's outcome as history, and both    unit's refused LAUNCH test
+                                                                benches test the refusal.
    ===  ============================================  ========  ============================================  ============================
 
 A later change to the architecture is reviewed in the same way, and its

@@ -171,10 +171,9 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
                        not a check)
    ==================  ===============================================================
 
-``make signoff`` builds both levels, ECO 1 on the tile (section 8) and the
-hand-off views, runs the sign-off command on the partition, the tile and the
-ECO tile, then every own check and the hold-buffer count. The scan, reset,
-flat timing and targets checks run on the ECO tile too.
+``make signoff`` builds both levels and the hand-off views, runs the sign-off
+command on the partition and the tile, then every own check and the
+hold-buffer count.
 
 5 Rerunning a stage
 ===================
@@ -297,9 +296,29 @@ builds the release. An ECO has three parts:
   ``[frozen]`` table against the release's final DEF and the ECO's goals
   (cells added, removed, moved and resized, nets routed again).
 
-The ECO tile of ECO 1 (``kampar_mxu_eco1``) has the targets below. Its
-folder is ``build/kampar_mxu_eco1/``, and its stages run with the tile's
-settings (``LEVEL`` is ``kampar_mxu``).
+An ECO script finds what it changes from the registers that it names, and
+follows the netlist from them. It stops with an error when the structure is
+not the one that it expects, rather than change a wrong cell. New cells go
+on fill sites nearest the centre of the cells on their nets: the fill cells
+on those sites are removed, no released cell moves, and the rows are filled
+again after routing. Global route is opened for incremental work before the
+edit. The wires of every net whose pins change are removed, and global and
+detailed route then route those nets alone. The script's report
+(``reports/6_1_eco.rpt``) lists the cells added with their places, the nets
+routed again and the fill cells removed, with the flow's timing before and
+after.
+
+The own checks take an ECO folder as a level: ``DESIGN_LEVEL_ecoN`` names
+the design whose settings and constraints it uses, and ``STAGES_FROM_...``
+the folder whose stage reports the targets check reads for the stages that
+the ECO kept.
+
+ECO 1 of release 1.1 was made in this way, as the level ``kampar_mxu_eco1``
+in ``build/kampar_mxu_eco1/``, whose stages ran with the tile's settings.
+Its make targets, listed below, its stage script (``flow/scripts/eco1.tcl``)
+and its picture script are in release 1.1's commit, 39d344f. The change has
+since been folded into the RTL, so the current ``Makefile`` has no ECO level,
+and releases 1.0 and 1.1 rebuild from their own commits.
 
 .. table::
 
@@ -318,20 +337,8 @@ settings (``LEVEL`` is ``kampar_mxu``).
    ``release_1.1-handoff``      ``build/handoff/release_1.1/``       copies, ``handoff_sdc.tcl``
    ===========================  ===================================  ==================================
 
-The ECO script finds what it changes from the registers that it names, and
-follows the netlist from them; it stops with an error when the structure is
-not the one that it expects, rather than change a wrong cell. New cells go
-on fill sites nearest the centre of the cells on their nets: the fill cells
-on those sites are removed, no released cell moves, and the rows are filled
-again after routing. Global route is opened for incremental work before the
-edit; the wires of every net whose pins change are removed, and global and
-detailed route then route those nets alone. The script's report
-(``reports/6_1_eco.rpt``) lists the cells added with their places, the nets
-routed again and the fill cells removed, with the flow's timing before and
-after.
-
-The own checks take an ECO folder as a level: ``DESIGN_LEVEL_ecoN`` names
-the design whose settings and constraints it uses, and ``STAGES_FROM_...``
-the folder whose stage reports the targets check reads for the stages that
-the ECO kept.
-
+ECO 1's script found the decoder's gates from its registers and added nine
+cells, and 22 nets were routed again. Its sign-off configuration held the
+``[frozen]`` table against release 1.0's tile, and the scan, reset, flat
+timing and targets checks ran on its folder as on a level (*ECO 1: a LAUNCH
+refused while an error is held*).

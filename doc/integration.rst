@@ -38,12 +38,17 @@ open (section 10).
 
 Release 1.1 is commit 39d344f: release 1.0 with ECO 1, which refuses a
 LAUNCH while an error is held (section 5 and *Kampar-MXU interface*,
-section 4.1). The partition is release 1.0's. The tile is release 1.0's
-routed tile with nine gates added on fill sites in the decoder and 22 nets
-routed again; its pins, outline, clock tree and every released cell's place
-are unchanged, and its abstract is the same file. Section 14 lists its views
-and the figures that differ. The figures of sections 3 to 11 hold for both
-releases.
+section 4.1). Its partition was release 1.0's, and its tile was release
+1.0's routed tile with nine gates added on fill sites in the decoder and 22
+nets routed again. The pins, outline, clock tree and every released cell's
+place were unchanged, and the abstract was the same file. Section 14 lists
+its views and the figures that differ. The figures of sections 3 to 11 hold
+for both releases, and each release rebuilds from its own commit (tags
+``v1.0`` and ``v1.1``).
+
+The RTL now includes ECO 1, and ``make`` builds both levels again from it
+for release 1.2, a power recovery, which is in progress. Its figures are not
+yet recorded.
 
 2 Views
 =======
@@ -177,17 +182,19 @@ holds ``out_ready`` low during its reset loses no beat. An ingress packet cut
 short by the router's reset is ended by the next header, which sets error
 LENGTH, and the words already written stay written.
 
-What follows differs between the releases. In release 1.0 a LAUNCH after
-such a cut is queued. If the host has not resent the load, the job runs on
-the words that the cut load left, partly stale, and the host learns of the
-cut only at the next STATUS. A LAUNCH that fails its span check is dropped
-without a beat, so a host that waits for its drained results waits for
-ever. In release 1.1 a LAUNCH is refused while the LENGTH code, or any other,
-is held, even when the load has been resent in full: one status beat with
-code 12 (REFUSED) and ``out_last`` high leaves where the job's results would
-have, and the job registers are unchanged. The host then sends a STATUS,
-which reports LENGTH and clears it, and launches again. A LAUNCH after that
-STATUS runs (*Kampar-MXU interface*, section 4.1).
+After such a cut a LAUNCH is refused while the LENGTH code, or any other, is
+held, even when the load has been resent in full. One status beat with code 12
+(REFUSED) and ``out_last`` high leaves where the job's results would have,
+and the job registers are unchanged. The host then sends a STATUS, which
+reports LENGTH and clears it, and launches again. A LAUNCH after that STATUS
+runs (*Kampar-MXU interface*, section 4.1). A LAUNCH that fails its span
+check is refused in the same way, so a host that waits for a drained job
+always receives a beat.
+
+Release 1.0 behaved differently (*Kampar-MXU interface*, section 9). A
+LAUNCH after such a cut was queued and, if the host had not resent the load,
+ran on the partly stale words that the cut load left. A LAUNCH that failed
+its span check was dropped without a beat.
 
 6 Port timing
 =============
@@ -431,11 +438,12 @@ The items that are still open are listed below.
 14 Release 1.1
 ==============
 
-``make handoff`` (or ``make release_1.1-handoff``) builds the views of
-release 1.1 under ``build/handoff/release_1.1/``, in a folder for each level
-with the file names of section 2. The partition's files are copies of
-release 1.0's. The tile's come from the ECO tile (``kampar_mxu_eco1``), as
-listed below.
+At commit 39d344f, ``make handoff`` built the views of release 1.1 under
+``build/handoff/release_1.1/``, in a folder for each level with the file
+names of section 2, and ``git checkout v1.1 && make signoff`` builds them
+again. The partition's files were copies of release 1.0's. The tile's came
+from the ECO level ``kampar_mxu_eco1``, which the current ``Makefile`` no
+longer has, as listed below.
 
 .. table::
 
@@ -452,10 +460,10 @@ listed below.
    SDC       written from ``final.odb``       the same constraints
    ========  ===============================  ==================================================
 
-A host that integrates release 1.1 sees one change at the ports: a LAUNCH
-while an error code is held, after a header that cut a load short, or with
-a failing span check, returns one status beat with code 12 (REFUSED) and
-``out_last`` high in place of the job's results, or in place of nothing
-for a failing span check. The ECO's sign-off figures are in *ECO 1: a
-LAUNCH refused while an error is held*, section 5.
+Against release 1.0, a host sees one change at the ports, which later
+releases keep: a LAUNCH while an error code is held, after a header that cut
+a load short, or with a failing span check, returns one status beat with
+code 12 (REFUSED) and ``out_last`` high in place of the job's results, or in
+place of nothing for a failing span check. The ECO's sign-off figures are in
+*ECO 1: a LAUNCH refused while an error is held*, section 5.
 

@@ -15,10 +15,9 @@ Numbers are decimal unless written as Verilog literals. ``COLUMNS`` is the
 columns per partition (4 in this release), so the tile has ``4 * COLUMNS``
 output columns.
 
-Two releases of the tile exist. Release 1.1 is release 1.0 with ECO 1, which
-refuses a LAUNCH while an error is held (section 4.1). Where the two differ,
-both outcomes are given, each marked with its release. Everything else holds
-for both.
+A LAUNCH is refused while an error is pending or when its span check fails
+(section 4.1). Release 1.0 did not refuse a LAUNCH, and section 9 lists what
+changed from it.
 
 1 Ports
 =======
@@ -39,7 +38,7 @@ The tile has a single clock domain. The ports are listed below.
    ``out_valid``       out    1       egress beat offered
    ``out_ready``       in     1       egress beat taken when both are high
    ``out_last``        out    1       last beat of a job's results, a STATUS beat or
-                                      (release 1.1) a REFUSED beat
+                                      a REFUSED beat
    ``out_data``        out    128     egress beat
    ``scan_en``         in     1       scan shift enable, 0 in functional mode
    ``scan_in``         in     20      scan chain inputs
@@ -89,9 +88,8 @@ The opcodes are listed below.
    1       CONFIG    0       writes one job register (section 3)
    2       LOAD_A    1-128   writes 2n words into A bank ``bank`` from ``start``
    3       LOAD_B    1-128   writes 2n words into B bank ``bank`` of ``partition``
-   4       LAUNCH    0       copies the job registers into the job queue; in
-                                 release 1.1 refused while an error is held
-                                 (section 4.1)
+   4       LAUNCH    0       copies the job registers into the job queue, or
+                                 is refused (section 4.1)
    5       STATUS    0       enters the job queue and returns one status beat
    ======  ========  ======  ======================================================
 
@@ -147,19 +145,14 @@ the error code given. The registers are listed below with their reset values.
 
 Every reset value is legal, and a dropped CONFIG keeps the value in force,
 so M and Kc are always within their limits. A LAUNCH copies the registers as
-they stand.
-
-* Release 1.0: after a dropped CONFIG the LAUNCH runs with the previous value
-  of that register, and the error code tells the host of the drop at the next
-  STATUS. A host that must not run a job on a stale value sends STATUS after
-  its CONFIG packets and launches only on code NONE.
-* Release 1.1: the dropped CONFIG leaves its code held, so the LAUNCH is
-  refused (section 4.1). A STATUS between the CONFIG and the LAUNCH clears
-  the code, and the LAUNCH after it then runs with the previous value.
+they stand. A dropped CONFIG leaves its code held, so the LAUNCH after it is
+refused (section 4.1). A STATUS between the CONFIG and the LAUNCH clears the
+code, and the LAUNCH after it then runs with the previous value of that
+register.
 
 An index from 7 to 15 sets error REGISTER. A LAUNCH checks the limits that
-span fields, in this order. The first that fails drops the LAUNCH in release
-1.0 and refuses it in release 1.1 (section 4.1):
+span fields, in this order, and the first that fails refuses the LAUNCH
+(section 4.1):
 
 .. table::
 
@@ -179,8 +172,8 @@ load writes nothing.
 
 The error code is sticky. It holds the code of the first error since reset or
 since the last STATUS was decoded. The codes are listed below. Code 12 is not
-an error code: it appears only in the beat of a refused LAUNCH (release 1.1)
-and is never held.
+an error code: it appears only in the beat of a refused LAUNCH and is never
+held.
 
 .. table::
 
@@ -200,8 +193,8 @@ and is never held.
    9     A_SPAN      LAUNCH with a_base + M * Kc > 256
    10    B_SPAN      LAUNCH with b_base + Kc * COLUMNS > 256
    11    LOAD_SPAN   load with start + 2n > 256
-   12    REFUSED     release 1.1: beat of a LAUNCH refused while an error was pending or
-                     failing its span check (section 4.1); never held
+   12    REFUSED     beat of a LAUNCH refused while an error was pending or failing its
+                     span check (section 4.1); never held
    ====  ==========  ====================================================================
 
 After a header with error OPCODE or LENGTH (n out of range), a failing load,
@@ -223,21 +216,21 @@ before those of every job launched after it. The status beat is listed below.
    Bits      Content
    ========  ====================================================
    [3:0]     error code copied when the STATUS was decoded, or 12
-             (REFUSED) in the beat of a refused LAUNCH (release 1.1)
+             (REFUSED) in the beat of a refused LAUNCH
    [11:8]    ``COLUMNS``
    others    0
    ========  ====================================================
 
 ``out_last`` is high on every status beat.
 
-4.1 Refused LAUNCH (release 1.1)
---------------------------------
+4.1 Refused LAUNCH
+------------------
 
 The *pending code* of a LAUNCH header is the error code held when it is
 decoded or, if none is held and the header arrives before its predecessor
-load's n payload beats, LENGTH, which that header records (section 4). In
-release 1.1 a LAUNCH whose n is 0 is refused when its pending code is not
-NONE or when one of its span limits fails (section 3). A refused LAUNCH:
+load's n payload beats, LENGTH, which that header records (section 4). A
+LAUNCH whose n is 0 is refused when its pending code is not NONE or when one
+of its span limits fails (section 3). A refused LAUNCH:
 
 * enters the job queue like a STATUS, with the same wait for a free entry,
   and the job registers stay as they are;
@@ -246,32 +239,17 @@ NONE or when one of its span limits fails (section 3). A refused LAUNCH:
   order: after the results and beats of every LAUNCH and STATUS before it
   and before those of every one after it, where the job's results would
   have left;
-* sets or clears no error code, apart from the codes that a LAUNCH records in
-  release 1.0 as well: LENGTH when its header cuts a load short, or its span
-  code when no error is held.
+* sets or clears no error code, apart from the codes that every LAUNCH
+  header records: LENGTH when it cuts a load short, or its span code when no
+  error is held.
 
-A LAUNCH whose n is not 0 is a malformed header in both releases: it records
-LENGTH if no error is held, enters nothing into the queue and returns no
-beat, and the decoder discards beats up to the next header. Like every
-LAUNCH header it is taken only when the queue has a free entry and not in
-the cycle after a CONFIG. A REFUSED beat is paced like a status beat
-(section 8), and a beat that a reset finds still queued does not leave
-(section 7). STATUS is the
-same in both releases, and jobs queued before the error run. The cases are
-listed below.
-
-.. table::
-
-   ==============================================  ==============================  ==============================
-   Case                                            Release 1.0                     Release 1.1
-   ==============================================  ==============================  ==============================
-   LAUNCH with an error code held                  queued, the job runs            refused, one REFUSED beat
-   LAUNCH whose header cuts a load short           LENGTH recorded, queued         LENGTH recorded, refused
-   LAUNCH failing its own span check               span code recorded if first,    refused, span code recorded
-                                                   dropped without a beat          if first
-   LAUNCH after a STATUS that cleared the code     queued                          queued
-   STATUS, and jobs queued before the error        as in section 4                 unchanged
-   ==============================================  ==============================  ==============================
+A LAUNCH whose n is not 0 is a malformed header: it records LENGTH if no
+error is held, enters nothing into the queue and returns no beat, and the
+decoder discards beats up to the next header. Like every LAUNCH header it is
+taken only when the queue has a free entry and not in the cycle after a
+CONFIG. A REFUSED beat is paced like a status beat (section 8), and a beat
+that a reset finds still queued does not leave (section 7). A STATUS is not
+affected by a refusal, and jobs queued before the error run.
 
 The protection ends at the next STATUS, which clears the code: a host that
 must not run a stale job either waits for that STATUS beat with code NONE
@@ -307,9 +285,8 @@ their outcome.
    partition with the same bank number)
    LAUNCH or STATUS with the queue full            ``in_ready`` stays low until an entry leaves the queue
    (one running and one waiting entry)
-   LAUNCH with an error code held or a failing     release 1.0: runs (held code) or is dropped (span);
-   span check                                      release 1.1: refused, its REFUSED beat leaves in
-                                                   queue order (section 4.1)
+   LAUNCH with an error code held or a failing     refused, its REFUSED beat leaves in queue order (section 4.1)
+   span check
    CONFIG while jobs run or wait                   takes effect for the next LAUNCH only
    two jobs on overlapping accumulator rows        the later job's rows wait until the earlier job's writes of those
                                                    rows are complete, so the later job sees the earlier results
@@ -359,7 +336,31 @@ CONFIG, so that a LAUNCH copies the register that the CONFIG wrote.
 
 A drained row gives ``COLUMNS`` beats, and the egress writes one beat a
 cycle. Any two drained rows therefore issue at least ``COLUMNS`` cycles apart,
-whether they belong to one pass or to two jobs, and a STATUS, or in release
-1.1 a refused LAUNCH, issues at least ``COLUMNS`` cycles after a drained
-row. A drain pass issues one row every
-``COLUMNS`` cycles, so the egress is kept busy when ``out_ready`` is high.
+whether they belong to one pass or to two jobs, and a STATUS or a refused
+LAUNCH issues at least ``COLUMNS`` cycles after a drained row. A drain pass
+issues one row every ``COLUMNS`` cycles, so the egress is kept busy when
+``out_ready`` is high.
+
+9 Changes from release 1.0
+==========================
+
+Release 1.0 (commit 5ca4402) had no refused LAUNCH and no code 12. The
+refusal of section 4.1 came in release 1.1 (commit 39d344f) as ECO 1, and
+the RTL keeps it. The outcomes that changed are listed below. Everything
+else at the ports is as in release 1.0.
+
+.. table::
+
+   ==============================================  ==============================  ==============================
+   Case                                            Release 1.0                     Release 1.1 and later
+   ==============================================  ==============================  ==============================
+   LAUNCH with an error code held                  queued, the job runs            refused, one REFUSED beat
+   LAUNCH whose header cuts a load short           LENGTH recorded, queued         LENGTH recorded, refused
+   LAUNCH failing its own span check               span code recorded if first,    refused, span code recorded
+                                                   dropped without a beat          if first
+   LAUNCH after a STATUS that cleared the code     queued                          queued
+   STATUS, and jobs queued before the error        as in section 4                 unchanged
+   ==============================================  ==============================  ==============================
+
+In release 1.0 a host that must not run a job on a stale value sent a STATUS
+after its CONFIG packets and launched only on code NONE.

@@ -58,11 +58,18 @@ below.
 ----------
 
 The RTL is frozen at the commit named in the README (section 11). Both
-levels have been taken to GDS on the frozen outline and signed off: release
-1.0, and release 1.1, which is release 1.0 with ECO 1 (section 2.5), as the
-README states with their commits and runs. Figures in this document that
-come from a run name it, and those that rest on the memories' typical-only
-timing views are marked as estimates.
+levels have been taken to GDS on the frozen outline and signed off in two
+releases: release 1.0 (commit 5ca4402, tag ``v1.0``), and release 1.1
+(commit 39d344f, tag ``v1.1``), which is release 1.0 with ECO 1 (section
+2.5). The README gives their runs. Each release rebuilds from its own
+commit, for example with ``git checkout v1.1 && make signoff``.
+
+ECO 1 is now folded into the RTL, the testbench model and the testbenches,
+and ``make`` builds two levels, ``mxu_partition`` and ``kampar_mxu``, from
+that RTL. Release 1.2, a power recovery on those levels, is in progress, and its
+figures are not yet recorded. Figures in this document that come from a run
+name it, and those that rest on the memories' typical-only timing views are
+marked as estimates.
 
 2 Operation
 ===========
@@ -171,22 +178,27 @@ that row's results.
 ----------
 
 CONFIG checks the range of its own field, LAUNCH checks the limits that span
-fields, and a load checks its address range. A failing packet is dropped and
-sets a sticky error code, which the next STATUS returns and clears. The job
-registers reset to legal values (M = 8, Kc = 1) and a dropped CONFIG leaves
-its register unchanged, so a queued job always has 8 to 128 rows and 1 to
-255 passes and always ends. After
-reset or an error the decoder discards beats up to the next header
-(``in_first`` high). The limits and codes are listed in *Kampar-MXU
-interface*, sections 3 and 4.
+fields, and a load checks its address range. A failing CONFIG or load is
+dropped, and a failing LAUNCH is refused (below). The failure sets a sticky
+error code, which the next STATUS returns and clears. The job registers
+reset to legal values (M = 8, Kc = 1) and a dropped CONFIG leaves its
+register unchanged, so a queued job always has 8 to 128 rows and 1 to 255
+passes and always ends. After reset or an error the decoder discards beats
+up to the next header (``in_first`` high). The limits and codes are listed
+in *Kampar-MXU interface*, sections 3 and 4.
 
-Release 1.1 (release 1.0 with ECO 1) refuses a LAUNCH while an error code is
-held, when its header cuts a load short, or when its span check fails. The
-decoder then writes a status entry into the job queue in place of the job,
-with code 12 (REFUSED) in place of the error code, so the refusal returns
-one beat in queue order and a host that waits for a drained job does not
-hang. The decoder's registers, the queue's fields and every other unit are
-as in release 1.0; *Kampar-MXU interface*, section 4.1, gives the outcome.
+A LAUNCH is refused while an error code is held, when its header cuts a load
+short, or when its span check fails. The decoder then writes a status entry
+into the job queue in place of the job, with code 12 (REFUSED) in place of
+the error code, so the refusal returns one beat in queue order and a host
+that waits for a drained job does not hang. *Kampar-MXU interface*, section
+4.1, gives the outcome.
+
+The refusal is ECO 1. Release 1.0 queued such a LAUNCH, or dropped it
+without a beat when its span check failed. Release 1.1 added the refusal as
+a patch of the RTL, model and bench and a change on release 1.0's routed
+tile, with no register, queue field or other unit added. The patch is now
+folded into the RTL, the testbench model and the testbenches.
 
 2.6 Reset
 ---------

@@ -84,7 +84,10 @@ Further lines of the damaged runs are given below.
   one load is the added AO211 rather than the push gate, and the stage
   failed there, changing nothing. Run with ``tests/probes/probe.sh
   eco_twice`` on the build of run 20's commit; the restored run gave the
-  same DEF as before, byte for byte.
+  same DEF as before, byte for byte. The row is kept as history. The probe
+  was added after release 1.1's commit (39d344f), in commit 0af50bb, and was
+  retired with the ECO level when ECO 1 was folded into the RTL on main. The
+  last commit that holds it is 3fc30b1.
 
 3 Notes
 =======
