@@ -456,6 +456,22 @@ hold-buffers: $(CHECK_INPUTS)
 	@$(call hold_run,kampar_mxu)
 	@paste $(CHECKS)/mxu_partition/hold_buffers.rpt $(CHECKS)/kampar_mxu/hold_buffers.rpt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
 
+# Workload power of one level's checkpoint at TT, for judging a change before
+# routing: make mxu_partition-power POWER_STAGE=4_1_cts. The activity is that
+# of the level's last sign-off run; routed stages take the flow's extraction.
+POWER_STAGE ?= final
+power_spef = $(if $(filter 6_% final,$(POWER_STAGE)),$(BUILD)/$(1)/$(POWER_STAGE).spef,none)
+power_activity = $(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.tcl)
+
+.PHONY: mxu_partition-power kampar_mxu-power
+mxu_partition-power kampar_mxu-power: %-power:
+	@test -f $(call power_activity,$*) || { echo "no workload activity: $(call power_activity,$*)"; exit 1; }
+	@env $(call check_env,$*) CHECK_DB=$(BUILD)/$*/$(POWER_STAGE).odb CHECK_SPEF=$(call power_spef,$*) \
+	    POWER_ACTIVITY=$(call power_activity,$*) POWER_REPORT=$(BUILD)/$*/reports/power_$(POWER_STAGE).rpt \
+	    $(LAYOUT) flow/checks/power_stage.tcl > $(BUILD)/$*/logs/power_$(POWER_STAGE).log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$*/logs/power_$(POWER_STAGE).log; exit 1; }
+	@cat $(BUILD)/$*/reports/power_$(POWER_STAGE).rpt
+
 # Targets that sign-off does not measure, for one level
 targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,env $(call check_env,$(1)) \
     CHECK_SPEF=$(if $(filter estimated,$(CHECK_PARASITICS)),none,$(call check_spef,$(1),SS)) \
