@@ -460,6 +460,7 @@ hold-buffers: $(CHECK_INPUTS)
 # routing: make mxu_partition-power POWER_STAGE=4_1_cts. The activity is that
 # of the level's last sign-off run; routed stages take the flow's extraction.
 POWER_STAGE ?= final
+POWER_CORNER ?= TT
 power_spef = $(if $(filter 6_% final,$(POWER_STAGE)),$(BUILD)/$(1)/$(POWER_STAGE).spef,none)
 power_activity = $(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.tcl)
 
@@ -467,10 +468,21 @@ power_activity = $(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.
 mxu_partition-power kampar_mxu-power: %-power:
 	@test -f $(call power_activity,$*) || { echo "no workload activity: $(call power_activity,$*)"; exit 1; }
 	@env $(call check_env,$*) CHECK_DB=$(BUILD)/$*/$(POWER_STAGE).odb CHECK_SPEF=$(call power_spef,$*) \
-	    POWER_ACTIVITY=$(call power_activity,$*) POWER_REPORT=$(BUILD)/$*/reports/power_$(POWER_STAGE).rpt \
+	    POWER_ACTIVITY=$(call power_activity,$*) POWER_CORNER=$(POWER_CORNER) \
+	    POWER_REPORT=$(BUILD)/$*/reports/power_$(POWER_STAGE)$(if $(filter-out TT,$(POWER_CORNER)),_$(POWER_CORNER)).rpt \
 	    $(LAYOUT) flow/checks/power_stage.tcl > $(BUILD)/$*/logs/power_$(POWER_STAGE).log 2>&1 \
 	    || { tail -n 5 $(BUILD)/$*/logs/power_$(POWER_STAGE).log; exit 1; }
-	@cat $(BUILD)/$*/reports/power_$(POWER_STAGE).rpt
+	@cat $(BUILD)/$*/reports/power_$(POWER_STAGE)$(if $(filter-out TT,$(POWER_CORNER)),_$(POWER_CORNER)).rpt
+
+# Leakage of a level's final netlist at one corner, SS (100 C) unless named
+LEAKAGE_CORNER ?= SS
+
+.PHONY: mxu_partition-leakage kampar_mxu-leakage
+mxu_partition-leakage kampar_mxu-leakage: %-leakage:
+	@test -f $(BUILD)/$*/final.v || { echo "no netlist: $(BUILD)/$*/final.v"; exit 1; }
+	@echo "$* leakage at $(LEAKAGE_CORNER)"
+	@$(PYTHON) flow/checks/leakage.py --netlist $(BUILD)/$*/final.v --lib $(LIBS_$(LEAKAGE_CORNER)) $(MACRO_LIBS) \
+	    --skip $(BLOCKS_$*)
 
 # Targets that sign-off does not measure, for one level
 targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,env $(call check_env,$(1)) \

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [file dirname [info script]]] scripts common.tcl]
 
-read_kit TT
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+read_kit $corner
 read_db $::env(CHECK_DB)
 read_constraints
 set block [ord::get_db_block]
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(POWER_REPORT) w]
-puts $report [format "%-24s %s" checkpoint [file tail $::env(CHECK_DB)]]
+puts $report [format "%-24s %s at %s" checkpoint [file tail $::env(CHECK_DB)] $corner]
 puts $report [format "%-24s %s" parasitics $parasitics]
 puts $report [format "%-24s %d of %d" pins_annotated $annotated $pins]
 set logic 0.0
