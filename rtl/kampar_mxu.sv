@@ -57,6 +57,7 @@ module kampar_mxu
   mxu_ingress u_ingress (
     .clk        (clk),
     .rst_n      (rst_q1),
+    .scan_en    (scan_en),
     .in_valid   (in_valid && ports_open),
     .in_ready   (ingress_ready),
     .in_first   (in_first),
@@ -104,6 +105,7 @@ module kampar_mxu
   mxu_decoder u_decoder (
     .clk              (clk),
     .rst_n            (rst_q1),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_first       (beat_first),

@@ -7,6 +7,7 @@ module mxu_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -320,14 +321,24 @@ module mxu_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Packet address and count
+  logic frame_clock;
+
+  mxu_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (header_fire || (beat_fire && packet_open_q)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
     if (header_fire) begin
       remaining_q      <= length;
       address_q        <= start;
       load_to_b_q      <= is_load_b;
       load_bank_q      <= bank;
       load_partition_q <= partition;
-    end else if (beat_fire && packet_open_q) begin
+    end else begin
       remaining_q <= remaining_q - 8'd1;
       address_q   <= address_q + 8'd2;
     end
@@ -385,7 +396,16 @@ module mxu_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic config_clock;
+
+  mxu_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
     if (!rst_n) begin
       a_format_q <= FMT_BF16;
       b_format_q <= FMT_BF16;
@@ -398,7 +418,7 @@ module mxu_decoder
       b_base_q   <= 8'd0;
       clear_q    <= 1'b0;
       drain_q    <= 1'b0;
-    end else if (config_accept) begin
+    end else begin
       case (index)
         REG_FORMAT: begin
           a_format_q <= value_a_format;
@@ -464,21 +484,34 @@ module mxu_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (wait_valid_q) begin
-        head_q <= wait_q;
-      end else begin
-        head_q <= new_entry;
-      end
-      wait_q <= new_entry;
-    end else if (push) begin
-      if (head_valid_q) begin
-        wait_q <= new_entry;
-      end else begin
-        head_q <= new_entry;
-      end
+  // Entry registers
+  logic head_clock;
+  logic wait_clock;
+
+  mxu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || (push && !head_valid_q)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  mxu_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (pop || (push && head_valid_q)),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (pop && wait_valid_q) begin
+      head_q <= wait_q;
+    end else begin
+      head_q <= new_entry;
     end
+  end
+
+  always_ff @(posedge wait_clock) begin
+    wait_q <= new_entry;
   end
 
   assign head_valid    = head_valid_q;

@@ -5,6 +5,7 @@
 module mxu_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -54,23 +55,36 @@ module mxu_ingress (
   // Beat registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid_q) begin
-        main_first_q <= skid_first_q;
-        main_data_q  <= skid_data_q;
-      end else begin
-        main_first_q <= in_first;
-        main_data_q  <= in_data;
-      end
+  logic main_clock;
+  logic skid_clock;
+
+  mxu_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free),
+    .test_enable (scan_en),
+    .gated_clk   (main_clock)
+  );
+
+  mxu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    if (skid_valid_q) begin
+      main_first_q <= skid_first_q;
+      main_data_q  <= skid_data_q;
+    end else begin
+      main_first_q <= in_first;
+      main_data_q  <= in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ready_q) begin
-      skid_first_q <= in_first;
-      skid_data_q  <= in_data;
-    end
+  always_ff @(posedge skid_clock) begin
+    skid_first_q <= in_first;
+    skid_data_q  <= in_data;
   end
 
   assign in_ready   = ready_q;

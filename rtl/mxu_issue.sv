@@ -318,10 +318,21 @@ module mxu_issue
     i0_a_format_q <= head_a_format;
     i0_b_format_q <= head_b_format;
     i0_acc_row_q  <= row_acc_row;
-    if (bload) begin
-      i0_bbank_q <= bload_bank;
-      i0_baddr_q <= bload_base;
-    end
+  end
+
+  // Preload address
+  logic preload_clock;
+
+  mxu_clock_gate u_preload_gate (
+    .clk         (clk),
+    .enable      (bload),
+    .test_enable (scan_en),
+    .gated_clk   (preload_clock)
+  );
+
+  always_ff @(posedge preload_clock) begin
+    i0_bbank_q <= bload_bank;
+    i0_baddr_q <= bload_base;
   end
 
   // ---------------------------------------------------------------------------
@@ -364,6 +375,7 @@ module mxu_issue
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic        row_clock;
+    logic        bload_clock;
     logic        copy_valid_q;
     logic        copy_swap_q;
     logic        copy_clear_q;
@@ -407,11 +419,16 @@ module mxu_issue
       copy_acc_row_q  <= i0_acc_row_q;
     end
 
-    always_ff @(posedge clk) begin
-      if (i0_bload_q) begin
-        copy_bbank_q <= i0_bbank_q;
-        copy_baddr_q <= i0_baddr_q;
-      end
+    mxu_clock_gate u_bload_gate (
+      .clk         (clk),
+      .enable      (i0_bload_q),
+      .test_enable (scan_en),
+      .gated_clk   (bload_clock)
+    );
+
+    always_ff @(posedge bload_clock) begin
+      copy_bbank_q <= i0_bbank_q;
+      copy_baddr_q <= i0_baddr_q;
     end
 
     assign iss_valid[pair]    = copy_valid_q;

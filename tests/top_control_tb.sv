@@ -85,6 +85,7 @@ module top_control_tb;
   mxu_ingress u_ingress (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_first   (in_first),
@@ -98,6 +99,7 @@ module top_control_tb;
   mxu_decoder u_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_first       (beat_first),
