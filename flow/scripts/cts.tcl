@@ -39,12 +39,8 @@ puts "clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken 
 # Hardened blocks stay on the tree, which balances them by the insertion
 # delay of their timing views.
 estimate_parasitics -placement
-set cluster_args {}
-if {[info exists cts_cluster_size]} {
-    set cluster_args [list -sink_clustering_size $cts_cluster_size]
-}
 clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cluster_args
+    -max_skew $cts_max_skew -max_slew $cts_max_slew
 report_cts -out_file $report_dir/4_1_cts.tree.rpt
 
 # ----------------------------------------------------------------------------

@@ -108,11 +108,6 @@ set cts_max_skew       40
 set cts_max_slew       60
 set cts_margin         56
 
-# Sinks a leaf buffer drives. Clusters of 16 let the tree's leaves be BUFx4
-# near their registers, which took the tree's power at the clock tree stage
-# from 1.21 to 0.64 mW on the workload, with more setup slack.
-set cts_cluster_size   16
-
 # Time by which a memory is clocked ahead of the earliest register that
 # feeds it, in ps at SS, bought from the setup slack of its inputs
 set memory_clock_lead  30
