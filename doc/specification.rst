@@ -287,10 +287,10 @@ ahead of those registers.
    P0     partition    1      pin registers and the local reset
    P1     column       2      column register, formats decoded ahead of it, B
                               swap on the edge that loads it
-   M1     column       3      operand decode, partial products and compression,
-                              exponent sums, maximum within each lane
-   M2     column       4      product carry-propagate add, four-way exponent
-                              maximum, eight shift distances
+   M1     column       3      operand decode, partial products, compression and
+                              the product's carry-propagate add, exponent sums,
+                              maximum within each lane
+   M2     column       4      four-way exponent maximum, eight shift distances
    X1     column       5      eight aligners with truncation, first carry-save
                               level, accumulator read request
    T1     column       6      rest of the carry-save tree, carry-propagate add

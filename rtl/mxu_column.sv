@@ -154,11 +154,10 @@ module mxu_column
   end
 
   // ===========================================================================
-  // M1: decode, exponent sums, partial products
+  // M1: decode, exponent sums, products
   // ===========================================================================
 
-  logic [14:0] product_sum_m1d   [4];
-  logic [15:5] product_carry_m1d [4];
+  logic [15:0] product_m1d       [4];
   logic [8:0]  exponent_low_m1d  [4];
   logic [5:0]  exponent_high_m1d [4];
   logic [8:0]  lane_maximum_m1d  [4];
@@ -220,13 +219,18 @@ module mxu_column
       .not_a_number  (b_nan)
     );
 
+    logic [14:0] product_sum;
+    logic [15:5] product_carry;
+
     mxu_lane_multiplier u_multiplier (
       .multiplicand (a_significand),
       .multiplier   (b_significand),
       .split        (!bf16_p1),
-      .sum          (product_sum_m1d[k]),
-      .carry        (product_carry_m1d[k])
+      .sum          (product_sum),
+      .carry        (product_carry)
     );
+
+    assign product_m1d[k] = {1'b0, product_sum} + {product_carry, 5'd0};
 
     // Zero products take no part in the exponent maximum
     logic zero_low;
@@ -260,8 +264,7 @@ module mxu_column
     assign slot_infinite[2*k+1] = a_infinite_high || b_infinite_high;
   end
 
-  logic [14:0] product_sum_m1   [4];
-  logic [15:5] product_carry_m1 [4];
+  logic [15:0] product_m1       [4];
   logic [8:0]  exponent_low_m1  [4];
   logic [5:0]  exponent_high_m1 [4];
   logic [5:0]  lane_maximum_m1  [4];
@@ -277,8 +280,7 @@ module mxu_column
   logic [6:0]  row_m1;
 
   always_ff @(posedge gated_clock[GATE_M1]) begin
-    product_sum_m1       <= product_sum_m1d;
-    product_carry_m1     <= product_carry_m1d;
+    product_m1           <= product_m1d;
     exponent_low_m1      <= exponent_low_m1d;
     exponent_high_m1     <= exponent_high_m1d;
     for (int k = 0; k < 4; k++) begin
@@ -297,7 +299,7 @@ module mxu_column
   end
 
   // ===========================================================================
-  // M2: product add, exponent maximum, shift amounts
+  // M2: exponent maximum, shift amounts
   // ===========================================================================
 
   logic [8:0] lane_maximum [4];
@@ -313,8 +315,7 @@ module mxu_column
   );
 
   // Distances of 32 and more are clamped to 31, which the aligners also clear
-  logic [15:0] product_m2d  [4];
-  logic [4:0]  distance_m2d [8];
+  logic [4:0] distance_m2d [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_distance
     logic [8:0] exponent;
@@ -328,10 +329,6 @@ module mxu_column
 
     assign difference      = maximum - exponent;
     assign distance_m2d[i] = (difference[8:5] != 4'd0) ? 5'd31 : difference[4:0];
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_product
-    assign product_m2d[k] = {1'b0, product_sum_m1[k]} + {product_carry_m1[k], 5'd0};
   end
 
   // Position of tree bit 0 plus 4, in units where an FP32 value is m * 2^(p - 150)
@@ -357,7 +354,7 @@ module mxu_column
   logic [6:0]         row_m2;
 
   always_ff @(posedge gated_clock[GATE_M2]) begin
-    product_m2           <= product_m2d;
+    product_m2           <= product_m1;
     distance_m2          <= distance_m2d;
     tree_position_m2     <= $signed({2'b00, maximum}) + position_offset;
     negative_m2          <= negative_m1;
