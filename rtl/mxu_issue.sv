@@ -350,13 +350,30 @@ module mxu_issue
       token_drain_q  <= '0;
       token_last_q   <= '0;
       token_status_q <= '0;
-      for (int i = 0; i < TOKEN_STAGES; i++) begin
-        token_code_q[i] <= 4'd0;
-      end
     end else begin
       token_drain_q  <= {token_drain_q[TOKEN_STAGES-2:0], row_fire && drain_row};
       token_last_q   <= {token_last_q[TOKEN_STAGES-2:0], row_fire && drain_row && last_row};
       token_status_q <= {token_status_q[TOKEN_STAGES-2:0], status_fire};
+    end
+  end
+
+  // Codes are read only beside a status token, so the line stops while none
+  // is in it, and a code keeps its place beside its token.
+  logic code_clock;
+
+  mxu_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (status_fire || (|token_status_q[TOKEN_STAGES-2:0]) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (code_clock)
+  );
+
+  always_ff @(posedge code_clock) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TOKEN_STAGES; i++) begin
+        token_code_q[i] <= 4'd0;
+      end
+    end else begin
       token_code_q[0] <= status_fire ? head_code : 4'd0;
       for (int i = 1; i < TOKEN_STAGES; i++) begin
         token_code_q[i] <= token_code_q[i-1];
