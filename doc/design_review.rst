@@ -204,5 +204,50 @@ pending or its span fails" (``tests/top_control_tb.sv``).
                                                                 benches test the refusal.
    ===  ============================================  ========  ============================================  ============================
 
+6 Power recovery review
+=======================
+
+The power recovery of release 1.2 takes at least 15 % off the logic's power
+at each level on the workload (*Kampar-MXU specification*, section 8.3).
+Its plan was reviewed once against the requirements, the locked limits and
+release 1.1's records before the work began, and the plan carries the fixes
+below. The run record is *Power recovery for release 1.2*.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   P1   A target on the total power (10 %) is about   serious   The goals bound the logic's power             the goals
+        38 % of the partition's logic, and its                  (``power_mw`` less ``macro_power_mw``) at 85  ``logic_power_mw`` in both
+        cheapest path, gating the memories' clocks,             % of the baseline at each level. Every        configurations; the
+        saves power only in the memories' model and             memory clock stays on the free clock and the  baseline's split in the run
+        breaks the memories' 30 ps clock lead.                  memories' power is unchanged.                 record, section 1; sign-off's
+                                                                                                              clocks check
+   P2   The patch alone breaks the control unit's     serious   The control unit's bench follows release      CI on commit 8ef8473 and
+        bench, which expects a failing span to drop             1.1 (new test of the refused LAUNCH), the     later; the baseline runs 21
+        the LAUNCH, and ``make`` applies the patch              ECO level left main, and the folded design    and 22 within 0.01 % of
+        again to patched trees.                                 was built first with no power change.         release 1.1
+   P3   Trimming the top's tree against the           serious   The top's tree keeps its own settings; the    sign-off's clocks check and
+        partitions' models breaks port skew,                    only top changes are clock gates on its own   ``make timing-flat`` in the
+        boundary hold or the partitions' scan                   registers. A trial of leaf clusters in the    release run; the run record,
+        outputs.                                                top's tree raised its hold cells from 526 to  section 3
+                                                                1,267 and was not taken.
+   P4   Recovery down to the stage margin after the   serious   Power recovery before routing kept every      the targets check's stage
+        tree leaves negative slack after routing.               stage margin; sizing down after routing was   margins in the release run;
+                                                                tried on extracted parasitics with 40 ps      the run record, section 3
+                                                                kept and not taken (0.04 mW for 137 ps).
+   P5   The utilization band bounds any change of     minor     The carry-save pair at X1 (about 516 flops)   the targets check
+        the synthesized area.                                   was not resolved, since it left 51.1 % at     (``utilization_percent``)
+                                                                the floorplan; no logic is added to reach a
+                                                                size.
+   P6   A longer workload lowers the average power    minor     ``workload_ns`` stays at 12,265.36 ns, and    the run record's tables;
+        at the same energy.                                     energy is reported beside power.              sign-off's power check
+   P7   The plan held the power corner in the         minor     The power is sign-off's default (TT, mode     both configurations, which
+        locked limits, which have none.                         ``func``, the signed-off period) with no      add goals only
+                                                                power setting added; the goals are the
+                                                                project's, in each level's configuration.
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.

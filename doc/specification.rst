@@ -887,6 +887,21 @@ limit of 3 percent of the supply on each rail is shared as 1 percent in the
 partition and 2 percent in the top, which is 7 mV and 14 mV of the typical
 0.7 V supply.
 
+From release 1.2 the logic's power on the workload, sign-off's ``power_mw``
+less ``macro_power_mw`` at TT in mode ``func``, is held to at most 85 % of
+the folded baseline's at each level, as listed below. The memories' power is
+not part of it and does not change, because every memory clock stays on the
+free clock (section 5.1).
+
+.. table::
+
+   ===============  =============  ==========
+   Level            Baseline       Goal
+   ===============  =============  ==========
+   mxu_partition    10.164 mW      8.639 mW
+   kampar_mxu, top  3.381 mW       2.874 mW
+   ===============  =============  ==========
+
 8.4 Flow targets
 ----------------
 
