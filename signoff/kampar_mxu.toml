@@ -70,3 +70,10 @@ fails = "bench:run/test=formats,seed=1"
 [[fault]]
 patch = "tests/faults/b_halves.patch"
 fails = "bench:run/test=formats,seed=1"
+
+# Power recovery, release 1.2: the logic's power on the workload at TT at
+# most 85 % of the folded baseline's 3.381 mW (run 22)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 2.874

@@ -62,3 +62,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Power recovery, release 1.2: the logic's power on the workload at TT at
+# most 85 % of the folded baseline's 10.164 mW (run 21)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 8.639
