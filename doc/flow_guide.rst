@@ -342,3 +342,37 @@ cells, and 22 nets were routed again. Its sign-off configuration held the
 ``[frozen]`` table against release 1.0's tile, and the scan, reset, flat
 timing and targets checks ran on its folder as on a level (*ECO 1: a LAUNCH
 refused while an error is held*).
+
+9 Power
+=======
+
+Sign-off's power check is the measure of a level's power: the locked
+workload's activity on the routed layout at TT, with the memories' Liberty
+and the fixed figure of the specification added as ``macro_power_mw``. The
+logic's power is ``power_mw`` less ``macro_power_mw``, and each level's
+configuration bounds it as a goal. ``signoff run signoff/LEVEL.toml --only
+power --out build/NAME`` measures one layout in about ten minutes. The
+helpers below read a run or a checkpoint.
+
+.. table::
+
+   ===================================  ===================================================
+   Command                              Output
+   ===================================  ===================================================
+   ``flow/checks/power_split.py RUN``   a sign-off run's power by cell kind and by unit,
+                                        and every clock gate with its registers and its
+                                        enable's duty on the workload
+   ``make LEVEL-power``                 a checkpoint's power at TT with the last sign-off
+   ``POWER_STAGE=STAGE``                run's activity, estimated before routing and on the
+                                        flow's extraction after it
+   ``make LEVEL-leakage``               the final netlist's leakage at SS (100 C), or at
+                                        ``LEAKAGE_CORNER``
+   ===================================  ===================================================
+
+The checkpoint estimate takes each pin's activity by name. Registers, clock
+gates and memories keep their RTL names from one layout to the next, but a
+clock buffer's name may stand in another branch of another tree, so a
+change of the clock tree is judged by sign-off's power check, not by the
+estimate (*Power recovery for release 1.2*, section 3). The layout tool's
+own leakage figures read about a thousand times below the Liberty's on this
+kit, so leakage comes from ``leakage.py``.
