@@ -15,6 +15,20 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # port that switches and some inputs meet gates ahead of their registers.
 buffer_ports -inputs
 
+# An output whose net logic inside also reads gets a buffer before the port,
+# for the same reason (out_valid of the tile, which the egress handshake
+# reads back).
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set loads 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+    puts "ports: [$bterm getName] buffered"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
