@@ -31,10 +31,15 @@ module kampar_mxu
   // leaves reset on the same edge as those clocked by rst_q1 here.
   logic rst_q0;
   logic rst_q1;
+  logic ports_open_q;
 
+  // ports_open_q holds rst_q0 && rst_q1 of the same cycle, from a register of
+  // its own, so that no gate stands between the reset pipeline and the
+  // handshake outputs.
   always_ff @(posedge clk) begin
-    rst_q0 <= rst_n;
-    rst_q1 <= rst_q0;
+    rst_q0       <= rst_n;
+    rst_q1       <= rst_q0;
+    ports_open_q <= rst_n && rst_q0;
   end
 
   // ---------------------------------------------------------------------------
@@ -51,7 +56,7 @@ module kampar_mxu
   // Both ports close from the first edge that samples reset. rst_q1 keeps them
   // closed for the edge after a one-cycle reset, at which the port registers
   // still hold their values from before it.
-  assign ports_open = rst_q0 && rst_q1;
+  assign ports_open = ports_open_q;
   assign in_ready   = ingress_ready && ports_open;
 
   mxu_ingress u_ingress (
