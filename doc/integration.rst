@@ -46,9 +46,10 @@ its views and the figures that differ. The figures of sections 3 to 11 hold
 for both releases, and each release rebuilds from its own commit (tags
 ``v1.0`` and ``v1.1``).
 
-The RTL now includes ECO 1, and ``make`` builds both levels again from it
-for release 1.2, a power recovery, which is in progress. Its figures are not
-yet recorded.
+Release 1.2 (commit 72351de) builds both levels again from the RTL with ECO
+1 folded in, with less power in the logic. Section 15 lists what changed for
+an integrator, and the figures of sections 3 to 11 are release 1.1's unless
+section 15 gives another.
 
 2 Views
 =======
@@ -467,3 +468,50 @@ code 12 (REFUSED) and ``out_last`` high in place of the job's results, or in
 place of nothing for a failing span check. The ECO's sign-off figures are in
 *ECO 1: a LAUNCH refused while an error is held*, section 5.
 
+
+15 Release 1.2
+==============
+
+Release 1.2 is commit 72351de, signed off in runs 33 (``mxu_partition``) and
+34 (``kampar_mxu``) of *Kampar-MXU layout runs*. Its ``make handoff`` builds
+the views of both levels under ``build/handoff/LEVEL/`` with the file names
+of section 2. The ports, pins, pin order, outlines, memories, clocks and
+modes are those of release 1.1, and so is the behaviour at the ports,
+including the refused LAUNCH (section 5). The partition's registers and the
+top's clock gates changed for power (*Power recovery for release 1.2*), so
+its netlists, parasitics and timing models are new.
+
+The insertion delay in the new timing models is listed below beside release
+1.1's, as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk``
+pin at zero transition (minimum, maximum).
+
+.. table::
+
+   ======  ===============  ===============  ===============  ===============
+   Corner  Partition, 1.1   Partition, 1.2   Tile, 1.1        Tile, 1.2
+   ======  ===============  ===============  ===============  ===============
+   SS      117.1, 206.8 ps  130.7, 211.1 ps  238.0, 346.6 ps  245.7, 349.2 ps
+   TT      88.0, 157.4 ps   98.8, 162.2 ps   183.0, 258.5 ps  188.0, 265.9 ps
+   FF      71.4, 129.6 ps   81.0, 134.9 ps   150.1, 212.9 ps  155.4, 217.9 ps
+   ======  ===============  ===============  ===============  ===============
+
+The tile's flat timing in run 34 gave +117.3 ps of setup at SS and +64.5 ps
+of hold at FF on the paths between the top and the partitions, and +116.8
+and +65.9 ps with the partitions' timing models in their place (section 11).
+
+The power on the workload at TT is listed below as sign-off measured it.
+The memories' figure is their Liberty power and the specification's fixed
+figure, and the logic is the rest. The tile counts each partition at the
+partition's own figure.
+
+.. table::
+
+   =============  =========  =========  =======  ================
+   Level          Power      Memories   Logic    Static drop
+   =============  =========  =========  =======  ================
+   mxu_partition  39.02 mW   29.06 mW   9.96 mW  0.467 %, 3.27 mV
+   kampar_mxu     184.94 mW  182.13 mW  2.81 mW  0.973 %, 6.81 mV
+   =============  =========  =========  =======  ================
+
+For the tile, memories means the top's own memories and the four partitions
+as sign-off counts them; the logic is the top's own cells.

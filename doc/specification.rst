@@ -64,12 +64,12 @@ releases: release 1.0 (commit 5ca4402, tag ``v1.0``), and release 1.1
 2.5). The README gives their runs. Each release rebuilds from its own
 commit, for example with ``git checkout v1.1 && make signoff``.
 
-ECO 1 is now folded into the RTL, the testbench model and the testbenches,
-and ``make`` builds two levels, ``mxu_partition`` and ``kampar_mxu``, from
-that RTL. Release 1.2, a power recovery on those levels, is in progress, and its
-figures are not yet recorded. Figures in this document that come from a run
-name it, and those that rest on the memories' typical-only timing views are
-marked as estimates.
+ECO 1 is folded into the RTL, the testbench model and the testbenches, and
+``make`` builds two levels, ``mxu_partition`` and ``kampar_mxu``, from that
+RTL. Release 1.2 (commit 72351de) is a power recovery on those levels
+(section 8.3), with the partition's power goal open. Figures in this
+document that come from a run name it, and those that rest on the memories'
+typical-only timing views are marked as estimates.
 
 2 Operation
 ===========

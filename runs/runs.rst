@@ -65,6 +65,43 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        release 1.1 run
    20   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,480      this table, section 7;
         _eco1          release 1.1                                                          *ECO 1*, section 5
+   21   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      *Power recovery*, section 1
+                       folded baseline
+   22   kampar_mxu     sign-off, all but   112.0   0      9.6     0         0    1,463      *Power recovery*, section 1
+                       levels pass,
+                       folded baseline
+   23   mxu_partition  power only, leaf    146.2   0      10.0    0         0    --         *Power recovery*, section 3
+                       clusters of 16
+                       and M1 product
+   24   kampar_mxu     power only, nine    101.0   0      8.6     0         0    1,451      *Power recovery*, section 2.1
+                       clock gates
+   25   mxu_partition  power and goals,    153.5   0      8.2     0         0    3,678      *Power recovery*, section 2.2
+                       M1 product
+   26   kampar_mxu     power only, ten     132.4   0      9.6     0         0    --         *Power recovery*, section 2.1
+                       gates on the M1
+                       partition
+   27   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                       first candidate
+   28   kampar_mxu     sign-off, stopped,  --      --     --      0         0    --         this table, section 8
+                       electrical fails
+                       on out_valid
+   29   kampar_mxu     electrical, slack,  149.2   0      8.4     0         0    1,433      this table, section 8
+                       clocks pass with
+                       the port buffer
+   30   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                       clean run
+   31   kampar_mxu     SIGNOFF OPEN,       149.2   0      8.4     0         0    1,433      this table, section 8
+                       clean run, targets
+                       check fails
+   32   kampar_mxu     function, faults,   119.7   0      9.7     0         0    1,433      this table, section 8
+                       electrical, slack,
+                       clocks and power
+                       pass, ports' flag
+                       registered
+   33   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                       release 1.2
+   34   kampar_mxu     SIGNOFF OPEN,       119.7   0      9.7     0         0    1,443      this table, section 8
+                       release 1.2
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -337,4 +374,52 @@ steps in 23 minutes, of which the patched bench of release 1.1 took 84 s.
 Run alone on a clean clone of commit 8804739, which differs from 39d344f
 only in documents, records and a probe script, it passed 11 of 11 in 21
 minutes.
+
+8 Release 1.2
+=============
+
+Runs 21 and 22 are the folded baseline, built from the RTL with ECO 1 and no
+power change. Runs 23 to 26 measured the changes of the power recovery with
+sign-off's power check alone, and run 29 the tile's port checks after the
+fix below (*Power recovery for release 1.2*).
+
+Runs 27 and 28 were the first whole sign-off of the candidate at commit
+0b45eb4, in a fresh clone. The partition gave ``SIGNOFF OPEN``, open only on
+its power goal. The tile failed the electrical check on ``out_valid``
+(``port_buffers``: the port met logic with no buffer between), since
+synthesis now drove it from an AND gate whose output the egress reads back.
+The run was stopped, and an output whose net logic inside also reads now
+gets a buffer before the port (commit 358c364).
+
+Runs 30 and 31 come from one ``make signoff`` in a fresh clone of commit
+358c364. Both levels gave ``SIGNOFF OPEN``, the tile open only on its
+``levels`` check, which reports the partition's open row. Scan, reset and
+flat timing passed, but the targets check failed the tile's synthesis
+margin, 158.2 ps against 167, on ``rst_q1`` through two gates to
+``out_valid`` and ``in_ready`` in the synthesis estimate. The ports' open
+flag now comes from a register of its own (commit 72351de), and run 32
+checked that change on its layout: the locked bench, coverage, mutants (28
+of 30, 17 of 20) and the six planted faults passed, as did the electrical,
+slack, clocks and power checks, with the synthesis estimate at 169.9 ps.
+
+Runs 33 and 34 come from one ``make signoff`` in a fresh clone of commit
+72351de, with an empty build folder, 8 threads and ``--record``::
+
+   SIGNOFF OPEN mxu_partition (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN kampar_mxu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
+
+The partition's one open item is its power goal (``logic_power_mw`` 9.959
+against at most 8.639), listed in ``tb/pending``, and the tile's is its
+``levels`` check, which reports that row of the partition. The tile's goals
+passed, its logic power at 2.808 mW against at most 2.874. Every own check
+passed (``scan-check`` through all 20 chains, ``reset-check``,
+``timing-flat`` with +117.3 ps of boundary setup at SS and +64.5 ps of
+boundary hold at FF, and ``targets-check``), and the target ended with exit
+status 0. The run took 48 minutes on 8 threads. Hold buffers stand at 927 in
+the partition and 750 in the tile. ``--record`` replaced both levels' rows
+of ``runs/signoff.csv``; the rows of the retired ECO level are release
+1.1's.
+
+Continuous integration ran on a clean clone of commit 0b45eb4 with an empty
+home folder, beside run 27, and passed 10 of 10 steps in 23 minutes.
 
