@@ -61,6 +61,13 @@ one and passed again once the input was restored.
    10  ECO 1 stage                 The release 1.0 tile's final database          pass / FAIL / pass   ``eco1: the span check feeds AO211x2_ASAP7_75t_L``
                                    replaced by the ECO tile's, which already
                                    holds the change
+   11  Control unit bench          The bench of release 1.2 on release 1.0's      pass / FAIL          every seed stopped after 300 s, waiting for a REFUSED token
+                                   decoder, which drops a failing LAUNCH
+   12  Power split                 Sign-off's power table with one line cut       pass / FAIL          ``power_split: unparsed line in .../instances.tsv``
+                                   short of its last field
+   13  Leakage sum                 The tile's netlist with its partitions not     pass / FAIL          ``leakage: cells without Liberty: mxu_partition``
+                                   skipped, so a cell has no Liberty
+   14  Checkpoint power            A missing activity file                        pass / FAIL          ``no workload activity: /nonexistent``
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
