@@ -224,8 +224,8 @@ below. The run record is *Power recovery for release 1.2*.
         saves power only in the memories' model and             memory clock stays on the free clock and the  baseline's split in the run
         breaks the memories' 30 ps clock lead.                  memories' power is unchanged.                 record, section 1; sign-off's
                                                                                                               clocks check
-   P2   The patch alone breaks the control unit's     serious   The control unit's bench follows release      CI on commit 8ef8473 and
-        bench, which expects a failing span to drop             1.1 (new test of the refused LAUNCH), the     later; the baseline runs 21
+   P2   The patch alone breaks the control unit's     serious   The control unit's bench follows release      CI on commits 0b45eb4 and
+        bench, which expects a failing span to drop             1.1 (new test of the refused LAUNCH), the     5e64750; the baseline runs 21
         the LAUNCH, and ``make`` applies the patch              ECO level left main, and the folded design    and 22 within 0.01 % of
         again to patched trees.                                 was built first with no power change.         release 1.1
    P3   Trimming the top's tree against the           serious   The top's tree keeps its own settings; the    sign-off's clocks check and

@@ -421,5 +421,7 @@ of ``runs/signoff.csv``; the rows of the retired ECO level are release
 1.1's.
 
 Continuous integration ran on a clean clone of commit 0b45eb4 with an empty
-home folder, beside run 27, and passed 10 of 10 steps in 23 minutes.
+home folder, beside run 27, and passed 10 of 10 steps in 23 minutes. On a
+clean clone of commit 5e64750, which adds only records to 72351de, it passed
+10 of 10 in 16 minutes, alone on the machine.
 
