@@ -52,8 +52,10 @@ set_dont_touch [get_cells -quiet *u_icg]
 # then stops short of the margin.
 set_layout_estimate -figures {derate 0.05}
 
-# Aim past the clock by the stage margin that placement will spend.
-set margin $::env(SYNTH_MARGIN)
+# Aim past the clock by the stage margin that placement will spend: the
+# synthesis share of STAGE_SHARES (Makefile) times the constraints' period.
+source [file join [file dirname [info script]] synth_margin.tcl]
+set margin [synthesis_margin]
 set_clock_uncertainty -setup [expr {30 + $margin}] [get_clocks clk]
 
 synthesize -stages $out/1_synth_stages

@@ -42,7 +42,8 @@ close $handle
 if {$estimate >= 1e20} {
     error "synth_timing: no slack in $reports/1_synth_estimate.rpt"
 }
-set estimate [expr {$estimate + $::env(SYNTH_MARGIN)}]
+source [file join [file dirname [info script]] synth_margin.tcl]
+set estimate [expr {$estimate + [synthesis_margin]}]
 
 set handle [open $reports/1_synth_timing.rpt w]
 puts $handle [format "%-24s %s" stage 1_synth]
