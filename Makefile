@@ -59,17 +59,20 @@ KIND_mxu_partition   := partition
 KIND_kampar_mxu      := top
 BLOCKS_mxu_partition :=
 BLOCKS_kampar_mxu    := mxu_partition
-MARGIN_SYNTH         := 167
+# Stage margins at SS as shares of the clock period, from the requirements:
+# after synthesis, placement, clock tree and route. Stages take their bars
+# from the period that the constraints give, so a grade moves them all.
+STAGE_SHARES         := synthesis=0.15 placement=0.10 clock_tree=0.05 route=0
 
 COMMON_SCRIPTS := flow/scripts/common.tcl $(TECH_FILES) flow/constraints/common.sdc
 
 # Stage runner: name, inputs, outputs, command
 define run_stage
 	@$(PYTHON) flow/stage.py --name $(or $(STAGE_GROUP),$(LEVEL))/$(1) --stamp $(DIR)/stamps/$(1).sha --log $(DIR)/logs/$(1).log \
-	    --inputs $(2) --outputs $(3) --settings "THREADS=$(THREADS)" -- \
+	    --inputs $(2) --outputs $(3) --settings "THREADS=$(THREADS) STAGE_SHARES=$(STAGE_SHARES)" -- \
 	    env LEVEL=$(LEVEL) LEVEL_DIR=$(DIR) TECH_DIR=$(TECH) THREADS=$(THREADS) \
 	    BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLACK_BOXES="$(BLOCKS)" \
-	    RTL_FILES="$(RTL)" SDC=$(SDC) SYNTH_MARGIN=$(MARGIN_SYNTH) $(4)
+	    RTL_FILES="$(RTL)" SDC=$(SDC) STAGE_SHARES="$(STAGE_SHARES)" $(4)
 endef
 
 define level_rules
@@ -99,13 +102,13 @@ $(1)-place:     $(BUILD)/$(1)/3_2_place.odb
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib
 $(1)-checks:    $(BUILD)/$(1)/reports/checks_func.rpt $(BUILD)/$(1)/reports/checks_shift.rpt $(BUILD)/$(1)/reports/check_floorplan.rpt
 
-$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) tools/synth.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
+$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
 	$$(call run_stage,1_synth,$$^,$$@,$$(SYNTHESIS))
 
 $(BUILD)/$(1)/1_synth_scan.v: $(BUILD)/$(1)/1_synth.v flow/scripts/synth_scan.tcl flow/scripts/scan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,1_synth_scan,$$^,$$@,$$(LAYOUT) flow/scripts/synth_scan.tcl)
 
-$(BUILD)/$(1)/reports/1_synth_timing.rpt: $(BUILD)/$(1)/1_synth_scan.v $(BUILD)/$(1)/1_synth.v tools/synth_timing.tcl $(TECH_FILES) $$(SDC_$(1)) $$(VIEWS_$(1))
+$(BUILD)/$(1)/reports/1_synth_timing.rpt: $(BUILD)/$(1)/1_synth_scan.v $(BUILD)/$(1)/1_synth.v tools/synth_timing.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,1_synth_timing,$$^,$$@,$$(SYNTH_TIMING))
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/1_synth.v flow/scripts/floorplan_$(KIND_$(1)).tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
@@ -352,7 +355,7 @@ check_verdict = if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): 
 check_env = LEVEL=$(call design_of,$(1)) LEVEL_DIR=$(BUILD)/$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) \
     BLOCK_LEFS="$(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef)" \
     BLOCK_LIBS="$(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_SS.lib)" \
-    CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(BUILD)/$(1)/$(CHECK_STAGE).odb
+    CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(BUILD)/$(1)/$(CHECK_STAGE).odb STAGE_SHARES="$(STAGE_SHARES)"
 
 # Kit cell models under the names of the two flavours in use, for the simulator
 $(CHECKS)/cells.v: $(TECH)/tech.tcl

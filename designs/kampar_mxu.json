@@ -34,8 +34,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 1.111,
-   "target_ns": 1.111
+   "period_ns": 1.000,
+   "target_ns": 1.000
   }
  ],
  "reset": {
@@ -57,18 +57,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=formats +seed=1",
-   "+test=specials +seed=1",
-   "+test=back_to_back +seed=1",
-   "+test=overlap +seed=1",
-   "+test=order +seed=1",
-   "+test=stalls +seed=1",
-   "+test=errors +seed=1",
-   "+test=reset +seed=1",
-   "+test=reset +seed=2",
-   "+test=workload +seed=1",
-   "+test=random +seed=1",
-   "+test=refused +seed=1"
+   "+test=formats +seed=1 +period_ns=1.000",
+   "+test=specials +seed=1 +period_ns=1.000",
+   "+test=back_to_back +seed=1 +period_ns=1.000",
+   "+test=overlap +seed=1 +period_ns=1.000",
+   "+test=order +seed=1 +period_ns=1.000",
+   "+test=stalls +seed=1 +period_ns=1.000",
+   "+test=errors +seed=1 +period_ns=1.000",
+   "+test=reset +seed=1 +period_ns=1.000",
+   "+test=reset +seed=2 +period_ns=1.000",
+   "+test=workload +seed=1 +period_ns=1.000",
+   "+test=random +seed=1 +period_ns=1.000",
+   "+test=refused +seed=1 +period_ns=1.000"
   ]
  },
  "spec": "doc/specification.rst",

@@ -4,11 +4,11 @@ kind = "block"
 kit = "asap7"
 cells = 52000                        # twice the estimate of 26,000
 
-# Core clock, 900 MHz at SS 0.63 V 100 C, hold also at FF
+# Core clock, 1.0 GHz grade at SS 0.63 V 100 C, hold also at FF
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.030]
 
 # Scan shift clock, 100 MHz

@@ -21,10 +21,10 @@ sdc  = ["flow/constraints/mxu_partition.shift.sdc"]
 
 # Port budgets: 55 % of the period belongs to the top, in each direction
 [[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.611]
-output_ns = [0.0, 0.611]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 55.0]
+output_pct = [0.0, 55.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -54,7 +54,7 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 [[extra_bench]]
 top      = "mxu_partition_tb"
 files    = ["model/mxu_ref_pkg.sv", "tb/mxu_partition_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1 +period_ns=1.000", "+seed=2 +period_ns=1.000"]
 
 # Scan
 [[inserted]]

@@ -10,8 +10,8 @@ set report  $report_dir/check_synth_buffers.rpt
 # A net passes where placement adds no more delay than the difference of the
 # two stage margins, or where the paths through it keep the synthesis margin
 # with all that placement adds.
-set margin    $::env(SYNTH_MARGIN)
-set allowance [expr {$margin - $place_margin}]
+set margin    [stage_bar synthesis]
+set allowance [expr {$margin - [stage_bar placement]}]
 
 proc plain {name} {
     string map {\\ ""} $name

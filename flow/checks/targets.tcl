@@ -112,29 +112,33 @@ if {$level eq "kampar_mxu"} {
 # Stage margins at SS
 # ----------------------------------------------------------------------------
 
+# The bars are shares of the functional period (common.tcl, stage_bar).
+row period_ps [functional_period] - info "bars [join [lmap s {synthesis placement clock_tree route} {stage_bar $s}] {, }] ps"
+
 # The synthesis figure is its own estimate, which counts the widest nets as
 # buffered. It stands only where the placed design buffered those nets and
 # kept the margin through them (check_synth_buffers.rpt). The netlist as
 # written, timed with wires by fan-out, is shown beside it.
 set synthesis [figures $stage_dir/1_synth_timing.rpt]
 set buffering [figures $stage_dir/check_synth_buffers.rpt]
+set bar ">= [stage_bar synthesis]"
 if {![dict exists $synthesis estimate_wns_ps] || ![string is double -strict [dict get $synthesis estimate_wns_ps]]} {
-    row setup_synthesis_ps - ">= 167" FAIL "no estimate_wns_ps in 1_synth_timing.rpt"
+    row setup_synthesis_ps - $bar FAIL "no estimate_wns_ps in 1_synth_timing.rpt"
 } elseif {![dict exists $buffering result] || ![dict exists $buffering nets]} {
-    row setup_synthesis_ps [dict get $synthesis estimate_wns_ps] ">= 167" FAIL "no result in check_synth_buffers.rpt"
+    row setup_synthesis_ps [dict get $synthesis estimate_wns_ps] $bar FAIL "no result in check_synth_buffers.rpt"
 } else {
     set slack [dict get $synthesis estimate_wns_ps]
     set written [expr {[dict exists $synthesis setup_wns_ps] ? [dict get $synthesis setup_wns_ps] : "-"}]
-    judged setup_synthesis_ps $slack ">= 167" [expr {$slack >= 167 && [dict get $buffering result] eq "pass"}] \
+    judged setup_synthesis_ps $slack $bar [expr {$slack >= [stage_bar synthesis] && [dict get $buffering result] eq "pass"}] \
         "estimate, placed buffering [dict get $buffering result] on [dict get $buffering nets] nets, as written $written"
 }
 
 # Routing is judged on the final report, which is timed with extracted
 # parasitics.
 foreach {name file margin} [list \
-        setup_placement_ps  [last_stage_report 3]  111 \
-        setup_clock_tree_ps [last_stage_report 4]  56 \
-        setup_route_ps      $report_dir/final.rpt  0] {
+        setup_placement_ps  [last_stage_report 3]  [stage_bar placement] \
+        setup_clock_tree_ps [last_stage_report 4]  [stage_bar clock_tree] \
+        setup_route_ps      $report_dir/final.rpt  [stage_bar route]] {
     set stage_figures [figures $file]
     if {[dict exists $stage_figures setup_wns_ps]} {
         set slack [dict get $stage_figures setup_wns_ps]

@@ -2,7 +2,7 @@
 # mxu_partition.func.sdc : partition constraints, functional mode
 # ============================================================================
 
-set period        1111
+set period        1000
 set scan_value    0
 set macro_masters {fakeram_256x64 fakeregfile_128x64}
 source [file join [file dirname [info script]] common.sdc]

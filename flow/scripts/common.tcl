@@ -43,6 +43,41 @@ proc read_constraints {{mode func}} {
     set_dont_use $::dont_use
 }
 
+# ----------------------------------------------------------------------------
+# Stage margins
+# ----------------------------------------------------------------------------
+
+# Shares of the period kept after each stage (Makefile, STAGE_SHARES); the
+# period is that of the functional constraints, which are read for it in a
+# session that has another mode loaded.
+proc stage_share {stage} {
+    foreach item $::env(STAGE_SHARES) {
+        lassign [split $item =] name share
+        if {$name eq $stage} { return $share }
+    }
+    error "stage_share: no share for $stage in STAGE_SHARES"
+}
+
+proc functional_period {} {
+    set handle [open $::flow_dir/constraints/$::level.func.sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set period\s+([0-9.]+)\s*$} $text -> period]} {
+        error "functional_period: no 'set period' line in $::level.func.sdc"
+    }
+    return $period
+}
+
+# The bar of a stage in ps, rounded to 0.1 ps.
+proc stage_bar {stage} {
+    expr {round(10.0 * [stage_share $stage] * [functional_period]) / 10.0}
+}
+
+# Repair aims at a stage's bar unless the settings name a figure in ps.
+proc repair_margin {setting stage} {
+    expr {$setting eq "bar" ? [stage_bar $stage] : $setting}
+}
+
 proc open_stage {stage {corners SS}} {
     read_kit $corners
     read_db $::level_dir/$stage.odb

@@ -210,7 +210,7 @@ estimate_parasitics -placement
 
 # Setup is repaired against SS and hold against FF, both loaded.
 repair_design
-repair_timing -setup -setup_margin $cts_margin
+repair_timing -setup -setup_margin [repair_margin $cts_margin clock_tree]
 repair_hold $hold_margin
 
 estimate_parasitics -placement

@@ -34,7 +34,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_margin
+repair_timing -setup -setup_margin [repair_margin $place_margin placement]
 
 # Repair takes SLVT freely; the cap is restored from the cells with most slack.
 estimate_parasitics -placement

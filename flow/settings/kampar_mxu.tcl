@@ -106,7 +106,9 @@ set scan_strip         5.0
 # ----------------------------------------------------------------------------
 
 set place_density      0.55
-set place_margin       111
+# Setup slack that repair aims at: "bar" is the stage's margin, a share of
+# the period (common.tcl, stage_bar); a figure in ps overrides it.
+set place_margin       bar
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -114,7 +116,7 @@ set place_margin       111
 
 set cts_max_skew       40
 set cts_max_slew       60
-set cts_margin         56
+set cts_margin         bar
 
 # Time by which a memory is clocked ahead of the earliest register that
 # feeds it, in ps at SS, bought from the setup slack of its inputs
