@@ -71,9 +71,10 @@ fails = "bench:run/test=formats,seed=1"
 patch = "tests/faults/b_halves.patch"
 fails = "bench:run/test=formats,seed=1"
 
-# Power recovery, release 1.2: the logic's power on the workload at TT at
-# most 85 % of the folded baseline's 3.381 mW (run 22)
+# Energy of the top's own logic on the workload at TT: release 1.2's power
+# goal (85 % of the folded baseline's 3.381 mW, 2.874 mW over 12,265.36 ns)
+# carried over as energy, so that it holds at any grade
 [[goal]]
-figure = "logic_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 2.874
+figure = "logic_energy_nj"
+value  = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max    = 35.25

@@ -63,9 +63,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Power recovery, release 1.2: the logic's power on the workload at TT at
-# most 85 % of the folded baseline's 10.164 mW (run 21)
+# Energy of the logic on the workload at TT: release 1.2's power goal (85 %
+# of the folded baseline's 10.164 mW, 8.639 mW over 12,265.36 ns) carried
+# over as energy, so that it holds at any grade
 [[goal]]
-figure = "logic_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 8.639
+figure = "logic_energy_nj"
+value  = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max    = 105.96

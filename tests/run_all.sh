@@ -37,6 +37,7 @@ signoff_step() {
 }
 
 # Unit benches
+step grade_check      python3 tests/check_grade.py
 step model_check      tests/run_model_check.sh
 step column_check     tests/run_column_check.sh
 step unit_checks      tests/run_unit_checks.sh

@@ -110,6 +110,14 @@ reset_unknown)
     check() { run_make reset-check; }
     damage() { python3 $probes/reset_to_unknown.py $target; }
     ;;
+grade)
+    keep designs/kampar_mxu.json
+    check() { python3 tests/check_grade.py; }
+    damage() {
+        sed -i 's/"target_ns": [0-9.]*/"target_ns": '"${PROBE_PERIOD:-1.111}"'/' $target
+        grep '"target_ns"' $target
+    }
+    ;;
 *)
     echo "probe: no probe $name" >&2
     exit 2
