@@ -45,8 +45,20 @@ if {$estimate >= 1e20} {
 source [file join [file dirname [info script]] synth_margin.tcl]
 set estimate [expr {$estimate + [synthesis_margin]}]
 
+# SLVT share of the logic cells, counted as the layout stages count it:
+# taps, fillers and macros aside.
+set logic 0
+set slvt 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(L|SL)$} $master -> flavour] || [string match TAPCELL* $master]} continue
+    incr logic
+    if {$flavour eq "SL"} { incr slvt }
+}
+
 set handle [open $reports/1_synth_timing.rpt w]
 puts $handle [format "%-24s %s" stage 1_synth]
+puts $handle [format "%-24s %.1f" slvt_percent [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]]
 puts $handle [format "%-24s %.1f" setup_wns_ps $slack]
 puts $handle [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
 puts $handle [format "%-24s %.1f" estimate_wns_ps $estimate]
