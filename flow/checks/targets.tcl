@@ -61,6 +61,25 @@ set share [expr {100.0 * [slvt_share]}]
 judged slvt_percent [format %.1f $share] [format "<= %.0f" [expr {100 * $slvt_limit}]] \
     [expr {$share <= 100 * $slvt_limit}] "$stage, [llength [logic_instances]] cells"
 
+# The flow holds its working cap after every stage up to global route.
+set shares {}
+set over 0
+foreach file [list $stage_dir/1_synth_timing.rpt [last_stage_report 3] [last_stage_report 4] [last_stage_report 5]] {
+    set figures [figures $file]
+    if {$file eq "" || ![dict exists $figures slvt_percent]} {
+        lappend shares "[file tail $file] -"
+        set over 1
+        continue
+    }
+    set value [dict get $figures slvt_percent]
+    lappend shares "[file rootname [file tail $file]] $value"
+    if {$value > 100 * $slvt_cap} { set over 1 }
+}
+set highest [lmap {name value} [join $shares] { expr {[string is double -strict $value] ? $value : 1e9} }]
+set highest [tcl::mathfunc::max {*}$highest]
+judged slvt_stages_percent [expr {$highest < 1e9 ? [format %.1f $highest] : "-"}] \
+    [format "<= %.0f" [expr {100 * $slvt_cap}]] [expr {!$over}] [join $shares ", "]
+
 # ----------------------------------------------------------------------------
 # Utilization and channels
 # ----------------------------------------------------------------------------

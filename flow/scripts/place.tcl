@@ -15,16 +15,22 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # port that switches and some inputs meet gates ahead of their registers.
 buffer_ports -inputs
 
-# An output whose net logic inside also reads gets a buffer before the port,
-# for the same reason (out_valid of the tile, which the egress handshake
-# reads back).
+# An output gets a buffer before the port, for the same reason, where logic
+# inside also reads its net (out_valid of release 1.2, which the egress
+# handshake read back) or where a gate other than a buffer, an inverter or
+# a register drives it (out_valid of the baseline at 1.000 ns, from a NOR2).
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
     set loads 0
+    set drivers_logic 0
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} { incr loads }
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && ![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            incr drivers_logic
+        }
     }
-    if {$loads == 0} continue
+    if {$loads == 0 && $drivers_logic == 0} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
     puts "ports: [$bterm getName] buffered"
 }
