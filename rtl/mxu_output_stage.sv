@@ -1,5 +1,5 @@
 // =============================================================================
-// mxu_output_stage.sv : registered egress skid buffer
+// mxu_output_stage.sv : registered egress stage of three beats
 // =============================================================================
 
 module mxu_output_stage (
@@ -21,53 +21,84 @@ module mxu_output_stage (
   // FIFO fetch
   // ===========================================================================
 
-  // Beats held here plus the one in flight from the FIFO never exceed the two
-  // registers. A full stage still fetches in a cycle that sends a beat, which
-  // keeps one beat a cycle flowing while out_ready stays high.
+  // The occupancy counts the beats held here and the one in flight from the
+  // FIFO, all from registers, so out_ready never reaches the FIFO pointers.
+  // A fetch lands a cycle later, so three registers are needed to fetch in
+  // every cycle while out_ready stays high.
   logic       skid_valid;
-  logic       send;
-  logic [1:0] occupancy;
+  logic       spill_valid;
+  logic [2:0] occupancy;
 
-  assign send      = out_valid && out_ready;
-  assign occupancy = 2'(out_valid) + 2'(skid_valid) + 2'(beat_valid);
-  assign fetch     = fifo_not_empty && (occupancy < 2'd2 || send);
+  assign occupancy = 3'(out_valid) + 3'(skid_valid) + 3'(spill_valid) + 3'(beat_valid);
+  assign fetch     = fifo_not_empty && occupancy < 3'd3;
 
   // ===========================================================================
-  // Output and skid registers
+  // Valid bits
   // ===========================================================================
 
-  logic         out_free;
-  logic         out_load;
-  logic         skid_load;
-  logic         out_clock;
-  logic         skid_clock;
-  logic         skid_last;
-  logic [127:0] skid_data;
-
-  assign out_free  = !out_valid || out_ready;
-  assign out_load  = out_free && (skid_valid || beat_valid);
-  assign skid_load = beat_valid && (skid_valid || !out_free);
-
-  // skid_select repeats skid_valid for the 129 data selects alone, which
-  // keeps that load off the fetch path.
+  // Beats queue in the order out, skid, spill. out_ready reaches these valid
+  // bits and the clock gates of the stage, all beside the pins, and nothing
+  // further in.
+  logic out_free;
+  logic out_load;
+  logic skid_load;
+  logic spill_load;
+  logic out_valid_next;
   logic skid_valid_next;
-  logic skid_select;
+  logic spill_valid_next;
 
-  assign skid_valid_next = out_free ? skid_valid && beat_valid : skid_valid || beat_valid;
+  assign out_free = !out_valid || out_ready;
+
+  always_comb begin
+    if (out_free) begin
+      out_valid_next   = skid_valid || beat_valid;
+      skid_valid_next  = spill_valid || (skid_valid && beat_valid);
+      spill_valid_next = spill_valid && beat_valid;
+      skid_load        = skid_valid_next;
+      spill_load       = spill_valid_next;
+    end else begin
+      out_valid_next   = 1'b1;
+      skid_valid_next  = skid_valid || beat_valid;
+      spill_valid_next = spill_valid || (skid_valid && beat_valid);
+      skid_load        = !skid_valid && beat_valid;
+      spill_load       = skid_valid && beat_valid;
+    end
+  end
+
+  assign out_load = out_free && out_valid_next;
+
+  // skid_select and spill_select repeat their valid bits for the 129 data
+  // selects alone, which keeps that load off the fetch path.
+  logic skid_select;
+  logic spill_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      skid_valid  <= 1'b0;
-      skid_select <= 1'b0;
+      out_valid    <= 1'b0;
+      skid_valid   <= 1'b0;
+      spill_valid  <= 1'b0;
+      skid_select  <= 1'b0;
+      spill_select <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_valid <= skid_valid || beat_valid;
-      end
-      skid_valid  <= skid_valid_next;
-      skid_select <= skid_valid_next;
+      out_valid    <= out_valid_next;
+      skid_valid   <= skid_valid_next;
+      spill_valid  <= spill_valid_next;
+      skid_select  <= skid_valid_next;
+      spill_select <= spill_valid_next;
     end
   end
+
+  // ===========================================================================
+  // Beat registers
+  // ===========================================================================
+
+  logic         out_clock;
+  logic         skid_clock;
+  logic         spill_clock;
+  logic         skid_last;
+  logic [127:0] skid_data;
+  logic         spill_last;
+  logic [127:0] spill_data;
 
   mxu_clock_gate u_out_gate (
     .clk         (clk),
@@ -81,6 +112,13 @@ module mxu_output_stage (
     .enable      (skid_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
+  );
+
+  mxu_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (spill_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clock)
   );
 
   // out_last is reset to keep the port known before the first beat
@@ -97,8 +135,13 @@ module mxu_output_stage (
   end
 
   always_ff @(posedge skid_clock) begin
-    skid_last <= beat_last;
-    skid_data <= beat_data;
+    skid_last <= spill_select ? spill_last : beat_last;
+    skid_data <= spill_select ? spill_data : beat_data;
+  end
+
+  always_ff @(posedge spill_clock) begin
+    spill_last <= beat_last;
+    spill_data <= beat_data;
   end
 
   // ===========================================================================
@@ -122,8 +165,10 @@ module mxu_output_stage (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      assert (!(beat_valid && skid_valid && !out_free))
-        else $error("egress beat arrived with both registers full");
+      assert (!(beat_valid && spill_valid && !out_free))
+        else $error("egress beat arrived with all three registers full");
+      assert (!(spill_valid && !skid_valid) && !(skid_valid && !out_valid))
+        else $error("egress stage holds a beat behind an empty register");
     end
   end
 `endif
