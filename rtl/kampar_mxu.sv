@@ -31,40 +31,36 @@ module kampar_mxu
   // leaves reset on the same edge as those clocked by rst_q1 here.
   logic rst_q0;
   logic rst_q1;
-  logic ports_open_q;
 
-  // ports_open_q holds rst_q0 && rst_q1 of the same cycle, from a register of
-  // its own, so that no gate stands between the reset pipeline and the
-  // handshake outputs.
   always_ff @(posedge clk) begin
-    rst_q0       <= rst_n;
-    rst_q1       <= rst_q0;
-    ports_open_q <= rst_n && rst_q0;
+    rst_q0 <= rst_n;
+    rst_q1 <= rst_q0;
   end
+
+  // in_ready and out_valid drop from their own registers at every edge at
+  // which port_open is low. The ports thus close from the first edge that
+  // samples reset and stay closed for the edge after a one-cycle reset, at
+  // which rst_q1 has not yet acted.
+  logic port_open;
+
+  assign port_open = rst_n && rst_q0;
 
   // ---------------------------------------------------------------------------
   // Ingress
   // ---------------------------------------------------------------------------
 
-  logic         ingress_ready;
   logic         beat_valid;
   logic         beat_ready;
   logic         beat_first;
   logic [127:0] beat_data;
-  logic         ports_open;
-
-  // Both ports close from the first edge that samples reset. rst_q1 keeps them
-  // closed for the edge after a one-cycle reset, at which the port registers
-  // still hold their values from before it.
-  assign ports_open = ports_open_q;
-  assign in_ready   = ingress_ready && ports_open;
 
   mxu_ingress u_ingress (
     .clk        (clk),
     .rst_n      (rst_q1),
+    .port_open  (port_open),
     .scan_en    (scan_en),
-    .in_valid   (in_valid && ports_open),
-    .in_ready   (ingress_ready),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
     .in_first   (in_first),
     .in_data    (in_data),
     .beat_valid (beat_valid),
@@ -369,13 +365,10 @@ module kampar_mxu
   // Egress
   // ---------------------------------------------------------------------------
 
-  logic egress_valid;
-
-  assign out_valid = egress_valid && ports_open;
-
   mxu_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_q1),
+    .port_open     (port_open),
     .scan_en       (scan_en),
     .row_valid     (row_valid),
     .row_data      (res_data),
@@ -383,8 +376,8 @@ module kampar_mxu
     .status_valid  (status_valid),
     .status_code   (status_code),
     .credit_return (credit_return),
-    .out_valid     (egress_valid),
-    .out_ready     (out_ready && ports_open),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
     .out_last      (out_last),
     .out_data      (out_data)
   );

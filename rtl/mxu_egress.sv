@@ -7,6 +7,7 @@ module mxu_egress
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_open,
   input  logic                              scan_en,
   input  logic                              row_valid,
   input  logic [PARTITIONS*RESULT_BITS-1:0] row_data,
@@ -63,10 +64,16 @@ module mxu_egress
   // can only see as a later return, never an early one.
   assign credit_return = beat_valid;
 
-  // Output stage
+  // Output stage. It also resets at each edge at which port_open is low, so
+  // that out_valid drops from its own register at the first edge that
+  // samples the tile's reset, two edges ahead of the rest of the egress.
+  logic output_rst_n;
+
+  assign output_rst_n = rst_n && port_open;
+
   mxu_output_stage u_output (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (output_rst_n),
     .scan_en        (scan_en),
     .fifo_not_empty (not_empty),
     .fetch          (fetch),

@@ -5,6 +5,7 @@
 module mxu_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_open,
   input  logic         scan_en,
 
   input  logic         in_valid,
@@ -35,19 +36,28 @@ module mxu_ingress (
   // Valid bits and ready
   // ---------------------------------------------------------------------------
 
-  // ready_q is kept equal to !skid_valid_q so that in_ready comes from a flop
+  // ready_q is kept equal to !skid_valid_q while the port is open, so that
+  // in_ready comes from a flop. port_open clears it alone, two edges before
+  // rst_n resets the buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      ready_q      <= 1'b0;
     end else if (main_free) begin
       main_valid_q <= skid_valid_q || accept;
       skid_valid_q <= 1'b0;
-      ready_q      <= 1'b1;
     end else if (accept) begin
       skid_valid_q <= 1'b1;
-      ready_q      <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_open) begin
+      ready_q <= 1'b0;
+    end else if (main_free) begin
+      ready_q <= 1'b1;
+    end else if (accept) begin
+      ready_q <= 1'b0;
     end
   end
 

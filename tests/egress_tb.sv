@@ -22,6 +22,7 @@ module egress_tb;
 
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
+  logic                port_open = 1'b1;
   logic                scan_en = 1'b0;
   logic                row_valid = 1'b0;
   logic [ROW_BITS-1:0] row_data = '0;

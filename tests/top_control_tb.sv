@@ -85,6 +85,7 @@ module top_control_tb;
   mxu_ingress u_ingress (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_open  (1'b1),
     .scan_en    (1'b0),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
