@@ -27,14 +27,22 @@ module kampar_mxu
   // Reset pipeline
   // ---------------------------------------------------------------------------
 
-  // The partitions register rst_q0 once more, so every register of the tile
-  // leaves reset on the same edge as those clocked by rst_q1 here.
+  // rst_q0 feeds one rst_q1 copy for each pocket, and each partition registers
+  // rst_q0 once more at its pins. Every register of the tile thus sees reset
+  // at the same depth, and no wide reset net crosses the die. rst_q1_south
+  // serves the ingress, decoder, loaders and issue stage, rst_q1_north the
+  // egress.
   logic rst_q0;
-  logic rst_q1;
+  logic rst_q1_south;
+  logic rst_q1_north;
 
   always_ff @(posedge clk) begin
     rst_q0 <= rst_n;
-    rst_q1 <= rst_q0;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_q1_south <= rst_q0;
+    rst_q1_north <= rst_q0;
   end
 
   // in_ready and out_valid drop from their own registers at every edge at
@@ -56,7 +64,7 @@ module kampar_mxu
 
   mxu_ingress u_ingress (
     .clk        (clk),
-    .rst_n      (rst_q1),
+    .rst_n      (rst_q1_south),
     .port_open  (port_open),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
@@ -105,7 +113,7 @@ module kampar_mxu
 
   mxu_decoder u_decoder (
     .clk              (clk),
-    .rst_n            (rst_q1),
+    .rst_n            (rst_q1_south),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
@@ -156,7 +164,7 @@ module kampar_mxu
 
   mxu_a_staging u_a_staging (
     .clk          (clk),
-    .rst_n        (rst_q1),
+    .rst_n        (rst_q1_south),
     .load_valid   (a_load_valid),
     .load_ready   (a_load_ready),
     .load_bank    (a_load_bank),
@@ -170,7 +178,7 @@ module kampar_mxu
 
   mxu_b_loader u_b_loader (
     .clk            (clk),
-    .rst_n          (rst_q1),
+    .rst_n          (rst_q1_south),
     .scan_en        (scan_en),
     .load_valid     (b_load_valid),
     .load_ready     (b_load_ready),
@@ -207,7 +215,7 @@ module kampar_mxu
 
   mxu_issue u_issue (
     .clk            (clk),
-    .rst_n          (rst_q1),
+    .rst_n          (rst_q1_south),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_status    (head_status),
@@ -367,7 +375,7 @@ module kampar_mxu
 
   mxu_egress u_egress (
     .clk           (clk),
-    .rst_n         (rst_q1),
+    .rst_n         (rst_q1_north),
     .port_open     (port_open),
     .scan_en       (scan_en),
     .row_valid     (row_valid),
@@ -396,13 +404,13 @@ module kampar_mxu
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q1) begin
+    if (!rst_q1_south) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q1 && checks_armed) begin
+    if (rst_q1_south && checks_armed) begin
       assert (res_valid[0] == row_valid)
         else $error("partition result valid %0b against drain token %0b", res_valid[0], row_valid);
     end

@@ -10,7 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--register", default="u_ingress.ready_q")
-parser.add_argument("--reset", default="rst_q1")
+parser.add_argument("--reset", default="rst_q1_south")
 options = parser.parse_args()
 
 with open(options.netlist) as handle:
