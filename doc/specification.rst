@@ -164,6 +164,19 @@ row's ``COLUMNS`` cycles have passed. Without that, a row or status beat
 arriving while the egress still shifts out the previous row would overwrite
 its last beats.
 
+The output stage holds up to three beats in three registers of 129 bits
+(data and last): the output register, which drives ``out_*``, and two behind
+it. It fetches a beat from the FIFO in every cycle in which the FIFO is not
+empty and its occupancy is below three. The occupancy counts the beats held
+and the one in flight, since a FIFO read lands in the cycle after its fetch,
+and it is taken from registers alone. ``out_ready`` is therefore registered
+in the stage before it reaches the FIFO pointers, and acts directly only on
+the stage's own valid bits and clock gates beside the pins. With
+``out_ready`` held high the stage sends one beat a cycle. Two registers would
+not keep that rate, because fetching below two held beats sends two beats in
+three cycles. The stage's registers lie outside the FIFO, so the credits
+count FIFO entries alone.
+
 A STATUS enters the job queue like a LAUNCH and passes through the issue
 stage as a row of its own. Its beat therefore leaves after the results of
 every job launched before it and before those of any job launched after it.
@@ -204,15 +217,24 @@ folded into the RTL, the testbench model and the testbenches.
 ---------
 
 ``rst_n`` is one synchronous, active-low reset for the single clock domain.
-In the top it passes through two flops, ``rst_q0`` and ``rst_q1``. The top's
-own registers reset on ``rst_q1``, and each partition registers ``rst_q0``
-once more at its pins. Every register of the tile therefore enters and leaves
-reset on the same edge, and one cycle of low time is a full reset.
-``in_ready`` and ``out_valid`` are gated with both ``rst_q0`` and ``rst_q1``.
-They drop at the first edge at which ``rst_n`` is sampled low, and stay low
-for the edge after a one-cycle reset, at which the port registers still hold
-their values from before it. Their release is given in *Kampar-MXU
-interface*, section 7.
+In the top it is registered in ``rst_q0``, which feeds one copy of ``rst_q1``
+for each pocket of the floorplan (section 7.2). ``rst_q1_south`` resets the
+ingress, decoder, A staging, B loader and issue stage with its delay line,
+and ``rst_q1_north`` resets the egress. Each partition registers ``rst_q0``
+once more at its pins. Every register of the tile therefore leaves reset on
+the same edge, one cycle of low time is a full reset, and no reset net with
+a wide fan-out crosses the die.
+
+``in_ready`` and ``out_valid`` come straight from registers beside their
+pins. Both registers are cleared at every edge at which ``rst_n`` or
+``rst_q0`` is low, so the ports close at the first edge at which ``rst_n`` is
+sampled low and stay closed for the edge after a one-cycle reset, at which
+the rest of the tile has not yet been reset. ``in_ready`` is the ingress
+register ``ready_q``, which is cleared alone. ``out_valid`` is the output
+stage's valid bit, and the whole output stage is reset at those edges as
+well, so it enters reset two edges ahead of the rest of the egress and
+leaves it on the same edge as every other register. The release of the
+ports is given in *Kampar-MXU interface*, section 7.
 
 Reset returns the decoder, issue stage, loaders and egress to idle. It
 empties the job queue, the ingress buffer, every pipeline and the egress
@@ -478,11 +500,12 @@ forced on while reset is applied. The gates are listed below.
    top             1      collector slots                       a result row, a status beat or
                                                                 beats left to shift
    top             1      FIFO last flags                       a FIFO write
-   top             2      output and skid registers             a beat loaded into each
+   top             3      output, skid and spill registers      a beat loaded into each
    ==============  =====  ====================================  ==============================
 
-A partition thus holds 4 x 12 + 4 = 52 gates and the top 7 of its own, 215 in
-the tile, as the routed run at commit 15e8edd reports.
+A partition thus holds 4 x 12 + 4 = 52 gates and the top 8 of its own, 216 in
+the tile. The routed run at commit 15e8edd, with two output registers,
+reported 215.
 
 6 Levels and interfaces
 =======================
