@@ -25,11 +25,12 @@ module mxu_output_stage (
   // FIFO, all from registers, so out_ready never reaches the FIFO pointers.
   // A fetch lands a cycle later, so three registers are needed to fetch in
   // every cycle while out_ready stays high.
+  logic       out_full;
   logic       skid_valid;
   logic       spill_valid;
   logic [2:0] occupancy;
 
-  assign occupancy = 3'(out_valid) + 3'(skid_valid) + 3'(spill_valid) + 3'(beat_valid);
+  assign occupancy = 3'(out_full) + 3'(skid_valid) + 3'(spill_valid) + 3'(beat_valid);
   assign fetch     = fifo_not_empty && occupancy < 3'd3;
 
   // ===========================================================================
@@ -47,7 +48,7 @@ module mxu_output_stage (
   logic skid_valid_next;
   logic spill_valid_next;
 
-  assign out_free = !out_valid || out_ready;
+  assign out_free = !out_full || out_ready;
 
   always_comb begin
     if (out_free) begin
@@ -67,20 +68,24 @@ module mxu_output_stage (
 
   assign out_load = out_free && out_valid_next;
 
-  // skid_select and spill_select repeat their valid bits for the 129 data
-  // selects alone, which keeps that load off the fetch path.
+  // out_full repeats out_valid for the stage's own logic, so the port's
+  // register drives its pin alone. skid_select and spill_select repeat their
+  // valid bits for the 129 data selects, which keeps that load off the fetch
+  // path.
   logic skid_select;
   logic spill_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid    <= 1'b0;
+      out_full     <= 1'b0;
       skid_valid   <= 1'b0;
       spill_valid  <= 1'b0;
       skid_select  <= 1'b0;
       spill_select <= 1'b0;
     end else begin
       out_valid    <= out_valid_next;
+      out_full     <= out_valid_next;
       skid_valid   <= skid_valid_next;
       spill_valid  <= spill_valid_next;
       skid_select  <= skid_valid_next;
@@ -167,7 +172,7 @@ module mxu_output_stage (
     if (rst_n && checks_armed) begin
       assert (!(beat_valid && spill_valid && !out_free))
         else $error("egress beat arrived with all three registers full");
-      assert (!(spill_valid && !skid_valid) && !(skid_valid && !out_valid))
+      assert (!(spill_valid && !skid_valid) && !(skid_valid && !out_full))
         else $error("egress stage holds a beat behind an empty register");
     end
   end
