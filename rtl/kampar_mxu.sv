@@ -27,44 +27,48 @@ module kampar_mxu
   // Reset pipeline
   // ---------------------------------------------------------------------------
 
-  // The partitions register rst_q0 once more, so every register of the tile
-  // leaves reset on the same edge as those clocked by rst_q1 here.
+  // rst_q0 feeds one rst_q1 copy for each pocket, and each partition registers
+  // rst_q0 once more at its pins. Every register of the tile thus sees reset
+  // at the same depth, and no wide reset net crosses the die. rst_q1_south
+  // serves the ingress, decoder, loaders and issue stage, rst_q1_north the
+  // egress.
   logic rst_q0;
-  logic rst_q1;
-  logic ports_open_q;
+  logic rst_q1_south;
+  logic rst_q1_north;
 
-  // ports_open_q holds rst_q0 && rst_q1 of the same cycle, from a register of
-  // its own, so that no gate stands between the reset pipeline and the
-  // handshake outputs.
   always_ff @(posedge clk) begin
-    rst_q0       <= rst_n;
-    rst_q1       <= rst_q0;
-    ports_open_q <= rst_n && rst_q0;
+    rst_q0 <= rst_n;
   end
+
+  always_ff @(posedge clk) begin
+    rst_q1_south <= rst_q0;
+    rst_q1_north <= rst_q0;
+  end
+
+  // in_ready and out_valid drop from their own registers at every edge at
+  // which port_open is low. The ports thus close from the first edge that
+  // samples reset and stay closed for the edge after a one-cycle reset, at
+  // which rst_q1 has not yet acted.
+  logic port_open;
+
+  assign port_open = rst_n && rst_q0;
 
   // ---------------------------------------------------------------------------
   // Ingress
   // ---------------------------------------------------------------------------
 
-  logic         ingress_ready;
   logic         beat_valid;
   logic         beat_ready;
   logic         beat_first;
   logic [127:0] beat_data;
-  logic         ports_open;
-
-  // Both ports close from the first edge that samples reset. rst_q1 keeps them
-  // closed for the edge after a one-cycle reset, at which the port registers
-  // still hold their values from before it.
-  assign ports_open = ports_open_q;
-  assign in_ready   = ingress_ready && ports_open;
 
   mxu_ingress u_ingress (
     .clk        (clk),
-    .rst_n      (rst_q1),
+    .rst_n      (rst_q1_south),
+    .port_open  (port_open),
     .scan_en    (scan_en),
-    .in_valid   (in_valid && ports_open),
-    .in_ready   (ingress_ready),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
     .in_first   (in_first),
     .in_data    (in_data),
     .beat_valid (beat_valid),
@@ -109,7 +113,7 @@ module kampar_mxu
 
   mxu_decoder u_decoder (
     .clk              (clk),
-    .rst_n            (rst_q1),
+    .rst_n            (rst_q1_south),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
@@ -160,7 +164,7 @@ module kampar_mxu
 
   mxu_a_staging u_a_staging (
     .clk          (clk),
-    .rst_n        (rst_q1),
+    .rst_n        (rst_q1_south),
     .load_valid   (a_load_valid),
     .load_ready   (a_load_ready),
     .load_bank    (a_load_bank),
@@ -174,7 +178,7 @@ module kampar_mxu
 
   mxu_b_loader u_b_loader (
     .clk            (clk),
-    .rst_n          (rst_q1),
+    .rst_n          (rst_q1_south),
     .scan_en        (scan_en),
     .load_valid     (b_load_valid),
     .load_ready     (b_load_ready),
@@ -211,7 +215,7 @@ module kampar_mxu
 
   mxu_issue u_issue (
     .clk            (clk),
-    .rst_n          (rst_q1),
+    .rst_n          (rst_q1_south),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_status    (head_status),
@@ -369,13 +373,10 @@ module kampar_mxu
   // Egress
   // ---------------------------------------------------------------------------
 
-  logic egress_valid;
-
-  assign out_valid = egress_valid && ports_open;
-
   mxu_egress u_egress (
     .clk           (clk),
-    .rst_n         (rst_q1),
+    .rst_n         (rst_q1_north),
+    .port_open     (port_open),
     .scan_en       (scan_en),
     .row_valid     (row_valid),
     .row_data      (res_data),
@@ -383,8 +384,8 @@ module kampar_mxu
     .status_valid  (status_valid),
     .status_code   (status_code),
     .credit_return (credit_return),
-    .out_valid     (egress_valid),
-    .out_ready     (out_ready && ports_open),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
     .out_last      (out_last),
     .out_data      (out_data)
   );
@@ -403,13 +404,13 @@ module kampar_mxu
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q1) begin
+    if (!rst_q1_south) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q1 && checks_armed) begin
+    if (rst_q1_south && checks_armed) begin
       assert (res_valid[0] == row_valid)
         else $error("partition result valid %0b against drain token %0b", res_valid[0], row_valid);
     end
