@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run_unit_checks.sh : partition and egress unit testbenches
+# run_unit_checks.sh : partition, egress and output stage unit testbenches
 # =============================================================================
 
 set -u
@@ -48,6 +48,11 @@ egress_sources=(
   rtl/mxu_output_stage.sv
   rtl/mxu_egress.sv
   tests/egress_tb.sv
+)
+
+output_stage_sources=(
+  rtl/mxu_output_stage.sv
+  tests/output_stage_tb.sv
 )
 
 passed=0
@@ -118,6 +123,16 @@ if build_bench egress "${egress_sources[@]}"; then
   run_bench egress pass +seed=2
   run_bench egress fail +seed=1 +inject=data
   run_bench egress fail +seed=1 +inject=overflow
+else
+  failed=$((failed + 1))
+fi
+
+if build_bench output_stage "${output_stage_sources[@]}"; then
+  run_bench output_stage pass +test=steady +seed=1
+  run_bench output_stage pass +test=toggle +seed=1
+  run_bench output_stage pass +test=toggle +seed=2
+  run_bench output_stage pass +test=fetch +seed=1
+  run_bench output_stage pass +test=reset +seed=1
 else
   failed=$((failed + 1))
 fi
