@@ -115,6 +115,35 @@ proc snake_order {entries strip} {
     lmap entry [lsort -integer -index 0 $ordered] { lindex $entry 2 }
 }
 
+# The flop of a chain nearest a port, by the distance from its centre to the
+# port's pin.
+proc nearest_to_port {instances name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} { error "scan: no placed pin for $name" }
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach inst $instances {
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc chain_ends {ordered in_port out_port} {
+    set last [nearest_to_port $ordered $out_port]
+    set ordered [lsearch -all -inline -not -exact $ordered $last]
+    set first [nearest_to_port $ordered $in_port]
+    set ordered [lsearch -all -inline -not -exact $ordered $first]
+    concat [list $first] $ordered [list $last]
+}
+
 # Flops are grouped by the net on their clock pin, which is a clock gate's
 # output or the free clock, and each group is snaked on its own. The groups
 # follow each other in snake order of their centres, and the whole order is
@@ -149,7 +178,12 @@ proc stitch_scan_chains {chains first_port strip_height} {
         set last  [expr {($chain + 1) * $total / $chains - 1}]
         set ordered [lrange $placed $first $last]
 
+        # Each chain starts at its flop nearest the scan_in pin and ends at
+        # the one nearest the scan_out pin. In functional mode the ports
+        # are timed as any other, and an end flop deep in the core cost
+        # the tile its worst paths across the die.
         set port [expr {$first_port + $chain}]
+        set ordered [chain_ends $ordered "scan_in\[$port\]" "scan_out\[$port\]"]
         set net [port_net "scan_in\[$port\]"]
         foreach inst $ordered {
             set si [$inst findITerm SI]
