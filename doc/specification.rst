@@ -12,8 +12,10 @@ Kampar-MXU specification
 
 Kampar-MXU is a dot-product matrix tile for a training accelerator that
 carries 8,192 such tiles. It computes C += A x B on BF16 or FP8 (E4M3, E5M2)
-operands into FP32 accumulators, and is built on ASAP7 for a 900 MHz core
-clock at the SS corner (0.63 V, 100 C).
+operands into FP32 accumulators, and is built on ASAP7 for a 1.0 GHz core
+clock at the SS corner (0.63 V, 100 C). A tile that meets this grade also
+meets every target of the 900 MHz grade, because the design has one clock and
+no check that depends on the period other than through it.
 
 The tile is a top level, ``kampar_mxu``, around four identical hardened
 partitions, ``mxu_partition``, each with ``COLUMNS`` output columns. In every
@@ -70,6 +72,16 @@ RTL. Release 1.2 (commit 72351de) is a power recovery on those levels
 (section 8.3), with the partition's power goal open. Figures in this
 document that come from a run name it, and those that rest on the memories'
 typical-only timing views are marked as estimates.
+
+Release 1.3 is a faster grade of the same design, at 1.0 GHz (1.000 ns) in
+place of 900 MHz (1.111 ns), and ``make`` builds only this grade. Releases
+1.0 to 1.2 rebuild from their own commits with every sign-off check as
+released except ``lock``. That check compares the commit with the
+current locked limits, which give 1.000 ns, and therefore fails on an older
+release. For this grade the egress output stage and the reset distribution
+changed (sections 2.4 and 2.6), as did the order of the scan chains
+(section 5.2) and the budgets of section 8. Figures from runs before
+release 1.3 were measured at 1.111 ns.
 
 2 Operation
 ===========
@@ -394,7 +406,7 @@ The tile has one clock and two modes, listed below.
    =========  ======================================  ===============================
    Name       Kind                                    Value
    =========  ======================================  ===============================
-   ``clk``    the clock port and SDC clock name       1.111 ns in ``func``, 10 ns in
+   ``clk``    the clock port and SDC clock name       1.000 ns in ``func``, 10 ns in
                                                       ``shift``
    ``func``   functional mode                         ``scan_en`` = 0
    ``shift``  scan shift mode                         ``scan_en`` = 1
@@ -435,9 +447,13 @@ and forth through strips 5 um tall, so that its links stay short. The groups
 follow each other in the same order of their centres, and the whole order
 is cut into equal chains. A link thus crosses from one gated branch of the
 tree to another only between groups, since every such crossing needs hold
-buffers in shift. The chain lengths of the routed run
-at commit 15e8edd are listed below. A chain of odd length leaves its data
-inverted.
+buffers in shift. Each chain then starts at its flop nearest its
+``scan_in`` pin and ends at its flop nearest its ``scan_out`` pin. In
+``func`` the ``scan_out`` ports are timed like any other output, and an end
+flop deep in the partition made them the tile's worst paths across the die.
+
+The chain lengths of the routed run at commit 15e8edd are listed below. A
+chain of odd length leaves its data inverted.
 
 .. table::
 
@@ -770,7 +786,7 @@ straps. The static drop budget is derived in section 8.3.
 ----------
 
 The setup slack required at the slow corner after each stage of the flow is a
-share of the 1.111 ns period, as listed below. The final run meets every one
+share of the 1.000 ns period, as listed below. The final run meets every one
 of them.
 
 .. table::
@@ -778,9 +794,9 @@ of them.
    ==============  =======  ==========================
    After           Share    Setup slack at least
    ==============  =======  ==========================
-   synthesis       15 %     0.15 x 1,111 = 167 ps
-   placement       10 %     0.10 x 1,111 = 111 ps
-   clock tree      5 %      0.05 x 1,111 = 56 ps
+   synthesis       15 %     0.15 x 1,000 = 150 ps
+   placement       10 %     0.10 x 1,000 = 100 ps
+   clock tree      5 %      0.05 x 1,000 = 50 ps
    routing         0        0
    ==============  =======  ==========================
 
@@ -789,26 +805,34 @@ slow corner (71 ps clock-to-output, 25 ps setup), 30 ps of uncertainty and a
 5 percent derate on the launch and logic delay, the logic L of one stage must
 satisfy::
 
-   1,111 - 30 - 25 - 1.05 x (71 + L) >= 167
-   L <= 889 / 1.05 - 71 = 775 ps
+   1,000 - 30 - 25 - 1.05 x (71 + L) >= 150
+   L <= 795 / 1.05 - 71 = 686 ps
 
-Stages are sized to at most 770 ps of logic, which leaves 173 ps of slack
-after synthesis.
+The stages keep the depth of release 1.2, which sized them to at most 770 ps
+of LVT logic for the 1.111 ns period. Built from LVT cells alone, such a stage
+would keep about 62 ps after synthesis. Synthesis meets the margin by giving
+SLVT cells to the late cones and by sizing, not with shallower stages, and
+the pipeline of section 3.3 is unchanged. ASAP7's SLVT cells are 15 to 19
+percent faster than their LVT twins at SS, and their share is held under the
+cap of section 8.4 after every stage.
 
-Between the top and a partition, 45 percent of the period (500 ps) belongs to
-the partition and 55 percent (611 ps) to the top, in each direction. The
-partition is therefore constrained with 611 ps of input delay and 611 ps of
-output delay at its pins. Because the partition registers every input and
-drives every output from a flop, its own share holds only the pin wires and
-buffers.
+Between the top and a partition, 45 percent of the period (450 ps) belongs to
+the partition and 55 percent (550 ps) to the top, in each direction. The
+partition is therefore constrained with 550 ps of input delay and 550 ps of
+output delay at its pins, and its sign-off configuration gives the same
+budgets as shares of the period. Because the partition registers every input
+and drives every output from a flop, its own share holds only the pin wires
+and buffers.
 
 The tile's ports carry 450 ps of input delay and 500 ps of output delay in
 ``func``, against the mean clock arrival at the port registers, and 4 ns each
-way in ``shift``. In ``func`` this leaves inside the tile:
+way in ``shift``. These delays belong to the abutting router, whose timing
+does not follow the tile's grade, so they are those of the 900 MHz grade. In
+``func`` this leaves inside the tile:
 
-* From an input pin to the first register, 1,111 - 450 - 30 - 25 = 606 ps
+* From an input pin to the first register, 1,000 - 450 - 30 - 25 = 495 ps
   before derates.
-* From the clock edge to an output pin, 1,111 - 500 - 30 = 581 ps, which
+* From the clock edge to an output pin, 1,000 - 500 - 30 = 470 ps, which
   holds the clock-to-output and the path to the pin.
 
 Hold is checked with 8 ps of uncertainty at both corners.
@@ -910,20 +934,29 @@ limit of 3 percent of the supply on each rail is shared as 1 percent in the
 partition and 2 percent in the top, which is 7 mV and 14 mV of the typical
 0.7 V supply.
 
-From release 1.2 the logic's power on the workload, sign-off's ``power_mw``
-less ``macro_power_mw`` at TT in mode ``func``, is held to at most 85 % of
-the folded baseline's at each level, as listed below. The memories' power is
-not part of it and does not change, because every memory clock stays on the
-free clock (section 5.1).
+The logic's power on the workload is sign-off's ``power_mw`` less
+``macro_power_mw`` at TT in mode ``func``. The memories' power is not part of
+it and does not change, because every memory clock stays on the free clock
+(section 5.1). Dynamic power follows the clock, so the logic is held to an
+energy on the workload, with ``workload_ns`` the workload's length at the
+bench's period::
+
+   logic_energy_nj = (power_mw - macro_power_mw) x workload_ns / 1000
+
+The goals are those of release 1.2, which held the logic's power to 85 % of
+the folded baseline's at 1.111 ns, taken over that release's workload of
+12,265.36 ns. They are listed below.
 
 .. table::
 
-   ===============  =============  ==========
-   Level            Baseline       Goal
-   ===============  =============  ==========
-   mxu_partition    10.164 mW      8.639 mW
-   kampar_mxu, top  3.381 mW       2.874 mW
-   ===============  =============  ==========
+   ===============  =============  ===================  ===========
+   Level            Baseline       Release 1.2 goal     Goal
+   ===============  =============  ===================  ===========
+   mxu_partition    10.164 mW      8.639 mW             105.96 nJ
+   kampar_mxu, top  3.381 mW       2.874 mW             35.25 nJ
+   ===============  =============  ===================  ===========
+
+The partition's goal has not yet been met and is listed as open.
 
 8.4 Flow targets
 ----------------
@@ -935,7 +968,7 @@ The other targets that the flow is held to are listed below.
    ====================  ==================================================  ============
    Target                Condition                                           Limit
    ====================  ==================================================  ============
-   SLVT cells            share of all cells                                  at most 35 %
+   SLVT cells            share of all cells, after every stage               at most 35 %
    LVT cells             share of all cells                                  any
    utilization           partition, at the floorplan                         53 %
    channels              width at the top                                    at most 12 um
