@@ -51,6 +51,12 @@ Release 1.2 (commit 72351de) builds both levels again from the RTL with ECO
 an integrator, and the figures of sections 3 to 11 are release 1.1's unless
 section 15 gives another.
 
+Releases 1.0 to 1.2 were built and signed off at 900 MHz (1.111 ns), and
+every run figure in these notes was measured at that period. From release
+1.3 the tile is built for 1.0 GHz (1.000 ns). Its function, ports, pin order
+and outline are those of release 1.2, and the clock and timing figures that
+follow from the period are given in sections 4 and 6.
+
 2 Views
 =======
 
@@ -75,7 +81,7 @@ The run column gives the partition's run first and the tile's second.
    SPEF      ``LEVEL_SS.spef``,           ``LEVEL-final``    one extraction under the name   13, 14
              ``LEVEL_TT.spef``,                              of each corner
              ``LEVEL_FF.spef``
-   SDC       ``LEVEL.func.sdc``           ``LEVEL-handoff``  ``func``, 1.111 ns              13, 14
+   SDC       ``LEVEL.func.sdc``           ``LEVEL-handoff``  ``func``, 1.000 ns              13, 14
    SDC       ``LEVEL.shift.sdc``          ``LEVEL-handoff``  ``shift``, 10 ns                13, 14
    ========  ===========================  =================  ==============================  ======
 
@@ -132,8 +138,8 @@ edge, on M4 for the clock, reset, scan and row inputs (y = 54.68 to
 4 Clock
 =======
 
-``clk`` is the tile's only clock and is used on its rising edge, at 900 MHz
-(1.111 ns) in functional mode and at 100 MHz (10 ns) in scan shift. The tile
+``clk`` is the tile's only clock and is used on its rising edge, at 1.0 GHz
+(1.000 ns) in functional mode and at 100 MHz (10 ns) in scan shift. The tile
 contains no divider and no second clock domain. Its clock tree starts at the
 ``clk`` pin and reaches the partitions' ``clk`` pins, which the tree balances
 by the insertion delay of their Liberty models against the top's own
@@ -156,10 +162,12 @@ the pin the Liberty figures grow by 4 ps (FF) to 6 ps (SS).
    FF      150.1 ps  212.9 ps  202.7 ps
    ======  ========  ========  ============
 
-In run 14 the tree reached 1,799 clock pins of the top with 31.3 ps of skew
-and at most 45.7 ps of slew at TT. The 411 registers on the tile's port paths
-stand within 16.3 ps of the mean arrival at SS, against sign-off's bound of
-55.6 ps.
+Every register on a path from or to a port of the tile must be clocked within
+50.0 ps of the mean arrival at SS, 5 percent of the period, and sign-off's
+clocks check holds it there. In run 14 the tree reached 1,799 clock pins of
+the top with 31.3 ps of skew and at most 45.7 ps of slew at TT, and the 411
+registers on the tile's port paths stood within 16.3 ps of the mean arrival
+at SS.
 
 5 Reset
 =======
@@ -202,6 +210,7 @@ its span check was dropped without a beat.
 
 The budgets at the tile's ports are listed below. They stand in the tile's
 constraints and in its sign-off configuration, which holds the SDC to them.
+They belong to the router and are the same at 1.0 GHz as at 900 MHz.
 
 .. table::
 
@@ -228,15 +237,15 @@ must keep it within them.
 The input delay is the part of the cycle that the router's register and wire
 take before the tile's pin. The output delay is the part that the router's
 wire and setup take after it, so the tile's outputs must settle within
-581 ps of the clock edge at the mean arrival, after the 30 ps of setup
+470 ps of the clock edge at the mean arrival, after the 30 ps of setup
 uncertainty. Every output is driven from a register inside the tile, and
 no path runs from an input port to an output port without a register. The
 valid/ready handshakes therefore form no combinational loop with the router.
 
 In run 14 the worst setup slack of the tile was +131.2 ps at SS and the worst
 hold slack +7.8 ps at FF, both in ``func``. Inside the tile each partition is
-constrained with 611 ps of input and output delay at its pins, against the
-mean arrival at its own registers.
+constrained with 550 ps of input and output delay at its pins, 55 percent of
+the period, against the mean arrival at its own registers.
 
 7 NoC router
 ============
