@@ -87,9 +87,11 @@ else that a level needs stands in the files below, where MODE is ``func`` or
    ``signoff/LEVEL.limits.toml``           the specification's targets, locked
    ======================================  =============================================
 
-The settings are grouped by stage, as listed below. The margins are those of
-*Kampar-MXU specification*, section 8.1, in ps at SS, and the synthesis
-margin (167) is ``MARGIN_SYNTH`` in the Makefile.
+The settings are grouped by stage, as listed below. The stage margins are
+the shares of the period in *Kampar-MXU specification*, section 8.1, and
+stand as ``STAGE_SHARES`` in the Makefile. A repair margin set to ``bar``
+takes its stage's margin at the level's period, and a figure in ps replaces
+it (section 10).
 
 .. table::
 
@@ -105,8 +107,8 @@ margin (167) is ``MARGIN_SYNTH`` in the Makefile.
                    for the clock
    scan            ``scan_chains``, ``scan_first_port``, ``max_chain_length``,
                    ``scan_strip``
-   placement       ``place_density``, ``place_margin`` (111)
-   clock tree      ``cts_max_skew``, ``cts_max_slew``, ``cts_margin`` (56),
+   placement       ``place_density``, ``place_margin`` (``bar``)
+   clock tree      ``cts_max_skew``, ``cts_max_slew``, ``cts_margin`` (``bar``),
                    ``memory_clock_lead``, ``hold_margin``
    routing         ``route_adjustment``, ``route_margin``
    bumps (top)     bump pitch, pad and feed point step
@@ -166,7 +168,8 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
    ``scan-check``      a shift through every chain of both levels in the simulator
    ``reset-check``     no unknown control output after reset, in RTL and netlists
    ``timing-flat``     the top timed flat through its partitions, both modes, SS and FF
-   ``targets-check``   SLVT share, utilization, channels, stage margins, RC correlation
+   ``targets-check``   SLVT share after every stage, utilization, channels, stage
+                       margins, RC correlation
    ``hold-buffers``    the hold buffers of each level by the paths they serve (a count,
                        not a check)
    ==================  ===============================================================
@@ -254,12 +257,12 @@ place.
                          keep-out in the tile's arrangement.
    flow targets          ``flow/checks/targets.tcl`` holds ``mxu_partition`` to  targets of the specification
                          53 % utilization and ``kampar_mxu`` to 12 um channels,
-                         with margins of 167, 111, 56 and 0 ps and RC limits.
+                         with stage margins from the period and RC limits.
    set-up                ``make_tech.py`` lists the three memory macros, layer   the macros are the design's,
                          factors and routed shares fitted on Kampar-MXU, and     the factors are measured
                          sequential bars for one rising clock and no latches.
    levels                The ``Makefile`` holds the level list, kinds, blocks,   the design's levels
-                         scan port counts, ``MARGIN_SYNTH``, the sources
+                         scan port counts, ``STAGE_SHARES``, the sources
                          target, flat timing and reset checks on
                          ``kampar_mxu``, ``ci-flow`` on the partition and
                          ``GDS_ALLOW_EMPTY`` (``fake.*``).
@@ -376,3 +379,74 @@ change of the clock tree is judged by sign-off's power check, not by the
 estimate (*Power recovery for release 1.2*, section 3). The layout tool's
 own leakage figures read about a thousand times below the Liberty's on this
 kit, so leakage comes from ``leakage.py``.
+
+10 Speed grades
+===============
+
+A design is built for one clock period at a time, and every figure of the
+flow that depends on the period is derived from it. Kampar-MXU is built at
+1.000 ns (1.0 GHz) from release 1.3. The period is held in the places listed
+below, and nowhere else.
+
+.. table::
+
+   ====================================  ==================================================
+   Place                                 Content
+   ====================================  ==================================================
+   ``flow/constraints/LEVEL.func.sdc``   ``set period 1000``, in ps, once for each level
+   ``designs/LEVEL.json``                ``period_ns`` and ``target_ns`` of ``clk``, and
+                                         ``+period_ns=1.000`` on every bench run
+   ``signoff/mxu_partition.toml``        ``+period_ns=1.000`` on the partition's extra bench
+   ``signoff/LEVEL.limits.toml``         ``period_ns``, from the locked limits
+   ====================================  ==================================================
+
+The locked testbench runs its clock at 1.111 ns unless a run gives
+``+period_ns``. Every bench run therefore carries it, so that sign-off's power
+check sees the bench clock at the SDC's period.
+
+The figures that follow from the period are listed below with their values
+at 1.000 ns. ``stage_bar`` in ``flow/scripts/common.tcl`` multiplies a
+stage's share in ``STAGE_SHARES`` by the period of the level's functional
+SDC, and the synthesis script in the tools folder does the same for its
+margin.
+
+.. table::
+
+   ===============================  ==============================================  ===================
+   Figure                           Derived as                                      At 1.000 ns
+   ===============================  ==============================================  ===================
+   stage margins                    ``STAGE_SHARES`` times the period               150, 100, 50, 0 ps
+   synthesis margin                 synthesis share times the period                150 ps
+   repair margins of placement      ``bar`` in ``flow/settings/LEVEL.tcl``, unless  100 ps, 50 ps
+   and clock tree                   a figure in ps is given
+   added delay allowed on nets      synthesis margin less placement margin          50 ps
+   that synthesis counts as
+   buffered
+   partition port budgets           55 % of the period, in the partition's SDC      550 ps
+                                    and as ``input_pct`` and ``output_pct`` in
+                                    its sign-off configuration
+   ===============================  ==============================================  ===================
+
+The tile's port delays (450 ps in and 500 ps out) belong to the router and
+do not follow the period. The targets check prints the period and the four
+margins, and judges every stage against them, including its placed
+comparison of the nets that synthesis counts as buffered.
+
+``python3 tests/check_grade.py`` runs in continuous integration and checks
+that the SDC, the locked limits, the design descriptions and every bench run
+give the same period. ``tests/probes/probe.sh grade`` sets a stale
+``target_ns`` in the tile's design description and shows the check failing
+on it.
+
+A new grade is set in these steps:
+
+#. Change the ``set period`` line in both functional SDC files.
+#. Change ``period_ns`` and ``target_ns`` in both design descriptions, and
+   ``+period_ns`` on every bench run, including the partition's extra bench.
+#. Copy in the locked limits of the new grade.
+#. Run ``python3 tests/check_grade.py``.
+#. Rebuild every level from synthesis.
+
+Main builds one grade. An earlier grade rebuilds from its own release
+commit, where every sign-off check runs as released except ``lock``, which
+compares the commit with the current locked limits and fails.
