@@ -352,8 +352,10 @@ refused while an error is held*).
 Sign-off's power check is the measure of a level's power: the locked
 workload's activity on the routed layout at TT, with the memories' Liberty
 and the fixed figure of the specification added as ``macro_power_mw``. The
-logic's power is ``power_mw`` less ``macro_power_mw``, and each level's
-configuration bounds it as a goal. ``signoff run signoff/LEVEL.toml --only
+logic's power is ``power_mw`` less ``macro_power_mw``. Each level's
+configuration bounds the logic's energy on the workload
+(``logic_energy_nj``, that power times ``workload_ns``, in nJ) as a goal, which
+holds at any period. ``signoff run signoff/LEVEL.toml --only
 power --out build/NAME`` measures one layout in about ten minutes. The
 helpers below read a run or a checkpoint.
 
