@@ -26,10 +26,11 @@ module mxu_ingress (
   logic         skid_first_q;
   logic [127:0] skid_data_q;
   logic         ready_q;
+  logic         open_q;
   logic         accept;
   logic         main_free;
 
-  assign accept    = in_valid && ready_q;
+  assign accept    = in_valid && open_q;
   assign main_free = !main_valid_q || beat_ready;
 
   // ---------------------------------------------------------------------------
@@ -38,7 +39,8 @@ module mxu_ingress (
 
   // ready_q is kept equal to !skid_valid_q while the port is open, so that
   // in_ready comes from a flop. port_open clears it alone, two edges before
-  // rst_n resets the buffer.
+  // rst_n resets the buffer. open_q repeats ready_q for the buffer's own
+  // logic, so the port's register drives its pin alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;
@@ -54,10 +56,13 @@ module mxu_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n || !port_open) begin
       ready_q <= 1'b0;
+      open_q  <= 1'b0;
     end else if (main_free) begin
       ready_q <= 1'b1;
+      open_q  <= 1'b1;
     end else if (accept) begin
       ready_q <= 1'b0;
+      open_q  <= 1'b0;
     end
   end
 
@@ -77,7 +82,7 @@ module mxu_ingress (
 
   mxu_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (ready_q),
+    .enable      (open_q),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
