@@ -396,7 +396,9 @@ module kampar_mxu
 
 `ifndef SYNTHESIS
   // Checks wait for the first reset, because gate-level runs start from
-  // random state
+  // random state. They arm on rst_q0, which the partitions and rst_q1_south
+  // both register, so that a random low rst_q1_south alone cannot arm them
+  // while the partitions have not yet been reset.
   bit checks_armed;
 
   initial begin
@@ -404,7 +406,7 @@ module kampar_mxu
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q1_south) begin
+    if (!rst_q0) begin
       checks_armed <= 1'b1;
     end
   end
