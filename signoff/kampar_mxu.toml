@@ -49,27 +49,27 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # Planted faults
 [[fault]]
 patch = "tests/faults/rows_reset.patch"
-fails = "bench:run/test=errors,seed=1"
+fails = "bench:run/test=errors,seed=1,period_ns=1.000"
 
 [[fault]]
 patch = "tests/faults/pacing_jobs.patch"
-fails = "bench:run/test=order,seed=1"
+fails = "bench:run/test=order,seed=1,period_ns=1.000"
 
 [[fault]]
 patch = "tests/faults/pacing_status.patch"
-fails = "bench:run/test=order,seed=1"
+fails = "bench:run/test=order,seed=1,period_ns=1.000"
 
 [[fault]]
 patch = "tests/faults/a_row_major.patch"
-fails = "bench:run/test=formats,seed=1"
+fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 
 [[fault]]
 patch = "tests/faults/a_halves.patch"
-fails = "bench:run/test=formats,seed=1"
+fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 
 [[fault]]
 patch = "tests/faults/b_halves.patch"
-fails = "bench:run/test=formats,seed=1"
+fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 
 # Energy of the top's own logic on the workload at TT: release 1.2's power
 # goal (85 % of the folded baseline's 3.381 mW, 2.874 mW over 12,265.36 ns)

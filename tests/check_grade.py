@@ -55,6 +55,16 @@ def level_figures(root, level):
     config = tomllib.loads((root / "signoff" / f"{level}.toml").read_text())
     for bench in config.get("extra_bench", []):
         figures += plusarg_periods(f"signoff/{level}.toml extra bench {bench['top']}", bench["plusargs"])
+
+    # A planted fault names the bench run that must fail by its plusargs,
+    # period included, so a fault left on a run of another grade catches
+    # nothing.
+    runs = {",".join(word.lstrip("+") for word in line.split()) for line in design["bench"]["plusargs"]}
+    for fault in config.get("fault", []):
+        target = fault.get("fails", "")
+        if target.startswith("bench:run/") and target[len("bench:run/"):] not in runs:
+            raise ValueError(f"signoff/{level}.toml: fault {fault.get('patch', fault.get('name'))} "
+                             f"names {target}, which is no bench run")
     return figures
 
 
