@@ -49,6 +49,7 @@ def main():
     text = open(options.netlist).read()
     counts = collections.Counter(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, re.M))
     kinds = collections.defaultdict(float)
+    flavours = collections.defaultdict(lambda: [0, 0.0])
     unknown = []
     for cell, count in counts.items():
         if cell in ("module", "input", "output", "wire", "assign", "inout") or cell in options.skip:
@@ -63,12 +64,23 @@ def main():
         else:
             kind = "other cells"
         kinds[kind] += leakage[cell] * count
+        flavour = re.search(r"_ASAP7_75t_(SL|L)$", cell)
+        if flavour:
+            flavours[flavour.group(1)][0] += count
+            flavours[flavour.group(1)][1] += leakage[cell] * count
     if unknown:
         sys.exit(f"leakage: cells without Liberty: {' '.join(sorted(unknown))}")
     for kind in ("flops and gates", "other cells", "memories"):
         print(f"{kind:20s} {kinds[kind] * 1e3:9.4f} mW")
     logic = kinds["flops and gates"] + kinds["other cells"]
     print(f"{'logic':20s} {logic * 1e3:9.4f} mW")
+
+    # Leakage and count of each threshold flavour over the kit's cells
+    cells = sum(count for count, _ in flavours.values())
+    for tag, name in (("L", "LVT"), ("SL", "SLVT")):
+        count, value = flavours[tag]
+        print(f"{name + ' cells':20s} {value * 1e3:9.4f} mW  {count} cells, "
+              f"{100.0 * count / cells if cells else 0.0:.1f} %")
 
 
 if __name__ == "__main__":
