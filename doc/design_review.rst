@@ -249,5 +249,45 @@ below. The run record is *Power recovery for release 1.2*.
                                                                 project's, in each level's configuration.
    ===  ============================================  ========  ============================================  ============================
 
+7 Speed grade review
+====================
+
+Release 1.3 closes the same tile at 1.000 ns (*Kampar-MXU specification*,
+section 8.1). Its plan was reviewed once against the requirements, the locked
+limits and release 1.2's records before the work began, and the plan carries
+the fixes below. The run record is *Speed grade 1.0 GHz for release 1.3*.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   S1   The plan kept release 1.0's 57 ps for the     serious   The loss was traced to the tile's worst       the per-stage table of the
+        tile's loss from clock tree to route, but               paths, the ``scan_out`` ports in functional   run record (sections 1 and
+        release 1.2 lost 83.7 ps there, which leaves            mode, whose chains ended on flops deep in     5) and ``make timing-flat``
+        the tile about 8.6 ps after route at 1.000              the partition. Each chain now ends at the     in every full run
+        ns and the flat boundary paths +6.3 ps.                 flop nearest its ``scan_out`` pin. The tile
+                                                                keeps at least its measured loss plus 10 ps
+                                                                after the tree.
+   S2   The tile's synthesis margin fails on its      serious   ``rst_q0`` feeds one ``rst_q1`` copy in each  the targets check's
+        reset fan-out, which crosses the die and                pocket at the same depth, and the placed      synthesis row and its
+        keeps less than 150 ps at 1.000 ns.                     comparison and the stage bars follow the      placed comparison; the
+                                                                period.                                       locked bench's reset runs
+                                                                                                              and ``reset-check``
+   S3   Registering ``out_ready`` with two output     serious   The output stage has a third 129-bit          ``tests/output_stage_tb.sv``
+        registers loses either rate or data, since              register and fetches while its registered     (``steady``, ``toggle``,
+        a FIFO read lands a cycle after its fetch.              occupancy is below three.                     ``fetch``, ``reset``) and
+                                                                                                              its probe on two faulty
+                                                                                                              stages
+   S4   An energy goal of 110 % of release 1.2's      serious   Release 1.2's power goals carry over as       ``logic_energy_nj`` in both
+        figure loosens the open power goal and drops            energy on the workload, at most 105.96 nJ     configurations, judged by
+        its row.                                                (partition) and 35.25 nJ (top); the           sign-off; the open row in
+                                                                partition's row stays open.                   ``tb/pending``
+   S5   Older releases fail sign-off's ``lock``       minor     The README and the specification state that   the README's note on
+        check once the locked limits give 1.000 ns.             an older release rebuilds with every other    rebuilding releases
+                                                                check as released and its ``lock`` item
+                                                                reports the grade's period.
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.

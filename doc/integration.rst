@@ -524,3 +524,63 @@ partition's own figure.
 
 For the tile, memories means the top's own memories and the four partitions
 as sign-off counts them; the logic is the top's own cells.
+
+16 Release 1.3
+==============
+
+Release 1.3 is the 1.0 GHz grade: ``clk`` is 1.000 ns in mode ``func``
+(section 4), and the views of ``make handoff`` carry that period in their
+SDC. It was signed off in runs 42 and 43 of *Kampar-MXU layout runs*. The
+ports, pin order, outlines, memories, modes and the behaviour at the ports are
+those of release 1.2, and so are the latencies: with the FIFO empty and
+``out_ready`` high, the first beat of a drained row is still offered 18
+cycles after the issue decision. Three things changed at the ports.
+
+* ``in_ready`` and ``out_valid`` come from registers beside their pins, and
+  ``out_ready`` reaches only the output stage's valid bits and clock gates,
+  which hold three beats. The ports still close at the first edge that
+  samples ``rst_n`` low and open as section 5 states.
+* The tile's reset runs from ``rst_q0`` to one ``rst_q1`` copy in each
+  pocket; the partitions still register ``rst_q0`` at their pins.
+* Each partition's scan chains start at the flop nearest their ``scan_in``
+  pin and end at the one nearest their ``scan_out`` pin, so a partition's
+  ``scan_out`` now leaves about 90 ps earlier after its clock pin (295
+  against 387 ps for ``scan_out[1]`` in the slow model, at the smallest
+  transition and load).
+
+The insertion delay in the new timing models is listed below beside release
+1.2's, as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk``
+pin at zero transition (minimum, maximum).
+
+.. table::
+
+   ======  ===============  ===============  ===============  ===============
+   Corner  Partition, 1.2   Partition, 1.3   Tile, 1.2        Tile, 1.3
+   ======  ===============  ===============  ===============  ===============
+   SS      130.7, 211.1 ps  117.1, 206.7 ps  245.7, 349.2 ps  232.2, 340.9 ps
+   TT      98.8, 162.2 ps   88.0, 157.3 ps   188.0, 265.9 ps  176.7, 254.1 ps
+   FF      81.0, 134.9 ps   71.3, 129.3 ps   155.4, 217.9 ps  145.0, 210.8 ps
+   ======  ===============  ===============  ===============  ===============
+
+The tile's flat timing gave +126.3 ps of setup at SS and +58.9 ps of hold at
+FF on the paths between the top and the partitions, and +123.2 and +58.4 ps
+with the partitions' timing models in their place (section 11). Registers on
+the tile's port paths lie within 18.1 ps of the mean clock arrival, against
+the 50.0 ps that sign-off allows at this period.
+
+The energy of the logic on the workload at TT is listed below as sign-off
+measured it at 1.000 ns. The power is higher than release 1.2's because the
+clock is faster; the energy per workload is what the goals bound.
+
+.. table::
+
+   =============  =========  =========  ========  ============  ================
+   Level          Power      Memories   Logic     Logic energy  Static drop
+   =============  =========  =========  ========  ============  ================
+   mxu_partition  41.71 mW   30.69 mW   11.02 mW  121.57 nJ     0.600 %, 4.20 mV
+   kampar_mxu     197.65 mW  194.52 mW  3.13 mW   34.49 nJ      1.055 %, 7.39 mV
+   =============  =========  =========  ========  ============  ================
+
+For the tile, memories means the top's own memories and the four partitions
+as sign-off counts them; the logic is the top's own cells. The workload
+takes 11,030 ns.

@@ -77,10 +77,11 @@ Release 1.3 is a faster grade of the same design, at 1.0 GHz (1.000 ns) in
 place of 900 MHz (1.111 ns), and ``make`` builds only this grade. Releases
 1.0 to 1.2 rebuild from their own commits with every sign-off check as
 released except ``lock``, which compares the commit with the current locked
-limits (1.000 ns) and therefore fails on an older release. For this grade the egress output stage and the reset distribution
-changed (sections 2.4 and 2.6), as did the order of the scan chains
-(section 5.2) and the budgets of section 8. Figures from runs before
-release 1.3 were measured at 1.111 ns.
+limits (1.000 ns) and therefore fails on an older release. For this grade
+the egress output stage and the reset distribution changed (sections 2.4
+and 2.6), as did the order of the scan chains (section 5.2) and the budgets
+of section 8. Release 1.3 is commit 2c6c9af, with the partition's energy
+goal open. Figures from runs before release 1.3 were measured at 1.111 ns.
 
 2 Operation
 ===========

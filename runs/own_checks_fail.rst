@@ -68,6 +68,22 @@ one and passed again once the input was restored.
    13  Leakage sum                 The tile's netlist with its partitions not     pass / FAIL          ``leakage: cells without Liberty: mxu_partition``
                                    skipped, so a cell has no Liberty
    14  Checkpoint power            A missing activity file                        pass / FAIL          ``no workload activity: /nonexistent``
+   15  Grade check                 The tile's design description with             pass / FAIL / pass   ``kampar_mxu: FAIL, designs/kampar_mxu.json target_ns gives
+                                   ``target_ns`` 1.111 instead of 1.000                                1.111 ns against 1.000 ns in the SDC``
+   16  Grade check                 The tile's planted faults naming the bench     FAIL / pass          ``fault tests/faults/rows_reset.patch names
+                                   runs without their period, as at commit                             bench:run/test=errors,seed=1, which is no bench run``
+                                   7c648e5; pass once renamed (d0abffb)
+   17  Targets check at 1.000 ns   Tile placement report with setup_wns_ps        pass / FAIL / pass   ``setup_placement_ps  95.0  >= 100.0  FAIL  3_2_place.rpt``
+                                   95.0 instead of 170.7
+   18  Targets check at 1.000 ns   No damage: release 1.2's RTL and flow built    FAIL                 ``setup_synthesis_ps  145.0  >= 150.0  FAIL  estimate, placed
+                                   at 1.000 ns (commit efb28bd)                                        buffering pass on 5 nets, as written -49.0``
+   19  Output stage bench          Two-register stage fetching below two held     FAIL (``steady``)    256 beats in 383 cycles
+                                   beats, written for the probe
+   20  Output stage bench          Two-register stage that assumes                FAIL (``toggle``)    beats lost after stalls
+                                   ``out_ready`` stays high
+   21  Output stage bench          Stage whose fetch follows the same cycle's     FAIL (``fetch``)     ``fetch follows out_ready within the cycle``
+                                   ``out_ready``
+   22  Output stage bench          Stage that keeps held beats through reset      FAIL (``reset``)     held beats left after a reset
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -160,6 +176,16 @@ order::
    tests/probes/probe.sh flat_period
    tests/probes/probe.sh scan_cut
    tests/probes/probe.sh reset_unknown
+
+Rows 15 and 17 of release 1.3 were run on the candidate build of commit
+bd2c556 with ``tests/probes/probe.sh grade`` and ``THREADS=8
+tests/probes/probe.sh stage_margin``, row 16 by ``python3
+tests/check_grade.py`` before and after commit d0abffb, and row 18 is the
+baseline of *Speed grade 1.0 GHz for release 1.3*, section 1. Rows 19 to 22
+are ``tests/probes/output_stage.sh``, which runs the output stage's bench on
+a behavioural stage that must pass it and on four faulty ones, each of which
+must fail the named test. The faulty stages are
+``tests/faults/output_stage_*.sv``.
 
 The driver exits with 0 only when the check passes, fails and passes again,
 and keeps the three logs of each probe in build/probes/. PROBE_PIN,

@@ -102,6 +102,32 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        release 1.2
    34   kampar_mxu     SIGNOFF OPEN,       119.7   0      9.7     0         0    1,443      this table, section 8
                        release 1.2
+   35   mxu_partition  timing checks pass  128.1   0      8.1     0         0    3,672      *Speed grade*, section 1
+                       at 1.000 ns,
+                       baseline
+   36   kampar_mxu     timing checks at    85.6    0      5.7     0         0    1,451      *Speed grade*, section 1
+                       1.000 ns,
+                       electrical fails,
+                       baseline
+   37   mxu_partition  timing checks pass  107.6   0      9.3     0         0    3,676      *Speed grade*, section 2.4
+                       with chain ends
+   38   mxu_partition  sign-off, gatesim   107.6   0      9.3     0         0    3,676      this table, section 9
+                       fails on a check's
+                       arming, candidate
+   39   kampar_mxu     sign-off, all but   129.6   0      8.4     0         0    1,550      this table, section 9
+                       levels, faults and
+                       record pass,
+                       candidate
+   40   mxu_partition  SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
+                       first clean run
+   41   kampar_mxu     sign-off, faults    129.6   0      8.4     0         0    1,550      this table, section 9
+                       not run (disk
+                       full), first
+                       clean run
+   42   mxu_partition  SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
+                       release 1.3
+   43   kampar_mxu     SIGNOFF OPEN,       129.6   0      8.4     0         0    1,550      this table, section 9
+                       release 1.3
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -424,4 +450,60 @@ Continuous integration ran on a clean clone of commit 0b45eb4 with an empty
 home folder, beside run 27, and passed 10 of 10 steps in 23 minutes. On a
 clean clone of commit 5e64750, which adds only records to 72351de, it passed
 10 of 10 in 16 minutes, alone on the machine.
+
+9 Release 1.3
+=============
+
+Runs 35 and 36 are the baseline of the 1.0 GHz grade: release 1.2's RTL and
+flow at 1.000 ns (commit efb28bd), checked by sign-off's timing checks alone
+and by the project's flat timing and targets checks on the flow's
+extraction. Every stage bar was met but the tile's synthesis estimate (145.0
+ps against 150), and sign-off failed the tile's electrical check on
+``out_valid``, which synthesis now drove from a NOR2. Run 37 checked the
+partition with its chains ending beside their pins (*Speed grade 1.0 GHz
+for release 1.3*).
+
+Runs 38 and 39 are one ``make signoff`` of the candidate at commit bd2c556.
+The partition failed ``gatesim``: from its second random start, the tile's
+check of partition results against drain tokens fired 2 ns into the run,
+since a random low ``rst_q1_south`` had armed it before the partitions were
+reset. The check now arms on ``rst_q0`` (commit 7c648e5), and the same
+gate-level runs passed 24 of 24. The tile failed ``faults``, because each
+planted fault named its bench run without the period that every run now
+carries, and the faults passed 6 of 6 once renamed (commit d0abffb); the
+grade check now fails on a fault that names no bench run. Both levels
+failed ``record``, whose figures were release 1.2's, as expected before a
+recorded run. Every own check passed.
+
+Runs 40 and 41 were the first ``make signoff`` in a fresh clone of commit
+2c6c9af, with an empty build folder. The partition gave ``SIGNOFF OPEN``,
+open only on its energy goal, and every own check passed. The tile's
+``faults`` check could not run: the machine's disk filled while sign-off
+copied the project for each planted fault (``No space left on device``),
+so the tile gave ``SIGNOFF FAIL`` with every other item passed or open as
+expected. Earlier builds were removed to free the disk, and the run was
+made again from a fresh clone.
+
+Runs 42 and 43 come from one ``make signoff`` in a fresh clone of commit
+2c6c9af, with an empty build folder, 8 threads and ``--record``::
+
+   SIGNOFF OPEN mxu_partition (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN kampar_mxu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
+
+The partition's one open item is its energy goal (``logic_energy_nj``
+121.57 against at most 105.96), listed in ``tb/pending``, and the tile's is
+its ``levels`` check, which reports that row of the partition. The tile's
+goals passed, its logic energy at 34.49 nJ against at most 35.25. Setup at
+SS is +121.2 ps (partition) and +137.5 ps (tile), and hold at FF +9.2 and
++7.9 ps. Every own check passed (``scan-check`` through all 20 chains,
+``reset-check``, ``timing-flat`` with +126.3 ps of boundary setup at SS and
++58.9 ps of boundary hold at FF, and ``targets-check`` with the bars of 150,
+100, 50 and 0 ps), and the target ended with exit status 0. The run took 41
+minutes on 8 threads. Hold buffers stand at 780 in the partition and 1,432
+in the tile. Every figure equals that of runs 38 to 41. ``--record``
+replaced both levels' rows of ``runs/signoff.csv``.
+
+Continuous integration ran on a clean clone of commit 2c6c9af with an empty
+home folder, beside runs 40 and 41, and passed 11 of 11 steps in 28
+minutes.
 
