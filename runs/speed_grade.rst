@@ -85,8 +85,8 @@ the die to the south edge, as in release 1.2 (section 5).
 
 The classes were taken in this order: threshold voltage, pipeline balance,
 the tile's ports and reset, and the loss from clock tree to route. Each
-change was judged at synthesis and placement before it was routed. The figures of each change are listed below, setup in
-ps at SS.
+change was judged at synthesis and placement before it was routed. The
+tile's figures after each change are listed below, setup in ps at SS.
 
 .. table::
 
@@ -98,7 +98,7 @@ ps at SS.
    port buffer rule (a9f9807)          145.0      124.0      99.9       61.8       87.8
    ports and reset (b60d20f)           153.0      124.0      91.3       56.8       56.7
    chain ends (8fc1079)                148.1      183.4      117.3      70.3       92.8
-   ingress ready copy (bd2c556)        152.1      --         --         --         --
+   ingress ready copy (bd2c556)        152.1      170.7      131.0      116.1      129.6
    ==================================  =========  =========  =========  =========  =========
 
 2.1 Threshold voltage
@@ -168,7 +168,7 @@ an output that a gate other than a buffer, an inverter or a register drives
 
 In release 1.2 the tile lost 83.7 ps from the tree to route on its worst
 paths, which were the ``scan_out`` ports in functional mode. The same ports
-were the tile's worst after every stage at 1.000 ns. Each runs from a
+were the tile's worst after placement, the tree and route at 1.000 ns. Each runs from a
 partition's ``scan_out`` pin, 434 ps after the partition's clock pin, across
 the die through six or seven buffers to the south edge::
 
@@ -185,9 +185,9 @@ The scan stitching now starts each chain at its flop nearest the
 tree and 36 ps after route, and its loss from the tree to route fell to
 24.5 ps in that build and to 1.4 ps in the release (section 5). With the
 10 ps RC tolerance added, the loss keeps well inside the clock tree bar of
-50 ps, so the tile's repair after the tree aims at the bar itself. The partition's
-figures moved by up to 20 ps on paths inside its columns, which the new
-links reshuffled, and kept every bar.
+50 ps, so the tile's repair after the tree aims at the bar itself. The
+partition's figures moved by up to 20 ps on paths inside its columns, which
+the new links reshuffled, and kept every bar.
 
 3 Energy and leakage
 ====================
@@ -219,7 +219,7 @@ LEAKAGE_CORNER=SS`` on the final netlist.
    ==========================  ==============  ==============  =========  =========
 
 The power rises with the clock and the energy stays: the partition's logic
-takes 0.5 % less energy than in release 1.2 and the top's 0.1 % more, for
+takes 0.5 % less energy than in release 1.2 and the top's 0.1 % more, with
 the added port registers, the third output register and its gate. The top
 meets its goal. The partition's stays open in ``tb/pending`` with the
 grade's figure, since the grade changed nothing in its logic and release
@@ -240,10 +240,9 @@ at 2 to 4 % of the cells SLVT adds about 0.04 mW a level.
   clock-gate latency of the gated registers. Not taken: it judges another
   estimate, not a faster design.
 * The tile's first layout with the new ports and reset (commit b60d20f)
-  lost 34.6 ps from the tree to route on the ``scan_out`` ports, more than
-  the baseline's 14.8 ps, because the new registers moved the placement of
-  the egress pocket. The chain ends of section 2.4 cured it; no repair
-  margin was raised for it.
+  lost 34.6 ps from the tree to route, again on the ``scan_out`` ports,
+  against the baseline's 14.8 ps. No repair margin was raised for it; the
+  chain ends of section 2.4 took those paths out of the loss.
 * The synthesis estimate of the tile read 148.1 ps once the partition's new
   views came in, since ``in_ready`` then led its paths (-1.9 ps against the
   bar, an SLVT flop driving the pin and the ingress's own logic). A copy of
@@ -302,8 +301,7 @@ release 1.2 (design review S1). Its worst paths are still the ``scan_out``
 ports in functional mode, at 131.0 ps after the tree and 129.6 ps after
 route, now that the chains end beside the partitions' pins; the partitions'
 ``scan_in`` pins and the output stage's clock gate enables follow within
-5 ps. Every own check passed:
-``scan-check`` through all 20 chains, ``reset-check`` on the RTL, the
+5 ps. Every own check passed: ``scan-check`` through all 20 chains, ``reset-check`` on the RTL, the
 synthesized and the final netlists, ``timing-flat`` in both modes and on the
 partitions' timing models, and ``targets-check`` with the bars of 150, 100,
 50 and 0 ps and the SLVT share at every stage. The figures below are the
