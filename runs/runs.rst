@@ -505,5 +505,7 @@ replaced both levels' rows of ``runs/signoff.csv``.
 
 Continuous integration ran on a clean clone of commit 2c6c9af with an empty
 home folder, beside runs 40 and 41, and passed 11 of 11 steps in 28
-minutes.
+minutes. On a clean clone of commit 0db22e9, which adds records and report
+scripts to the release, it passed 11 of 11 in 17 minutes, alone on the
+machine.
 
