@@ -119,8 +119,13 @@ gated output registers, which made it kinder still. Such a step would make
 the estimate kinder without making the design faster, so it was not taken.
 The share is counted instead at every stage up to global route and judged
 against the working cap of 32 % (``slvt_stages_percent`` in the targets
-check), and repair keeps taking SLVT where it needs it under the cap. Flops
-stay as synthesis maps them.
+check), and repair keeps taking SLVT where it needs it under the cap.
+Synthesis maps 144 of the partition's flops and 135 of the tile's to SLVT.
+Placement's repair, which sizes every cell for slack and area together,
+returns all but 10 to LVT: the partition's format flags (``bf16_p1``,
+``a_e5m2_p1``, ``b_e5m2_p1`` of the columns), whose clock to output drives
+the lanes' wide fan-out. Hold at FF passes on their capture side in
+sign-off, whose worst hold is +9.2 ps.
 
 2.2 Pipeline balance
 --------------------
