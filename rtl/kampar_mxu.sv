@@ -373,6 +373,12 @@ module kampar_mxu
   // Egress
   // ---------------------------------------------------------------------------
 
+  logic [3:0] revision;
+
+  mxu_revision #(.VALUE(REVISION)) u_revision (
+    .revision (revision)
+  );
+
   mxu_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_q1_north),
@@ -383,6 +389,7 @@ module kampar_mxu
     .row_last      (row_last),
     .status_valid  (status_valid),
     .status_code   (status_code),
+    .revision      (revision),
     .credit_return (credit_return),
     .out_valid     (out_valid),
     .out_ready     (out_ready),

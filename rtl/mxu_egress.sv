@@ -14,6 +14,7 @@ module mxu_egress
   input  logic                              row_last,
   input  logic                              status_valid,
   input  logic [3:0]                        status_code,
+  input  logic [3:0]                        revision,
   output logic                              credit_return,
   output logic                              out_valid,
   input  logic                              out_ready,
@@ -40,6 +41,7 @@ module mxu_egress
     .row_last     (row_last),
     .status_valid (status_valid),
     .status_code  (status_code),
+    .revision     (revision),
     .beat_valid   (write_valid),
     .beat_last    (write_last),
     .beat_data    (write_data)

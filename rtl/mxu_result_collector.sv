@@ -13,6 +13,7 @@ module mxu_result_collector
   input  logic                              row_last,
   input  logic                              status_valid,
   input  logic [3:0]                        status_code,
+  input  logic [3:0]                        revision,
   output logic                              beat_valid,
   output logic                              beat_last,
   output logic [127:0]                      beat_data
@@ -24,7 +25,7 @@ module mxu_result_collector
 
   logic [127:0] status_beat;
 
-  assign status_beat = {116'd0, 4'(COLUMNS), 4'd0, status_code};
+  assign status_beat = {112'd0, revision, 4'(COLUMNS), 4'd0, status_code};
 
   // ===========================================================================
   // Beat count

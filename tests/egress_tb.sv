@@ -29,6 +29,7 @@ module egress_tb;
   logic                row_last = 1'b0;
   logic                status_valid = 1'b0;
   logic [3:0]          status_code = '0;
+  logic [3:0]          revision = 4'd5;
   logic                credit_return;
   logic                out_valid;
   logic                out_ready = 1'b0;
@@ -158,7 +159,7 @@ module egress_tb;
     status_valid <= 1'b1;
     status_code  <= code;
     credits     -= 1;
-    beat.data = {116'd0, 4'(COLUMNS), 4'd0, code};
+    beat.data = {112'd0, revision, 4'(COLUMNS), 4'd0, code};
     beat.last = 1'b1;
     expected.push_back(beat);
   endtask
@@ -311,7 +312,7 @@ module egress_tb;
       status_valid <= 1'b1;
       status_code  <= 4'd7;
       credits     -= 1;
-      beat.data = {116'd0, 4'(COLUMNS), 4'd0, 4'd7};
+      beat.data = {112'd0, revision, 4'(COLUMNS), 4'd0, 4'd7};
       beat.last = 1'b1;
       expected.push_back(beat);
     end
