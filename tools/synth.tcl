@@ -48,6 +48,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -quiet *u_icg]
 
+# The tile's metal revision keeps its eight tie cells and their nets, so that
+# no constant is shared with or folded into other logic.
+set revision [get_cells -quiet u_revision]
+if {[llength $revision]} {
+    set_dont_touch $revision
+}
+
 # The estimate leaves out the 5 % derate of the constraints unless told, and
 # then stops short of the margin.
 set_layout_estimate -figures {derate 0.05}
