@@ -17,7 +17,9 @@ output columns.
 
 A LAUNCH is refused while an error is pending or when its span check fails
 (section 4.1). Release 1.0 did not refuse a LAUNCH, and section 9 lists what
-changed from it.
+changed from it. Every status beat carries the tile's metal revision, and
+section 10 gives the outcomes that differ between revision 0 and revision 1
+(ECO 2).
 
 1 Ports
 =======
@@ -195,6 +197,8 @@ held.
    11    LOAD_SPAN   load with start + 2n > 256
    12    REFUSED     beat of a LAUNCH refused while an error was pending or failing its
                      span check (section 4.1); never held
+   13    RESERVED    revision 1 only: CONFIG to an index from 0 to 6 with legal fields
+                     whose value sets a bit of [31:16] (section 10.2)
    ====  ==========  ====================================================================
 
 After a header with error OPCODE or LENGTH (n out of range), a failing load,
@@ -218,6 +222,7 @@ before those of every job launched after it. The status beat is listed below.
    [3:0]     error code copied when the STATUS was decoded, or 12
              (REFUSED) in the beat of a refused LAUNCH
    [11:8]    ``COLUMNS``
+   [15:12]   metal revision of the tile (section 10)
    others    0
    ========  ====================================================
 
@@ -235,7 +240,8 @@ of its span limits fails (section 3). A refused LAUNCH:
 * enters the job queue like a STATUS, with the same wait for a free entry,
   and the job registers stay as they are;
 * returns one beat in the format of the status beat, with code 12 (REFUSED)
-  in bits [3:0], ``COLUMNS`` in bits [11:8] and ``out_last`` high, in queue
+  in bits [3:0], ``COLUMNS`` in bits [11:8], the revision in bits [15:12]
+  and ``out_last`` high, in queue
   order: after the results and beats of every LAUNCH and STATUS before it
   and before those of every one after it, where the job's results would
   have left;
@@ -364,3 +370,54 @@ else at the ports is as in release 1.0.
 
 In release 1.0 a host that must not run a job on a stale value sent a STATUS
 after its CONFIG packets and launched only on code NONE.
+
+10 Metal revisions
+==================
+
+10.1 Revision field
+-------------------
+
+Bits [15:12] of every status beat and every REFUSED beat hold the tile's
+metal revision. A host reads it from the first status beat after reset, for
+example by sending a STATUS, and can then tell which of the outcomes below
+apply. Release 1.4 is built as revision 0, which behaves as release 1.3 at
+every port apart from the field itself, and revision 1 is revision 0 with
+ECO 2. A later revision changes only metal and via layers.
+
+10.2 ECO 2: reserved bits of a CONFIG value
+-------------------------------------------
+
+Bits [31:16] of a CONFIG value name no field in any job register. Revision 0
+ignores them. In revision 1 they are reserved in every job register, so that
+a host that writes a field of a later tile there learns of it. A CONFIG whose
+index is from 0 to 6 and whose fields are legal (section 3), but whose value
+sets any of bits [31:16], is dropped like a CONFIG with an illegal field:
+
+* the register keeps its value;
+* error RESERVED (13) is set if no error is held;
+* the decoder goes on with the next header.
+
+The other checks of a CONFIG come first. An index from 7 to 15 sets
+REGISTER, and a field out of range sets its own code, whatever bits [31:16]
+hold. A header that arrives before its predecessor load's n payload beats
+records LENGTH before it is decoded (section 4), so a CONFIG arriving that
+way with reserved bits set leaves LENGTH held. Bits of [15:0] that no field
+names stay ignored in both revisions. Code 13 is held like every error code:
+the next LAUNCH is refused (section 4.1), and a STATUS reads and clears it.
+
+The outcomes that differ are listed below. Everything else at the ports is
+the same in both revisions.
+
+.. table::
+
+   ==================================================  ===========================  ==============================
+   Case                                                Revision 0                   Revision 1 (ECO 2)
+   ==================================================  ===========================  ==============================
+   status and REFUSED beats, bits [15:12]              0                            1
+   CONFIG, index 0 to 6, legal fields, a bit of        register written, bits       dropped, RESERVED set if no
+   [31:16] set                                         [31:16] ignored              error is held
+   CONFIG, index 0 to 6, an illegal field, a bit of    dropped, field code set if   dropped, field code set if
+   [31:16] set                                         no error is held             no error is held
+   CONFIG, index 7 to 15, a bit of [31:16] set         dropped, REGISTER            dropped, REGISTER
+   LAUNCH after a CONFIG dropped for RESERVED          not applicable               refused, one REFUSED beat
+   ==================================================  ===========================  ==============================
