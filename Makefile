@@ -223,6 +223,57 @@ $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 design_of = $(or $(DESIGN_$(1)),$(1))
 
 # ----------------------------------------------------------------------------
+# ECO 2: reserved bits of a CONFIG value, in metal only (revision 1)
+# ----------------------------------------------------------------------------
+
+# Main's RTL, model and bench stay those of the base, revision 0. ECO 2 is a
+# patch applied to a copy of them, and a script on the routed base tile that
+# reconnects spare cells and routes only the nets that it touches.
+ECO2       := $(BUILD)/kampar_mxu_eco2
+ECO2_PATCH := eco/eco2.patch
+ECO2_TREES := rtl model tb
+ECO2_SRC   := $(ECO2)/src/stamp
+
+.PHONY: kampar_mxu_eco2-src
+kampar_mxu_eco2-src: $(ECO2_SRC)
+
+$(ECO2_SRC): $(ECO2_PATCH) $(shell find $(ECO2_TREES) -type f)
+	@rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
+	@cp -r $(ECO2_TREES) $(ECO2)/src/
+	@patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO2)/src < $(ECO2_PATCH)
+	@sha256sum $(ECO2_PATCH) > $@
+	@echo "kampar_mxu_eco2/src: $(ECO2_PATCH) applied to a copy of $(ECO2_TREES)"
+
+# The patched RTL is synthesized with the tile's script and constraints. The
+# ECO maps the difference onto spare cells, and its routed netlist is proved
+# equal to this one.
+ECO2_RTL = $(call rtl_files,kampar_mxu_eco2)
+
+# The ECO tile is the tile's design in a folder of its own, for the project's
+# checks too.
+DESIGN_kampar_mxu_eco2      := kampar_mxu
+BLOCKS_kampar_mxu_eco2      := $(BLOCKS_kampar_mxu)
+SDC_kampar_mxu_eco2         := $(SDC_kampar_mxu)
+VIEWS_kampar_mxu_eco2       := $(VIEWS_kampar_mxu)
+SCAN_PORTS_kampar_mxu_eco2  := 20
+STAGES_FROM_kampar_mxu_eco2 := kampar_mxu
+
+$(ECO2)/%: LEVEL := kampar_mxu
+$(ECO2)/%: DIR := $(ECO2)
+$(ECO2)/%: BLOCKS := $(BLOCKS_kampar_mxu)
+$(ECO2)/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
+$(ECO2)/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
+$(ECO2)/%: SDC := flow/constraints/kampar_mxu.func.sdc
+$(ECO2)/%: RTL = $(ECO2_RTL)
+$(ECO2)/%: private STAGE_GROUP := kampar_mxu_eco2
+
+$(ECO2)/1_synth.v: $(ECO2_SRC) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $(SDC_kampar_mxu) flow/constraints/common.sdc $(VIEWS_kampar_mxu)
+	$(call run_stage,1_synth,$(ECO2_RTL) $(filter-out $(ECO2_SRC),$^),$@,$(SYNTHESIS))
+
+.PHONY: kampar_mxu_eco2-synth
+kampar_mxu_eco2-synth: $(ECO2)/1_synth.v
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
