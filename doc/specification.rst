@@ -945,7 +945,9 @@ bench's period::
 
 The goals are those of release 1.2, which held the logic's power to 85 % of
 the folded baseline's at 1.111 ns, taken over that release's workload of
-12,265.36 ns. They are listed below.
+12,265.36 ns. The testbench rounds each half period to whole picoseconds, so
+its clock ran at 1.112 ns in those runs, and the workload was 11,030 cycles
+long, as it is at 1.000 ns. The goals are listed below.
 
 .. table::
 
