@@ -131,7 +131,7 @@ sign-off, whose worst hold is +9.2 ps.
 --------------------
 
 No RTL change was needed in the partition: it met every bar in the
-baseline, so ``PARTITION_LATENCY`` (14), ``ACC_LOOP`` (6), the issue stage's
+baseline, so ``PARTITION_LATENCY`` (12), ``ACC_LOOP`` (6), the issue stage's
 waits and the partition's outline and utilization (52.5 % at the
 floorplan) stay as released.
 
@@ -212,6 +212,7 @@ LEAKAGE_CORNER=SS`` on the final netlist.
    Figure (mW unless named)    Partition, 1.2  Partition, 1.3  Top, 1.2   Top, 1.3
    ==========================  ==============  ==============  =========  =========
    ``workload_ns``             12,265.36       11,030          12,265.36  11,030
+   workload cycles             11,030          11,030          11,030     11,030
    logic                       9.959           11.022          2.808      3.127
    clock                       1.610           1.764           0.561      0.603
    sequential                  5.152           5.726           0.991      1.102
@@ -229,12 +230,46 @@ the added port registers, the third output register and its gate. The top
 meets its goal. The partition's stays open in ``tb/pending`` with the
 grade's figure, since the grade changed nothing in its logic and release
 1.2's reasons stand: half of it is the clock pins of 4,377 scan flops whose
-stage enables are on for 79 % of the workload's cycles. The workload is 10
-cycles shorter than in release 1.2 (11,030 against 11,040 cycles). The
-output stage's fetch rule is the only change on the result path, and the
-cause was not traced further. An SLVT cell leaks about six times as much as
-an LVT cell here at SS (0.075 against 0.012 uW on the partition's mean), so
-at 2 to 4 % of the cells SLVT adds about 0.04 mW a level.
+stage enables are on for 79 % of the workload's cycles. An SLVT cell leaks
+about six times as much as an LVT cell here at SS (0.075 against 0.012 uW
+on the partition's mean), so at 2 to 4 % of the cells SLVT adds about
+0.04 mW a level.
+
+3.1 Length of the workload
+--------------------------
+
+This record first gave the workload as 10 cycles shorter than in release 1.2
+(11,030 against 11,040 cycles), from release 1.2's 12,265.36 ns divided by
+1.111 ns. Both releases' RTL were then run on the workload in the simulator
+(``+test=workload +seed=1``, with no ``+period_ns`` for release 1.2, as in
+its design description), with every drain decision, FIFO write and fetch,
+and ``out_valid`` printed each cycle. Every event falls on the same cycle in
+both, and both runs end at cycle 11,030. Release 1.2's bench clock had a
+period of 1.112 ns, because the testbench delays each half period by
+0.5555 ns and its 1 ps precision rounds that to 0.556 ns. That run ends at
+11,030 x 1.112 = 12,265.36 ns, the figure that sign-off measured. The bench's
+marks ``workload_start_ns`` and ``workload_end_ns`` (8.9 and 12,194.2 ns in
+release 1.2, 8 and 10,966 ns in release 1.3) are 10,958 cycles apart in both.
+
+The first drained row of the workload is listed below by the bench's cycle
+count and by the cycle of the specification (section 3.3). Both releases
+give the same lines::
+
+   bench  spec  event
+   197    -2    drain row issued (issue decision)
+   199     0    row at the partitions' iss_* pins
+   211    12    res_valid and the row's token
+   212    13    first FIFO write, then one a cycle to cycle 16
+   213    14    first fetch, read on the edge that ends the cycle
+   215    16    out_valid with the first beat, taken on that edge
+
+That is 18 cycles from the issue decision to ``out_valid``, as the
+specification and *Kampar-MXU integration notes* (section 16) state, so
+neither the RTL nor the stated latency was wrong. The run's first STATUS takes the same
+18 cycles (issued in cycle 322, offered in 340). With the random
+``out_ready`` of the stalls run at 1.000 ns, the two output stages fetch on
+different cycles, and every one of the 1,125 beats still crosses the port on
+the same cycle in both releases.
 
 4 What was tried and not taken
 ==============================
