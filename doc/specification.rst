@@ -83,6 +83,13 @@ and 2.6), as did the order of the scan chains (section 5.2) and the budgets
 of section 8. Release 1.3 is commit 2c6c9af, with the partition's energy
 goal open. Figures from runs before release 1.3 were measured at 1.111 ns.
 
+Release 1.4 rebuilds both levels of release 1.3 with spare cells and a metal
+revision field (revision 0, the base), and makes ECO 2 on the routed base
+tile in the metal and via layers alone (revision 1). Section 12 gives the
+spare cells and the revision field, and *Kampar-MXU interface*, section 10,
+gives what ECO 2 changes at the ports. Function, ports, outlines, clocks,
+modes and the stage margins are those of release 1.3.
+
 2 Operation
 ===========
 
@@ -1057,3 +1064,92 @@ partition places and the pin edges given there. A later change to the RTL
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason. A change that moves the outline is a change to
 the architecture and is reviewed as such.
+
+12 Spare cells and metal revisions
+==================================
+
+12.1 Spare cells
+----------------
+
+Both levels carry spare cells, so that a change found after the base layers
+are made can be made in the metal and via layers alone. They stand in
+clusters of one fixed mix, listed below. Every cell is LVT at the smallest
+drive that the flow allows. The kit has no multiplexer, so an AOI22 with an
+inverter serves as one.
+
+.. table::
+
+   ======  =============================  ===============================
+   Cells   Kind                           Use
+   ======  =============================  ===============================
+   2       inverter                       logic
+   1       buffer                         logic, or a repeater on a long
+                                          ECO net
+   2       NAND2                          logic
+   2       NOR2                           logic
+   1       NAND3                          logic
+   1       NOR3                           logic
+   1       AOI22                          logic, or a multiplexer with
+                                          an inverter
+   1       OAI22                          logic
+   1       XOR2                           logic
+   1       D flip-flop without scan       a register
+   1       tie-high                       holds inputs of the cluster
+   1       tie-low                        holds inputs of the cluster
+   ======  =============================  ===============================
+
+Every input of a cluster is held by one of the cluster's two tie cells, so
+both tie nets exist and are routed, and every output is open. A change in
+metal takes the inputs that it uses off their tie net, and may move an
+unused input to the other tie net of its cluster.
+
+The clusters stand on a regular grid over each level's standard-cell area:
+the top's two pockets and its channels, and the partition's rows between
+its memories. Their area is about 2 percent of the top's own cell area
+(about 30 um2 of 1,550, about 21 clusters) and 1 percent of the partition's
+(about 37 um2 of 3,676, about 26 clusters), which puts every standard-cell
+site of the top within about 25 um of a cluster. The partition's utilization
+at the floorplan, spare cells counted, stays within 53 +- 1 percent. The
+mix and the grid were fixed before ECO 2 was mapped and are not tuned to it.
+
+The logic cells of a cluster are placed after global placement, legalised
+before detailed placement and held by ``dont_touch``, which alone keeps
+hand-placed cells from the repair steps. The flip-flops are placed after
+the clock tree, on the same grid, because a ``dont_touch`` flop stops the
+tree builder. Their clock and data inputs are tied, and they stay out of
+the scan chains and the clock trees. A change that uses a spare flop adds a
+clock sink, and its sign-off then lists the sink with its reason and states
+the flop's scan coverage.
+
+After every stage the flow counts the spare cells by kind and place and
+fails the stage on any loss or move. Spare cells count as cells wherever
+cells are counted: cell figures, SLVT share, leakage, energy and drop. Each
+level reports them by kind and place, and its layout picture marks them.
+
+12.2 Metal revision field
+-------------------------
+
+The top holds four revision bits. Each bit has a tie-high and a tie-low cell
+of its own, and the bit's net is on one of the two. The bits leave in bits
+[15:12] of every status and REFUSED beat (*Kampar-MXU interface*, section
+10.1). The base is revision 0, with every bit on its tie-low cell. A metal
+change sets a bit by moving its net to the other cell of its pair.
+
+The eight cells and four nets are ``dont_touch`` in synthesis and in every
+layout step, so that no step merges the ties by place, folds a constant
+into the beat logic or joins another constant input to a revision net. A
+revision bit that read correctly at 0 but could not be moved would show only
+at the first metal change. The base is therefore checked on its final
+netlist: each revision net is driven by its own tie cell and loaded only by
+the logic of its beat bit, and a gate-level run of a copy with each pair
+swapped changes only bit 12 + i of the STATUS and REFUSED beats.
+
+12.3 Metal-only changes
+-----------------------
+
+A change in metal maps its logic onto spare cells near the logic that it
+changes and routes only the nets that it touches, with every other wire of
+the base, clock wires included, held as it is. No cell is added, removed,
+moved or resized, and the fill stays, so every layer other than M1 to M9
+and V1 to V9 is identical to the base's. ECO 2 (revision 1) is the first
+such change. *Kampar-MXU flow guide* gives how a change is made and checked.
