@@ -1,0 +1,363 @@
+# ============================================================================
+# eco2.tcl : ECO 2 mapped onto spare cells of the base tile
+# ============================================================================
+#
+# ECO 2 drops a CONFIG whose value sets a reserved bit and holds code 13. On
+# the decoder's registers the change is
+#
+#   config_written_q.D  = accept & !reserved        (also the config gate)
+#   error_q[i].D        = next[i] ^ set_reserved     for i = 0, 2, 3
+#   set_reserved        = accept & reserved & error_q == NONE & !packet_open_q
+#   reserved            = |main_data_q[63:48]
+#
+# where accept is the base's next state of config_written_q and next[i] the
+# base's next state of error_q[i], which is NONE whenever set_reserved is
+# high. eco/eco2_logic.sv states it, synthesis maps it onto the kinds of the
+# spare clusters, and this stage puts each gate on the nearest free spare of
+# its kind, takes the used inputs off their tie nets and connects them. It
+# also moves revision bit 0 to its TIEHI. No cell is added, removed, moved or
+# resized. The touched nets lose their wires and are listed for routing.
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_db $::env(ECO_START)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   $::env(ECO_OUT)
+
+proc fail {message} {
+    error "eco2: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+
+# Registers by RTL name: synthesis appends the kind of flip-flop after a '$'
+proc rtl_name {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    regsub {\$.*$} $name {} name
+    return $name
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+    set name [rtl_name $inst]
+    if {[string match u_decoder.* $name] || [string match u_ingress.main_data_q* $name]} {
+        dict set registers $name $inst
+    }
+}
+
+proc register {name} {
+    if {![dict exists $::registers $name]} { fail "no register $name" }
+    dict get $::registers $name
+}
+
+proc pin {inst name} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { fail "[$inst getName] has no pin $name" }
+    return $iterm
+}
+
+proc pin_net {inst name} {
+    set net [[pin $inst $name] getNet]
+    if {$net eq "NULL"} { fail "[$inst getName]/$name is not connected" }
+    return $net
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The logic net behind a register's D pin: buffers and delay cells that hold
+# repair put in front of it are passed.
+proc logic_source {inst pin_name} {
+    set net [pin_net $inst $pin_name]
+    while {1} {
+        set source [driver $net]
+        if {$source eq ""} { fail "[$net getName] has no driver" }
+        set master [[$source getInst] getMaster]
+        if {![regexp {^(BUF|HB)} [$master getName]]} { return $net }
+        set net [pin_net [$source getInst] A]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# The change as gates
+# ----------------------------------------------------------------------------
+
+# Gates of the synthesized change: name, master and pin to net
+set gates {}
+set handle [open $::env(ECO_LOGIC)]
+set text [read $handle]
+close $handle
+regsub -all {//[^\n]*} $text {} text
+foreach {match master name pins} [regexp -all -inline {([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(([^;]*)\)\s*;} $text] {
+    set connections {}
+    foreach {pin_match pin_name net} [regexp -all -inline {\.(\w+)\(\s*([^)]*?)\s*\)} $pins] {
+        dict set connections $pin_name [string map {\\ {}} $net]
+    }
+    lappend gates [list [string map {\\ {}} $name] $master $connections]
+}
+if {[llength $gates] == 0} { fail "no gates in $::env(ECO_LOGIC)" }
+puts "eco2: [llength $gates] gates in the change"
+
+# Ports of the change on the base's nets: inputs read a net, outputs take the
+# loads of one.
+set port_nets [dict create]
+for {set bit 0} {$bit < 16} {incr bit} {
+    dict set port_nets "value_n\[$bit\]" [pin_net [register "u_ingress.main_data_q\[[expr {48 + $bit}]\]"] QN]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+    dict set port_nets "error_n\[$bit\]" [pin_net [register "u_decoder.error_q\[$bit\]"] QN]
+}
+dict set port_nets open_n [pin_net [register u_decoder.packet_open_q] QN]
+
+set config_written [register u_decoder.config_written_q]
+set accept [logic_source $config_written D]
+dict set port_nets accept $accept
+
+set error_bits {0 2 3}
+foreach bit $error_bits index {0 1 2} {
+    dict set port_nets "error_next\[$index\]" [pin_net [register "u_decoder.error_q\[$bit\]"] D]
+}
+
+# The config gate must read accept, directly or through buffers, so that the
+# new accept reaches it when accept's loads move.
+set gate [$block findInst u_decoder.u_config_gate.u_icg]
+if {$gate eq "NULL"} { fail "no config clock gate" }
+set enable_source [driver [pin_net $gate ENA]]
+set reads_accept 0
+foreach iterm [[$enable_source getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        while {$net ne $accept} {
+            set source [driver $net]
+            if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} break
+            set net [pin_net [$source getInst] A]
+        }
+        if {$net eq $accept} { set reads_accept 1 }
+    }
+}
+if {!$reads_accept} { fail "the config gate's enable does not read [$accept getName]" }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_\d+_} $name] || [regexp {_tie(hi|lo)$} $name]} continue
+    dict lappend spares [[$inst getMaster] getName] $inst
+}
+
+# Anchors of each net of the change: places of the base pins it joins
+set anchors [dict create]
+foreach {port net} $port_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict lappend anchors $port [center [$iterm getInst]] }
+    }
+}
+foreach bit $error_bits index {0 1 2} {
+    dict lappend anchors "error_new\[$index\]" [center [register "u_decoder.error_q\[$bit\]"]]
+}
+foreach iterm [$accept getITerms] {
+    if {[$iterm isInputSignal]} { dict lappend anchors accept_new [center [$iterm getInst]] }
+}
+
+proc target {connections} {
+    set points {}
+    foreach net [dict values $connections] {
+        if {[dict exists $::anchors $net]} { lappend points {*}[dict get $::anchors $net] }
+    }
+    if {[llength $points] == 0} { return "" }
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# Gates are placed in turns: each turn takes the gate with most anchored
+# nets, puts it on the nearest free spare of its kind and anchors its nets
+# there, so that a gate between two others lands between them.
+set mapping {}
+set left $gates
+set used [dict create]
+while {[llength $left]} {
+    set best -1
+    set best_count -1
+    for {set index 0} {$index < [llength $left]} {incr index} {
+        set count 0
+        foreach net [dict values [lindex $left $index 2]] {
+            if {[dict exists $anchors $net]} { incr count }
+        }
+        if {$count > $best_count} {
+            set best $index
+            set best_count $count
+        }
+    }
+    lassign [lindex $left $best] name master connections
+    set left [lreplace $left $best $best]
+    set point [target $connections]
+    if {$point eq ""} { fail "gate $name has no anchored net" }
+    if {![dict exists $spares $master]} { fail "no spare cell of kind $master" }
+
+    set choice ""
+    set choice_distance 0
+    foreach inst [dict get $spares $master] {
+        if {[dict exists $used [$inst getName]]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$choice eq "" || $distance < $choice_distance} {
+            set choice $inst
+            set choice_distance $distance
+        }
+    }
+    if {$choice eq ""} { fail "no free spare cell of kind $master for $name" }
+    dict set used [$choice getName] 1
+    lappend mapping [list $name $master $choice $connections [expr {$choice_distance / double($dbu)}]]
+    foreach net [dict values $connections] {
+        dict lappend anchors $net [center $choice]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reconnection
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+
+proc touch {net} {
+    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+}
+
+proc connect {iterm net} {
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    touch $net
+}
+
+# Loads that the change's outputs take over, before its inputs join accept
+set accept_loads {}
+foreach iterm [$accept getITerms] {
+    if {[$iterm isInputSignal]} { lappend accept_loads $iterm }
+}
+
+# Nets of the change: its ports name base nets, the rest are new
+set nets $port_nets
+foreach gate_entry $mapping {
+    foreach net [dict values [lindex $gate_entry 3]] {
+        if {[dict exists $nets $net]} continue
+        set name "eco2_[string map {[ _ ] {}} $net]"
+        set created [odb::dbNet_create $block $name]
+        if {$created eq "NULL"} { fail "net $name exists" }
+        dict set nets $net $created
+    }
+}
+
+foreach gate_entry $mapping {
+    lassign $gate_entry name master inst connections
+    $inst setDoNotTouch 0
+    foreach {pin_name net} $connections {
+        connect [pin $inst $pin_name] [dict get $nets $net]
+    }
+}
+
+foreach iterm $accept_loads {
+    [$iterm getInst] setDoNotTouch 0
+    connect $iterm [dict get $nets accept_new]
+}
+foreach bit $error_bits index {0 1 2} {
+    connect [pin [register "u_decoder.error_q\[$bit\]"] D] [dict get $nets "error_new\[$index\]"]
+}
+
+# Revision bit 0: its net moves from the TIELO to the TIEHI of its pair, and
+# the TIELO takes the TIEHI's open net.
+set low  [$block findInst u_revision.u_low_0]
+set high [$block findInst u_revision.u_high_0]
+if {$low eq "NULL" || $high eq "NULL"} { fail "no tie pair of revision bit 0" }
+set low_pin  [pin $low L]
+set high_pin [pin $high H]
+set bit_net  [$low_pin getNet]
+set open_net [$high_pin getNet]
+if {$bit_net eq "NULL"} { fail "revision bit 0 is not on its TIELO" }
+foreach item [list $low $high] { $item setDoNotTouch 0 }
+foreach net [list $bit_net $open_net] {
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+}
+$low_pin disconnect
+if {$open_net ne "NULL"} {
+    $high_pin disconnect
+    $low_pin connect $open_net
+    touch $open_net
+}
+$high_pin connect $bit_net
+touch $bit_net
+
+# An open output's own net is left without pins and goes. A routed net
+# left without pins would leave its wires behind.
+foreach {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} continue
+    if {[$net getWire] ne "NULL"} { fail "$name has wires and no pins after the change" }
+    dict unset touched $name
+    odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
+# Wires of the touched nets
+# ----------------------------------------------------------------------------
+
+foreach net [dict values $touched] {
+    if {[$net isSpecial]} { fail "[$net getName] is special wiring" }
+    if {[$net getSigType] eq "CLOCK"} { fail "[$net getName] is a clock net" }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+set handle [open $out/eco2_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $handle $name
+}
+close $handle
+
+set handle [open $report_dir/eco2_mapping.rpt w]
+puts $handle [format "%-10s %-24s %-22s %9s %9s %8s  %s" gate kind spare x_um y_um from_um pins]
+foreach gate_entry $mapping {
+    lassign $gate_entry name master inst connections distance
+    lassign [center $inst] x y
+    set pins {}
+    foreach {pin_name net} $connections {
+        lappend pins "$pin_name=[[dict get $nets $net] getName]"
+    }
+    puts $handle [format "%-10s %-24s %-22s %9.2f %9.2f %8.1f  %s" $name $master [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance [join $pins " "]]
+}
+puts $handle ""
+puts $handle [format "%-24s %d" gates [llength $mapping]]
+puts $handle [format "%-24s %d" nets_touched [dict size $touched]]
+puts $handle [format "%-24s %s" revision_bit_0 "[$bit_net getName] on [$high getName]"]
+close $handle
+
+write_db $out/6_0_map.odb
+write_def $out/6_0_map.def
+puts "eco2: [llength $mapping] spare cells used, [dict size $touched] nets to route"
