@@ -426,7 +426,7 @@ $$(CHECK_EXPORT_$(1)) &: $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/checks/export.tcl
 	    BLOCK_FLOPS="$(foreach b,$(BLOCKS_$(1)),$(b) $(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)" \
 	    $$(LAYOUT) flow/checks/export.tcl
 endef
-$(foreach level,mxu_partition kampar_mxu,$(eval $(call check_export,$(level))))
+$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(eval $(call check_export,$(level))))
 
 # Shift through every chain of a level: level, netlists
 scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(call gate_simulation,scan_shift_tb, \
@@ -434,10 +434,11 @@ scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(cal
     +flops=$(word 2,$(file <$(CHECKS)/$(1)/$(CHECK_STAGE)/flops.rpt)),SCAN_LEVEL=$(call design_of,$(1)) SCAN_CHAINS=$(SCAN_PORTS_$(1))), \
     grep -h '^chain' $(CHECKS)/$(1)/scan_check.log)
 
-scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco2)
 	@status=0; \
 	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
 	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
+	$(call scan_run,kampar_mxu_eco2,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco2/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,scan-check)
 
 # Control outputs of the tile after reset from unknown state: name, netlists.
@@ -445,12 +446,15 @@ scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampa
 reset_run = $(call check_step,reset-check $(1),$(CHECKS)/reset_$(1).log,$(call $(if $(filter %rtl,$(1)),simulation,gate_simulation),reset_tb, \
     $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv))
 
-reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v \
-        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v $(ECO2)/1_synth.v \
+        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco2)
 	@status=0; \
 	$(call reset_run,rtl,$(call rtl_files,kampar_mxu)); \
 	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
 	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
+	$(call reset_run,eco2_rtl,$(ECO2_RTL)); \
+	$(call reset_run,eco2_synthesis,$(BUILD)/mxu_partition/1_synth.v $(ECO2)/1_synth.v); \
+	$(call reset_run,eco2_$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco2/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,reset-check)
 
 # The tile and its partitions timed as one netlist: mode, corner and tile
@@ -475,7 +479,7 @@ views_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2) on views,$(C
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # Sign-off's own files are not made here, so they are read when present.
-CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu,\
+CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,\
     $(call check_netlist,$(level)) $(call check_spef,$(level),SS) $(call check_spef,$(level),FF)))
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views
@@ -490,7 +494,13 @@ timing-flat: $(CHECK_INPUTS)
 	$(call flat_run,shift,FF); \
 	$(call views_run,func,SS); \
 	$(call views_run,func,FF); \
-	cat $(foreach run,$(FLAT_RUNS),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
+	$(call flat_run,func,SS,kampar_mxu_eco2); \
+	$(call flat_run,func,FF,kampar_mxu_eco2); \
+	$(call flat_run,shift,SS,kampar_mxu_eco2); \
+	$(call flat_run,shift,FF,kampar_mxu_eco2); \
+	$(call views_run,func,SS,kampar_mxu_eco2); \
+	$(call views_run,func,FF,kampar_mxu_eco2); \
+	cat $(foreach run,$(FLAT_RUNS) $(addprefix kampar_mxu_eco2_,$(FLAT_RUNS)),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 
@@ -544,12 +554,13 @@ targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,en
     STAGE_REPORTS=$(if $(STAGES_FROM_$(1)),$(BUILD)/$(STAGES_FROM_$(1))/reports) \
     TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
 
-targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
+targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(ECO2)/$(CHECK_STAGE).odb $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu $(CHECKS)/kampar_mxu_eco2
 	@rm -f $(CHECKS)/*/targets.rpt
 	@status=0; \
 	$(call targets_run,mxu_partition); \
 	$(call targets_run,kampar_mxu); \
-	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
+	$(call targets_run,kampar_mxu_eco2); \
+	cat $(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
