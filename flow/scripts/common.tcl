@@ -223,3 +223,76 @@ proc report_stage {stage} {
     puts [read $handle]
     close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
+
+# Pins of a net joined by its wire: shapes on one layer that touch are joined,
+# as are the layers of a via and the shapes of a pin. The count of groups
+# that hold a pin is 1 for a connected net.
+proc pin_groups {net} {
+    set shapes {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set owner [list pin [$iterm getInst] [$iterm getMTerm]]
+        lappend pins $owner
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set owner [list port $bterm]
+        lappend pins $owner
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner]
+            }
+        }
+    }
+    set count 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        set owner [list wire [incr count]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $owner]
+            }
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner]
+        }
+    }
+
+    set parent [dict create]
+    foreach pin $pins {
+        dict set parent $pin $pin
+    }
+    foreach entry $shapes {
+        dict set parent [lindex $entry 5] [lindex $entry 5]
+    }
+    set total [llength $shapes]
+    for {set i 0} {$i < $total} {incr i} {
+        lassign [lindex $shapes $i] layer ax0 ay0 ax1 ay1 a
+        for {set j [expr {$i + 1}]} {$j < $total} {incr j} {
+            lassign [lindex $shapes $j] other bx0 by0 bx1 by1 b
+            if {$other ne $layer || $bx0 > $ax1 || $bx1 < $ax0 || $by0 > $ay1 || $by1 < $ay0} continue
+            while {[dict get $parent $a] ne $a} { set a [dict get $parent $a] }
+            while {[dict get $parent $b] ne $b} { set b [dict get $parent $b] }
+            if {$a ne $b} { dict set parent $a $b }
+            set a [lindex $shapes $i 5]
+        }
+    }
+    set roots {}
+    foreach pin $pins {
+        while {[dict get $parent $pin] ne $pin} { set pin [dict get $parent $pin] }
+        dict set roots $pin 1
+    }
+    dict size $roots
+}
