@@ -502,3 +502,42 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
+
+# ----------------------------------------------------------------------------
+# Trial of the ECO route on the routed tile
+# ----------------------------------------------------------------------------
+
+# A stand-in ECO near the decoder on the routed tile: its nets are routed
+# with every other wire held, spliced into its DEF, read back and checked,
+# and the clock sinks' arrivals compared with the tile's. The routed tile is
+# read as it stands and is not rebuilt here.
+ECO_TRIAL := $(BUILD)/eco_trial
+ECO_BASE  := $(BUILD)/kampar_mxu/final
+eco_trial_env = LEVEL=kampar_mxu LEVEL_DIR=$(ECO_TRIAL) TECH_DIR=$(TECH) THREADS=$(THREADS) \
+    BLOCK_LEFS="$(BUILD)/mxu_partition/views/mxu_partition.lef" \
+    BLOCK_LIBS="$(BUILD)/mxu_partition/views/mxu_partition_SS.lib" \
+    STAGE_SHARES="$(STAGE_SHARES)" RCX_RULES=$(RCX_RULES) ECO_NETS=$(ECO_TRIAL)/eco.nets
+eco_trial_step = { echo "eco-route-trial: $(1)"; $(2) > $(ECO_TRIAL)/logs/$(1).log 2>&1 \
+    || { tail -n 5 $(ECO_TRIAL)/logs/$(1).log; echo "eco-route-trial: $(1) FAILED"; exit 1; }; }
+readback = env $(eco_trial_env) READBACK_DEF=$(1) READBACK_REPORT=$(ECO_TRIAL)/reports/readback_$(2).rpt \
+    READBACK_SPEF=$(ECO_TRIAL)/$(2).spef $(LAYOUT) tests/eco_route_readback.tcl
+
+.PHONY: eco-route-trial
+eco-route-trial:
+	@test -f $(ECO_BASE).odb -a -f $(ECO_BASE).def || { echo "eco-route-trial: no routed tile $(ECO_BASE).odb and .def"; exit 1; }
+	@mkdir -p $(ECO_TRIAL)/logs $(ECO_TRIAL)/reports
+	@$(call eco_trial_step,trial,env $(eco_trial_env) TRIAL_DB=$(ECO_BASE).odb ECO_DEF=$(ECO_TRIAL)/eco.def \
+	    $(LAYOUT) tests/eco_route_trial.tcl)
+	@$(call eco_trial_step,eco_route,env $(eco_trial_env) ECO_DEF=$(ECO_TRIAL)/eco.def ECO_ROUTED_DEF=$(ECO_TRIAL)/routed.def \
+	    $(LAYOUT) flow/scripts/eco_route.tcl)
+	@$(call eco_trial_step,splice,$(PYTHON) flow/scripts/def_splice.py --eco $(ECO_TRIAL)/eco.def \
+	    --routed $(ECO_TRIAL)/routed.def --nets $(ECO_TRIAL)/eco.nets --out $(ECO_TRIAL)/spliced.def --compare $(ECO_BASE).def)
+	@$(call eco_trial_step,readback_base,$(call readback,$(ECO_BASE).def,base))
+	@$(call eco_trial_step,readback_spliced,$(call readback,$(ECO_TRIAL)/spliced.def,spliced))
+	@$(call eco_trial_step,clock_arrivals,env $(eco_trial_env) ARRIVAL_BEFORE="$(ECO_BASE).def $(ECO_TRIAL)/base.spef" \
+	    ARRIVAL_AFTER="$(ECO_TRIAL)/spliced.def $(ECO_TRIAL)/spliced.spef" ARRIVAL_REPORT=$(ECO_TRIAL)/reports/clock_arrivals.rpt \
+	    $(LAYOUT) flow/checks/clock_arrivals.tcl)
+	@grep -v '^net ' $(ECO_TRIAL)/reports/eco_route.rpt
+	@grep '^def_splice' $(ECO_TRIAL)/logs/splice.log | grep -v 'is as in'
+	@sed -n '/^nets_listed/,$$p' $(ECO_TRIAL)/reports/readback_spliced.rpt
+	@sed -n '/^sinks_SS/,/^sinks_changed/p' $(ECO_TRIAL)/reports/clock_arrivals.rpt

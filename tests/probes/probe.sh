@@ -44,6 +44,19 @@ layout() {
     $command "$@"
 }
 
+# The ECO route's scripts on the trial's files (make eco-route-trial), with
+# their reports in the scratch folder
+trial=build/eco_trial
+eco_layout() {
+    (
+        export LEVEL=kampar_mxu LEVEL_DIR=$scratch/level TECH_DIR=build/tech THREADS=$threads
+        export BLOCK_LEFS=build/mxu_partition/views/mxu_partition.lef
+        export BLOCK_LIBS=build/mxu_partition/views/mxu_partition_SS.lib
+        export RCX_RULES=$(make -s --no-print-directory --eval 'probe-rcx: ; @echo $(RCX_RULES)' probe-rcx)
+        layout "$@"
+    )
+}
+
 # The reports of a level's stage checks are removed first, or make would
 # keep those of the last good run.
 level_checks() {
@@ -118,6 +131,46 @@ grade)
         grep '"target_ns"' $target
     }
     ;;
+eco_wired)
+    keep $trial/eco.def
+    check() { ECO_DEF=$target ECO_NETS=$trial/eco.nets ECO_ROUTED_DEF=$scratch/routed.def eco_layout flow/scripts/eco_route.tcl; }
+    damage() { cp build/kampar_mxu/final.def $target; }
+    ;;
+eco_splice)
+    keep $trial/routed.def
+    check() {
+        python3 flow/scripts/def_splice.py --eco $trial/eco.def --routed $target --nets $trial/eco.nets \
+            --out $scratch/spliced.def
+    }
+    damage() { python3 $probes/drop_def_net.py $target "$(head -n 1 $trial/eco.nets)"; }
+    ;;
+eco_open)
+    keep $trial/spliced.def
+    check() {
+        READBACK_DEF=$target READBACK_REPORT=$scratch/readback.rpt READBACK_SPEF=$scratch/readback.spef \
+            ECO_NETS=$trial/eco.nets eco_layout tests/eco_route_readback.tcl
+    }
+    damage() { python3 $probes/cut_vias.py $target "$(head -n 1 $trial/eco.nets)"; }
+    ;;
+clock_reroute)
+    # The damaged parasitics are those of the trial with the decoder's clock
+    # leaf routed anew beside the listed nets.
+    keep $trial/spliced.spef
+    check() {
+        ARRIVAL_BEFORE="build/kampar_mxu/final.def $trial/base.spef" ARRIVAL_AFTER="$trial/spliced.def $target" \
+            ARRIVAL_REPORT=$logs/clock_arrivals.rpt eco_layout flow/checks/clock_arrivals.tcl
+    }
+    damage() {
+        PROBE_IN=$trial/eco.def PROBE_OUT=$scratch/eco.def PROBE_NETS_IN=$trial/eco.nets PROBE_NETS_OUT=$scratch/eco.nets \
+            eco_layout $probes/clock_leaf_listed.tcl &&
+        ECO_DEF=$scratch/eco.def ECO_NETS=$scratch/eco.nets ECO_ROUTED_DEF=$scratch/routed.def \
+            eco_layout flow/scripts/eco_route.tcl &&
+        python3 flow/scripts/def_splice.py --eco $scratch/eco.def --routed $scratch/routed.def --nets $scratch/eco.nets \
+            --out $scratch/spliced.def &&
+        READBACK_DEF=$scratch/spliced.def READBACK_REPORT=$scratch/readback.rpt READBACK_SPEF=$target \
+            ECO_NETS=$scratch/eco.nets eco_layout tests/eco_route_readback.tcl
+    }
+    ;;
 *)
     echo "probe: no probe $name" >&2
     exit 2
@@ -139,7 +192,7 @@ damage > "$logs/damage.log" 2>&1 || { cat "$logs/damage.log"; echo "probe $name:
 grep -v '^\[INFO\|^read\|^Notice\|^generated-by' "$logs/damage.log"
 damaged_check > "$logs/bad.log" 2>&1
 bad=$?
-grep -E 'FAIL|^Error|^ERROR|^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges' "$logs/bad.log" \
+grep -E 'FAIL|^Error|^ERROR|^def_splice: |^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges' "$logs/bad.log" \
     | grep -v '^make' | head -n 12
 
 [ -n "$target" ] && restore
