@@ -273,6 +273,94 @@ $(ECO2)/1_synth.v: $(ECO2_SRC) tools/synth.tcl tools/synth_margin.tcl $(TECH_FIL
 .PHONY: kampar_mxu_eco2-synth
 kampar_mxu_eco2-synth: $(ECO2)/1_synth.v
 
+# The change onto spare cells. Synthesis maps it onto the kinds that the
+# base's clusters hold, and the mapping stage puts each gate on the nearest
+# free spare, reconnects it and lists the touched nets.
+BASE_TILE := $(BUILD)/kampar_mxu/final
+
+$(ECO2)/spare_cells.txt: $(BASE_TILE).odb flow/scripts/spare_kinds.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(VIEWS_kampar_mxu)
+	$(call run_stage,spare_kinds,$^,$@,env ECO_START=$(BASE_TILE).odb SPARE_CELLS=$@ $(LAYOUT) flow/scripts/spare_kinds.tcl)
+
+$(ECO2)/eco2_logic.v: eco/eco2_logic.sv $(ECO2)/spare_cells.txt tools/synth_patch.tcl $(TECH_FILES)
+	$(call run_stage,eco2_logic,$^,$@,env PATCH_RTL=eco/eco2_logic.sv PATCH_TOP=eco2_logic PATCH_OUT=$@ \
+	    SPARE_CELLS=$(ECO2)/spare_cells.txt $(PATCH_SYNTHESIS))
+
+$(ECO2)/6_0_map.odb: $(BASE_TILE).odb $(ECO2)/eco2_logic.v flow/scripts/eco2.tcl $(BACK_END_kampar_mxu)
+	$(call run_stage,6_0_map,$^,$@ $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/reports/eco2_mapping.rpt,\
+	    env ECO_START=$(BASE_TILE).odb ECO_LOGIC=$(ECO2)/eco2_logic.v ECO_OUT=$(ECO2) $(LAYOUT) flow/scripts/eco2.tcl)
+
+$(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt: $(ECO2)/6_0_map.odb
+	@test -f $@
+
+# Only the touched nets are routed, in a session of their own with every
+# other wire held, and their wiring is spliced into the mapped DEF.
+$(ECO2)/6_0_routed.def: $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt flow/scripts/eco_route.tcl $(BACK_END_kampar_mxu)
+	$(call run_stage,6_0_route,$^,$@,env ECO_DEF=$(ECO2)/6_0_map.def ECO_NETS=$(ECO2)/eco2_nets.txt ECO_ROUTED_DEF=$@ \
+	    $(LAYOUT) flow/scripts/eco_route.tcl)
+
+$(ECO2)/6_0_spliced.def: $(ECO2)/6_0_routed.def $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt flow/scripts/def_splice.py $(BASE_TILE).def
+	$(call run_stage,6_0_splice,$^,$@,$(PYTHON) flow/scripts/def_splice.py --eco $(ECO2)/6_0_map.def \
+	    --routed $(ECO2)/6_0_routed.def --nets $(ECO2)/eco2_nets.txt --out $@ --compare $(BASE_TILE).def)
+
+$(ECO2)/6_1_eco.odb: $(ECO2)/6_0_spliced.def flow/scripts/eco2_load.tcl $(BACK_END_kampar_mxu)
+	$(call run_stage,6_1_eco,$^,$@ $(ECO2)/6_1_eco.def,env ECO_DEF=$(ECO2)/6_0_spliced.def $(LAYOUT) flow/scripts/eco2_load.tcl)
+
+FINAL_ECO2 := $(foreach f,odb def v spef sdc,$(ECO2)/final.$(f))
+$(ECO2)/final.odb: $(ECO2)/6_1_eco.odb flow/scripts/final.tcl $(RCX_RULES) $(BACK_END_kampar_mxu)
+	$(call run_stage,final,$^,$(FINAL_ECO2),env RCX_RULES=$(RCX_RULES) $(LAYOUT) flow/scripts/final.tcl)
+
+$(foreach f,def v spef sdc,$(ECO2)/final.$(f)): $(ECO2)/final.odb
+	@test -f $@
+
+$(ECO2)/final.gds: $(ECO2)/final.def flow/scripts/merge_gds.py $(TECH_FILES) $(LAYER_MAP) $(BLOCK_GDS_kampar_mxu) $(VIEWS_kampar_mxu)
+	$(call run_stage,gds,$^,$@,$(STREAM) flow/scripts/merge_gds.py --top kampar_mxu --def $(ECO2)/final.def \
+	    --layer-map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) \
+	    --gds $(BLOCK_GDS_kampar_mxu) $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
+
+$(ECO2)/reports/final.png: $(ECO2)/final.def flow/scripts/picture.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
+	$(call run_stage,picture,$^,$@,env PICTURE_DEF=$(ECO2)/final.def PICTURE_PNG=$@ $(PICTURE) flow/scripts/picture.tcl)
+
+# Clock sinks' arrivals of the base and the ECO, and the slack of the paths
+# through the spare cells that the ECO uses
+$(ECO2)/reports/clock_arrivals.rpt: $(ECO2)/final.def $(ECO2)/final.spef $(BASE_TILE).def $(BASE_TILE).spef flow/checks/clock_arrivals.tcl $(BACK_END_kampar_mxu)
+	$(call run_stage,clock_arrivals,$^,$@,env ARRIVAL_BEFORE="$(BASE_TILE).def $(BASE_TILE).spef" \
+	    ARRIVAL_AFTER="$(ECO2)/final.def $(ECO2)/final.spef" ARRIVAL_REPORT=$@ $(LAYOUT) flow/checks/clock_arrivals.tcl)
+
+$(ECO2)/reports/eco2_paths.rpt: $(ECO2)/final.odb $(ECO2)/final.spef $(ECO2)/reports/eco2_mapping.rpt flow/checks/eco_paths.tcl $(BACK_END_kampar_mxu)
+	$(call run_stage,eco2_paths,$^,$@,env ECO_MAPPING=$(ECO2)/reports/eco2_mapping.rpt ECO_PATHS=$@ \
+	    CHECK_DB=$(ECO2)/final.odb CHECK_SPEF=$(ECO2)/final.spef $(LAYOUT) flow/checks/eco_paths.tcl)
+
+# Proof of the ECO's routed netlist against the patched RTL, as for a level
+$(ECO2)/eq/in/ref.v: $(ECO2_SRC) $(TECH_FILES) $(VIEWS_kampar_mxu)
+	$(call run_stage,eq_ref,$(ECO2_RTL) $(filter-out $(ECO2_SRC),$^),$@,$(REFERENCE) --top kampar_mxu \
+	    $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS)) $(addprefix --blackbox ,$(BLOCKS)) -o $@ $(ECO2_RTL))
+
+$(ECO2)/eq/in/net.v: $(ECO2)/6_1_eco.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(VIEWS_kampar_mxu)
+	$(call run_stage,eq_netlist,$^,$@,env NETLIST_STAGE=6_1_eco NETLIST_OUT=$@ $(LAYOUT) flow/scripts/netlist.tcl)
+
+$(ECO2)/eq/report.json: $(ECO2)/eq/in/ref.v $(ECO2)/eq/in/net.v
+	$(file > $(ECO2)/eq/job.yaml,$(call equivalence_job,kampar_mxu,$(realpath $(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS))))
+	$(call run_stage,equivalence,$^ $(ECO2)/eq/job.yaml,$@,sh -c 'cd $(realpath $(ECO2)/eq) && $(EQUIVALENCE) job.yaml')
+
+# Abstract and timing models of the ECO tile, one corner a session
+$(ECO2)/views/kampar_mxu.lef: $(ECO2)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
+	$(call run_stage,views_SS,$^,$@ $(ECO2)/views/kampar_mxu_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
+
+$(ECO2)/views/kampar_mxu_SS.lib: $(ECO2)/views/kampar_mxu.lef
+	@test -f $@
+
+$(ECO2)/views/kampar_mxu_%.lib: $(ECO2)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
+	$(call run_stage,views_$*,$^,$@,env VIEW_CORNER=$* VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
+
+.PHONY: kampar_mxu_eco2-map kampar_mxu_eco2-eco kampar_mxu_eco2-final kampar_mxu_eco2-gds kampar_mxu_eco2-views kampar_mxu_eco2-equiv kampar_mxu_eco2-reports
+kampar_mxu_eco2-map:     $(ECO2)/6_0_map.odb
+kampar_mxu_eco2-eco:     $(ECO2)/6_1_eco.odb
+kampar_mxu_eco2-final:   $(ECO2)/final.def
+kampar_mxu_eco2-gds:     $(ECO2)/final.gds $(ECO2)/reports/final.png
+kampar_mxu_eco2-views:   $(ECO2)/views/kampar_mxu.lef $(ECO2)/views/kampar_mxu_TT.lib $(ECO2)/views/kampar_mxu_FF.lib
+kampar_mxu_eco2-equiv:   $(ECO2)/eq/report.json
+kampar_mxu_eco2-reports: $(ECO2)/reports/clock_arrivals.rpt $(ECO2)/reports/eco2_paths.rpt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -299,21 +387,21 @@ CORNERS   := SS TT FF
 MODES     := func shift
 
 define handoff_rules
-HANDOFF_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
-    $(foreach c,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib $(HANDOFF)/$(1)/$(1)_$(c).spef) \
-    $(foreach m,$(MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc)
+HANDOFF_$(1) := $(HANDOFF)/$(1)/$(2).gds $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/$(2).v \
+    $(foreach c,$(CORNERS),$(HANDOFF)/$(1)/$(2)_$(c).lib $(HANDOFF)/$(1)/$(2)_$(c).spef) \
+    $(foreach m,$(MODES),$(HANDOFF)/$(1)/$(2).$(m).sdc)
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(2).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(2).v: $(BUILD)/$(1)/final.v
 	@mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(2).lef: $(BUILD)/$(1)/views/$(2).lef
 	@mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views/$(2)_%.lib
 	@mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(2)_%.spef: $(BUILD)/$(1)/final.spef
 	@mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.odb flow/scripts/handoff_sdc.tcl $$(BACK_END_$(1))
+$(HANDOFF)/$(1)/$(2).%.sdc: $(BUILD)/$(1)/final.odb flow/scripts/handoff_sdc.tcl $$(BACK_END_$(2))
 	@mkdir -p $$(@D)
 	$$(call run_stage,handoff_$$*,$$^,$$@,env HANDOFF_MODE=$$* HANDOFF_SDC=$$@ $$(LAYOUT) flow/scripts/handoff_sdc.tcl)
 
@@ -328,11 +416,17 @@ $(HANDOFF)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partitio
 $(HANDOFF)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
 $(HANDOFF)/mxu_partition/%: LEVEL := mxu_partition
 $(HANDOFF)/mxu_partition/%: DIR := $(BUILD)/mxu_partition
+$(HANDOFF)/kampar_mxu_eco2/%: LEVEL := kampar_mxu
+$(HANDOFF)/kampar_mxu_eco2/%: DIR := $(ECO2)
+$(HANDOFF)/kampar_mxu_eco2/%: BLOCKS := $(BLOCKS_kampar_mxu)
+$(HANDOFF)/kampar_mxu_eco2/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
+$(HANDOFF)/kampar_mxu_eco2/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
+$(HANDOFF)/kampar_mxu_eco2/%: private STAGE_GROUP := kampar_mxu_eco2
 
-$(foreach level,mxu_partition kampar_mxu,$(eval $(call handoff_rules,$(level))))
+$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(eval $(call handoff_rules,$(level),$(call design_of,$(level)))))
 
 .PHONY: handoff
-handoff: mxu_partition-handoff kampar_mxu-handoff
+handoff: mxu_partition-handoff kampar_mxu-handoff kampar_mxu_eco2-handoff
 
 # Both levels to GDS, the partition first since the top is built on its
 # views, one whole sign-off run a level and the project's own checks. Every
