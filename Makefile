@@ -382,9 +382,9 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check timing-flat targets-check
+OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check
 
-.PHONY: scan-check reset-check timing-flat targets-check
+.PHONY: scan-check reset-check timing-flat targets-check revision-check
 
 ifeq ($(CHECK_PARASITICS),signoff)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
@@ -553,3 +553,31 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
+
+# Revision field of a tile: its tie cells and nets, then gate-level runs of
+# the netlist with each pair swapped in turn against the unchanged netlist.
+# The netlists are read as they stand and are not built here.
+REVISION_TILE ?= kampar_mxu
+REVISION_kampar_mxu      := 0
+REVISION_kampar_mxu_eco2 := 1
+
+revision_nets_run = $(call check_step,revision-check nets,$(CHECKS)/revision/nets.log,$(PYTHON) flow/checks/revision_nets.py \
+    --netlist $(call check_netlist,$(1)) --top $(call design_of,$(1)) --blocks $(foreach b,$(BLOCKS_$(1)),$(call check_netlist,$(b))) \
+    --liberty $(LIBS_SS) $(MACRO_LIBS) --revision $(REVISION_$(1)) --report $(CHECKS)/revision/nets.rpt)
+
+revision_swap_run = $(call check_step,revision-check swap,$(CHECKS)/revision/swap.log,$(PYTHON) flow/checks/revision_swap.py \
+    --netlist $(call check_netlist,$(1)) --top $(call design_of,$(1)) \
+    --sources $(CHECKS)/cells.v $(MACRO_MODELS) $(foreach b,$(BLOCKS_$(1)),$(call check_netlist,$(b))) \
+    --bench tests/revision_tb.sv --simulate "$(call gate_simulation,revision_tb,)" --revision $(REVISION_$(1)) \
+    --work $(CHECKS)/revision/runs --report $(CHECKS)/revision/swap.rpt)
+
+revision-check: $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/revision
+	@rm -f $(CHECKS)/revision/*.rpt $(CHECKS)/revision.rpt $(CHECKS)/revision.log
+	@status=0; \
+	$(call revision_nets_run,$(REVISION_TILE)); \
+	$(call revision_swap_run,$(REVISION_TILE)); \
+	cat $(CHECKS)/revision/nets.log $(CHECKS)/revision/swap.log > $(CHECKS)/revision.log 2>/dev/null; \
+	cat $(CHECKS)/revision/nets.rpt $(CHECKS)/revision/swap.rpt > $(CHECKS)/revision.rpt 2>/dev/null; \
+	cat $(CHECKS)/revision.rpt; \
+	$(call check_verdict,revision-check)

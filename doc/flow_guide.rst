@@ -170,6 +170,8 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
    ``timing-flat``     the top timed flat through its partitions, both modes, SS and FF
    ``targets-check``   SLVT share after every stage, utilization, channels, stage
                        margins, RC correlation
+   ``revision-check``  each revision bit on its own tie cell and loaded only by its beat
+                       bit, and gate-level runs of the tile with each tie pair swapped
    ``hold-buffers``    the hold buffers of each level by the paths they serve (a count,
                        not a check)
    ==================  ===============================================================
@@ -177,6 +179,17 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
 ``make signoff`` builds both levels and the hand-off views, runs the sign-off
 command on the partition and the tile, then every own check and the
 hold-buffer count.
+
+``revision-check`` reads the netlists as they stand and fails when one is
+missing. A revision bit passes when its two tie cells drive two nets, only
+one of which has loads and no other driver, and when every load of that net
+is a logic cell whose fan-out, traced through logic cells, ends at exactly
+one pin. That pin is the data input of the result collector's slot 0
+register for the bit's place in the beat (bits 12 to 15 for revision bits 0
+to 3). In each gate-level run one pair's loads are moved to its other cell,
+and the run must differ from that of the unchanged netlist in that bit of
+every status and REFUSED beat and nowhere else. ``REVISION_TILE`` names the
+tile level (``kampar_mxu`` unless set).
 
 5 Rerunning a stage
 ===================
