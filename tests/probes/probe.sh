@@ -38,6 +38,11 @@ run_make() {
     make THREADS="$threads" CHECK_PARASITICS="$parasitics" ${target:+-o "$target"} "$@"
 }
 
+check_netlist() {
+    make -s --no-print-directory CHECK_PARASITICS="$parasitics" \
+        --eval 'probe-netlist: ; @echo $(call check_netlist,'"$1"')' probe-netlist
+}
+
 layout() {
     local command
     command=$(make -s --no-print-directory --eval 'probe-layout: ; @echo $(LAYOUT)' probe-layout THREADS="$threads")
@@ -109,6 +114,20 @@ reset_unknown)
     keep build/checks/kampar_mxu/final/netlist.v
     check() { run_make reset-check; }
     damage() { python3 $probes/reset_to_unknown.py $target; }
+    ;;
+revision_shared_tie|revision_second_load|revision_shared_net|revision_missing_cell)
+    keep "$(check_netlist kampar_mxu)"
+    check() { run_make revision-check; }
+    damage() { python3 $probes/revision_damage.py "${name#revision_}" $target; }
+    ;;
+revision_wrong_bit)
+    # The swap runs are those of the recipe, with copy 0 made on pair 1.
+    check() { run_make revision-check; }
+    damage() {
+        run_make -n revision-check | sed "s#flow/checks/revision_swap.py#& --swap 1,1,2,3#" > "$scratch/revision.sh"
+        grep -c -- "--swap 1,1,2,3" "$scratch/revision.sh"
+    }
+    damaged_check() { sh "$scratch/revision.sh"; }
     ;;
 grade)
     keep designs/kampar_mxu.json
