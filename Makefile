@@ -64,7 +64,7 @@ BLOCKS_kampar_mxu    := mxu_partition
 # from the period that the constraints give, so a grade moves them all.
 STAGE_SHARES         := synthesis=0.15 placement=0.10 clock_tree=0.05 route=0
 
-COMMON_SCRIPTS := flow/scripts/common.tcl $(TECH_FILES) flow/constraints/common.sdc
+COMMON_SCRIPTS := flow/scripts/common.tcl flow/scripts/spares.tcl $(TECH_FILES) flow/constraints/common.sdc
 
 # Stage runner: name, inputs, outputs, command
 define run_stage

@@ -11,10 +11,6 @@ proc result {name failures detail} {
     lappend ::results [format "%-24s %-5s %6d  %s" $name [expr {$failures ? "FAIL" : "pass"}] $failures $detail]
 }
 
-proc um {value} {
-    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 read_kit
 read_db $level_dir/$stage.odb
 set block [ord::get_db_block]
@@ -166,17 +162,27 @@ result macro_spacing [llength $flush_bad] [lindex $flush_bad 0]
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Spare clusters count in full: a stage before the clock tree holds their
+# logic cells, and their flops are added at the area they will take.
 if {$target(utilization) ne ""} {
     set used 0.0
+    set clusters 0
+    set flops 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isFiller]} continue
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[regexp {^spare_\d+_tielo$} [$inst getName]]} { incr clusters }
+        if {[regexp {^spare_\d+_flop_} [$inst getName]]} { incr flops }
     }
+    set flop_master [[ord::get_db] findMaster [lindex $spare_flop 1]]
+    set used [expr {$used + ($clusters - $flops) * [um [$flop_master getWidth]] * [um [$flop_master getHeight]]}]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set share [expr {$used / $core_area}]
-    set off [expr {abs($share - $target(utilization)) > 0.01 || abs($utilization - $target(utilization)) > 1e-6}]
-    result utilization $off [format "%.1f %% (setting %.0f %%)" [expr {100 * $share}] [expr {100 * $utilization}]]
+    set off [expr {abs($share - $target(utilization)) > 0.01 || abs($utilization - $target(utilization)) > 1e-6
+                   || $clusters == 0}]
+    result utilization $off [format "%.1f %% with %d spare clusters (setting %.0f %%)" \
+        [expr {100 * $share}] $clusters [expr {100 * $utilization}]]
 }
 
 # ----------------------------------------------------------------------------

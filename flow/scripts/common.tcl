@@ -10,6 +10,7 @@ file mkdir $report_dir
 
 source $::env(TECH_DIR)/tech.tcl
 source $flow_dir/settings/$level.tcl
+source $flow_dir/scripts/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Kit and checkpoints
@@ -84,7 +85,10 @@ proc open_stage {stage {corners SS}} {
     read_constraints
 }
 
+# The spare cells and revision ties are counted before a checkpoint is
+# written, so a stage that lost or moved one leaves no checkpoint.
 proc save_stage {stage} {
+    check_spares $stage
     write_db $::level_dir/$stage.odb
     write_def $::level_dir/$stage.def
 }
@@ -167,7 +171,7 @@ proc hold_slvt_cap {} {
     set ranked {}
     foreach inst $instances {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_SL $name]} continue
+        if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} continue
         set twin [string range $name 0 end-2]L
         if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
         set slack 1e9

@@ -195,6 +195,14 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# A dont_touch flop would stop the tree builder, so the spare flops join
+# their clusters only now, on free sites of the legal placement.
+place_spare_flops
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 

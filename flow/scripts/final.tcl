@@ -65,12 +65,13 @@ puts $handle [format "%-24s %.1f" utilization_percent [expr {100.0 * $used / $co
 puts $handle [format "%-24s %.1f" slvt_percent [expr {100.0 * [slvt_share]}]]
 close $handle
 
+report_spares $report_dir/spares.rpt
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
-write_db $level_dir/final.odb
-write_def $level_dir/final.def
+save_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells [lmap cell $fill_cells { regsub {_L$} $cell _SL }]] \
     $level_dir/final.v
 write_sdc $level_dir/final.sdc

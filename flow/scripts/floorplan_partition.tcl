@@ -174,19 +174,32 @@ set tap_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} { incr tap_count }
 }
+
+# The spare clusters that global placement will add count at their planned
+# area, flops included.
+set spare_clusters [llength [spare_plan]]
+set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
 set core_area [expr {$width * $height}]
-set used [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
+set used [expr {$cell_area + $macro_area + $tap_count * $tap_area + $spare_area}]
+set share [expr {$used / $core_area}]
 set handle [open $report_dir/2_1_floorplan.rpt w]
 puts $handle [format "%-24s %10.1f" cell_area_um2 $cell_area]
 puts $handle [format "%-24s %10d"   scan_flops $flops]
 puts $handle [format "%-24s %10.1f" macro_area_um2 $macro_area]
 puts $handle [format "%-24s %10d"   taps $tap_count]
 puts $handle [format "%-24s %10.1f" tap_area_um2 [expr {$tap_count * $tap_area}]]
+puts $handle [format "%-24s %10d"   spare_clusters $spare_clusters]
+puts $handle [format "%-24s %10.1f" spare_area_um2 $spare_area]
 puts $handle [format "%-24s %10.2f" core_width_um $width]
 puts $handle [format "%-24s %10.2f" core_height_um $height]
 puts $handle [format "%-24s %10.2f" die_width_um $die_right]
 puts $handle [format "%-24s %10.2f" die_height_um $die_top]
-puts $handle [format "%-24s %10.1f" utilization_percent [expr {100.0 * $used / $core_area}]]
+puts $handle [format "%-24s %10.1f" utilization_percent [expr {100.0 * $share}]]
 close $handle
+
+if {abs($share - $utilization) > $utilization_band} {
+    error [format "floorplan: utilization %.1f %% with spare cells, outside %.0f +- %.0f %%" \
+        [expr {100 * $share}] [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
+}
 
 save_stage 2_1_floorplan

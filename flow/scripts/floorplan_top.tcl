@@ -12,6 +12,12 @@ read_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+hold_revision_ties
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
@@ -189,6 +195,7 @@ puts $handle [format "%-24s %10.2f" channel_um $channel]
 puts $handle [format "%-24s %10.2f" die_width_um $die_right]
 puts $handle [format "%-24s %10.2f" die_height_um $die_top]
 puts $handle [format "%-24s %10.2f" aspect_ratio [expr {$die_right / $die_top}]]
+puts $handle [format "%-24s %10d"   spare_clusters [llength [spare_plan]]]
 close $handle
 
 save_stage 2_1_floorplan

@@ -26,6 +26,14 @@ report_scan_chains $report_dir/3_1_scan_chains.rpt $scan_first_port $scan_chains
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The clusters take legal sites on their grid among the fixed cells alone,
+# and the detailed placement of the next stage fits the rest around them.
+place_spare_cells
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 

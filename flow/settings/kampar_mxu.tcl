@@ -18,6 +18,11 @@ set macro_halo         1.0
 set min_row_width      5.0
 set tap_distance       25.0
 
+# Metal revision field: four pairs of tie cells, held by dont_touch from the
+# floorplan on
+set revision_ties      {u_revision.u_high_* u_revision.u_low_*}
+set revision_tie_count 8
+
 # Memory origins stand on the M4 pitch, on which their pins lie, and
 # partition origins on a multiple of the M4 and M6 pitches, which their pins
 # use. The channel is a multiple of the partition grid too.
@@ -109,6 +114,17 @@ set place_density      0.55
 # Setup slack that repair aims at: "bar" is the stage's margin, a share of
 # the period (common.tcl, stage_bar); a figure in ps overrides it.
 set place_margin       bar
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 2 % of the top's 1,550 um2 of cells is 31 um2, 21 clusters of 1.46 um2.
+# The pockets are 43 um tall and the channels 10 um wide, so a grid of 21
+# points leaves sites 31 um from the nearest cluster. The 25 um reach sets
+# the grid instead: each pocket and channel takes the fewest rows and
+# columns that meet it, 27 clusters and 39 um2 (2.5 %) in all.
+set spare_reach        25.0
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -10,6 +10,7 @@
 # synthesized area at the utilization below.
 set core_height        64.0
 set utilization        0.53
+set utilization_band   0.01
 set core_margin        1.08
 
 # Core width in sites, fixed at RTL freeze (die 170.96 x 66.05 um). Empty
@@ -99,6 +100,17 @@ set place_density      0.62
 # Setup slack that repair aims at: "bar" is the stage's margin, a share of
 # the period (common.tcl, stage_bar); a figure in ps overrides it.
 set place_margin       bar
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 1 % of the partition's 3,676 um2 of cells is 37 um2, 25 clusters of
+# 1.46 um2. Over the 10,574 um2 core that is one cluster to a square of
+# 20.6 um, whose corners lie 14.5 um from its centre. With that reach the
+# core takes a grid of 9 by 3 points, 18.8 by 20.9 um apart, and the two
+# points on memories without room nearby stay empty: 25 clusters.
+set spare_reach        14.5
 
 # ----------------------------------------------------------------------------
 # Clock tree
