@@ -142,6 +142,34 @@ revision_wrong_bit)
     }
     damaged_check() { sh "$scratch/revision.sh"; }
     ;;
+spare_moved)
+    # The check runs on the partition's clock tree checkpoint as its stage
+    # does, and the damaged run moves one spare flop two sites in memory.
+    spare_check() {
+        LEVEL=mxu_partition LEVEL_DIR=build/mxu_partition TECH_DIR=build/tech \
+            PROBE_DB=build/mxu_partition/4_1_cts.odb PROBE_STAGE=4_1_cts layout $probes/spare_check.tcl
+    }
+    check() { spare_check; }
+    damage() { echo "moving ${PROBE_SPARE:=spare_03_flop_0} two sites east"; }
+    damaged_check() { PROBE_MOVE=$PROBE_SPARE spare_check; }
+    ;;
+spare_band)
+    # The partition's floorplan is made in a scratch folder by the flow as it
+    # is, and by a copy whose spare reach of 6 um gives far more clusters.
+    floorplan() {
+        mkdir -p "$scratch/$1/mxu_partition"
+        cp build/mxu_partition/1_synth.v "$scratch/$1/mxu_partition/"
+        LEVEL=mxu_partition LEVEL_DIR=$scratch/$1/mxu_partition TECH_DIR=build/tech \
+            BLOCK_LEFS= BLOCK_LIBS= BLACK_BOXES= layout $2/scripts/floorplan_partition.tcl
+    }
+    check() { floorplan good flow; }
+    damage() {
+        cp -r flow "$scratch/flow"
+        sed -i "s/^set spare_reach .*/set spare_reach        ${PROBE_REACH:-6.0}/" "$scratch/flow/settings/mxu_partition.tcl"
+        grep '^set spare_reach' "$scratch/flow/settings/mxu_partition.tcl"
+    }
+    damaged_check() { floorplan bad "$scratch/flow"; }
+    ;;
 grade)
     keep designs/kampar_mxu.json
     check() { python3 tests/check_grade.py; }
