@@ -440,10 +440,12 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
 	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
+	$(MAKE) kampar_mxu_eco2-synth kampar_mxu_eco2-gds kampar_mxu_eco2-views kampar_mxu_eco2-equiv kampar_mxu_eco2-reports
 	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/kampar_mxu_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	$(MAKE) hold-buffers || status=1; \
 	exit $$status

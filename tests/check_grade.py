@@ -10,7 +10,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-LEVELS = ["mxu_partition", "kampar_mxu"]
+# Sign-off levels and the design whose constraints each one reads
+LEVELS = {"mxu_partition": "mxu_partition", "kampar_mxu": "kampar_mxu", "kampar_mxu_eco2": "kampar_mxu"}
 
 
 def sdc_period_ns(path):
@@ -40,8 +41,9 @@ def plusarg_periods(label, plusargs):
 
 
 def level_figures(root, level):
-    figures = [("SDC flow/constraints/%s.func.sdc" % level,
-                sdc_period_ns(root / "flow" / "constraints" / f"{level}.func.sdc"))]
+    design_name = LEVELS[level]
+    figures = [("SDC flow/constraints/%s.func.sdc" % design_name,
+                sdc_period_ns(root / "flow" / "constraints" / f"{design_name}.func.sdc"))]
     figures.append((f"locked limits of {level}", limits_period_ns(root / "signoff" / f"{level}.limits.toml")))
 
     design = json.loads((root / "designs" / f"{level}.json").read_text())
