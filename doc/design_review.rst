@@ -289,5 +289,51 @@ the fixes below. The run record is *Speed grade 1.0 GHz for release 1.3*.
                                                                 reports the grade's period.
    ===  ============================================  ========  ============================================  ============================
 
+8 Spare cells and ECO 2 review
+==============================
+
+Release 1.4 adds spare cells and a metal revision field to both levels and
+makes ECO 2 on the routed base tile in metal only (*Kampar-MXU
+specification*, section 12). The plan was reviewed once against the
+requirements, the locked limits, release 1.3's RTL, flow scripts and records
+and the tools' notes before the work began, and the plan carries the fixes
+below. The run record is *Spare cells and ECO 2 in metal for release 1.4*.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   M1   Repair merges tie cells by place and          serious   The eight tie cells and four nets are         ``make revision-check`` on
+        synthesis folds constants, so a revision                ``dont_touch`` in synthesis and every         the base's final netlist:
+        bit's loads can move to another tie or the              layout step. The base's final netlist is      ``revision_nets.py`` and
+        constant can fold into the beat logic. The              checked: each revision net is driven by its   the four swapped-pair runs
+        bench, ``equiv`` and ``rtl`` all pass at                own tie and loads only its beat bit's         of ``revision_swap.py``,
+        revision 0, and the fault shows only at the             logic, and a gate-level run of a copy with    each seen to fail on a
+        first ECO.                                              each pair swapped changes only bit 12 + i     damaged netlist
+                                                                of the STATUS and REFUSED beats.
+   M2   A spare flop held by ``dont_touch`` stops     serious   Spare flops are placed after the clock tree   the per-stage spare count,
+        the clock tree builder, and a later ECO                 and then held. The spare cells are counted    seen to fail on a moved
+        that uses one adds a clock sink that                    by kind and place after every stage, which    spare
+        ``[frozen]`` ``clock_tree`` refuses.                    fails on any loss or move. An ECO that uses
+                                                                a spare flop lists the sink under
+                                                                ``except`` with its reason.
+   M3   The plan promised sign-off at all three       serious   Release 1.4 ends SIGNOFF OPEN on the          the clean ``make signoff``
+        levels, but the partition's energy row                  partition's energy row, its figure counting   of release 1.4
+        stays open, so the partition and both                   the spare cells, and on ``levels`` at both
+        tiles (through ``levels``) are OPEN.                    tiles. Every other check passes.
+   M4   Incremental routing moves wires that the      serious   The touched nets are routed in a session of   the ECO's ``[frozen]``
+        ECO does not touch, clock trunks included,              their own from the mapped DEF, with every     goals, the route stage's
+        and a moved clock wire shifts skew where                other net, clock nets too, held as special    held-shape check and the
+        the tile keeps +7.9 ps of hold at FF while              wiring, and spliced back. The nets routed     clock arrival comparison
+        metal alone can add no hold cell.                       again must equal the script's count, and      of its run record
+                                                                every clock sink's arrival is compared
+                                                                before and after.
+   M5   An XOR of the layers below M1 misses the      minor     The XOR takes every layer and datatype but    ``make base-layers-xor``
+        threshold and implant layers, which ASAP7               M1 to M9 and V1 to V9.                        and its two damaged inputs
+        numbers above M1, so an LVT cell swapped to                                                           (a moved cell, an LVT cell
+        SLVT passes it.                                                                                       swapped to SLVT)
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.
