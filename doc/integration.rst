@@ -584,3 +584,45 @@ clock is faster; the energy per workload is what the goals bound.
 For the tile, memories means the top's own memories and the four partitions
 as sign-off counts them; the logic is the top's own cells. The workload
 takes 11,030 ns.
+
+17 Release 1.4
+==============
+
+Release 1.4 hands off two tiles from one commit: the base, revision 0, and
+the same tile with ECO 2, revision 1. ``make handoff`` writes the base's
+views to ``build/handoff/kampar_mxu/`` and the ECO's to
+``build/handoff/kampar_mxu_eco2/``, under the cell name ``kampar_mxu`` in
+both, with the same ports, pin order, outline and partitions. Both are built
+at 1.000 ns. The ECO differs from the base only in its metal and via layers.
+
+17.1 Revision field
+-------------------
+
+Bits [15:12] of every status beat and every REFUSED beat carry the tile's
+metal revision (*Kampar-MXU interface*, section 10.1). A host reads it once
+after reset, for example from the beat of a STATUS sent as its first
+packet, and keeps it to tell the revisions apart. The base reads 0, which
+changes no beat of release 1.3, and the ECO reads 1. Firmware that compares
+whole status beats must mask bits [15:12] or expect the revision there.
+
+17.2 Code 13 (revision 1)
+-------------------------
+
+In revision 1, bits [31:16] of a CONFIG value are reserved. A CONFIG to an
+index from 0 to 6 whose fields are legal but whose value sets any of those
+bits is dropped, and error RESERVED (13) is held if no error is held yet
+(*Kampar-MXU interface*, section 10.2). The code is held like every error
+code, so the next LAUNCH is refused with a REFUSED beat, and a STATUS reads
+and clears it. A host that writes only the fields of section 3 with zeros
+above bit 15 sees no difference between the revisions. A host written for
+revision 0 that leaves stray bits in [31:16] sees its CONFIG dropped on
+revision 1, and should read the code with a STATUS before its LAUNCH.
+
+17.3 Spare cells
+----------------
+
+Both levels carry spare cells in clusters (*Kampar-MXU specification*,
+section 12.1). Their inputs are tied and their outputs open, so they change
+no port, timing arc or behaviour. They appear in the netlists of the
+hand-off as ordinary cells named ``spare_*``, and they count in the cell
+area, leakage and power figures.
