@@ -502,3 +502,22 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
+
+# Base layers of a metal-only ECO against its base: every GDS layer and
+# datatype of either file but those of M1 to M9 and V1 to V9 in the kit's
+# layer map. The check passes only when its report ends in PASS.
+XOR_BASE    ?= $(BUILD)/kampar_mxu/final.gds
+XOR_ECO     ?= $(BUILD)/kampar_mxu_eco2/final.gds
+XOR_TOP     ?= kampar_mxu
+XOR_ECO_TOP ?= $(XOR_TOP)
+LAYER_NAMES := $(PLATFORM)/KLayout/asap7.lyp
+
+.PHONY: base-layers-xor
+base-layers-xor: $(XOR_BASE) $(XOR_ECO) flow/checks/base_layers_xor.py
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(STREAM) flow/checks/base_layers_xor.py --base $(XOR_BASE) --eco $(XOR_ECO) --top $(XOR_TOP) --eco-top $(XOR_ECO_TOP) \
+	    --layer-map $(LAYER_MAP) --layer-names $(LAYER_NAMES) --threads $(THREADS) > $(CHECKS)/base_layers_xor.rpt 2>&1 || status=1; \
+	cat $(CHECKS)/base_layers_xor.rpt; \
+	tail -n 1 $(CHECKS)/base_layers_xor.rpt | grep -qx 'base-layers-xor: PASS' || status=1; \
+	exit $$status

@@ -158,21 +158,30 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
 
 .. table::
 
-   ==================  ===============================================================
-   Target              Check
-   ==================  ===============================================================
-   ``LEVEL-checks``    constraints and endpoints in both modes, macros, supplies, and
-                       ``check_floorplan.tcl`` against the floorplan and scan targets
-   ``LEVEL-equiv``     the placed netlist against the RTL, with ``scan_en`` at 0
-   ``LEVEL-early``     the sign-off command's early run on ``3_1_gpl.def``
-   ``scan-check``      a shift through every chain of both levels in the simulator
-   ``reset-check``     no unknown control output after reset, in RTL and netlists
-   ``timing-flat``     the top timed flat through its partitions, both modes, SS and FF
-   ``targets-check``   SLVT share after every stage, utilization, channels, stage
-                       margins, RC correlation
-   ``hold-buffers``    the hold buffers of each level by the paths they serve (a count,
-                       not a check)
-   ==================  ===============================================================
+   ====================  ===============================================================
+   Target                Check
+   ====================  ===============================================================
+   ``LEVEL-checks``      constraints and endpoints in both modes, macros, supplies, and
+                         ``check_floorplan.tcl`` against the floorplan and scan targets
+   ``LEVEL-equiv``       the placed netlist against the RTL, with ``scan_en`` at 0
+   ``LEVEL-early``       the sign-off command's early run on ``3_1_gpl.def``
+   ``scan-check``        a shift through every chain of both levels in the simulator
+   ``reset-check``       no unknown control output after reset, in RTL and netlists
+   ``timing-flat``       the top timed flat through its partitions, both modes, SS and FF
+   ``targets-check``     SLVT share after every stage, utilization, channels, stage
+                         margins, RC correlation
+   ``hold-buffers``      the hold buffers of each level by the paths they serve (a count,
+                         not a check)
+   ``base-layers-xor``   a metal-only ECO's GDS against its base on every layer and
+                         datatype but those of M1 to M9 and V1 to V9
+   ====================  ===============================================================
+
+``base-layers-xor`` reads the two GDS files that ``XOR_BASE`` and ``XOR_ECO``
+name (the tile's and ``kampar_mxu_eco2``'s ``final.gds`` unless set) and
+takes the GDS numbers of the metals and vias from the kit's layer map when it
+runs. Labels on a compared layer count by string and place. The SRAM
+stand-ins have no layout, so their placements are compared instead. The
+layer table and the verdict go to ``build/checks/base_layers_xor.rpt``.
 
 ``make signoff`` builds both levels and the hand-off views, runs the sign-off
 command on the partition and the tile, then every own check and the
