@@ -38,6 +38,12 @@ run_make() {
     make THREADS="$threads" CHECK_PARASITICS="$parasitics" ${target:+-o "$target"} "$@"
 }
 
+stream() {
+    local command
+    command=$(make -s --no-print-directory --eval 'probe-stream: ; @echo $(STREAM)' probe-stream)
+    $command "$@"
+}
+
 layout() {
     local command
     command=$(make -s --no-print-directory --eval 'probe-layout: ; @echo $(LAYOUT)' probe-layout THREADS="$threads")
@@ -118,6 +124,17 @@ grade)
         grep '"target_ns"' $target
     }
     ;;
+base_xor_move|base_xor_swap)
+    # The ECO under test is the base with one M3 wire and one V2 via added,
+    # which must pass. The damage then moves one LVT cell by a site, or swaps
+    # it for its SLVT twin, whose only change is on the threshold layers.
+    base=${XOR_BASE:-build/kampar_mxu/final.gds}
+    eco=$scratch/eco.gds
+    stream $probes/edit_gds.py metal "$base" "$eco" || exit 1
+    keep "$eco"
+    check() { run_make base-layers-xor XOR_BASE="$base" XOR_ECO="$eco"; }
+    damage() { stream $probes/edit_gds.py "${name#base_xor_}" "$backup" "$target"; }
+    ;;
 *)
     echo "probe: no probe $name" >&2
     exit 2
@@ -139,7 +156,7 @@ damage > "$logs/damage.log" 2>&1 || { cat "$logs/damage.log"; echo "probe $name:
 grep -v '^\[INFO\|^read\|^Notice\|^generated-by' "$logs/damage.log"
 damaged_check > "$logs/bad.log" 2>&1
 bad=$?
-grep -E 'FAIL|^Error|^ERROR|^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges' "$logs/bad.log" \
+grep -E 'FAIL|^Error|^ERROR|^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges|^[0-9]+ of [0-9]+ layers differ' "$logs/bad.log" \
     | grep -v '^make' | head -n 12
 
 [ -n "$target" ] && restore
