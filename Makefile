@@ -440,10 +440,12 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
 	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
+	$(MAKE) kampar_mxu_eco2-synth kampar_mxu_eco2-gds kampar_mxu_eco2-views kampar_mxu_eco2-equiv kampar_mxu_eco2-reports
 	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/kampar_mxu_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	$(MAKE) hold-buffers || status=1; \
 	exit $$status
@@ -476,7 +478,7 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check
+OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check base-layers-xor
 
 .PHONY: scan-check reset-check timing-flat targets-check revision-check
 
@@ -725,3 +727,22 @@ revision-check: $(CHECKS)/cells.v
 	cat $(CHECKS)/revision/nets.rpt $(CHECKS)/revision/swap.rpt > $(CHECKS)/revision.rpt 2>/dev/null; \
 	cat $(CHECKS)/revision.rpt; \
 	$(call check_verdict,revision-check)
+
+# Base layers of a metal-only ECO against its base: every GDS layer and
+# datatype of either file but those of M1 to M9 and V1 to V9 in the kit's
+# layer map. The check passes only when its report ends in PASS.
+XOR_BASE    ?= $(BUILD)/kampar_mxu/final.gds
+XOR_ECO     ?= $(BUILD)/kampar_mxu_eco2/final.gds
+XOR_TOP     ?= kampar_mxu
+XOR_ECO_TOP ?= $(XOR_TOP)
+LAYER_NAMES := $(PLATFORM)/KLayout/asap7.lyp
+
+.PHONY: base-layers-xor
+base-layers-xor: $(XOR_BASE) $(XOR_ECO) flow/checks/base_layers_xor.py
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(STREAM) flow/checks/base_layers_xor.py --base $(XOR_BASE) --eco $(XOR_ECO) --top $(XOR_TOP) --eco-top $(XOR_ECO_TOP) \
+	    --layer-map $(LAYER_MAP) --layer-names $(LAYER_NAMES) --threads $(THREADS) > $(CHECKS)/base_layers_xor.rpt 2>&1 || status=1; \
+	cat $(CHECKS)/base_layers_xor.rpt; \
+	tail -n 1 $(CHECKS)/base_layers_xor.rpt | grep -qx 'base-layers-xor: PASS' || status=1; \
+	exit $$status
