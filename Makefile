@@ -320,6 +320,11 @@ $(ECO2)/final.gds: $(ECO2)/final.def flow/scripts/merge_gds.py $(TECH_FILES) $(L
 $(ECO2)/reports/final.png: $(ECO2)/final.def flow/scripts/picture.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
 	$(call run_stage,picture,$^,$@,env PICTURE_DEF=$(ECO2)/final.def PICTURE_PNG=$@ $(PICTURE) flow/scripts/picture.tcl)
 
+# The spare cells that the ECO uses and its new nets, close up
+$(ECO2)/reports/eco2_cells.png: $(ECO2)/final.def $(ECO2)/reports/eco2_mapping.rpt flow/scripts/picture_eco.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
+	$(call run_stage,picture_cells,$^,$@,env PICTURE_DEF=$(ECO2)/final.def PICTURE_PNG=$@ \
+	    ECO_MAPPING=$(ECO2)/reports/eco2_mapping.rpt $(PICTURE) flow/scripts/picture_eco.tcl)
+
 # Clock sinks' arrivals of the base and the ECO, and the slack of the paths
 # through the spare cells that the ECO uses
 $(ECO2)/reports/clock_arrivals.rpt: $(ECO2)/final.def $(ECO2)/final.spef $(BASE_TILE).def $(BASE_TILE).spef flow/checks/clock_arrivals.tcl $(BACK_END_kampar_mxu)
@@ -356,7 +361,7 @@ $(ECO2)/views/kampar_mxu_%.lib: $(ECO2)/final.odb flow/scripts/views.tcl $(COMMO
 kampar_mxu_eco2-map:     $(ECO2)/6_0_map.odb
 kampar_mxu_eco2-eco:     $(ECO2)/6_1_eco.odb
 kampar_mxu_eco2-final:   $(ECO2)/final.def
-kampar_mxu_eco2-gds:     $(ECO2)/final.gds $(ECO2)/reports/final.png
+kampar_mxu_eco2-gds:     $(ECO2)/final.gds $(ECO2)/reports/final.png $(ECO2)/reports/eco2_cells.png
 kampar_mxu_eco2-views:   $(ECO2)/views/kampar_mxu.lef $(ECO2)/views/kampar_mxu_TT.lib $(ECO2)/views/kampar_mxu_FF.lib
 kampar_mxu_eco2-equiv:   $(ECO2)/eq/report.json
 kampar_mxu_eco2-reports: $(ECO2)/reports/clock_arrivals.rpt $(ECO2)/reports/eco2_paths.rpt
