@@ -37,7 +37,27 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_margin
+
+# A partition's output drivers keep their cells through hold repair. A delay
+# cell there slows the output arc of the partition's timing views, which the
+# top's synthesis and sign-off read, even where the port had hold to spare.
+set kept_drivers {}
+if {$hold_keep_output_drivers} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isSequential]} {
+                lappend kept_drivers [$inst getName]
+            }
+        }
+    }
+    set_dont_touch [get_cells $kept_drivers]
+}
 repair_hold $hold_margin
+if {[llength $kept_drivers]} {
+    unset_dont_touch [get_cells $kept_drivers]
+}
 
 set swapped [hold_slvt_cap]
 puts "slvt: $swapped cells back to LVT, share [format %.1f [expr {100 * [slvt_share]}]] %"

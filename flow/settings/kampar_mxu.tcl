@@ -139,6 +139,7 @@ set cts_margin         bar
 set memory_clock_lead  30
 
 set hold_margin        2
+set hold_keep_output_drivers 0
 
 # ----------------------------------------------------------------------------
 # Routing

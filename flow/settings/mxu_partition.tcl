@@ -129,6 +129,7 @@ set memory_clock_lead  30
 # Hold inside the partition reads a few ps worse in flat timing of the tile
 # than in the partition alone, so the partition keeps 6 ps in hand.
 set hold_margin        6
+set hold_keep_output_drivers 1
 
 # ----------------------------------------------------------------------------
 # Routing
