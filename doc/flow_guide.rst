@@ -474,3 +474,110 @@ A new grade is set in these steps:
 Main builds one grade. An earlier grade rebuilds from its own release
 commit, where every sign-off check runs as released except ``lock``, which
 compares the commit with the current locked limits and fails.
+
+11 Spare cells and metal-only ECOs
+==================================
+
+11.1 Planning the spare cells
+-----------------------------
+
+``flow/scripts/spares.tcl`` holds the cluster of *Kampar-MXU specification*,
+section 12.1, as a list of kinds, cells and the tie that holds each input.
+Each kind takes its smallest LVT cell outside the don't-use list, which bars
+the xp33 sizes, so a cluster is 1.458 um2. NAND and OAI inputs go on the
+cluster's tie-high net and the others on its tie-low net, so both tie nets
+carry loads and are routed.
+
+The grid is derived from ``spare_reach`` in each level's settings, the
+distance within which every standard-cell site must find a cluster. Each
+region of standard-cell area (the partition's rows between its memories,
+and the top's pockets and channels) takes the fewest rows and columns of
+cluster points that meet the reach. A reach of 14.5 um gives the partition
+25 clusters, 1 percent of its cells, and a reach of 25 um gives the top 27
+clusters, 2.5 percent. The top's pockets are 43 um tall and its channels
+10 um wide, so the plan's 21 clusters would leave sites 31 um away, and the
+reach sets the count instead. The floorplan stage adds the clusters' area to
+the cell area when it sizes and checks the partition's utilization, which
+must stay within 53 +- 1 percent.
+
+Global placement ends by placing the logic cells of each cluster on legal
+sites near their grid point, with placement status ``FIRM``, which the
+detailed placer does not move, and ``dont_touch``, which keeps them from
+repair. The clock tree stage places the flops beside their clusters after
+the tree is built. ``save_stage`` counts the spare cells and the revision
+ties after every stage against the records of the stages that created
+them, and fails the stage on a lost, added, moved or resized cell, an input
+off its tie net, an output with a load or a lost ``dont_touch``. A level in
+a folder of its own built from another's database, as a metal-only ECO is,
+is held to the base's cells and places only. Each level writes
+``reports/spares.rpt`` with the grid, the count by kind and every cell's
+place, and its picture marks the clusters.
+
+``tests/probes/probe.sh spare_moved`` moves one spare flop by two sites and
+shows the clock tree stage's count failing. ``spare_band`` sets a 6 um reach
+and shows the floorplan failing the utilization band.
+
+11.2 Making a metal-only ECO
+----------------------------
+
+A metal-only ECO is a level in a folder of its own, ``build/LEVEL_ecoN/``,
+built from the base's routed database. Its RTL, model and bench change as a
+patch in ``eco/``, as in section 8. The change is also restated as a small
+module on the base netlist's signals (``eco/eco2_logic.sv``), which is
+synthesized onto the kinds that the base's clusters hold. The stages are
+listed below.
+
+.. table::
+
+   ===========================  ====================================  ==================================
+   Target or file               Output                                Script
+   ===========================  ====================================  ==================================
+   ``spare_cells.txt``          the kinds of the base's spare logic   ``spare_kinds.tcl``
+   ``eco2_logic.v``             the change in those kinds             synthesis
+   ``kampar_mxu_eco2-map``      ``6_0_map`` (DEF and database), the   ``eco2.tcl``
+                                touched nets, the mapping report
+   ``6_0_routed.def``           the touched nets routed, every other  ``eco_route.tcl``
+                                wire held
+   ``6_0_spliced.def``          their wiring in the mapped DEF        ``def_splice.py``
+   ``kampar_mxu_eco2-eco``      ``6_1_eco``                           ``eco2_load.tcl``
+   ``kampar_mxu_eco2-final``    ``final``, netlist, SPEF and SDC      ``final.tcl``
+   ``kampar_mxu_eco2-gds``      GDS, picture, used spares close up    ``merge_gds.py``, ``picture.tcl``,
+                                                                      ``picture_eco.tcl``
+   ``kampar_mxu_eco2-reports``  clock arrivals, ECO path slack        ``clock_arrivals.tcl``,
+                                                                      ``eco_paths.tcl``
+   ===========================  ====================================  ==================================
+
+The mapping stage finds the change's inputs and output pins from the
+registers that it names, and stops when one is missing. It puts each gate
+on the nearest free spare of its kind to the cells on its nets, placing
+first the gates with most such cells, takes the used inputs off their tie
+nets and connects them, and moves the output pins to the new nets. A tie
+net keeps its driver and its other loads. The stage writes the gate by gate
+mapping to ``reports/eco2_mapping.rpt`` and the touched nets to
+``eco2_nets.txt``, and removes their wires.
+
+The route stage opens a new session from the mapped DEF, since a session
+from the database crashes on this work. It turns every other net, clock
+nets included, into special wiring of the same shapes, checks the copy
+shape by shape, and routes the listed nets alone, globally and in detail.
+The router keeps only a layer's own spacing to special wires, so the listed
+nets take the clock rule's double spacing on M4 to M7 for this route. The
+stage fails on any router violation, an open or unrouted listed net, or a
+held net whose shapes changed. The splice then copies the listed nets'
+wiring into the mapped DEF and keeps every other line.
+
+The ECO's sign-off configuration keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree`` and ``base_layers`` against the base's final
+DEF, with goals of no cell added, removed, moved or resized and of exactly
+the script's count of nets routed again. The project checks it further:
+
+* ``make kampar_mxu_eco2-equiv`` proves the routed netlist equal to the
+  patched RTL's synthesized netlist;
+* ``reports/clock_arrivals.rpt`` compares every clock sink's early and late
+  arrival at SS and FF before and after, and fails on any change over
+  0.1 ps;
+* ``reports/eco2_paths.rpt`` gives the worst setup slack at SS and hold
+  slack at FF through each used spare;
+* ``make base-layers-xor`` compares every GDS layer and datatype but M1 to
+  M9 and V1 to V9 with the base's.
+

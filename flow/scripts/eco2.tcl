@@ -3,20 +3,22 @@
 # ============================================================================
 #
 # ECO 2 drops a CONFIG whose value sets a reserved bit and holds code 13. On
-# the decoder's registers the change is
+# the decoder's registers and its config clock gate the change is
 #
-#   config_written_q.D  = accept & !reserved        (also the config gate)
+#   config_written_q.D  = accept & !reserved
+#   u_config_gate ENA   = enable & !(reserved & !reset)
 #   error_q[i].D        = next[i] ^ set_reserved     for i = 0, 2, 3
 #   set_reserved        = accept & reserved & error_q == NONE & !packet_open_q
 #   reserved            = |main_data_q[63:48]
 #
-# where accept is the base's next state of config_written_q and next[i] the
-# base's next state of error_q[i], which is NONE whenever set_reserved is
-# high. eco/eco2_logic.sv states it, synthesis maps it onto the kinds of the
-# spare clusters, and this stage puts each gate on the nearest free spare of
-# its kind, takes the used inputs off their tie nets and connects them. It
-# also moves revision bit 0 to its TIEHI. No cell is added, removed, moved or
-# resized. The touched nets lose their wires and are listed for routing.
+# where accept, enable and next[i] are the base's nets at those pins, and
+# next[i] is NONE whenever set_reserved is high. eco/eco2_logic.sv states
+# it, synthesis maps it onto the kinds of the spare clusters, and this stage
+# puts each gate on the nearest free spare of its kind, takes the used
+# inputs off their tie nets and connects them, and moves the five pins to
+# the new nets. It also moves revision bit 0 to its TIEHI. No cell is
+# added, removed, moved or resized. The touched nets lose their wires and
+# are listed for routing.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -45,7 +47,7 @@ proc rtl_name {inst} {
 set registers [dict create]
 foreach inst [$block getInsts] {
     set name [rtl_name $inst]
-    if {[string match u_decoder.* $name] || [string match u_ingress.main_data_q* $name]} {
+    if {[string match u_decoder.* $name] || [string match u_ingress.main_data_q* $name] || $name eq "rst_q1_south"} {
         dict set registers $name $inst
     }
 }
@@ -79,19 +81,6 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The logic net behind a register's D pin: buffers and delay cells that hold
-# repair put in front of it are passed.
-proc logic_source {inst pin_name} {
-    set net [pin_net $inst $pin_name]
-    while {1} {
-        set source [driver $net]
-        if {$source eq ""} { fail "[$net getName] has no driver" }
-        set master [[$source getInst] getMaster]
-        if {![regexp {^(BUF|HB)} [$master getName]]} { return $net }
-        set net [pin_net [$source getInst] A]
-    }
-}
-
 # ----------------------------------------------------------------------------
 # The change as gates
 # ----------------------------------------------------------------------------
@@ -112,8 +101,7 @@ foreach {match master name pins} [regexp -all -inline {([A-Za-z0-9_]+_ASAP7_75t_
 if {[llength $gates] == 0} { fail "no gates in $::env(ECO_LOGIC)" }
 puts "eco2: [llength $gates] gates in the change"
 
-# Ports of the change on the base's nets: inputs read a net, outputs take the
-# loads of one.
+# Inputs of the change read the base's nets.
 set port_nets [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
     dict set port_nets "value_n\[$bit\]" [pin_net [register "u_ingress.main_data_q\[[expr {48 + $bit}]\]"] QN]
@@ -124,32 +112,22 @@ for {set bit 0} {$bit < 4} {incr bit} {
 dict set port_nets open_n [pin_net [register u_decoder.packet_open_q] QN]
 
 set config_written [register u_decoder.config_written_q]
-set accept [logic_source $config_written D]
-dict set port_nets accept $accept
+set config_gate [$block findInst u_decoder.u_config_gate.u_icg]
+if {$config_gate eq "NULL"} { fail "no config clock gate" }
+dict set port_nets accept [pin_net $config_written D]
+dict set port_nets enable [pin_net $config_gate ENA]
+dict set port_nets reset [pin_net [register rst_q1_south] QN]
 
 set error_bits {0 2 3}
 foreach bit $error_bits index {0 1 2} {
     dict set port_nets "error_next\[$index\]" [pin_net [register "u_decoder.error_q\[$bit\]"] D]
 }
 
-# The config gate must read accept, directly or through buffers, so that the
-# new accept reaches it when accept's loads move.
-set gate [$block findInst u_decoder.u_config_gate.u_icg]
-if {$gate eq "NULL"} { fail "no config clock gate" }
-set enable_source [driver [pin_net $gate ENA]]
-set reads_accept 0
-foreach iterm [[$enable_source getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        while {$net ne $accept} {
-            set source [driver $net]
-            if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} break
-            set net [pin_net [$source getInst] A]
-        }
-        if {$net eq $accept} { set reads_accept 1 }
-    }
+# Pins that the change's outputs drive in place of the base's nets
+set output_pins [dict create accept_new [pin $config_written D] enable_new [pin $config_gate ENA]]
+foreach bit $error_bits index {0 1 2} {
+    dict set output_pins "error_new\[$index\]" [pin [register "u_decoder.error_q\[$bit\]"] D]
 }
-if {!$reads_accept} { fail "the config gate's enable does not read [$accept getName]" }
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -169,11 +147,8 @@ foreach {port net} $port_nets {
         if {[$iterm isOutputSignal]} { dict lappend anchors $port [center [$iterm getInst]] }
     }
 }
-foreach bit $error_bits index {0 1 2} {
-    dict lappend anchors "error_new\[$index\]" [center [register "u_decoder.error_q\[$bit\]"]]
-}
-foreach iterm [$accept getITerms] {
-    if {[$iterm isInputSignal]} { dict lappend anchors accept_new [center [$iterm getInst]] }
+foreach {port iterm} $output_pins {
+    dict lappend anchors $port [center [$iterm getInst]]
 }
 
 proc target {connections} {
@@ -252,12 +227,6 @@ proc connect {iterm net} {
     touch $net
 }
 
-# Loads that the change's outputs take over, before its inputs join accept
-set accept_loads {}
-foreach iterm [$accept getITerms] {
-    if {[$iterm isInputSignal]} { lappend accept_loads $iterm }
-}
-
 # Nets of the change: its ports name base nets, the rest are new
 set nets $port_nets
 foreach gate_entry $mapping {
@@ -278,12 +247,9 @@ foreach gate_entry $mapping {
     }
 }
 
-foreach iterm $accept_loads {
+foreach {port iterm} $output_pins {
     [$iterm getInst] setDoNotTouch 0
-    connect $iterm [dict get $nets accept_new]
-}
-foreach bit $error_bits index {0 1 2} {
-    connect [pin [register "u_decoder.error_q\[$bit\]"] D] [dict get $nets "error_new\[$index\]"]
+    connect $iterm [dict get $nets $port]
 }
 
 # Revision bit 0: its net moves from the TIELO to the TIEHI of its pair, and
