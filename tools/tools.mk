@@ -8,7 +8,6 @@
 
 SYNTHESIS       = gatesyn tools/synth.tcl
 SYNTH_TIMING    = gatesyn tools/synth_timing.tcl
-PATCH_SYNTHESIS = env TECH_DIR=$(TECH) gatesyn tools/synth_patch.tcl
 
 # ----------------------------------------------------------------------------
 # Place and route (laypnr), which takes OpenROAD's commands
