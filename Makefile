@@ -273,21 +273,14 @@ $(ECO2)/1_synth.v: $(ECO2_SRC) tools/synth.tcl tools/synth_margin.tcl $(TECH_FIL
 .PHONY: kampar_mxu_eco2-synth
 kampar_mxu_eco2-synth: $(ECO2)/1_synth.v
 
-# The change onto spare cells. Synthesis maps it onto the kinds that the
-# base's clusters hold, and the mapping stage puts each gate on the nearest
-# free spare, reconnects it and lists the touched nets.
+# The change onto spare cells: the mapping stage puts each gate of the change
+# on the nearest free spare of its kind, reconnects it and lists the touched
+# nets.
 BASE_TILE := $(BUILD)/kampar_mxu/final
 
-$(ECO2)/spare_cells.txt: $(BASE_TILE).odb flow/scripts/spare_kinds.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(VIEWS_kampar_mxu)
-	$(call run_stage,spare_kinds,$^,$@,env ECO_START=$(BASE_TILE).odb SPARE_CELLS=$@ $(LAYOUT) flow/scripts/spare_kinds.tcl)
-
-$(ECO2)/eco2_logic.v: eco/eco2_logic.sv $(ECO2)/spare_cells.txt tools/synth_patch.tcl $(TECH_FILES)
-	$(call run_stage,eco2_logic,$^,$@,env PATCH_RTL=eco/eco2_logic.sv PATCH_TOP=eco2_logic PATCH_OUT=$@ \
-	    SPARE_CELLS=$(ECO2)/spare_cells.txt $(PATCH_SYNTHESIS))
-
-$(ECO2)/6_0_map.odb: $(BASE_TILE).odb $(ECO2)/eco2_logic.v flow/scripts/eco2.tcl $(BACK_END_kampar_mxu)
+$(ECO2)/6_0_map.odb: $(BASE_TILE).odb eco/eco2_gates.v flow/scripts/eco2.tcl $(BACK_END_kampar_mxu)
 	$(call run_stage,6_0_map,$^,$@ $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/reports/eco2_mapping.rpt,\
-	    env ECO_START=$(BASE_TILE).odb ECO_LOGIC=$(ECO2)/eco2_logic.v ECO_OUT=$(ECO2) $(LAYOUT) flow/scripts/eco2.tcl)
+	    env ECO_START=$(BASE_TILE).odb ECO_LOGIC=eco/eco2_gates.v ECO_OUT=$(ECO2) $(LAYOUT) flow/scripts/eco2.tcl)
 
 $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt: $(ECO2)/6_0_map.odb
 	@test -f $@

@@ -13,10 +13,10 @@
 #
 # where accept, enable and next[i] are the base's nets at those pins, and
 # next[i] is NONE whenever set_reserved is high. eco/eco2_logic.sv states
-# it, synthesis maps it onto the kinds of the spare clusters, and this stage
-# puts each gate on the nearest free spare of its kind, takes the used
-# inputs off their tie nets and connects them, and moves the five pins to
-# the new nets. It also moves revision bit 0 to its TIEHI. No cell is
+# it and eco/eco2_gates.v maps it onto the cells of four spare clusters.
+# This stage takes the clusters nearest the change, puts each gate on the
+# nearest free spare of its kind, takes the used inputs off their tie nets
+# and connects them, and moves the five pins to the new nets. It also moves revision bit 0 to its TIEHI. No cell is
 # added, removed, moved or resized. The touched nets lose their wires and
 # are listed for routing.
 
@@ -133,12 +133,14 @@ foreach bit $error_bits index {0 1 2} {
 # Spare cells
 # ----------------------------------------------------------------------------
 
-set spares [dict create]
+# Spare logic cells by cluster and kind
+set clusters [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^spare_\d+_} $name] || [regexp {_tie(hi|lo)$} $name]} continue
-    dict lappend spares [[$inst getMaster] getName] $inst
+    if {![regexp {^spare_(\d+)_} $name match cluster] || [regexp {_tie(hi|lo)$} $name]} continue
+    dict lappend clusters $cluster $inst
 }
+if {[dict size $clusters] == 0} { fail "no spare cells" }
 
 # Anchors of each net of the change: places of the base pins it joins
 set anchors [dict create]
@@ -150,6 +152,43 @@ foreach {port net} $port_nets {
 foreach {port iterm} $output_pins {
     dict lappend anchors $port [center [$iterm getInst]]
 }
+
+# The change takes the clusters nearest the centre of its anchors, as few
+# as hold every kind that it needs, so that its gates stay together.
+set needed [dict create]
+foreach gate $gates {
+    dict incr needed [lindex $gate 1]
+}
+set points {}
+foreach point_list [dict values $anchors] {
+    lappend points {*}$point_list
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+set ranked {}
+dict for {cluster cells} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $cells { lindex [center $inst] 0 }]] / [llength $cells]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $cells { lindex [center $inst] 1 }]] / [llength $cells]}]
+    lappend ranked [list $cluster [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+}
+set spares [dict create]
+set short $needed
+set chosen_clusters {}
+foreach entry [lsort -real -index 1 $ranked] {
+    if {[dict size $short] == 0} break
+    set cluster [lindex $entry 0]
+    lappend chosen_clusters $cluster
+    foreach inst [dict get $clusters $cluster] {
+        set master [[$inst getMaster] getName]
+        dict lappend spares $master $inst
+        if {[dict exists $short $master]} {
+            dict incr short $master -1
+            if {[dict get $short $master] == 0} { dict unset short $master }
+        }
+    }
+}
+if {[dict size $short]} { fail "the spare cells lack [dict keys $short]" }
+puts "eco2: clusters [join $chosen_clusters {, }] nearest the change"
 
 proc target {connections} {
     set points {}
@@ -320,6 +359,7 @@ foreach gate_entry $mapping {
 }
 puts $handle ""
 puts $handle [format "%-24s %d" gates [llength $mapping]]
+puts $handle [format "%-24s %s" clusters [join $chosen_clusters ,]]
 puts $handle [format "%-24s %d" nets_touched [dict size $touched]]
 puts $handle [format "%-24s %s" revision_bit_0 "[$bit_net getName] on [$high getName]"]
 close $handle
