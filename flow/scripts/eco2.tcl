@@ -208,6 +208,7 @@ proc target {connections} {
 # Gates are placed in turns: each turn takes the gate with most anchored
 # nets, puts it on the nearest free spare of its kind and anchors its nets
 # there, so that a gate between two others lands between them.
+set fixed_anchors $anchors
 set mapping {}
 set left $gates
 set used [dict create]
@@ -243,10 +244,63 @@ while {[llength $left]} {
     }
     if {$choice eq ""} { fail "no free spare cell of kind $master for $name" }
     dict set used [$choice getName] 1
-    lappend mapping [list $name $master $choice $connections [expr {$choice_distance / double($dbu)}]]
+    lappend mapping [list $name $master $choice $connections]
     foreach net [dict values $connections] {
         dict lappend anchors $net [center $choice]
     }
+}
+
+# Then each gate in turn moves to a free spare of its kind, or swaps places
+# with a gate of its kind, wherever that shortens the change's wires (the sum
+# of each net's bounding box over its base pins and gates), until no move
+# does.
+proc wire_length {mapping} {
+    set points $::fixed_anchors
+    foreach entry $mapping {
+        set point [center [lindex $entry 2]]
+        foreach net [dict values [lindex $entry 3]] {
+            dict lappend points $net $point
+        }
+    }
+    set total 0
+    dict for {net list} $points {
+        set xs [lmap point $list { lindex $point 0 }]
+        set ys [lmap point $list { lindex $point 1 }]
+        set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $total
+}
+
+set length [wire_length $mapping]
+set greedy_length $length
+set improved 1
+while {$improved} {
+    set improved 0
+    for {set index 0} {$index < [llength $mapping]} {incr index} {
+        set master [lindex $mapping $index 1]
+        set current [lindex $mapping $index 2]
+        foreach inst [dict get $spares $master] {
+            if {$inst eq $current} continue
+            set trial $mapping
+            set other [lsearch -exact -index 2 $mapping $inst]
+            lset trial $index 2 $inst
+            if {$other >= 0} { lset trial $other 2 $current }
+            set trial_length [wire_length $trial]
+            if {$trial_length < $length} {
+                set mapping $trial
+                set length $trial_length
+                set current $inst
+                set improved 1
+            }
+        }
+    }
+}
+puts [format "eco2: wire estimate %.1f um nearest first, %.1f um after moves" \
+    [expr {$greedy_length / double($dbu)}] [expr {$length / double($dbu)}]]
+set used [dict create]
+foreach entry $mapping {
+    dict set used [[lindex $entry 2] getName] 1
 }
 
 # ----------------------------------------------------------------------------
@@ -346,18 +400,19 @@ foreach name [lsort [dict keys $touched]] {
 close $handle
 
 set handle [open $report_dir/eco2_mapping.rpt w]
-puts $handle [format "%-10s %-24s %-22s %9s %9s %8s  %s" gate kind spare x_um y_um from_um pins]
+puts $handle [format "%-15s %-22s %-18s %8s %8s  %s" gate kind spare x_um y_um pins]
 foreach gate_entry $mapping {
-    lassign $gate_entry name master inst connections distance
+    lassign $gate_entry name master inst connections
     lassign [center $inst] x y
     set pins {}
     foreach {pin_name net} $connections {
         lappend pins "$pin_name=[[dict get $nets $net] getName]"
     }
-    puts $handle [format "%-10s %-24s %-22s %9.2f %9.2f %8.1f  %s" $name $master [$inst getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance [join $pins " "]]
+    puts $handle [format "%-15s %-22s %-18s %8.2f %8.2f  %s" $name $master [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $pins " "]]
 }
 puts $handle ""
+puts $handle [format "%-24s %.1f" wire_estimate_um [expr {$length / double($dbu)}]]
 puts $handle [format "%-24s %d" gates [llength $mapping]]
 puts $handle [format "%-24s %s" clusters [join $chosen_clusters ,]]
 puts $handle [format "%-24s %d" nets_touched [dict size $touched]]
