@@ -8,7 +8,13 @@ source [file join [file dirname [file dirname [info script]]] scripts common.tcl
 # when several are loaded. The session that compares runs one session of
 # this script for each layout and corner.
 set corners {SS FF}
-set tolerance 0.1
+
+# New wires beside a clock leaf add coupling, which moves its sinks by a
+# fraction of a ps. Every sink that moves by more than 0.1 ps is listed, and
+# the check fails on one that moves by more than 1 ps, an eighth of the
+# tile's hold slack at FF.
+set listed    0.1
+set tolerance 1.0
 
 # ----------------------------------------------------------------------------
 # One layout at one corner
@@ -83,9 +89,10 @@ dict for {layout files} $layouts {
 # Comparison
 # ----------------------------------------------------------------------------
 
-# A sink changes when any of its early and late arrivals of either edge moves
-# by more than the tolerance, or when a clock reaches it in one layout only.
+# A sink changes when any of its early and late arrivals of either edge moves,
+# or when a clock reaches it in one layout only.
 set changed {}
+set moved {}
 set worst [dict create]
 set lines {}
 foreach corner $corners {
@@ -95,6 +102,7 @@ foreach corner $corners {
     foreach pin [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
         if {![dict exists $before $pin] || ![dict exists $after $pin]} {
             lappend changed [list $corner $pin missing]
+            lappend moved [list $corner $pin missing]
             continue
         }
         set old [dict get $before $pin]
@@ -111,6 +119,7 @@ foreach corner $corners {
         if {$difference ne "inf"} { set shown [format %.4f $difference] }
         if {$difference > [dict get $worst $corner]} { dict set worst $corner $difference }
         if {$difference > $tolerance} { lappend changed [list $corner $pin $shown] }
+        if {$difference > $listed} { lappend moved [list $corner $pin $shown] }
         lappend lines [format "%-4s %-64s %10s %10s %10s %10s %10s" $corner $pin \
             [lindex $old 1] [lindex $new 1] [lindex $old 0] [lindex $new 0] $shown]
     }
@@ -119,15 +128,17 @@ foreach corner $corners {
 set handle [open $report w]
 puts $handle [format "%-24s %s" before [dict get $layouts before]]
 puts $handle [format "%-24s %s" after [dict get $layouts after]]
+puts $handle [format "%-24s %.1f" listed_ps $listed]
 puts $handle [format "%-24s %.1f" tolerance_ps $tolerance]
 foreach corner $corners {
     puts $handle [format "%-24s %d" sinks_$corner [dict size [dict get $arrivals after $corner]]]
     puts $handle [format "%-24s %.4f" max_difference_ps_$corner [dict get $worst $corner]]
 }
+puts $handle [format "%-24s %d" sinks_listed [llength $moved]]
 puts $handle [format "%-24s %d" sinks_changed [llength $changed]]
 puts $handle ""
-puts $handle "Sinks whose arrival changed by more than $tolerance ps"
-foreach entry $changed {
+puts $handle "Sinks whose arrival changed by more than $listed ps"
+foreach entry $moved {
     puts $handle [join $entry " "]
 }
 puts $handle ""
