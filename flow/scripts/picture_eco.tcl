@@ -35,6 +35,14 @@ set y0 [expr {([tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 1 }]] - $margin
 set x1 [expr {([tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 2 }]] + $margin) / double($dbu)}]
 set y1 [expr {([tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 3 }]] + $margin) / double($dbu)}]
 
+# Spares in one row would give a strip: the window is kept at least half as
+# tall as it is wide, so the wires above and below show.
+set grow [expr {(($x1 - $x0) / 2.0 - ($y1 - $y0)) / 2.0}]
+if {$grow > 0} {
+    set y0 [expr {$y0 - $grow}]
+    set y1 [expr {$y1 + $grow}]
+}
+
 gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
