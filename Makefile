@@ -279,10 +279,10 @@ kampar_mxu_eco2-synth: $(ECO2)/1_synth.v
 BASE_TILE := $(BUILD)/kampar_mxu/final
 
 $(ECO2)/6_0_map.odb: $(BASE_TILE).odb eco/eco2_gates.v flow/scripts/eco2.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,6_0_map,$^,$@ $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/reports/eco2_mapping.rpt,\
+	$(call run_stage,6_0_map,$^,$@ $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt $(ECO2)/reports/eco2_mapping.rpt,\
 	    env ECO_START=$(BASE_TILE).odb ECO_LOGIC=eco/eco2_gates.v ECO_OUT=$(ECO2) $(LAYOUT) flow/scripts/eco2.tcl)
 
-$(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt: $(ECO2)/6_0_map.odb
+$(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt: $(ECO2)/6_0_map.odb
 	@test -f $@
 
 # Only the touched nets are routed, in a session of their own with every
@@ -291,9 +291,10 @@ $(ECO2)/6_0_routed.def: $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt flow/scripts/e
 	$(call run_stage,6_0_route,$^,$@,env ECO_DEF=$(ECO2)/6_0_map.def ECO_NETS=$(ECO2)/eco2_nets.txt ECO_ROUTED_DEF=$@ \
 	    $(LAYOUT) flow/scripts/eco_route.tcl)
 
-$(ECO2)/6_0_spliced.def: $(ECO2)/6_0_routed.def $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt flow/scripts/def_splice.py $(BASE_TILE).def
+$(ECO2)/6_0_spliced.def: $(ECO2)/6_0_routed.def $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt flow/scripts/def_splice.py $(BASE_TILE).def
 	$(call run_stage,6_0_splice,$^,$@,$(PYTHON) flow/scripts/def_splice.py --eco $(ECO2)/6_0_map.def \
-	    --routed $(ECO2)/6_0_routed.def --nets $(ECO2)/eco2_nets.txt --out $@ --compare $(BASE_TILE).def)
+	    --routed $(ECO2)/6_0_routed.def --nets $(ECO2)/eco2_nets.txt --unrouted $(ECO2)/eco2_unrouted.txt \
+	    --out $@ --compare $(BASE_TILE).def)
 
 $(ECO2)/6_1_eco.odb: $(ECO2)/6_0_spliced.def flow/scripts/eco2_load.tcl $(BACK_END_kampar_mxu)
 	$(call run_stage,6_1_eco,$^,$@ $(ECO2)/6_1_eco.def,env ECO_DEF=$(ECO2)/6_0_spliced.def $(LAYOUT) flow/scripts/eco2_load.tcl)

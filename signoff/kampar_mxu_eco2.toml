@@ -109,6 +109,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets routed again: exactly those that the mapping stage lists for routing
+# (reports/eco2_mapping.rpt, nets_routed). The route stage holds every other
+# wire, so a neighbour that moved would show here.
+[[goal]]
+figure = "nets_rerouted"
+min = 62
+max = 62
+
 [[goal]]
 figure = "logic_energy_nj"
 value  = "(power_mw - macro_power_mw) * workload_ns / 1000"

@@ -108,7 +108,13 @@ def main():
     parser.add_argument("--nets", required=True, help="touched nets, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--compare", help="DEF whose NETS entries are compared with the result")
+    parser.add_argument("--unrouted", help="nets whose pins changed but which have nothing to route, one a line")
     options = parser.parse_args()
+
+    unrouted = []
+    if options.unrouted:
+        with open(options.unrouted) as handle:
+            unrouted = [line.strip() for line in handle if line.strip()]
 
     with open(options.nets) as handle:
         listed = [line.strip() for line in handle if line.strip()]
@@ -212,9 +218,16 @@ def main():
             out_first, out_last = out_nets.entries[name]
             if base_lines[base_first:base_last] != output[out_first:out_last]:
                 differing.append(name)
-        unlisted = [name for name in differing if name not in listed]
+        # A net that changed its pins with nothing to route may differ, as
+        # long as it has no wires.
+        for name in unrouted:
+            if name in out_nets.entries:
+                first, last = out_nets.entries[name]
+                if any("ROUTED" in line or "FIXED" in line for line in output[first:last]):
+                    fail(f"net {name} has nothing to route but has wires")
+        unlisted = [name for name in differing if name not in listed and name not in unrouted]
         print(f"def_splice: {len(differing)} NETS entries differ from {options.compare}, "
-              f"{len(listed)} listed, {len(unlisted)} not listed")
+              f"{len(listed)} listed, {len(unrouted)} without wires, {len(unlisted)} not listed")
         for name in listed:
             if name not in differing:
                 print(f"def_splice: listed net {name} is as in {options.compare}")

@@ -393,9 +393,19 @@ foreach net [dict values $touched] {
 # Records
 # ----------------------------------------------------------------------------
 
-set handle [open $out/eco2_nets.txt w]
+# A touched net left with one pin (the TIELO's open net) has nothing to
+# route and is not listed.
+set routed {}
 foreach name [lsort [dict keys $touched]] {
-    puts $handle $name
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend routed $name }
+}
+set handle [open $out/eco2_nets.txt w]
+puts $handle [join $routed "\n"]
+close $handle
+set handle [open $out/eco2_unrouted.txt w]
+foreach name [lsort [dict keys $touched]] {
+    if {$name ni $routed} { puts $handle $name }
 }
 close $handle
 
@@ -416,9 +426,10 @@ puts $handle [format "%-24s %.1f" wire_estimate_um [expr {$length / double($dbu)
 puts $handle [format "%-24s %d" gates [llength $mapping]]
 puts $handle [format "%-24s %s" clusters [join $chosen_clusters ,]]
 puts $handle [format "%-24s %d" nets_touched [dict size $touched]]
+puts $handle [format "%-24s %d" nets_routed [llength $routed]]
 puts $handle [format "%-24s %s" revision_bit_0 "[$bit_net getName] on [$high getName]"]
 close $handle
 
 write_db $out/6_0_map.odb
 write_def $out/6_0_map.def
-puts "eco2: [llength $mapping] spare cells used, [dict size $touched] nets to route"
+puts "eco2: [llength $mapping] spare cells used, [dict size $touched] nets touched, [llength $routed] to route"
