@@ -23,8 +23,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 1.000,
-   "target_ns": 1.000
+   "period_ns": 1.0,
+   "target_ns": 1.0
   }
  ],
  "reset": {
@@ -39,6 +39,7 @@
    "rtl/mxu_result_collector.sv",
    "rtl/mxu_result_fifo.sv",
    "rtl/mxu_output_stage.sv",
+   "rtl/mxu_revision.sv",
    "rtl/mxu_egress.sv",
    "rtl/mxu_ingress.sv",
    "rtl/mxu_decoder.sv",
