@@ -23,8 +23,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": 1.000,
+   "target_ns": 1.000
   }
  ],
  "reset": {
