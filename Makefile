@@ -427,13 +427,14 @@ $(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(eval $(call handoff_r
 .PHONY: handoff
 handoff: mxu_partition-handoff kampar_mxu-handoff kampar_mxu_eco2-handoff
 
-# Both levels to GDS, the partition first since the top is built on its
-# views, one whole sign-off run a level and the project's own checks. Every
-# step runs, every own check too, and the target fails if any failed.
+# Both levels and the ECO 2 tile to GDS, the partition first since the top is
+# built on its views, one whole sign-off run a level and the project's own
+# checks. Every step runs, every own check too, and the target fails if any
+# failed.
 OWN_CHECKS ?=
 
 .PHONY: signoff
-# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the figures of each run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -185,9 +185,9 @@ runs. Labels on a compared layer count by string and place. The SRAM
 stand-ins have no layout, so their placements are compared instead. The
 layer table and the verdict go to ``build/checks/base_layers_xor.rpt``.
 
-``make signoff`` builds both levels and the hand-off views, runs the sign-off
-command on the partition and the tile, then every own check and the
-hold-buffer count.
+``make signoff`` builds both levels, the ECO 2 tile and the hand-off views,
+runs the sign-off command on the partition, the tile and the ECO tile, then
+every own check and the hold-buffer count.
 
 ``revision-check`` reads the netlists as they stand and fails when one is
 missing. A revision bit passes when its two tie cells drive two nets, only

@@ -88,7 +88,8 @@ revision field (revision 0, the base), and makes ECO 2 on the routed base
 tile in the metal and via layers alone (revision 1). Section 12 gives the
 spare cells and the revision field, and *Kampar-MXU interface*, section 10,
 gives what ECO 2 changes at the ports. Function, ports, outlines, clocks,
-modes and the stage margins are those of release 1.3.
+modes and the stage margins are those of release 1.3. Release 1.4 is commit
+68183db, with the partition's energy goal open.
 
 2 Operation
 ===========

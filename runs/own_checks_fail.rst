@@ -84,6 +84,28 @@ one and passed again once the input was restored.
    21  Output stage bench          Stage whose fetch follows the same cycle's     FAIL (``fetch``)     ``fetch follows out_ready within the cycle``
                                    ``out_ready``
    22  Output stage bench          Stage that keeps held beats through reset      FAIL (``reset``)     held beats left after a reset
+   23  Spare count                 A spare flop moved two sites in the clock      FAIL                 ``spares: 4_1_cts fails the spare count, faults 1, first:
+                                   tree checkpoint                                                     spare_03_flop_0 moved to 65.718 12.960 R0``
+   24  Floorplan utilization band  A spare reach of 6 um in the partition         FAIL                 ``floorplan: utilization 54.2 % with spare cells, outside 53
+                                                                                                       +- 1 %``
+   25  Revision nets and swap      Bit 0's load moved to another TIELO (the M1    FAIL, FAIL           ``FAIL bit 0: nets u_revision.high[0] and u_revision.low[0],
+                                   fault)                                                              neither has loads``; ``FAIL copy 0: bit 12 unchanged in 8 of
+                                                                                                       8 status and REFUSED beats``
+   26  Revision nets               A flop's D input moved onto bit 2's net        FAIL                 ``load u_decoder.launch_code_q[2]$_DFF_P_/D is not
+                                                                                                       combinational logic``
+   27  Revision nets               Pair 1's two cells on one net                  FAIL                 ``u_revision.u_high_1 and u_revision.u_low_1 drive one net``
+   28  Revision nets               ``u_revision.u_low_3`` removed                 FAIL                 ``FAIL bit 3: no cell u_revision.u_low_3``
+   29  Revision swap               Copy 0 swapped on pair 1                       FAIL                 ``FAIL copy 0: bit 12 unchanged in 8 of 8``, other bits
+                                                                                                       changed in bit 13
+   30  Base-layers XOR             One LVT cell of the tile moved by a site       FAIL                 ``15 of 18 layers differ``
+   31  Base-layers XOR             One LVT cell swapped to its SLVT twin          FAIL                 ``2 of 18 layers differ: 97/0 98/0``
+   32  ECO route stage             A listed net that keeps its wires              FAIL                 ``listed net _05742_ still has wires``
+   33  DEF splice                  The routed DEF without one listed net          FAIL                 a count of 12,563 nets against 12,562
+   34  ECO read-back               One via of a listed net cut                    FAIL                 ``nets_open 1``
+   35  Clock arrivals              The decoder's clock leaf routed anew beside    FAIL                 CLOCKLINE
+                                   the listed nets
+   36  ECO 2 bench, reserved       The base decoder (revision 0, no code 13)      FAIL                 ``packet 30: status code 0, expected 13``; six of nine phases
+                                   under the patched bench                                             fail for the code
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -190,3 +212,19 @@ must fail the named test. The faulty stages are
 The driver exits with 0 only when the check passes, fails and passes again,
 and keeps the three logs of each probe in build/probes/. PROBE_PIN,
 PROBE_SLACK and PROBE_PERIOD change the damage of probes 2, 4 and 6.
+
+Rows 23 to 36 came with release 1.4. Rows 23 and 24 are ``THREADS=8
+tests/probes/probe.sh spare_moved`` and ``spare_band`` on the partition.
+Rows 25 to 29 are the probes ``revision_shared_tie``,
+``revision_second_load``, ``revision_shared_net``, ``revision_missing_cell``
+and ``revision_wrong_bit``, run on the tile's synthesized netlist with
+``CHECK_PARASITICS=flow CHECK_STAGE=1_synth``; their damaged netlists come
+from ``tests/probes/revision_damage.py``. Rows 30 and 31 are
+``base_xor_move`` and ``base_xor_swap`` on release 1.3's tile GDS, whose
+ECO under test is the base with one M3 wire and one V2 via added, which
+passes. Rows 32 to 35 are ``eco_wired``, ``eco_splice``, ``eco_open`` and
+``clock_reroute`` on the route trial of ``make eco-route-trial``, 25 nets
+beside the decoder of the routed tile (*ECO route trial on the routed tile*). Row 36 is
+``tests/probes/reserved_on_base.sh``, which runs the ``reserved`` test on
+revision 1, where it passes, and six of its phases alone on main's RTL
+under the patched bench, where each fails.

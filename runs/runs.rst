@@ -128,6 +128,23 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        release 1.3
    43   kampar_mxu     SIGNOFF OPEN,       129.6   0      8.4     0         0    1,550      this table, section 9
                        release 1.3
+   44   mxu_partition  sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 10
+                       fails on the
+                       revision cells
+   45   kampar_mxu     sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10
+                       levels and record
+                       pass
+   46   kampar_mxu     sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10;
+        _eco2          levels and record                                                    *Spare cells and ECO 2 in
+                       pass                                                                 metal for release 1.4*
+   47   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
+                       release 1.4
+   48   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+                       release 1.4,
+                       revision 0
+   49   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10;
+        _eco2          release 1.4,                                                         *Spare cells and ECO 2 in
+                       ECO 2, revision 1                                                    metal for release 1.4*
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -509,3 +526,47 @@ minutes. On a clean clone of commit 0db22e9, which adds records and report
 scripts to the release, it passed 11 of 11 in 17 minutes, alone on the
 machine.
 
+
+10 Release 1.4
+==============
+
+Runs 44 to 46 are one ``make signoff`` of commit 7d15494 on a copy of the
+build of both base levels and the ECO 2 tile, before the release. The
+partition failed its bench, coverage, mutants, gate-level runs, power and
+drop: its bench runs in the tile, and its file list lacked the revision
+module, so sign-off gave the revision's tie cells no model. The module was
+added to the list (commit 4553514). The tile and the ECO tile passed every
+item but ``levels``, which reported the failed partition, and ``record``,
+which had no rows for them yet. Every own check passed, the base-layers XOR
+among them (*Spare cells and ECO 2 in metal for release 1.4*).
+
+Runs 47 to 49 come from one ``make signoff`` in a fresh clone of commit
+68183db (tag ``v1.4``), with an empty build folder, 8 threads and
+``--record``::
+
+   SIGNOFF OPEN mxu_partition (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN kampar_mxu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF OPEN kampar_mxu_eco2 (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, record
+
+The partition's one open item is its energy goal (``logic_energy_nj`` 121.7
+nJ, spare cells counted, against at most 105.96), listed in ``tb/pending``,
+and both tiles' is their ``levels`` check, which reports that row. Setup at
+SS is +118.4 ps (partition), +110.9 ps (tile) and +110.8 ps (ECO tile), and
+hold at FF +9.2, +7.8 and +7.8 ps. The ECO tile's ``[frozen]`` table kept
+ports, pins, pin order, outline, clock tree and base layers, its goals gave
+no cell added, removed, moved or resized and 62 nets routed again, and its
+planted faults, built on the patched copy, each failed their bench run.
+Every own check passed: ``scan-check`` through all 20 chains of both tiles,
+``reset-check`` on the RTL, synthesis and routed netlists of both tiles,
+``timing-flat`` with +105.1 ps of boundary setup at SS and +50.1 ps of
+boundary hold at FF at both tiles, ``targets-check`` with the bars of 150,
+100, 50 and 0 ps at every level, ``revision-check`` on the base's netlist
+and the base-layers XOR, and the target ended with exit status 0. The run
+took 99 minutes on 8 threads. Hold buffers stand at 728 in the partition and
+1,087 in the tile. The base tile's DEF equals that of runs 44 to 46.
+``--record`` wrote the rows of all three levels to ``runs/signoff.csv``.
+
+Continuous integration ran on a clean clone of commit 68183db with an empty
+home folder, beside the release run, and passed 13 of 13 steps in 35
+minutes. The two new steps, the ECO 2 patch and its bench and mutants on
+the patched decoder, took 2 and 458 seconds of it.

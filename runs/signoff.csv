@@ -5,20 +5,20 @@ kampar_mxu,bench_fp8_macs_per_cycle,128
 kampar_mxu,bench_workload_end_ns,10966
 kampar_mxu,bench_workload_start_ns,8
 kampar_mxu,bf16_peak_fraction,1
-kampar_mxu,cell_area_um2,1550.03
+kampar_mxu,cell_area_um2,1557.77
 kampar_mxu,core_area_um2,66839.1
 kampar_mxu,die_area_um2,69202
 kampar_mxu,excepted_endpoints,0
 kampar_mxu,exceptions,1
 kampar_mxu,fp8_peak_fraction,1
-kampar_mxu,hold_slack_ns,0.007863
-kampar_mxu,logic_energy_nj,34.486
+kampar_mxu,hold_slack_ns,0.007838
+kampar_mxu,logic_energy_nj,34.0603
 kampar_mxu,period_ns,1
-kampar_mxu,power_mw,197.648
-kampar_mxu,setup_slack_ns,0.137476
-kampar_mxu,synth_cells,6074
+kampar_mxu,power_mw,197.654
+kampar_mxu,setup_slack_ns,0.11086
+kampar_mxu,synth_cells,6079
 kampar_mxu,timed_endpoints,9988
-kampar_mxu,wire_length_um,142255
+kampar_mxu,wire_length_um,142938
 kampar_mxu_eco1,bench_bf16_macs_per_cycle,64
 kampar_mxu_eco1,bench_columns,4
 kampar_mxu_eco1,bench_fp8_macs_per_cycle,128
@@ -38,21 +38,41 @@ kampar_mxu_eco1,setup_slack_ns,0.131099
 kampar_mxu_eco1,synth_cells,6280
 kampar_mxu_eco1,timed_endpoints,9430
 kampar_mxu_eco1,wire_length_um,142420
+kampar_mxu_eco2,bench_bf16_macs_per_cycle,64
+kampar_mxu_eco2,bench_columns,4
+kampar_mxu_eco2,bench_fp8_macs_per_cycle,128
+kampar_mxu_eco2,bench_workload_end_ns,10966
+kampar_mxu_eco2,bench_workload_start_ns,8
+kampar_mxu_eco2,bf16_peak_fraction,1
+kampar_mxu_eco2,cell_area_um2,1557.77
+kampar_mxu_eco2,core_area_um2,66839.1
+kampar_mxu_eco2,die_area_um2,69202
+kampar_mxu_eco2,excepted_endpoints,0
+kampar_mxu_eco2,exceptions,1
+kampar_mxu_eco2,fp8_peak_fraction,1
+kampar_mxu_eco2,hold_slack_ns,0.007838
+kampar_mxu_eco2,logic_energy_nj,34.0891
+kampar_mxu_eco2,period_ns,1
+kampar_mxu_eco2,power_mw,197.657
+kampar_mxu_eco2,setup_slack_ns,0.110773
+kampar_mxu_eco2,synth_cells,6087
+kampar_mxu_eco2,timed_endpoints,9988
+kampar_mxu_eco2,wire_length_um,143885
 mxu_partition,bench_bf16_macs_per_cycle,64
 mxu_partition,bench_columns,4
 mxu_partition,bench_fp8_macs_per_cycle,128
 mxu_partition,bench_workload_end_ns,10966
 mxu_partition,bench_workload_start_ns,8
-mxu_partition,cell_area_um2,3675.75
+mxu_partition,cell_area_um2,3709.37
 mxu_partition,core_area_um2,10573.9
 mxu_partition,die_area_um2,11291.8
 mxu_partition,excepted_endpoints,0
 mxu_partition,exceptions,1
-mxu_partition,hold_slack_ns,0.009207
-mxu_partition,logic_energy_nj,121.573
+mxu_partition,hold_slack_ns,0.009218
+mxu_partition,logic_energy_nj,121.698
 mxu_partition,period_ns,1
-mxu_partition,power_mw,41.7082
-mxu_partition,setup_slack_ns,0.121247
+mxu_partition,power_mw,41.7194
+mxu_partition,setup_slack_ns,0.118366
 mxu_partition,synth_cells,26005
 mxu_partition,timed_endpoints,18494
-mxu_partition,wire_length_um,142612
+mxu_partition,wire_length_um,142740
