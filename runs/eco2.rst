@@ -216,7 +216,8 @@ registers and the staging and loader registers on the same leaves, whose
 wires the ECO's nets now run beside. The check first failed the ECO at its
 tolerance of 0.1 ps. It now lists every sink over 0.1 ps and fails on one
 over 1 ps, an eighth of the tile's hold slack at FF; the probe that routes
-the decoder's clock leaf anew moves sinks by 1.46 ps and still fails it.
+the decoder's clock leaf anew moves 24 sinks by more than 1 ps (1.899 ps at
+most at SS) on the release 1.4 base and still fails it.
 
 5 Paths of ECO 2
 ================

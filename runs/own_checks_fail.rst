@@ -102,7 +102,7 @@ one and passed again once the input was restored.
    32  ECO route stage             A listed net that keeps its wires              FAIL                 ``listed net _05742_ still has wires``
    33  DEF splice                  The routed DEF without one listed net          FAIL                 a count of 12,563 nets against 12,562
    34  ECO read-back               One via of a listed net cut                    FAIL                 ``nets_open 1``
-   35  Clock arrivals              The decoder's clock leaf routed anew beside    FAIL                 CLOCKLINE
+   35  Clock arrivals              The decoder's clock leaf routed anew beside    FAIL                 ``24 sink arrivals changed by more than 1.0 ps``
                                    the listed nets
    36  ECO 2 bench, reserved       The base decoder (revision 0, no code 13)      FAIL                 ``packet 30: status code 0, expected 13``; six of nine phases
                                    under the patched bench                                             fail for the code
@@ -224,7 +224,10 @@ from ``tests/probes/revision_damage.py``. Rows 30 and 31 are
 ECO under test is the base with one M3 wire and one V2 via added, which
 passes. Rows 32 to 35 are ``eco_wired``, ``eco_splice``, ``eco_open`` and
 ``clock_reroute`` on the route trial of ``make eco-route-trial``, 25 nets
-beside the decoder of the routed tile (*ECO route trial on the routed tile*). Row 36 is
+beside the decoder of the routed tile (*ECO route trial on the routed
+tile*); row 35 was run again on the base tile of release 1.4 once the
+check's bound became 1 ps, and its good run moved no sink by more than
+0.115 ps. Row 36 is
 ``tests/probes/reserved_on_base.sh``, which runs the ``reserved`` test on
 revision 1, where it passes, and six of its phases alone on main's RTL
 under the patched bench, where each fails.
