@@ -215,7 +215,8 @@ none by more than 0.158 ps: the decoder's registers (``launch_code_q``,
 registers and the staging and loader registers on the same leaves, whose
 wires the ECO's nets now run beside. The check first failed the ECO at its
 tolerance of 0.1 ps. It now lists every sink over 0.1 ps and fails on one
-over 1 ps, an eighth of the tile's hold slack at FF; the probe that routes
+over 1 ps, an eighth of the tile's hold slack at FF. The listed sinks are in
+``runs/eco2_clock_arrivals.txt``, an excerpt of the release run's report; the probe that routes
 the decoder's clock leaf anew moves 24 sinks by more than 1 ps (1.899 ps at
 most at SS) on the release 1.4 base and still fails it.
 
@@ -223,7 +224,8 @@ most at SS) on the release 1.4 base and still fails it.
 ================
 
 ``reports/eco2_paths.rpt`` gives the worst setup path at SS and hold path at
-FF through each used spare, on the flow's extraction. The worst setup slack
+FF through each used spare, on the flow's extraction (the release run's report
+is ``runs/eco2_paths.txt``, and its mapping report ``runs/eco2_mapping.txt``). The worst setup slack
 through a spare is +110.7 ps, from ``u_decoder.head_q[26]`` through the
 queue's bank check into ``header_fire`` and ``accept``, then ``code_set_n``,
 ``code_set`` and ``code_bit_3`` to ``error_q[3]``. The paths from the beat
