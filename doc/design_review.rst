@@ -319,8 +319,8 @@ below. The run record is *Spare cells and ECO 2 in metal for release 1.4*.
                                                                 a spare flop lists the sink under
                                                                 ``except`` with its reason.
    M3   The plan promised sign-off at all three       serious   Release 1.4 ends SIGNOFF OPEN on the          the clean ``make signoff``
-        levels, but the partition's energy row                  partition's energy row, its figure counting   of release 1.4
-        stays open, so the partition and both                   the spare cells, and on ``levels`` at both
+        levels, but the partition's energy row                  partition's energy row, its figure counting   of release 1.4 (runs 47
+        stays open, so the partition and both                   the spare cells, and on ``levels`` at both    to 49)
         tiles (through ``levels``) are OPEN.                    tiles. Every other check passes.
    M4   Incremental routing moves wires that the      serious   The touched nets are routed in a session of   the ECO's ``[frozen]``
         ECO does not touch, clock trunks included,              their own from the mapped DEF, with every     goals, the route stage's
