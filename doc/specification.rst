@@ -1111,7 +1111,12 @@ its memories. Their area is about 2 percent of the top's own cell area
 (about 37 um2 of 3,676, about 26 clusters), which puts every standard-cell
 site of the top within about 25 um of a cluster. The partition's utilization
 at the floorplan, spare cells counted, stays within 53 +- 1 percent. The
-mix and the grid were fixed before ECO 2 was mapped and are not tuned to it.
+top's pockets are 43 um tall and its channels 10 um wide, so 21 clusters
+would leave sites 31 um from the nearest one, and the 25 um distance sets
+the top's count instead: 27 clusters, 39.4 um2 or 2.5 percent of its cells.
+The partition has 25 clusters, 36.4 um2. This was settled when the grid was
+built, before ECO 2 was mapped. The mix and the grid are not tuned to ECO
+2.
 
 The logic cells of a cluster are placed after global placement, legalised
 before detailed placement and held by ``dont_touch``, which alone keeps
