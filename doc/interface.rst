@@ -337,8 +337,12 @@ is high is accepted.
 The tile issues one row per cycle, so it performs ``16 * COLUMNS`` BF16 or
 ``32 * COLUMNS`` FP8 multiply-adds per cycle while rows issue back to back.
 A load beat takes two cycles to write, so ``in_ready`` is high at most every
-other cycle during a load. ``in_ready`` is also low for one cycle after a
-CONFIG, so that a LAUNCH copies the register that the CONFIG wrote.
+other cycle during a load. A LAUNCH header right behind a CONFIG header
+that wrote a register waits one cycle in the tile, so that the LAUNCH's span
+checks (section 3) see the value that the CONFIG wrote. A beat offered
+during that wait enters the ingress buffer, and ``in_ready`` is then low
+for the next cycle. With no beat offered during the wait, ``in_ready``
+stays high.
 
 A drained row gives ``COLUMNS`` beats, and the egress writes one beat a
 cycle. Any two drained rows therefore issue at least ``COLUMNS`` cycles apart,
