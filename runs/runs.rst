@@ -570,3 +570,8 @@ Continuous integration ran on a clean clone of commit 68183db with an empty
 home folder, beside the release run, and passed 13 of 13 steps in 35
 minutes. The two new steps, the ECO 2 patch and its bench and mutants on
 the patched decoder, took 2 and 458 seconds of it.
+
+Run alone on a clean clone of commit 3066a43 (release and records) with an
+empty home folder, on a new machine, continuous integration passed 13 of 13
+steps in 988 seconds (16.5 minutes). The ECO 2 bench and mutants took 238
+seconds, and the tile's bench and mutants 293.
