@@ -253,7 +253,7 @@ A LAUNCH whose n is not 0 is a malformed header: it records LENGTH if no
 error is held, enters nothing into the queue and returns no beat, and the
 decoder discards beats up to the next header. Like every LAUNCH header it is
 taken only when the queue has a free entry and not in the cycle after a
-CONFIG. A REFUSED beat is paced like a status beat (section 8), and a beat
+CONFIG that wrote a register. A REFUSED beat is paced like a status beat (section 8), and a beat
 that a reset finds still queued does not leave (section 7). A STATUS is not
 affected by a refusal, and jobs queued before the error run.
 

@@ -106,6 +106,10 @@ one and passed again once the input was restored.
                                    the listed nets
    36  ECO 2 bench, reserved       The base decoder (revision 0, no code 13)      FAIL                 ``packet 30: status code 0, expected 13``; six of nine phases
                                    under the patched bench                                             fail for the code
+   37  Control bench, LAUNCH       Decoder without the LAUNCH header's wait       FAIL                 ``A bank 0 written while an earlier job uses it``: a LAUNCH
+       behind CONFIG               after a CONFIG                                                      checked on the old value runs
+   38  Control bench, LAUNCH       Decoder that waits after a dropped CONFIG too  FAIL                 ``in_ready 1110111, expected in_ready 1111111``
+       behind CONFIG
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -231,3 +235,9 @@ check's bound became 1 ps, and its good run moved no sink by more than
 ``tests/probes/reserved_on_base.sh``, which runs the ``reserved`` test on
 revision 1, where it passes, and six of its phases alone on main's RTL
 under the patched bench, where each fails.
+
+Rows 37 and 38 are ``tests/probes/launch_wait.sh``, which runs the control
+unit's bench (``tests/top_control_tb.sv``) on the decoder and on two copies
+of it, each with one fault put in by an edit, and passes only when the
+decoder passes the test of a LAUNCH right behind a CONFIG and both copies
+fail it (*Kampar-MXU interface*, section 8).

@@ -376,6 +376,23 @@ module top_control_tb;
     handshake_q <= in_valid && in_ready;
   end
 
+  // Ingress port at every edge while a test traces it
+  typedef struct {
+    bit         valid;
+    bit         ready;
+    bit         first;
+    logic [3:0] opcode;
+  } port_sample_t;
+
+  bit           port_tracing = 1'b0;
+  port_sample_t port_trace[$];
+
+  always @(posedge clk) begin
+    if (port_tracing) begin
+      port_trace.push_back('{valid: in_valid, ready: in_ready, first: in_first, opcode: in_data[3:0]});
+    end
+  end
+
   task automatic clear_monitor();
     fifo_count           = 0;
     rows_seen            = 0;
@@ -1115,6 +1132,130 @@ module top_control_tb;
     end_test();
   endtask
 
+  // CONFIG and LAUNCH offered back to back, then either a further beat or
+  // a one-cycle gap before it. The trace starts at the CONFIG's edge.
+  task automatic config_then_launch(int index, logic [31:0] value, bit gap);
+    drain_all();
+    port_trace.delete();
+    port_tracing = 1'b1;
+    config_write(index, value);
+    launch();
+    if (gap) begin
+      idle(1);
+    end else begin
+      config_write(REG_FLAGS, {30'd0, reg_drain, reg_clear});
+    end
+    config_write(REG_FLAGS, {30'd0, reg_drain, reg_clear});
+    idle(4);
+    port_tracing = 1'b0;
+  endtask
+
+  // The wait is taken to be the cycle that follows the LAUNCH handshake at
+  // the port, so a beat offered then is accepted and in_ready is low at the
+  // next edge only. A CONFIG that wrote nothing brings no wait.
+  function automatic void check_launch_wait(bit gap, bit waits);
+    string valid_trace;
+    string ready_trace;
+    int    start;
+    bit    bad;
+    start = -1;
+    foreach (port_trace[t]) begin
+      if (port_trace[t].valid && port_trace[t].ready) begin
+        start = t;
+        break;
+      end
+    end
+    if (start < 0 || port_trace.size() < start + 7) begin
+      fail("CONFIG not accepted within the trace");
+      return;
+    end
+
+    // Header order at the port
+    bad = !port_trace[start].first || port_trace[start].opcode != OP_CONFIG
+          || !port_trace[start + 1].valid || !port_trace[start + 1].first
+          || port_trace[start + 1].opcode != OP_LAUNCH
+          || port_trace[start + 2].valid != !gap;
+
+    // in_ready low only at the edge after the wait, and only when a beat
+    // was offered during the wait
+    for (int t = start; t < start + 7; t++) begin
+      if (port_trace[t].ready != (gap || !waits || t != start + 3)) begin
+        bad = 1'b1;
+      end
+    end
+
+    if (bad) begin
+      valid_trace = "";
+      ready_trace = "";
+      for (int t = start; t < start + 7; t++) begin
+        valid_trace = {valid_trace, port_trace[t].valid ? "1" : "0"};
+        ready_trace = {ready_trace, port_trace[t].ready ? "1" : "0"};
+      end
+      fail($sformatf("%s after the LAUNCH: edges from the CONFIG on, in_valid %s, in_ready %s, expected in_ready %s",
+                     gap ? "gap" : "beat offered", valid_trace, ready_trace,
+                     (gap || !waits) ? "1111111" : "1110111"));
+    end
+  endfunction
+
+  // Interface specification, sections 3, 4.1 and 8: a LAUNCH header right
+  // behind a CONFIG that wrote a register checks its spans on the new value.
+  task automatic test_launch_behind_config();
+    int refused_before;
+    begin_test("a LAUNCH right behind a CONFIG checks the value just written");
+    refused_before = refused_count;
+    load_a(0, 0, 128);
+    config_write(REG_FORMAT, 32'd0);
+    config_write(REG_ROWS, 32'd8);
+    config_write(REG_CHUNKS, 32'd1);
+    config_write(REG_ACC_BASE, 32'd120);
+    config_write(REG_A_SOURCE, 32'd0);
+    config_write(REG_B_SOURCE, 32'd0);
+    config_write(REG_FLAGS, 32'd1);
+    launch();
+    expect_code(ERR_NONE);
+
+    // ACC_SPAN set and cleared by the CONFIG just before
+    config_then_launch(REG_ROWS, 32'd9, 1'b0);
+    check_launch_wait(1'b0, 1'b1);
+    expect_code(ERR_ACC_SPAN);
+    config_then_launch(REG_ACC_BASE, 32'd119, 1'b1);
+    check_launch_wait(1'b1, 1'b1);
+    expect_code(ERR_NONE);
+
+    // A_SPAN
+    config_then_launch(REG_A_SOURCE, 32'h0000_F800, 1'b1);
+    check_launch_wait(1'b1, 1'b1);
+    expect_code(ERR_A_SPAN);
+    config_then_launch(REG_A_SOURCE, 32'h0000_F700, 1'b0);
+    check_launch_wait(1'b0, 1'b1);
+    expect_code(ERR_NONE);
+
+    // B_SPAN
+    config_then_launch(REG_B_SOURCE, 32'h0000_FD01, 1'b0);
+    check_launch_wait(1'b0, 1'b1);
+    expect_code(ERR_B_SPAN);
+    config_then_launch(REG_B_SOURCE, 32'h0000_FC01, 1'b1);
+    check_launch_wait(1'b1, 1'b1);
+    expect_code(ERR_NONE);
+
+    // A dropped CONFIG writes nothing, so the LAUNCH behind it does not
+    // wait, and the CONFIG's code refuses it
+    config_then_launch(REG_ROWS, 32'd200, 1'b1);
+    check_launch_wait(1'b1, 1'b0);
+    expect_code(ERR_ROWS);
+    config_then_launch(REG_ACC_BASE, 32'd128, 1'b0);
+    check_launch_wait(1'b0, 1'b0);
+    expect_code(ERR_ACC_BASE);
+    launch();
+    expect_code(ERR_NONE);
+
+    drain_all();
+    if (refused_count - refused_before != 5) begin
+      fail($sformatf("%0d LAUNCHes refused by the model, the test expects 5", refused_count - refused_before));
+    end
+    end_test();
+  endtask
+
   task automatic test_load_span();
     begin_test("load span limit");
     send_header(OP_LOAD_A, 3, (32'd250 << 24), 32'd0);
@@ -1415,6 +1556,7 @@ module top_control_tb;
     test_config_errors();
     test_launch_spans();
     test_refused_launch();
+    test_launch_behind_config();
     test_load_span();
     test_sticky_code();
     test_back_to_back();
