@@ -84,11 +84,46 @@ The spare cells add 36.4 and 39.4 um2 and 375 and 405 cells, and the
 partition's leakage grows by 0.026 mW at SS. The
 partition's stage margins moved by less than 3 ps. The tile's setup after
 the clock tree and after route fell by about 30 ps, but stays above the
-bars of 50 and 0 ps. Its worst paths are the ``scan_out`` and ``scan_in``
-routes between the partitions and the south edge, which move with small
-changes of the top's placement: moving only the four open TIEHIs beside
-their pairs moved the final figure by 28 ps in a trial, and the cause was
-not traced further. The tile's synthesis estimate first read 145.4 ps
+bars of 50 and 0 ps. The cause was traced in a rebuild of release 1.3 (tag
+``v1.3``) beside the reproduction of release 1.4 (section 7), with the
+flow's SS timing on each clock tree checkpoint. The worst path after the
+clock tree is, in both releases, the route from the ``scan_in[0]`` port on
+the south edge to the first partition's pin, about 140 um across and 124 um
+up through four or five buffers. The clock tree stage repairs setup only
+when a path starts under its aim of 50 ps, by the repair's own measure,
+which takes wires a little worse. In release 1.3 this path started at 46.5
+ps by that measure, and the repair sized its buffers from BUFx2 and BUFx3
+LVT to BUFx6f SLVT, which took the data path from 226 to 134 ps and lifted
+the stage to 131.0 ps. In release 1.4 the partition's timing view gives
+``scan_in[0]`` a setup 39 ps shorter (-46.1 against -7.2 ps at the pin's
+slews), so the stage's worst path started at 63.7 ps, nothing was repaired
+for setup, and the chain kept its small LVT buffers, a data path of 207 ps.
+The stage then reads 98.1 ps. The figures are listed below, from the
+stage reports and, where marked, from an SS session of its own on the
+checkpoint with placement parasitics.
+
+.. table::
+
+   ========================================  ===================  ===================
+   ``scan_in[0]`` to ``u_part0``, SS         Tile 1.3             Tile 1.4
+   ========================================  ===================  ===================
+   slack after placement, ideal clock        174.5 ps             220.0 ps
+   buffers after placement                   BUFx2, 3 BUFx3       2 BUFx2, 3 BUFx3
+   worst endpoint as the tree's repair       46.5 ps, this path   63.7 ps, the skid
+   starts                                                         gate's enable
+   buffers after the clock tree              4 BUFx6f SLVT        5 BUFx3 LVT
+   data path after the clock tree (own)      133.6 ps             207.1 ps
+   setup of the partition's view (own)       -7.2 ps              -46.1 ps
+   slack after the clock tree                142.6 ps             98.1 ps
+   level's worst after the clock tree        131.0 ps,            98.1 ps,
+                                             ``scan_out[3]``      this path
+   ========================================  ===================  ===================
+
+The route stage sizes the chain to SLVT in release 1.4 (99.6 ps after
+route, against 129.6). The repair spends no area where a path already meets
+its aim, so both figures follow from that aim, and they stand. In an
+earlier trial, moving only the four open TIEHIs beside their pairs moved the
+final figure by 28 ps through the same repair. The tile's synthesis estimate first read 145.4 ps
 against its bar of 150: hold repair in the partition at global route had
 turned the BUFx2 before ``scan_out[3]`` into a delay cell (HB1xp67), with
 18.9 ps of hold to spare, which slowed that pin's arc in the partition's
