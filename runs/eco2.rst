@@ -353,6 +353,11 @@ passed at all three levels, and the base's revision checks and the
 base-layers XOR with them. ``make handoff`` wrote the views of both tiles
 under ``build/handoff/kampar_mxu/`` and ``build/handoff/kampar_mxu_eco2/``.
 
+The release was made again on a new machine from a fresh clone with an
+empty build folder (runs 50 to 52 of *Kampar-MXU layout runs*). Every
+sign-off figure of the three levels came out as in runs 47 to 49, and so
+did every own check's.
+
 .. image:: eco2_cells.png
    :width: 600
    :alt: ECO 2's spare cells in four clusters along the south-west pocket

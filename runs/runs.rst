@@ -145,6 +145,12 @@ cell area without fillers and taps. The record of each run gives its cause and f
    49   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10;
         _eco2          release 1.4,                                                         *Spare cells and ECO 2 in
                        ECO 2, revision 1                                                    metal for release 1.4*
+   50   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
+                       release 1.4 again
+   51   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+                       release 1.4 again
+   52   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+        _eco2          release 1.4 again
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -575,3 +581,16 @@ Run alone on a clean clone of commit 3066a43 (release and records) with an
 empty home folder, on a new machine, continuous integration passed 13 of 13
 steps in 988 seconds (16.5 minutes). The ECO 2 bench and mutants took 238
 seconds, and the tile's bench and mutants 293.
+
+Runs 50 to 52 repeat the release on a new machine: one ``make signoff`` in
+a fresh clone of commit cb646d8 (the release, its records and a sentence of
+the interface), with an empty build folder, 8 threads and ``--record``. The
+verdicts are those of runs 47 to 49, and ``--record`` wrote every figure of
+the three levels into ``runs/signoff.csv`` without changing one. The clone
+lay outside the project's folder, so sign-off's ``lock`` check had no
+locked copy to compare and reads not applicable (26, 28 and 29 passed, one
+fewer than the release run each). Every own check passed with the release
+run's figures, the target ended with exit status 0, and the run took 44
+minutes. A build of release 1.3 (tag ``v1.3``) to its final database beside
+it served to trace the tile's lower setup after the clock tree (*Spare
+cells and ECO 2 in metal for release 1.4*, section 2).
