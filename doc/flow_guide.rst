@@ -181,7 +181,9 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
 ``base-layers-xor`` reads the two GDS files that ``XOR_BASE`` and ``XOR_ECO``
 name (the tile's and ``kampar_mxu_eco2``'s ``final.gds`` unless set) and
 takes the GDS numbers of the metals and vias from the kit's layer map when it
-runs. Labels on a compared layer count by string and place. The SRAM
+runs. Labels on a compared layer count by string and place, and a layer
+whose flat shape or label count differs fails even where the XOR is empty,
+as for a cell placed twice on itself. The SRAM
 stand-ins have no layout, so their placements are compared instead. The
 layer table and the verdict go to ``build/checks/base_layers_xor.rpt``.
 

@@ -311,6 +311,15 @@ miss::
           98/0 LVT drawing  1290876 / 1290875 shapes, XOR 1 polygon 0.0437 um2  DIFF
           2 of 18 layers differ: 97/0 98/0
 
+The XOR merges each layer's shapes, so a cell placed a second time on
+itself would leave it empty. The check now also fails a layer whose flat
+shape or label count differs. The probe ``base_xor_double`` places the
+first such INVxp67 of the release 1.4 base, at (178.848, 143.640), a second
+time on itself, and
+the check fails with ``COUNT`` on 15 of 18 layers (well drawing 1,304,114
+against 1,304,115 shapes, XOR empty), while the base against ECO 2 still
+passes.
+
 The memories have no layout in the kit, so the check also compares their
 placements (20 of 20 match).
 

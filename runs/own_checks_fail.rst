@@ -110,6 +110,8 @@ one and passed again once the input was restored.
        behind CONFIG               after a CONFIG                                                      checked on the old value runs
    38  Control bench, LAUNCH       Decoder that waits after a dropped CONFIG too  FAIL                 ``in_ready 1110111, expected in_ready 1111111``
        behind CONFIG
+   39  Base-layers XOR             One LVT cell of the tile placed a second time  FAIL                 ``15 of 18 layers differ``, each ``COUNT`` with an empty XOR
+                                   on itself
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -240,4 +242,7 @@ Rows 37 and 38 are ``tests/probes/launch_wait.sh``, which runs the control
 unit's bench (``tests/top_control_tb.sv``) on the decoder and on two copies
 of it, each with one fault put in by an edit, and passes only when the
 decoder passes the test of a LAUNCH right behind a CONFIG and both copies
-fail it (*Kampar-MXU interface*, section 8).
+fail it (*Kampar-MXU interface*, section 8). Row 39 is ``THREADS=8
+tests/probes/probe.sh base_xor_double`` on the release 1.4 base, run once
+the check compared flat counts as well as the XOR; rows 30 and 31 passed
+again with it.

@@ -186,6 +186,9 @@ def main():
             result = "base only"
         elif count or label_count:
             result = "DIFF"
+        elif base_shapes[key] != eco_shapes[key] or base_texts[key] != eco_texts[key]:
+            # A shape or cell placed twice on itself merges away in the XOR
+            result = "COUNT"
         else:
             result = "same"
         rows.append((key, count, area, label_count, where, result, time.time() - layer_started))

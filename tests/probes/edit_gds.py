@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# edit_gds.py : one cell moved or swapped, or metal added
+# edit_gds.py : one cell moved, swapped or doubled, or metal added
 # ============================================================================
 
 import argparse
@@ -17,7 +17,7 @@ SLVT = "_ASAP7_75t_SL"
 SPECIAL = ("FILLER", "TAPCELL", "DECAP", "TIEHI", "TIELO")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("edit", choices=["move", "swap", "metal"])
+parser.add_argument("edit", choices=["move", "swap", "double", "metal"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--top", default="kampar_mxu")
@@ -53,6 +53,9 @@ elif options.edit == "swap":
     twin = layout.cell(name[:-len(LVT)] + SLVT)
     instance.cell_index = twin.cell_index()
     print(f"{options.target}: {name} at ({place.x:.3f}, {place.y:.3f}) swapped to {twin.name}")
+elif options.edit == "double":
+    top.insert(db.CellInstArray(instance.cell_index, instance.trans))
+    print(f"{options.target}: {name} at ({place.x:.3f}, {place.y:.3f}) placed a second time on itself")
 else:
     # One M3 wire with a V2 via under it, near the cell, layers from the map
     routing = routing_layers(options.layer_map)

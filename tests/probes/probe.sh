@@ -224,10 +224,11 @@ clock_reroute)
             ECO_NETS=$scratch/eco.nets eco_layout tests/eco_route_readback.tcl
     }
     ;;
-base_xor_move|base_xor_swap)
+base_xor_move|base_xor_swap|base_xor_double)
     # The ECO under test is the base with one M3 wire and one V2 via added,
-    # which must pass. The damage then moves one LVT cell by a site, or swaps
-    # it for its SLVT twin, whose only change is on the threshold layers.
+    # which must pass. The damage then moves one LVT cell by a site, swaps
+    # it for its SLVT twin, whose only change is on the threshold layers, or
+    # places it a second time on itself, which no merged XOR shows.
     base=${XOR_BASE:-build/kampar_mxu/final.gds}
     eco=$scratch/eco.gds
     stream $probes/edit_gds.py metal "$base" "$eco" || exit 1
