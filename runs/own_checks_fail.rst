@@ -244,5 +244,6 @@ of it, each with one fault put in by an edit, and passes only when the
 decoder passes the test of a LAUNCH right behind a CONFIG and both copies
 fail it (*Kampar-MXU interface*, section 8). Row 39 is ``THREADS=8
 tests/probes/probe.sh base_xor_double`` on the release 1.4 base, run once
-the check compared flat counts as well as the XOR; rows 30 and 31 passed
-again with it.
+the check compared flat counts as well as the XOR. The probes of rows 30
+and 31 were run again on that base with the changed check, and each failed
+its damaged input as before.
