@@ -580,7 +580,9 @@ the patched decoder, took 2 and 458 seconds of it.
 Run alone on a clean clone of commit 3066a43 (release and records) with an
 empty home folder, on a new machine, continuous integration passed 13 of 13
 steps in 988 seconds (16.5 minutes). The ECO 2 bench and mutants took 238
-seconds, and the tile's bench and mutants 293.
+seconds, and the tile's bench and mutants 293. On commit fb4ea58, with the
+control unit's new test of a LAUNCH behind a CONFIG, it passed 13 of 13
+steps in 1,053 seconds (17.6 minutes).
 
 Runs 50 to 52 repeat the release on a new machine: one ``make signoff`` in
 a fresh clone of commit cb646d8 (the release, its records and a sentence of
