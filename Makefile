@@ -223,144 +223,6 @@ $(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
 design_of = $(or $(DESIGN_$(1)),$(1))
 
 # ----------------------------------------------------------------------------
-# ECO 2: reserved bits of a CONFIG value, in metal only (revision 1)
-# ----------------------------------------------------------------------------
-
-# Main's RTL, model and bench stay those of the base, revision 0. ECO 2 is a
-# patch applied to a copy of them, and a script on the routed base tile that
-# reconnects spare cells and routes only the nets that it touches.
-ECO2       := $(BUILD)/kampar_mxu_eco2
-ECO2_PATCH := eco/eco2.patch
-ECO2_TREES := rtl model tb
-ECO2_SRC   := $(ECO2)/src/stamp
-
-.PHONY: kampar_mxu_eco2-src
-kampar_mxu_eco2-src: $(ECO2_SRC)
-
-$(ECO2_SRC): $(ECO2_PATCH) $(shell find $(ECO2_TREES) -type f)
-	@rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
-	@cp -r $(ECO2_TREES) $(ECO2)/src/
-	@patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO2)/src < $(ECO2_PATCH)
-	@sha256sum $(ECO2_PATCH) > $@
-	@echo "kampar_mxu_eco2/src: $(ECO2_PATCH) applied to a copy of $(ECO2_TREES)"
-
-# The patched RTL is synthesized with the tile's script and constraints. The
-# ECO maps the difference onto spare cells, and its routed netlist is proved
-# equal to this one.
-ECO2_RTL = $(call rtl_files,kampar_mxu_eco2)
-
-# The ECO tile is the tile's design in a folder of its own, for the project's
-# checks too.
-DESIGN_kampar_mxu_eco2      := kampar_mxu
-BLOCKS_kampar_mxu_eco2      := $(BLOCKS_kampar_mxu)
-SDC_kampar_mxu_eco2         := $(SDC_kampar_mxu)
-VIEWS_kampar_mxu_eco2       := $(VIEWS_kampar_mxu)
-SCAN_PORTS_kampar_mxu_eco2  := 20
-STAGES_FROM_kampar_mxu_eco2 := kampar_mxu
-
-$(ECO2)/%: LEVEL := kampar_mxu
-$(ECO2)/%: DIR := $(ECO2)
-$(ECO2)/%: BLOCKS := $(BLOCKS_kampar_mxu)
-$(ECO2)/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-$(ECO2)/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-$(ECO2)/%: SDC := flow/constraints/kampar_mxu.func.sdc
-$(ECO2)/%: RTL = $(ECO2_RTL)
-$(ECO2)/%: private STAGE_GROUP := kampar_mxu_eco2
-
-$(ECO2)/1_synth.v: $(ECO2_SRC) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $(SDC_kampar_mxu) flow/constraints/common.sdc $(VIEWS_kampar_mxu)
-	$(call run_stage,1_synth,$(ECO2_RTL) $(filter-out $(ECO2_SRC),$^),$@,$(SYNTHESIS))
-
-.PHONY: kampar_mxu_eco2-synth
-kampar_mxu_eco2-synth: $(ECO2)/1_synth.v
-
-# The change onto spare cells: the mapping stage puts each gate of the change
-# on the nearest free spare of its kind, reconnects it and lists the touched
-# nets.
-BASE_TILE := $(BUILD)/kampar_mxu/final
-
-$(ECO2)/6_0_map.odb: $(BASE_TILE).odb eco/eco2_gates.v flow/scripts/eco2.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,6_0_map,$^,$@ $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt $(ECO2)/reports/eco2_mapping.rpt,\
-	    env ECO_START=$(BASE_TILE).odb ECO_LOGIC=eco/eco2_gates.v ECO_OUT=$(ECO2) $(LAYOUT) flow/scripts/eco2.tcl)
-
-$(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt: $(ECO2)/6_0_map.odb
-	@test -f $@
-
-# Only the touched nets are routed, in a session of their own with every
-# other wire held, and their wiring is spliced into the mapped DEF.
-$(ECO2)/6_0_routed.def: $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt flow/scripts/eco_route.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,6_0_route,$^,$@,env ECO_DEF=$(ECO2)/6_0_map.def ECO_NETS=$(ECO2)/eco2_nets.txt ECO_ROUTED_DEF=$@ \
-	    $(LAYOUT) flow/scripts/eco_route.tcl)
-
-$(ECO2)/6_0_spliced.def: $(ECO2)/6_0_routed.def $(ECO2)/6_0_map.def $(ECO2)/eco2_nets.txt $(ECO2)/eco2_unrouted.txt flow/scripts/def_splice.py $(BASE_TILE).def
-	$(call run_stage,6_0_splice,$^,$@,$(PYTHON) flow/scripts/def_splice.py --eco $(ECO2)/6_0_map.def \
-	    --routed $(ECO2)/6_0_routed.def --nets $(ECO2)/eco2_nets.txt --unrouted $(ECO2)/eco2_unrouted.txt \
-	    --out $@ --compare $(BASE_TILE).def)
-
-$(ECO2)/6_1_eco.odb: $(ECO2)/6_0_spliced.def flow/scripts/eco2_load.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,6_1_eco,$^,$@ $(ECO2)/6_1_eco.def,env ECO_DEF=$(ECO2)/6_0_spliced.def $(LAYOUT) flow/scripts/eco2_load.tcl)
-
-FINAL_ECO2 := $(foreach f,odb def v spef sdc,$(ECO2)/final.$(f))
-$(ECO2)/final.odb: $(ECO2)/6_1_eco.odb flow/scripts/final.tcl $(RCX_RULES) $(BACK_END_kampar_mxu)
-	$(call run_stage,final,$^,$(FINAL_ECO2),env RCX_RULES=$(RCX_RULES) $(LAYOUT) flow/scripts/final.tcl)
-
-$(foreach f,def v spef sdc,$(ECO2)/final.$(f)): $(ECO2)/final.odb
-	@test -f $@
-
-$(ECO2)/final.gds: $(ECO2)/final.def flow/scripts/merge_gds.py $(TECH_FILES) $(LAYER_MAP) $(BLOCK_GDS_kampar_mxu) $(VIEWS_kampar_mxu)
-	$(call run_stage,gds,$^,$@,$(STREAM) flow/scripts/merge_gds.py --top kampar_mxu --def $(ECO2)/final.def \
-	    --layer-map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) \
-	    --gds $(BLOCK_GDS_kampar_mxu) $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
-
-$(ECO2)/reports/final.png: $(ECO2)/final.def flow/scripts/picture.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,picture,$^,$@,env PICTURE_DEF=$(ECO2)/final.def PICTURE_PNG=$@ $(PICTURE) flow/scripts/picture.tcl)
-
-# The spare cells that the ECO uses and its new nets, close up
-$(ECO2)/reports/eco2_cells.png: $(ECO2)/final.def $(ECO2)/reports/eco2_mapping.rpt flow/scripts/picture_eco.tcl $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,picture_cells,$^,$@,env PICTURE_DEF=$(ECO2)/final.def PICTURE_PNG=$@ \
-	    ECO_MAPPING=$(ECO2)/reports/eco2_mapping.rpt $(PICTURE) flow/scripts/picture_eco.tcl)
-
-# Clock sinks' arrivals of the base and the ECO, and the slack of the paths
-# through the spare cells that the ECO uses
-$(ECO2)/reports/clock_arrivals.rpt: $(ECO2)/final.def $(ECO2)/final.spef $(BASE_TILE).def $(BASE_TILE).spef flow/checks/clock_arrivals.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,clock_arrivals,$^,$@,env ARRIVAL_BEFORE="$(BASE_TILE).def $(BASE_TILE).spef" \
-	    ARRIVAL_AFTER="$(ECO2)/final.def $(ECO2)/final.spef" ARRIVAL_REPORT=$@ $(LAYOUT) flow/checks/clock_arrivals.tcl)
-
-$(ECO2)/reports/eco2_paths.rpt: $(ECO2)/final.odb $(ECO2)/final.spef $(ECO2)/reports/eco2_mapping.rpt flow/checks/eco_paths.tcl $(BACK_END_kampar_mxu)
-	$(call run_stage,eco2_paths,$^,$@,env ECO_MAPPING=$(ECO2)/reports/eco2_mapping.rpt ECO_PATHS=$@ \
-	    CHECK_DB=$(ECO2)/final.odb CHECK_SPEF=$(ECO2)/final.spef $(LAYOUT) flow/checks/eco_paths.tcl)
-
-# Proof of the ECO's routed netlist against the patched RTL, as for a level
-$(ECO2)/eq/in/ref.v: $(ECO2_SRC) $(TECH_FILES) $(VIEWS_kampar_mxu)
-	$(call run_stage,eq_ref,$(ECO2_RTL) $(filter-out $(ECO2_SRC),$^),$@,$(REFERENCE) --top kampar_mxu \
-	    $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS)) $(addprefix --blackbox ,$(BLOCKS)) -o $@ $(ECO2_RTL))
-
-$(ECO2)/eq/in/net.v: $(ECO2)/6_1_eco.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(VIEWS_kampar_mxu)
-	$(call run_stage,eq_netlist,$^,$@,env NETLIST_STAGE=6_1_eco NETLIST_OUT=$@ $(LAYOUT) flow/scripts/netlist.tcl)
-
-$(ECO2)/eq/report.json: $(ECO2)/eq/in/ref.v $(ECO2)/eq/in/net.v
-	$(file > $(ECO2)/eq/job.yaml,$(call equivalence_job,kampar_mxu,$(realpath $(LIBS_SS) $(MACRO_LIBS) $(BLOCK_LIBS))))
-	$(call run_stage,equivalence,$^ $(ECO2)/eq/job.yaml,$@,sh -c 'cd $(realpath $(ECO2)/eq) && $(EQUIVALENCE) job.yaml')
-
-# Abstract and timing models of the ECO tile, one corner a session
-$(ECO2)/views/kampar_mxu.lef: $(ECO2)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
-	$(call run_stage,views_SS,$^,$@ $(ECO2)/views/kampar_mxu_SS.lib,env VIEW_CORNER=SS VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
-
-$(ECO2)/views/kampar_mxu_SS.lib: $(ECO2)/views/kampar_mxu.lef
-	@test -f $@
-
-$(ECO2)/views/kampar_mxu_%.lib: $(ECO2)/final.odb flow/scripts/views.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(ALL_VIEWS_kampar_mxu)
-	$(call run_stage,views_$*,$^,$@,env VIEW_CORNER=$* VIEW_STAGE=final $(LAYOUT) flow/scripts/views.tcl)
-
-.PHONY: kampar_mxu_eco2-map kampar_mxu_eco2-eco kampar_mxu_eco2-final kampar_mxu_eco2-gds kampar_mxu_eco2-views kampar_mxu_eco2-equiv kampar_mxu_eco2-reports
-kampar_mxu_eco2-map:     $(ECO2)/6_0_map.odb
-kampar_mxu_eco2-eco:     $(ECO2)/6_1_eco.odb
-kampar_mxu_eco2-final:   $(ECO2)/final.def
-kampar_mxu_eco2-gds:     $(ECO2)/final.gds $(ECO2)/reports/final.png $(ECO2)/reports/eco2_cells.png
-kampar_mxu_eco2-views:   $(ECO2)/views/kampar_mxu.lef $(ECO2)/views/kampar_mxu_TT.lib $(ECO2)/views/kampar_mxu_FF.lib
-kampar_mxu_eco2-equiv:   $(ECO2)/eq/report.json
-kampar_mxu_eco2-reports: $(ECO2)/reports/clock_arrivals.rpt $(ECO2)/reports/eco2_paths.rpt
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -415,17 +277,11 @@ $(HANDOFF)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partitio
 $(HANDOFF)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
 $(HANDOFF)/mxu_partition/%: LEVEL := mxu_partition
 $(HANDOFF)/mxu_partition/%: DIR := $(BUILD)/mxu_partition
-$(HANDOFF)/kampar_mxu_eco2/%: LEVEL := kampar_mxu
-$(HANDOFF)/kampar_mxu_eco2/%: DIR := $(ECO2)
-$(HANDOFF)/kampar_mxu_eco2/%: BLOCKS := $(BLOCKS_kampar_mxu)
-$(HANDOFF)/kampar_mxu_eco2/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-$(HANDOFF)/kampar_mxu_eco2/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-$(HANDOFF)/kampar_mxu_eco2/%: private STAGE_GROUP := kampar_mxu_eco2
 
-$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(eval $(call handoff_rules,$(level),$(call design_of,$(level)))))
+$(foreach level,mxu_partition kampar_mxu,$(eval $(call handoff_rules,$(level),$(call design_of,$(level)))))
 
 .PHONY: handoff
-handoff: mxu_partition-handoff kampar_mxu-handoff kampar_mxu_eco2-handoff
+handoff: mxu_partition-handoff kampar_mxu-handoff
 
 # Both levels and the ECO 2 tile to GDS, the partition first since the top is
 # built on its views, one whole sign-off run a level and the project's own
@@ -440,12 +296,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
 	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
-	$(MAKE) kampar_mxu_eco2-synth kampar_mxu_eco2-gds kampar_mxu_eco2-views kampar_mxu_eco2-equiv kampar_mxu_eco2-reports
 	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/kampar_mxu_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
 	$(MAKE) hold-buffers || status=1; \
 	exit $$status
@@ -478,7 +332,7 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check base-layers-xor
+OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check eco-method
 
 .PHONY: scan-check reset-check timing-flat targets-check revision-check
 
@@ -522,7 +376,7 @@ $$(CHECK_EXPORT_$(1)) &: $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/checks/export.tcl
 	    BLOCK_FLOPS="$(foreach b,$(BLOCKS_$(1)),$(b) $(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)" \
 	    $$(LAYOUT) flow/checks/export.tcl
 endef
-$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(eval $(call check_export,$(level))))
+$(foreach level,mxu_partition kampar_mxu,$(eval $(call check_export,$(level))))
 
 # Shift through every chain of a level: level, netlists
 scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(call gate_simulation,scan_shift_tb, \
@@ -530,11 +384,10 @@ scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(cal
     +flops=$(word 2,$(file <$(CHECKS)/$(1)/$(CHECK_STAGE)/flops.rpt)),SCAN_LEVEL=$(call design_of,$(1)) SCAN_CHAINS=$(SCAN_PORTS_$(1))), \
     grep -h '^chain' $(CHECKS)/$(1)/scan_check.log)
 
-scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco2)
+scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
 	@status=0; \
 	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
 	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call scan_run,kampar_mxu_eco2,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco2/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,scan-check)
 
 # Control outputs of the tile after reset from unknown state: name, netlists.
@@ -542,15 +395,12 @@ scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampa
 reset_run = $(call check_step,reset-check $(1),$(CHECKS)/reset_$(1).log,$(call $(if $(filter %rtl,$(1)),simulation,gate_simulation),reset_tb, \
     $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv))
 
-reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v $(ECO2)/1_synth.v \
-        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu) $(CHECK_EXPORT_kampar_mxu_eco2)
+reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v \
+        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
 	@status=0; \
 	$(call reset_run,rtl,$(call rtl_files,kampar_mxu)); \
 	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
 	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call reset_run,eco2_rtl,$(ECO2_RTL)); \
-	$(call reset_run,eco2_synthesis,$(BUILD)/mxu_partition/1_synth.v $(ECO2)/1_synth.v); \
-	$(call reset_run,eco2_$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu_eco2/$(CHECK_STAGE)/netlist.v); \
 	$(call check_verdict,reset-check)
 
 # The tile and its partitions timed as one netlist: mode, corner and tile
@@ -575,7 +425,7 @@ views_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2) on views,$(C
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # Sign-off's own files are not made here, so they are read when present.
-CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,\
+CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu,\
     $(call check_netlist,$(level)) $(call check_spef,$(level),SS) $(call check_spef,$(level),FF)))
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views
@@ -590,13 +440,7 @@ timing-flat: $(CHECK_INPUTS)
 	$(call flat_run,shift,FF); \
 	$(call views_run,func,SS); \
 	$(call views_run,func,FF); \
-	$(call flat_run,func,SS,kampar_mxu_eco2); \
-	$(call flat_run,func,FF,kampar_mxu_eco2); \
-	$(call flat_run,shift,SS,kampar_mxu_eco2); \
-	$(call flat_run,shift,FF,kampar_mxu_eco2); \
-	$(call views_run,func,SS,kampar_mxu_eco2); \
-	$(call views_run,func,FF,kampar_mxu_eco2); \
-	cat $(foreach run,$(FLAT_RUNS) $(addprefix kampar_mxu_eco2_,$(FLAT_RUNS)),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
+	cat $(foreach run,$(FLAT_RUNS),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
 	cat $(CHECKS)/timing_flat.rpt; \
 	$(call check_verdict,timing-flat)
 
@@ -650,14 +494,13 @@ targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,en
     STAGE_REPORTS=$(if $(STAGES_FROM_$(1)),$(BUILD)/$(STAGES_FROM_$(1))/reports) \
     TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
 
-targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(ECO2)/$(CHECK_STAGE).odb $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu $(CHECKS)/kampar_mxu_eco2
+targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
 	@rm -f $(CHECKS)/*/targets.rpt
 	@status=0; \
 	$(call targets_run,mxu_partition); \
 	$(call targets_run,kampar_mxu); \
-	$(call targets_run,kampar_mxu_eco2); \
-	cat $(foreach level,mxu_partition kampar_mxu kampar_mxu_eco2,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
+	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
 
@@ -665,10 +508,12 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 # Trial of the ECO route on the routed tile
 # ----------------------------------------------------------------------------
 
-# A stand-in ECO near the decoder on the routed tile: its nets are routed
-# with every other wire held, spliced into its DEF, read back and checked,
-# and the clock sinks' arrivals compared with the tile's. The routed tile is
-# read as it stands and is not rebuilt here.
+# The general parts of the metal ECO method, run on the routed tile: a
+# stand-in ECO near the decoder whose nets are routed with every other wire
+# held, spliced into its DEF, read back and checked, the clock sinks'
+# arrivals compared with the tile's, and the spliced DEF merged to GDS for
+# the base-layers XOR. The routed tile is read as it stands and is not
+# rebuilt here.
 ECO_TRIAL := $(BUILD)/eco_trial
 ECO_BASE  := $(BUILD)/kampar_mxu/final
 eco_trial_env = LEVEL=kampar_mxu LEVEL_DIR=$(ECO_TRIAL) TECH_DIR=$(TECH) THREADS=$(THREADS) \
@@ -695,17 +540,36 @@ eco-route-trial:
 	@$(call eco_trial_step,clock_arrivals,env $(eco_trial_env) ARRIVAL_BEFORE="$(ECO_BASE).def $(ECO_TRIAL)/base.spef" \
 	    ARRIVAL_AFTER="$(ECO_TRIAL)/spliced.def $(ECO_TRIAL)/spliced.spef" ARRIVAL_REPORT=$(ECO_TRIAL)/reports/clock_arrivals.rpt \
 	    $(LAYOUT) flow/checks/clock_arrivals.tcl)
+	@$(call eco_trial_step,gds,$(STREAM) flow/scripts/merge_gds.py --top kampar_mxu --def $(ECO_TRIAL)/spliced.def \
+	    --layer-map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/mxu_partition/views/mxu_partition.lef \
+	    --gds $(BLOCK_GDS_kampar_mxu) $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(ECO_TRIAL)/spliced.gds)
 	@grep -v '^net ' $(ECO_TRIAL)/reports/eco_route.rpt
 	@grep '^def_splice' $(ECO_TRIAL)/logs/splice.log | grep -v 'is as in'
 	@sed -n '/^nets_listed/,$$p' $(ECO_TRIAL)/reports/readback_spliced.rpt
 	@sed -n '/^sinks_SS/,/^sinks_changed/p' $(ECO_TRIAL)/reports/clock_arrivals.rpt
 
+# The method's checks on the trial, then each probe of the method on good,
+# damaged and restored input: the ECO route on a DEF whose nets still hold
+# wires, the splice with a net missing, the read-back with cut vias, the
+# clock arrivals with a clock leaf routed again, and the base-layers XOR on
+# a moved cell, a threshold swap and a cell placed twice.
+ECO_METHOD_PROBES := eco_wired eco_splice eco_open clock_reroute base_xor_move base_xor_swap base_xor_double
+
+.PHONY: eco-method
+eco-method:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-route-trial || status=1; \
+	$(MAKE) --no-print-directory base-layers-xor XOR_ECO=$(ECO_TRIAL)/spliced.gds || status=1; \
+	for probe in $(ECO_METHOD_PROBES); do \
+	    THREADS=$(THREADS) tests/probes/probe.sh $$probe | tail -n 1 || status=1; \
+	done; \
+	$(call check_verdict,eco-method)
+
 # Revision field of a tile: its tie cells and nets, then gate-level runs of
 # the netlist with each pair swapped in turn against the unchanged netlist.
 # The netlists are read as they stand and are not built here.
 REVISION_TILE ?= kampar_mxu
-REVISION_kampar_mxu      := 0
-REVISION_kampar_mxu_eco2 := 1
+REVISION_kampar_mxu      := 1
 
 revision_nets_run = $(call check_step,revision-check nets,$(CHECKS)/revision/nets.log,$(PYTHON) flow/checks/revision_nets.py \
     --netlist $(call check_netlist,$(1)) --top $(call design_of,$(1)) --blocks $(foreach b,$(BLOCKS_$(1)),$(call check_netlist,$(b))) \
@@ -732,7 +596,7 @@ revision-check: $(CHECKS)/cells.v
 # datatype of either file but those of M1 to M9 and V1 to V9 in the kit's
 # layer map. The check passes only when its report ends in PASS.
 XOR_BASE    ?= $(BUILD)/kampar_mxu/final.gds
-XOR_ECO     ?= $(BUILD)/kampar_mxu_eco2/final.gds
+XOR_ECO     ?= $(ECO_TRIAL)/spliced.gds
 XOR_TOP     ?= kampar_mxu
 XOR_ECO_TOP ?= $(XOR_TOP)
 LAYER_NAMES := $(PLATFORM)/KLayout/asap7.lyp

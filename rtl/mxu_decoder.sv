@@ -134,6 +134,12 @@ module mxu_decoder
                        && ((value_a_format == FMT_BF16) == (value_b_format == FMT_BF16));
   assign rows_ok        = value[7:0] >= 8'd8 && value[7:0] <= 8'd128;
 
+  // Bits [31:16] are reserved in every job register (ECO 2). They are
+  // checked after the index and the fields.
+  logic reserved_set;
+
+  assign reserved_set = value[31:16] != 16'd0;
+
   always_comb begin
     config_code = ERR_NONE;
     case (index)
@@ -146,6 +152,9 @@ module mxu_decoder
       REG_FLAGS:    config_code = ERR_NONE;
       default:      config_code = ERR_REGISTER;
     endcase
+    if (config_code == ERR_NONE && reserved_set) begin
+      config_code = ERR_RESERVED;
+    end
   end
 
   // LAUNCH span checks, in the order of their error codes. The result is

@@ -66,7 +66,10 @@ package mxu_pkg;
   // Status code of a refused LAUNCH (ECO 1); never held as the error code
   localparam logic [3:0] ERR_REFUSED  = 4'd12;
 
+  // Reserved bits of a CONFIG value set (ECO 2)
+  localparam logic [3:0] ERR_RESERVED = 4'd13;
+
   // Metal revision in bits [15:12] of status and REFUSED beats
-  localparam logic [3:0] REVISION     = 4'd0;
+  localparam logic [3:0] REVISION     = 4'd1;
 
 endpackage

@@ -60,7 +60,7 @@ figure = "fp8_peak_fraction"
 value = "bench_fp8_macs_per_cycle / (32 * bench_columns)"
 min = 1.0
 
-# Outline fixed at RTL freeze: 357.97 x 193.32 um, from the partitions, pockets and 12 um channels
+# Outline of release 1.5: at most 66,200 um2, 4.3 % below release 1.4, with the west column channel at 1.92 um
 [[goal]]
 figure = "die_area_um2"
-max = 69203
+max = 66200

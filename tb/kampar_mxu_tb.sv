@@ -90,6 +90,22 @@ module kampar_mxu_tb;
     if (bus.out_last !== head.last) begin
       fail($sformatf("packet %0d: out_last %b, expected %b", head.packet, bus.out_last, head.last));
     end
+
+    // Status and REFUSED beats field by field
+    if (head.status) begin
+      if (bus.out_data[3:0] !== head.data[3:0]) begin
+        fail($sformatf("packet %0d: status code %0d, expected %0d", head.packet, bus.out_data[3:0], head.data[3:0]));
+      end
+      if (bus.out_data[15:12] !== head.data[15:12]) begin
+        fail($sformatf("packet %0d: revision %0d in a status beat, expected %0d",
+                       head.packet, bus.out_data[15:12], head.data[15:12]));
+      end
+      if ({bus.out_data[127:16], bus.out_data[11:4]} !== {head.data[127:16], head.data[11:4]}) begin
+        fail($sformatf("packet %0d: status beat %h, expected %h", head.packet, bus.out_data, head.data));
+      end
+      return;
+    end
+
     for (int lane = 0; lane < 4; lane++) begin
       if (head.known[lane] && bus.out_data[32*lane +: 32] !== head.data[32*lane +: 32]) begin
         fail($sformatf("packet %0d, %0d beats left: lane %0d is %h, expected %h",

@@ -415,6 +415,11 @@ package mxu_tb_model_pkg;
   // the design package of release 1.0 has none.
   localparam logic [3:0] CODE_REFUSED = 4'd12;
 
+  // Revision in status beats and the code of a reserved CONFIG bit, both of
+  // ECO 2, kept here for the same reason
+  localparam logic [3:0] TILE_REVISION = 4'd1;
+  localparam logic [3:0] CODE_RESERVED = 4'd13;
+
   // Writes whose completion no port has shown yet. A reset makes their
   // targets unknown, because the tile may have dropped them.
   typedef enum int {EFFECT_A, EFFECT_B, EFFECT_ACC} effect_kind_t;
@@ -606,6 +611,12 @@ package mxu_tb_model_pkg;
         return;
       end
     endcase
+
+    // Reserved bits, checked after the fields
+    if (value[31:16] != '0) begin
+      raise_error(CODE_RESERVED);
+      return;
+    end
     job_register[index] = value;
   endfunction
 
@@ -682,7 +693,7 @@ package mxu_tb_model_pkg;
     beat_t beat;
 
     beat        = '0;
-    beat.data   = {116'd0, 4'(COLUMNS), 4'd0, code};
+    beat.data   = {112'd0, TILE_REVISION, 4'(COLUMNS), 4'd0, code};
     beat.known  = 4'hF;
     beat.last   = 1'b1;
     beat.status = 1'b1;

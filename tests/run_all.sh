@@ -48,9 +48,6 @@ step signoff_partition_function signoff_step build/ci/partition_function signoff
 step signoff_tile_function      signoff_step build/ci/tile_function signoff/kampar_mxu.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff/kampar_mxu.function
 
 # Partition through global placement, floorplan check and equivalence
-step eco2_source      make kampar_mxu_eco2-src
-step signoff_eco2_function      signoff_step build/ci/eco2_function signoff/kampar_mxu_eco2.toml --only design,bench,mutants --out build/ci/signoff/kampar_mxu_eco2.function
-
 step partition_flow   make ci-flow
 
 # Early sign-off: the placed partition, and the tile's synthesized netlist on
