@@ -236,8 +236,22 @@ signoff/kampar_mxu.sources.toml: DIR := $(BUILD)/kampar_mxu
 signoff/kampar_mxu.sources.toml: BLOCKS := $(BLOCKS_kampar_mxu)
 signoff/kampar_mxu.sources.toml: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
 signoff/kampar_mxu.sources.toml: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
+signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl flow/scripts/bumps.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
 	$(call run_stage,sources,$^,$@,env SOURCES_OUT=$@ $(LAYOUT) flow/scripts/bump_sources.tcl)
+
+# Static drop of the tile on one stage's grid, from the bumps of its outline,
+# before routing: make kampar_mxu-grid-drop GRID_DROP_STAGE=2_2_pdn. With
+# GRID_DROP_CELLS=1 the top's own placed cells draw their computed power too.
+GRID_DROP_STAGE ?= 2_2_pdn
+GRID_DROP_CELLS ?= 0
+
+.PHONY: kampar_mxu-grid-drop
+kampar_mxu-grid-drop: $(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb flow/checks/grid_drop.tcl flow/scripts/bumps.tcl
+	@env $(call check_env,kampar_mxu) BLACK_BOXES="$(BLOCKS_kampar_mxu)" CHECK_DB=$(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb \
+	    GRID_DROP_CELLS=$(GRID_DROP_CELLS) GRID_DROP_REPORT=$(BUILD)/kampar_mxu/reports/grid_drop_$(GRID_DROP_STAGE).rpt \
+	    $(LAYOUT) flow/checks/grid_drop.tcl > $(BUILD)/kampar_mxu/logs/grid_drop_$(GRID_DROP_STAGE).log 2>&1; \
+	    status=$$?; cat $(BUILD)/kampar_mxu/reports/grid_drop_$(GRID_DROP_STAGE).rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || { tail -n 5 $(BUILD)/kampar_mxu/logs/grid_drop_$(GRID_DROP_STAGE).log; exit 1; }
 
 # Hand-off views of both levels, gathered under build/handoff/LEVEL: GDS,
 # LEF, Liberty per corner, the routed netlist, SPEF per corner and the
@@ -459,6 +473,23 @@ hold-buffers: $(CHECK_INPUTS)
 	@$(call hold_run,mxu_partition)
 	@$(call hold_run,kampar_mxu)
 	@paste $(CHECKS)/mxu_partition/hold_buffers.rpt $(CHECKS)/kampar_mxu/hold_buffers.rpt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
+
+# The top's hold buffers by launch and capture unit, with the clock arrivals,
+# the shortest data path and the hold that each group lacked before repair,
+# at FF and at SS
+hold_trace_run = $(PYTHON) flow/stage.py --name checks/kampar_mxu/hold_trace_$(1) --stamp $(CHECKS)/kampar_mxu/hold_trace_$(1).sha \
+    --log $(CHECKS)/kampar_mxu/hold_trace_$(1).log --inputs $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(call check_spef,kampar_mxu,$(1)) \
+    flow/checks/hold_trace.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(VIEWS_kampar_mxu) \
+    --outputs $(CHECKS)/kampar_mxu/hold_trace_$(1).rpt -- env $(call check_env,kampar_mxu) BLOCK_NAMES="$(BLOCKS_kampar_mxu)" \
+    HOLD_CORNER=$(1) CHECK_SPEF=$(call check_spef,kampar_mxu,$(1)) HOLD_REPORT=$(CHECKS)/kampar_mxu/hold_trace_$(1).rpt \
+    $(LAYOUT) flow/checks/hold_trace.tcl
+
+.PHONY: hold-trace
+hold-trace: $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/kampar_mxu
+	@$(call hold_trace_run,FF)
+	@$(call hold_trace_run,SS)
+	@cat $(CHECKS)/kampar_mxu/hold_trace_FF.rpt $(CHECKS)/kampar_mxu/hold_trace_SS.rpt
 
 # Workload power of one level's checkpoint at TT, for judging a change before
 # routing: make mxu_partition-power POWER_STAGE=4_1_cts. The activity is that

@@ -35,9 +35,10 @@ lassign [macro_size [lindex $banks 0]] bank_width bank_height
 lassign [macro_size [lindex $fifos 0]] fifo_width fifo_height
 
 # Each partition stands on the partition grid, so that its M4 and M6 pins
-# meet the top's tracks, and the two of a column are one channel apart. The
-# core's edges, to which the memories are flush, are whole rows from the die
-# edge and on the M4 pin grid of the memories.
+# meet the top's tracks, and the two of a column are their column's channel
+# apart. The central channel parts the columns. The core's edges, to which
+# the memories are flush, are whole rows from the die edge and on the M4 pin
+# grid of the memories.
 set core_grid   $row_height
 while {abs(fmod($core_grid / $macro_grid + 0.5, 1.0) - 0.5) > 1e-6} {
     set core_grid [expr {$core_grid + $row_height}]
@@ -46,10 +47,19 @@ set core_left   $edge_gap
 set core_bottom [on_grid $edge_gap $core_grid]
 set south_east  [on_grid $core_bottom $partition_grid]
 set south_west  [on_grid [expr {$core_bottom + $bank_height + $pocket_margin}] $partition_grid]
-set north_east  [expr {$south_east + $part_height + $channel}]
-set north_west  [expr {$south_west + $part_height + $channel}]
+foreach name {west_channel east_channel} {
+    set value [set $name]
+    if {abs($value / $partition_grid - round($value / $partition_grid)) > 1e-6} {
+        error "floorplan: $name $value um is off the $partition_grid um partition grid"
+    }
+}
+set north_east  [expr {$south_east + $part_height + $east_channel}]
+set north_west  [expr {$south_west + $part_height + $west_channel}]
 set pocket      [expr {$south_west - $core_bottom}]
-set core_width  [on_grid [expr {2 * $part_width + $channel}] $site_width]
+set core_width  [on_grid [expr {2 * $part_width + $central_channel}] $site_width]
+
+# The west stack, south-west pocket and two partitions with their channel,
+# sets the core's height; the east stack leaves the north-east pocket.
 set core_height [on_grid [expr {$north_west + $part_height - $core_bottom}] $row_height]
 
 # The FIFO memories are 28 um tall, no multiple of the M4 pitch, so flush
@@ -63,6 +73,10 @@ set core_right  [expr {$core_left + $core_width}]
 set core_top    [expr {$core_bottom + $core_height}]
 set die_right   [expr {$core_right + $edge_gap}]
 set die_top     [expr {$core_top + $edge_gap}]
+set north_pocket [expr {$core_top - ($north_east + $part_height)}]
+if {$north_pocket < $fifo_height + $pocket_margin} {
+    error [format "floorplan: north-east pocket %.2f um holds no %.2f um FIFO bank" $north_pocket $fifo_height]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_right $die_top] \
@@ -180,7 +194,7 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name ni $south_ports && $name ni $north_ports} { error "floorplan: port $name has no place on an edge" }
 }
-place_row $south_ports south $core_left [expr {$core_left + $part_width + $channel}]
+place_row $south_ports south $core_left [expr {$core_left + $part_width + $central_channel}]
 place_row $north_ports north [expr {$core_left + $part_width}] [expr {$die_right - $keep_out - 1.0}]
 
 # ----------------------------------------------------------------------------
@@ -191,9 +205,14 @@ set handle [open $report_dir/2_1_floorplan.rpt w]
 puts $handle [format "%-24s %10.2f" partition_width_um $part_width]
 puts $handle [format "%-24s %10.2f" partition_height_um $part_height]
 puts $handle [format "%-24s %10.2f" pocket_height_um $pocket]
-puts $handle [format "%-24s %10.2f" channel_um $channel]
+puts $handle [format "%-24s %10.2f" north_pocket_um $north_pocket]
+puts $handle [format "%-24s %10.3f" west_channel_um $west_channel]
+puts $handle [format "%-24s %10.3f" east_channel_um $east_channel]
+puts $handle [format "%-24s %10.3f" central_channel_um [expr {$east_x - $core_left - $part_width}]]
+puts $handle [format "%-24s %10.3f" channel_um [expr {max($west_channel, $east_channel, $east_x - $core_left - $part_width)}]]
 puts $handle [format "%-24s %10.2f" die_width_um $die_right]
 puts $handle [format "%-24s %10.2f" die_height_um $die_top]
+puts $handle [format "%-24s %10.1f" die_area_um2 [expr {$die_right * $die_top}]]
 puts $handle [format "%-24s %10.2f" aspect_ratio [expr {$die_right / $die_top}]]
 puts $handle [format "%-24s %10d"   spare_clusters [llength [spare_plan]]]
 close $handle

@@ -55,18 +55,22 @@ add_pdn_connect -grid partitions -layers $partition_connect \
     -cut_pitch [dict get $cut_pitch [lindex $partition_connect 0]]
 
 # A memory draws its current through its M4 rails. M5 straps at a fraction
-# of the core pitch over it, joined to the M6 straps above, spread that
-# current over many vias, where the core's two straps a memory left it on a
-# few.
+# of the core pitch over it spread that current over many vias, where the
+# core's two straps a memory left it on a few. M6 straps as dense join them
+# to every M7 strap that crosses the memory, because the pockets' memories
+# lie up to 50 um from the nearest bump row of the shorter die.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M5 \
-    -width   [dict get $strap_width M5] \
-    -spacing [dict get $strap_spacing M5] \
-    -pitch   $macro_strap_pitch \
-    -offset  [dict get $strap_offset M5]
+foreach layer {M5 M6} {
+    add_pdn_stripe -grid macros -layer $layer \
+        -width   [dict get $strap_width $layer] \
+        -spacing [dict get $strap_spacing $layer] \
+        -pitch   [dict get $macro_strap_pitch $layer] \
+        -offset  [dict get $strap_offset $layer]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
 pdngen
 
@@ -76,6 +80,15 @@ pdngen
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $report_dir/2_2_pdn.$net.rpt
+}
+
+# The narrow channels between the partitions of a column hold no loose strap
+# or via pieces.
+source [file join [file dirname [info script]] channel_grid.tcl]
+lassign [check_channel_grid $report_dir/2_2_pdn.channels.rpt $partition_master $macro_halo $row_height] channels loose
+puts "pdn: $channels narrow channels, $loose loose pieces"
+if {$loose > 0} {
+    error "pdn: $loose loose strap or via pieces in the narrow channels, see $report_dir/2_2_pdn.channels.rpt"
 }
 
 save_stage 2_2_pdn

@@ -7,8 +7,17 @@
 # ----------------------------------------------------------------------------
 
 # The outline follows from the partition's abstract: two columns of two
-# partitions, the east column one pocket lower, with channels between them.
-set channel            11.712
+# partitions, the east column one pocket lower, parted by the central
+# channel. Every partition pin faces the central channel and no wire runs
+# between the two partitions of a column, so the column channels are routing
+# gaps of 10 steps of the partition grid, without rows, taps or spare cells
+# (the 1 um halo of each partition leaves no row there): the west one sets the
+# die's height, and the east one keeps the north-east pocket at release
+# 1.4's height for the FIFO banks and the output stage (specification,
+# section 7).
+set west_channel       1.92
+set east_channel       1.92
+set central_channel    11.712
 set edge_gap           2.16
 set pocket_margin      2.0
 set keep_out           30.0
@@ -77,8 +86,10 @@ set strap_pitch        {M5 5.4   M6 5.4   M7 5.4   M8 6.0  M9 6.0}
 set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 1.0  M9 1.0}
 set supply_pin_layer   M9
 
-# M5 straps over the memories, denser than the core's
-set macro_strap_pitch  1.08
+# M5 and M6 straps over the memories, denser than the core's. M6 at 1.08 um
+# brings the static drop on the floorplan's grid from 1.46 to 1.16 % on VDD
+# (make kampar_mxu-grid-drop).
+set macro_strap_pitch  {M5 1.08 M6 1.08}
 
 # The deck wants 45 nm between V6 cuts and pdngen's arrays stand 34 nm apart;
 # M8 to M9 arrays likewise break the GDS rules unless spread.
@@ -158,6 +169,17 @@ set route_margin       20
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_point_step    4.0
+
+# Static drop on a stage's grid before routing (make kampar_mxu-grid-drop):
+# each partition at the power of its release 1.4 sign-off run (41.72 mW,
+# run 47), each memory at the requirements' figure (4.0 and 1.5 mW) added to
+# its Liberty power on the workload as the release 1.4 tile's sign-off run
+# read it (2.84 and 5.51 mW, run 48), the limit that of sign-off's ir check
+# at this level
+set grid_drop_block_mw {mxu_partition 41.72}
+set grid_drop_macro_mw {fakeram_256x64 6.84 fakeregfile_64x64 7.01}
+set grid_drop_volts    0.7
+set grid_drop_limit    2.0
 
 # Name of this level in the banner of the feed point file
 set level_title        tile

@@ -184,6 +184,19 @@ grade)
         grep '"target_ns"' $target
     }
     ;;
+channel_loose)
+    # The grid check of the narrow channels on the tile's power grid stage,
+    # and on a copy in memory with an M5 stub and an M8 piece added there
+    channel_check() {
+        LEVEL=kampar_mxu LEVEL_DIR=build/kampar_mxu TECH_DIR=build/tech \
+            BLOCK_LEFS=build/mxu_partition/views/mxu_partition.lef BLOCK_LIBS=build/mxu_partition/views/mxu_partition_SS.lib \
+            BLACK_BOXES=mxu_partition PROBE_DB=build/kampar_mxu/2_2_pdn.odb PROBE_REPORT=$logs/channels_$1.rpt \
+            PROBE_LOOSE=$2 layout $probes/channel_loose.tcl
+    }
+    check() { channel_check good 0; }
+    damage() { echo "adding an M5 stub and an M8 piece to VDD in the first narrow channel"; }
+    damaged_check() { channel_check bad 1; }
+    ;;
 eco_wired)
     keep $trial/eco.def
     check() { ECO_DEF=$target ECO_NETS=$trial/eco.nets ECO_ROUTED_DEF=$scratch/routed.def eco_layout flow/scripts/eco_route.tcl; }
