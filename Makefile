@@ -346,7 +346,7 @@ CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
 SCAN_PORTS_mxu_partition := 4
 SCAN_PORTS_kampar_mxu    := 20
-OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check eco-method
+OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check eco-method partition-compare
 
 .PHONY: scan-check reset-check timing-flat targets-check revision-check
 
@@ -534,6 +534,29 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
 	cat $(CHECKS)/targets.rpt; \
 	$(call check_verdict,targets-check)
+
+# ----------------------------------------------------------------------------
+# The partition against release 1.4's
+# ----------------------------------------------------------------------------
+
+# Release 1.5 reuses the partition, so its final DEF and GDS are held to
+# those of release 1.4, rebuilt from that commit in a folder of its own:
+# the DEF line for line, the GDS record for record but the header times.
+RELEASE_14     := 68183db
+RELEASE_14_DIR := $(BUILD)/release_1.4
+RELEASE_14_OUT := $(RELEASE_14_DIR)/src/build/mxu_partition
+
+$(RELEASE_14_OUT)/final.gds:
+	@rm -rf $(RELEASE_14_DIR) && mkdir -p $(RELEASE_14_DIR)/src
+	git archive $(RELEASE_14) | tar -x -C $(RELEASE_14_DIR)/src
+	$(MAKE) -C $(RELEASE_14_DIR)/src mxu_partition-gds THREADS=$(THREADS) > $(RELEASE_14_DIR)/make.log 2>&1 \
+	    || { tail -n 5 $(RELEASE_14_DIR)/make.log; exit 1; }
+
+.PHONY: partition-compare
+partition-compare: $(BUILD)/mxu_partition/final.def $(BUILD)/mxu_partition/final.gds $(RELEASE_14_OUT)/final.gds flow/checks/layout_compare.py
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) flow/checks/layout_compare.py --def $(RELEASE_14_OUT)/final.def $(BUILD)/mxu_partition/final.def \
+	    --gds $(RELEASE_14_OUT)/final.gds $(BUILD)/mxu_partition/final.gds --report $(CHECKS)/partition_compare.rpt
 
 # ----------------------------------------------------------------------------
 # Trial of the ECO route on the routed tile

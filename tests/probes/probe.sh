@@ -197,6 +197,12 @@ channel_loose)
     damage() { echo "adding an M5 stub and an M8 piece to VDD in the first narrow channel"; }
     damaged_check() { channel_check bad 1; }
     ;;
+partition_compare)
+    # The partition's DEF with one component moved a site against release 1.4's
+    keep build/mxu_partition/final.def
+    check() { run_make partition-compare; }
+    damage() { python3 $probes/move_def_component.py $target; }
+    ;;
 eco_wired)
     keep $trial/eco.def
     check() { ECO_DEF=$target ECO_NETS=$trial/eco.nets ECO_ROUTED_DEF=$scratch/routed.def eco_layout flow/scripts/eco_route.tcl; }
