@@ -621,23 +621,24 @@ section 8.1.
 7.1 Die and partitions
 ----------------------
 
-The die is a rectangle of about 2:1 (1.8 to 2.2). As built it is 357.97 x
-193.32 um, an aspect ratio of 1.85, derived in section 8.2. The partitions lie in a west and an east column, with
-their pin edges facing each other across a central channel. The east column
-sits 43.97 um lower than the west column, which frees a pocket at the
-south-west and one at the north-east for the top's own logic. The south
-edge of each partition stands on a grid of 0.192 um, the common grid of the
-M4 and M6 pitches, so that its pins meet the top's tracks. The placement of
-the routed run at commit 15e8edd is listed below, with the lower-left corner
-of each partition and the broadcast copy that feeds it.
+The die is a rectangle of about 2:1 (1.8 to 2.2). In release 1.5 it is
+357.97 x 182.52 um (65,336 um2), an aspect ratio of 1.96, derived in section
+8.2. Release 1.4's die was 357.97 x 193.32 um (69,203 um2). The partitions
+lie in a west and an east column, with their pin edges facing each other
+across a central channel. The east column sits 43.97 um lower than the west
+column, which frees a pocket at the south-west and one at the north-east for
+the top's own logic. The south edge of each partition stands on a grid of
+0.192 um, the common grid of the M4 and M6 pitches, so that its pins meet
+the top's tracks. The floorplan places the partitions as listed below, with
+the lower-left corner of each and the broadcast copy that feeds it.
 
 .. table::
 
    ==========  ============  ===========  ====================  ==============
    Instance    Position      Orientation  Corner (um)           Broadcast copy
    ==========  ============  ===========  ====================  ==============
-   u_part0     north-west    R0           2.160, 124.032        0
-   u_part1     north-east    MY           184.842, 80.064       0
+   u_part0     north-west    R0           2.160, 114.240        0
+   u_part1     north-east    MY           184.842, 70.272       0
    u_part2     south-west    R0           2.160, 46.272         1
    u_part3     south-east    MY           184.842, 2.304        1
    ==========  ============  ===========  ====================  ==============
@@ -650,25 +651,46 @@ is a channel of at most 12 um. The gaps as built are listed below.
    ==============================================  ==========
    Gap                                             Width (um)
    ==============================================  ==========
-   between the two partitions of a column          11.71
+   between the two partitions of a column          1.92
    central channel, between the pin edges          11.72
    west and east die edges                         2.16
    south die edge, below u_part3                   2.30
-   north die edge, above u_part0                   3.24
+   north die edge, above u_part0                   2.23
    ==============================================  ==========
 
 The central channel carries the broadcast from the south-west pocket to the
 four pin groups and the results to the north-east pocket. The top's vertical
 routes may also cross the partitions on M7.
 
+Every pin of a partition faces the central channel, and no signal runs
+between the two partitions of a column. Release 1.0 set the column channels
+at 11.71 um, and they held only spare cells and a few wires. In release 1.5
+both are 1.92 um, ten steps of the partition grid. The top's 1 um halo
+around each partition leaves no row in such a gap, so a column channel is a
+routing gap without rows, taps or spare cells, and no M5 or M6 strap of the
+top's grid falls in it. Only the M7 to M9 straps that cross it lie there,
+with the vias where they cross one another. The power grid stage fails on
+any other supply shape in the gap, and on a strap piece that lies inside it
+from end to end (*Kampar-MXU flow guide*, section 12).
+
+The west channel sets the die's height. The east channel and the north-east
+pocket share what the west stack leaves, and the east channel is 1.92 um as
+well, with the pocket at 44.04 um. That keeps the pocket at release 1.4's
+height, so the FIFO banks, the keep-out and the output stage keep their room
+beside the egress pins, and the output stage's rows stay joined to the
+central channel's. A wider east channel, up to 11.90 um, would move about
+10 um of the pocket into rows between the two east partitions, away from
+both the FIFO banks and the pins, and leave the pocket about 6 um of rows
+beside the 28 um banks.
+
 7.2 Pockets and keep-out
 ------------------------
 
 The south-west pocket lies below ``u_part2`` and the south end of the central
 channel and is 44.11 um tall. The north-east pocket lies above ``u_part1``
-and is 45.05 um tall up to the north core edge. The macros of the top are
-placed in the pockets as listed below, with their positions in the routed
-run at commit 15e8edd.
+and is 44.04 um tall up to the north core edge. The macros of the top are
+placed in the pockets as listed below, with their positions in release
+1.5's floorplan.
 
 .. table::
 
@@ -679,23 +701,27 @@ run at commit 15e8edd.
                                                                           edges
    A bank 1         south-west          MY           35.880, 2.160        flush with the south core edge, 17 um
                                                                           east of bank 0
-   FIFO half 1      north-east          MX           277.246, 163.160     flush with the north core edge, 17 um
+   FIFO half 1      north-east          MX           277.246, 152.360     flush with the north core edge, 17 um
                                                                           west of half 0
-   FIFO half 0      north-east          MX           302.606, 163.160     flush with the north core edge, 17 um
+   FIFO half 0      north-east          MX           302.606, 152.360     flush with the north core edge, 17 um
                                                                           west of the keep-out
    ===============  ==================  ===========  ===================  =====================================
 
 The A banks are mirrored so that their pins face the pocket's logic to the
-east, and the FIFO macros keep theirs facing the collector to the west. A
+east, and the FIFO macros keep theirs facing the collector to the west. The
+A banks stay upright. A quarter turn would lay a bank's poly and fins across
+those of the rows, which the FinFET process does not allow, and would turn
+its M4 pins, which are reached along M4 from the side, across the M4
+direction. A
 FIFO macro is 28 um tall, which is no multiple of the 0.048 um M4 pitch. Flush
 with a core edge on that grid in R0, its pins would miss the M4 tracks. It is
 therefore mirrored north to south, and the north core edge is raised by whole
 rows until it lies half an M4 pitch off the grid, where the mirrored pins meet
 the tracks (*Tile back end: clock tree to GDS*, section 2).
 
-The top's own logic is placed freely. In the routed run at commit 15e8edd the
-ingress, decoder, A staging and B loader landed in the south-west pocket, the
-FIFO control and output stage in the north-east pocket, and both broadcast
+The top's own logic is placed freely. In the routed runs the ingress,
+decoder, A staging and B loader land in the south-west pocket, the FIFO
+control and output stage in the north-east pocket, and both broadcast
 copies and most of the collector's slot registers in the central channel.
 
 A 30 x 30 um keep-out in the north-east corner of the die holds the tile's
@@ -711,8 +737,11 @@ buses run in ascending bit order from west to east. The ingress, clock, reset
 and scan pins lie on the south edge below the south-west pocket and the
 central channel, between x = 2.16 um and 184.84 um. The scan pins come last,
 at the channel end nearest the partitions' pin edges. The egress pins lie on
-the north edge above the central channel and the north-east pocket, between
-x = 173.12 um and 326.97 um, which ends 1 um west of the keep-out.
+the north edge (y = 182.52 um in release 1.5, 193.32 um in release 1.4)
+above the central channel and the north-east pocket, between x = 173.12 um
+and 326.97 um, which ends 1 um west of the keep-out. Each pin keeps its order
+and x from release 1.4, and the egress pins moved south with the north
+edge.
 
 The partition's pins are on its east edge in R0, placed from north to
 south. The row and preload inputs, clock, reset and scan pins use M4 at a
@@ -773,19 +802,38 @@ The use of the metal layers is listed below.
                                    1.08 um over the memories
    top         M2 to M7  M4 to M7  M1 and M2 rails, M5 and M6 straps at 5.4 um over its own
                                    rows, M7 straps at 5.4 um that join the partitions' M6
-                                   pins, M8 and M9 straps 1.92 um wide at 6 um, and M5 straps
-                                   at 1.08 um over the memories
+                                   pins, M8 and M9 straps 1.92 um wide at 6 um, and M5 and
+                                   M6 straps at 1.08 um over the memories
    ==========  ========  ========  ==========================================================
 
 M8 and M9 carry power only. A memory draws its current through its M4 rails,
-and the dense M5 straps over it, joined to the M6 straps above, spread that
-current over many vias (*Tile back end: clock tree to GDS*, section 4).
+and the dense M5 straps over it spread that current over many vias (*Tile
+back end: clock tree to GDS*, section 4). At the top, M6 straps as dense
+join them to every M7 strap that crosses the memory, because the pockets'
+memories lie up to 50 um from the nearest bump row of the release 1.5 die
+(section 8.3).
 
 The tile is fed from bumps of each rail on a 50 um pitch, the VSS lattice
-offset by half a pitch both ways from the VDD one. Sign-off is given the feed
-points as points every 4 um along the M9 strap under each 16 um bump, never
-as whole straps. ``make kampar_mxu-sources`` writes them from the routed M9
-straps. The static drop budget is derived in section 8.3.
+offset by half a pitch both ways from the VDD one, and both lattices are
+centred on the die. A fourth row of each rail fits only in a die at least
+191 um tall, so the release 1.5 die has 21 bumps on each rail, where release
+1.4's had 28. Their centres are listed below.
+
+.. table::
+
+   ====  ==========================  ============================
+   Rail  x (um)                      y (um)
+   ====  ==========================  ============================
+   VDD   16.48 to 316.48, every 50   28.76, 78.76, 128.76
+   VSS   41.48 to 341.48, every 50   53.76, 103.76, 153.76
+   ====  ==========================  ============================
+
+The north edge lies 53.8 um beyond the last VDD row, with the FIFO banks in
+between. Sign-off is given the feed points as points every 4 um along the M9
+strap under each 16 um bump, never as whole straps. ``make
+kampar_mxu-sources`` writes them from the routed M9 straps and lists the
+bump centres in the file's banner. The static drop budget is derived in
+section 8.3.
 
 8 Budgets
 =========
@@ -908,17 +956,36 @@ at commit 15e8edd), so with its macros it needs (1,523.5 + 1,873) / 0.53 =
 * Width. 2.16 + 170.96 + 11.72 + 170.96 + 2.16 = 357.97 um. The core width of
   2 x 170.96 + 11.71 um is rounded up to whole sites, which widens the
   central channel to 11.72 um.
-* Height. 2.16 + 44.11 + 66.05 + 11.71 + 66.05 + 1.08 + 2.16 = 193.32 um. The
-  pocket holds the 42 um A banks and 2 um of margin, rounded up to the
-  0.192 um partition grid. The channel of 11.71 um is 61 steps of that grid.
-  The core is raised by 1.08 um, four rows, for the FIFO macros' pins
-  (section 7.2).
+* Height. The west stack sets it: 2.16 + 44.11 + 66.05 + C + 66.05 um for a
+  west channel of C, rounded up to whole rows of 0.27 um, and raised by
+  whole rows until the north core edge lies half an M4 pitch off the
+  0.048 um grid, for the FIFO macros' pins (section 7.2), with 2.16 um above
+  the core. The pocket holds the 42 um A banks and 2 um of margin, rounded
+  up to the 0.192 um partition grid. The channel is a multiple of that grid.
 
-That is 357.97 x 193.32 um, an aspect ratio of 1.85, as the top's floorplan
-of the routed run at commit 15e8edd reports. The pockets give about
-15,000 um2 of core outside the keep-out, against the 6,410 um2 that the
-top's own cells and macros need. The outline is fixed at RTL freeze
-(section 11).
+The two grids move the die's height in steps of 2.16 um, eight rows, as
+listed below.
+
+.. table::
+
+   ===========================  ==============  ============  ==========
+   West channel C               Die height      Die area      Aspect
+   ===========================  ==============  ============  ==========
+   1.92 um (10 steps)           182.52 um       65,336 um2    1.96
+   2.112 to 4.15 um             184.68 um       66,110 um2    1.94
+   11.71 um (release 1.4)       193.32 um       69,203 um2    1.85
+   ===========================  ==============  ============  ==========
+
+The goal of at most 66,200 um2 leaves one step for what the floorplan
+finds, so the west channel is 1.92 um and the die 357.97 x 182.52 um,
+5.6 percent smaller than release 1.4's: 2.16 + 44.11 + 66.05 + 1.92 + 66.05
+= 180.29 um, rounded up to the row at 180.36 um, which already meets the
+FIFO pins' grid, plus 2.16 um. The floorplan reports the die area, each
+channel and pocket and the aspect ratio, and ``make targets-check`` holds
+each channel to 12 um. The pockets and the central channel give about
+14,500 um2 of core outside the macros and the keep-out, against the
+6,410 um2 that the top's own cells and macros need, so the narrow channels
+take no room that the logic uses.
 
 8.3 Power and static drop
 -------------------------
@@ -941,6 +1008,33 @@ partition's M6 supply pins plus the partition's own drop, so the two add. The
 limit of 3 percent of the supply on each rail is shared as 1 percent in the
 partition and 2 percent in the top, which is 7 mV and 14 mV of the typical
 0.7 V supply.
+
+The top's drop follows the distance over which its upper straps carry the
+current sideways, and the release 1.5 die loses a row of bumps on each rail
+(section 7.5). Its static drop is therefore judged on the floorplan's grid
+before routing (``make kampar_mxu-grid-drop``): the feed points of the
+outline's bumps on the grid stage's M9 straps, each partition at the
+41.72 mW of its release 1.4 sign-off run, and each memory at the figure above
+added to its Liberty power on the workload as release 1.4's tile sign-off
+read it (2.84 mW for an A bank, 5.51 mW for a FIFO half). The top's own
+cells, about 1.5 percent of the tile's power, are left out. On release 1.4's
+grid this estimate gives 1.06 percent on VDD at the FIFO half that sign-off
+named, where sign-off read 1.05 percent. The runs are listed below.
+
+.. table::
+
+   ==========================================  ==========  ==========
+   Grid                                        VDD         VSS
+   ==========================================  ==========  ==========
+   release 1.4, 28 bumps a rail                1.06 %      0.99 %
+   release 1.5 outline, release 1.4's grid     1.46 %      1.29 %
+   release 1.5, M6 at 1.08 um over memories    1.16 %      1.23 %
+   ==========================================  ==========  ==========
+
+At 1.46 percent the FIFO halves, 40 to 52 um beyond the last VDD row, came
+near the 2 percent limit, so the top's memory grid gained M6 straps every
+1.08 um, joined to each M7 strap that crosses the memory. That brought the
+drop back to about release 1.4's.
 
 The logic's power on the workload is sign-off's ``power_mw`` less
 ``macro_power_mw`` at TT in mode ``func``. The memories' power is not part of
@@ -1060,11 +1154,13 @@ The known risks and how the design meets each are listed below.
 
 The RTL is frozen at the commit named in the README. From that commit on, the
 outline of section 7 is fixed, with the partition's die at 170.96 x 66.05 um
-and the top's at 357.97 x 193.32 um, together with the macro places, the
+and the top's at 357.97 x 182.52 um, together with the macro places, the
 partition places and the pin edges given there. A later change to the RTL
 needs a reason from a report, a review or a failing test, and its commit
 message names that reason. A change that moves the outline is a change to
-the architecture and is reviewed as such.
+the architecture and is reviewed as such. Release 1.5's area recovery is
+such a change: the top's outline moved from 357.97 x 193.32 um, while the
+partition's die, its layout and the pin edges stayed.
 
 12 Spare cells and metal revisions
 ==================================
@@ -1116,7 +1212,9 @@ would leave sites 31 um from the nearest one, and the 25 um distance sets
 the top's count instead: 27 clusters, 39.4 um2 or 2.5 percent of its cells.
 The partition has 25 clusters, 36.4 um2. This was settled when the grid was
 built, before ECO 2 was mapped. The mix and the grid are not tuned to ECO
-2.
+2. In release 1.5 the column channels hold no rows (section 7.1), and the
+grid laid again on the top's new sites with the same 25 um reach has 19
+clusters, 285 cells and 27.7 um2, 2.4 percent of its cells.
 
 The logic cells of a cluster are placed after global placement, legalised
 before detailed placement and held by ``dont_touch``, which alone keeps
