@@ -335,5 +335,54 @@ below. The run record is *Spare cells and ECO 2 in metal for release 1.4*.
         SLVT passes it.                                                                                       swapped to SLVT)
    ===  ============================================  ========  ============================================  ============================
 
+9 Area recovery review
+======================
+
+Release 1.5 takes back the channels between the partitions of each column,
+traces the top's hold buffers to their causes and folds ECO 2 into the RTL
+(*Kampar-MXU specification*, sections 7 and 8.2). The plan was reviewed
+once against the requirements, the locked limits, release 1.4's layout and
+records and the tools' notes before the work began, and the plan carries
+the fixes below. The run record is *Area recovery for release 1.5*.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   A1   The shorter die loses a row of bumps on       serious   The tile's static drop is run on the          ``make kampar_mxu-grid-drop``
+        each rail, beside the worst drop points:                floorplan's grid at the new height before     on the floorplan's grid
+        21 bumps a rail where release 1.4 had 28,               the channel is fixed, with the partitions at  (1.46 % on VDD, then 1.16 %
+        with the FIFO banks 40 to 52 um beyond the              their power and the memories at the           with M6 over the memories),
+        last VDD row and the top's drop following               requirements' figures. The bumps are listed   and sign-off's ``ir`` of the
+        its feed distance.                                      in the specification and the integration      release run
+                                                                notes, and the grid over the pockets'
+                                                                memories is made denser.
+   A2   The height arithmetic did not follow the      minor     The west channel is 1.92 um and the           the floorplan's report
+        grids. A channel of 2 um is off the                     north-east pocket the core's north edge       (``die_area_um2``, channels,
+        0.192 um grid, and the FIFO pins' row rule              less the east stack. The goal leaves one      pockets, aspect) and
+        moves the die's height in steps of 2.16 um.             2.16 um step.                                 sign-off's ``die_area_um2``
+                                                                                                              of the release run
+   A3   A channel of about 2 um cannot hold rows,     minor     The narrow channel is a routing gap without   the power grid stage's
+        taps and followpins, and followpins there               rows, taps or spare cells and holds no        channel check, seen to fail
+        could not join the grid.                                loose strap or via piece after the power      on added pieces (probe
+                                                                grid stage.                                   ``channel_loose``), and
+                                                                                                              the release run's layout
+                                                                                                              checks
+   A4   The hold levers named one that the plan       minor     The partition-view lever is dropped. The      ``make hold-trace`` and
+        forbids and missed the ports: the reused                port registers' own clock arrival is named    ``make hold-buffers`` on the
+        partition's views cannot change, and most               as the lever, within the port-register skew   first routed run and the
+        of the top's buffers sit on the ingress                 bound and the ports' setup budgets, with a    release run, and the trials
+        pins' and the output stage's paths, from                goal of at most 750 buffers counted by        of the run record
+        the ports' zero minimum delay against the               group.
+        mean clock arrival.
+   A5   ECO 2's stage cannot run on the new base,     minor     ECO 2's mapping stays in release 1.4's        ``make eco-method`` on the
+        where the change is in the RTL and revision             commit. Routing the touched nets with the     release 1.5 base, with the
+        bit 0 already sits on its TIEHI.                        rest held and splicing them, the clock        probes of each part
+                                                                arrival comparison and the base-layers XOR
+                                                                stay in main and run on the new base with
+                                                                their probes.
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.
