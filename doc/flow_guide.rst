@@ -522,6 +522,13 @@ and shows the floorplan failing the utilization band.
 11.2 Making a metal-only ECO
 ----------------------------
 
+In release 1.5, ECO 2 is part of the RTL, and its level, mapping stage and
+load stage (``eco2.tcl``, ``eco2_load.tcl``, ``picture_eco.tcl``) stay in
+release 1.4's commit, 68183db, from which ``make signoff`` rebuilds all
+three levels of that release. The general parts of the method stay in main
+and run on the release 1.5 base (section 12.5). The rest of this section
+describes the method as release 1.4 ran it.
+
 A metal-only ECO is a level in a folder of its own, ``build/LEVEL_ecoN/``,
 built from the base's routed database. Its RTL, model and bench change as a
 patch in ``eco/``, as in section 8. The change is also restated as a small
@@ -583,3 +590,71 @@ the script's count of nets routed again. The project checks it further:
 * ``make base-layers-xor`` compares every GDS layer and datatype but M1 to
   M9 and V1 to V9 with the base's.
 
+12 Area recovery
+================
+
+12.1 Outline
+------------
+
+``flow/settings/kampar_mxu.tcl`` gives the west, east and central channels
+separately (``west_channel``, ``east_channel``, ``central_channel``). The
+floorplan stage refuses a column channel off the 0.192 um partition grid and
+a north-east pocket that cannot hold the FIFO banks, and reports the die
+area, each channel and pocket and the aspect ratio in
+``reports/2_1_floorplan.rpt``. ``make targets-check`` holds the widest
+channel to 12 um.
+
+12.2 Narrow channels
+--------------------
+
+A column channel narrower than the two partitions' halos and one row holds
+no row. After ``pdngen``, the power grid stage looks at every supply shape
+that meets such a channel (``flow/scripts/channel_grid.tcl``). A shape of M1
+to M6, a via from those layers, a strap piece that lies inside the channel
+from end to end and a via that no crossing strap covers all fail the stage,
+and ``reports/2_2_pdn.channels.rpt`` lists the channels with their crossing
+straps and any loose piece. ``tests/probes/probe.sh channel_loose`` adds an
+M5 stub and an M8 piece to a channel in memory and shows the check failing.
+
+12.3 Drop on the floorplan's grid
+---------------------------------
+
+``make kampar_mxu-grid-drop GRID_DROP_STAGE=2_2_pdn`` runs the tile's static
+drop on a stage's grid before routing. It lays the bump lattices of the
+stage's outline as ``bump_sources.tcl`` does (``flow/scripts/bumps.tcl``
+holds both), feeds each rail at those points, charges every partition and
+memory with the power given in the settings (``grid_drop_block_mw``,
+``grid_drop_macro_mw``) and reports the worst pin of each rail against the
+level's 2 percent. The top's own cells are left out unless
+``GRID_DROP_CELLS=1``. On release 1.4's grid it gives 1.06 percent on VDD at
+the FIFO half where sign-off read 1.05 percent.
+
+12.4 Hold buffers by cause
+--------------------------
+
+``make hold-trace`` traces each of the top's hold buffers on its worst hold
+path at FF and at SS, first in ``func`` and then in ``shift``, and groups
+them by launch and capture unit (a port by its bus, a partition by its pins,
+a register by the first two levels of its name). For each group it gives the
+two clock arrivals, the launch time, the shortest data path without the hold
+buffers, the hold that the path lacked before repair and its slack now.
+``make hold-buffers`` gives the count by class. Both read the checked
+stage and parasitics (``CHECK_STAGE``, ``CHECK_PARASITICS``).
+
+12.5 The partition and the ECO method on the new base
+-----------------------------------------------------
+
+``make partition-compare`` rebuilds release 1.4's partition from its commit
+under ``build/release_1.4`` and holds the partition's final DEF line for
+line and its GDS record for record, but for the times in the library and
+structure headers (``flow/checks/layout_compare.py``). ``tests/probes/probe.sh
+partition_compare`` moves one component a site and shows it failing.
+
+``make eco-method`` runs the metal ECO method's general parts on the routed
+tile: the stand-in ECO of ``make eco-route-trial`` (its nets routed with
+every other wire held and spliced, read back, and every clock sink's
+arrival compared), the merge of the spliced DEF to GDS and ``make
+base-layers-xor`` against the tile's GDS. It then runs each part's probe:
+``eco_wired``, ``eco_splice``, ``eco_open``, ``clock_reroute`` and
+``base_xor_move``, ``base_xor_swap`` and ``base_xor_double``. ``make
+signoff`` runs both with the other own checks.
