@@ -491,6 +491,15 @@ hold-trace: $(CHECK_INPUTS)
 	@$(call hold_trace_run,SS)
 	@cat $(CHECKS)/kampar_mxu/hold_trace_FF.rpt $(CHECKS)/kampar_mxu/hold_trace_SS.rpt
 
+# Cell density and track use of the tile's pockets and channels at one
+# stage: make kampar_mxu-regions REGION_STAGE=3_2_place
+REGION_STAGE ?= final
+
+.PHONY: kampar_mxu-regions
+kampar_mxu-regions: $(BUILD)/kampar_mxu/$(REGION_STAGE).def flow/checks/region_usage.py
+	@$(PYTHON) flow/checks/region_usage.py --def $< --partitions mxu_partition \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/mxu_partition/views/mxu_partition.lef
+
 # Workload power of one level's checkpoint at TT, for judging a change before
 # routing: make mxu_partition-power POWER_STAGE=4_1_cts. The activity is that
 # of the level's last sign-off run; routed stages take the flow's extraction.
