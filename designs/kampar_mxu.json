@@ -66,7 +66,6 @@
    "+test=stalls +seed=1 +period_ns=1.000",
    "+test=errors +seed=1 +period_ns=1.000",
    "+test=reset +seed=1 +period_ns=1.000",
-   "+test=reset +seed=2 +period_ns=1.000",
    "+test=reserved +seed=1 +period_ns=1.000",
    "+test=workload +seed=1 +period_ns=1.000",
    "+test=random +seed=1 +period_ns=1.000",

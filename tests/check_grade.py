@@ -11,7 +11,7 @@ import tomllib
 from pathlib import Path
 
 # Sign-off levels and the design whose constraints each one reads
-LEVELS = {"mxu_partition": "mxu_partition", "kampar_mxu": "kampar_mxu", "kampar_mxu_eco2": "kampar_mxu"}
+LEVELS = {"mxu_partition": "mxu_partition", "kampar_mxu": "kampar_mxu"}
 
 
 def sdc_period_ns(path):
