@@ -213,7 +213,7 @@ module revision_tb;
     int          wait_cycles;
 
     if (!$value$plusargs("revision=%d", revision)) begin
-      revision = 4'd0;
+      revision = 4'd1;
     end
 
     repeat (4) @(negedge clk);

@@ -7,6 +7,10 @@
 module top_control_tb;
   import mxu_pkg::*;
 
+  // Code 13 as the interface gives it. The design package's value is not
+  // used, so that a wrong code there fails the bench.
+  localparam int CODE_RESERVED = 13;
+
   // ===========================================================================
   // Clock, reset and design under test
   // ===========================================================================
@@ -766,6 +770,9 @@ module top_control_tb;
         return ERR_REGISTER;
       end
     endcase
+    if (value[31:16] != 16'd0) begin
+      return CODE_RESERVED;
+    end
     return ERR_NONE;
   endfunction
 
@@ -1057,6 +1064,68 @@ module top_control_tb;
     end_test();
   endtask
 
+  // Interface specification, section 3: bits [31:16] of a CONFIG value are
+  // reserved, and the index and field checks come first
+  task automatic test_reserved_bits();
+    logic [31:0] other [7] = '{32'h5, 32'd8, 32'd2, 32'd40, 32'h0000_4001, 32'h0000_0801, 32'd3};
+    int          index;
+    begin_test("a CONFIG with reserved bits set is dropped after the other checks");
+    load_a(0, 0, 128);
+    load_a(1, 0, 128);
+    job(16, 1, 0, 0, 0, 0, 0, 1'b0, 1'b0);
+
+    // One reserved bit in each register, then each bit in turn, then all
+    for (index = 0; index < 7; index++) begin
+      config_write(index, other[index] | (32'h1 << (16 + 2 * index)));
+      expect_code(CODE_RESERVED);
+    end
+    for (int position = 16; position < 32; position++) begin
+      index = position % 7;
+      config_write(index, other[index] | (32'h1 << position));
+      expect_code(CODE_RESERVED);
+    end
+    for (index = 0; index < 7; index++) begin
+      config_write(index, other[index] | 32'hFFFF_0000);
+      launch();
+      expect_code(CODE_RESERVED);
+    end
+    launch();
+    expect_code(ERR_NONE);
+
+    // Index and field codes win over reserved bits
+    config_write(9, 32'h0001_0000);
+    expect_code(ERR_REGISTER);
+    config_write(15, 32'hFFFF_0002);
+    expect_code(ERR_REGISTER);
+    config_write(REG_FORMAT, 32'h0001_0003);
+    expect_code(ERR_FORMAT);
+    config_write(REG_ROWS, 32'h8000_0007);
+    expect_code(ERR_ROWS);
+    config_write(REG_CHUNKS, 32'h0020_0000);
+    expect_code(ERR_CHUNKS);
+    config_write(REG_ACC_BASE, 32'hFFFF_0080);
+    expect_code(ERR_ACC_BASE);
+
+    // The first code since the last STATUS stays held
+    config_write(REG_ROWS, 32'h0100_0010);
+    config_write(REG_ROWS, 32'd200);
+    config_write(12, 32'd0);
+    launch();
+    expect_code(CODE_RESERVED);
+    config_write(REG_CHUNKS, 32'd0);
+    config_write(REG_CHUNKS, 32'h0004_0001);
+    expect_code(ERR_CHUNKS);
+
+    // Unnamed bits of [15:0] stay ignored, and the job runs on the values
+    config_write(REG_ROWS, 32'h0000_FF18);
+    config_write(REG_FLAGS, 32'h0000_FFFC);
+    launch();
+    expect_code(ERR_NONE);
+    job(16, 1, 0, 0, 0, 0, 0, 1'b0, 1'b0);
+    expect_code(ERR_NONE);
+    end_test();
+  endtask
+
   task automatic test_launch_spans();
     begin_test("LAUNCH span limits at and past their largest value");
     load_a(0, 0, 128);
@@ -1246,12 +1315,18 @@ module top_control_tb;
     config_then_launch(REG_ACC_BASE, 32'd128, 1'b0);
     check_launch_wait(1'b0, 1'b0);
     expect_code(ERR_ACC_BASE);
+    config_then_launch(REG_ROWS, 32'h0002_0010, 1'b0);
+    check_launch_wait(1'b0, 1'b0);
+    expect_code(CODE_RESERVED);
+    config_then_launch(REG_B_SOURCE, 32'h8000_0000, 1'b1);
+    check_launch_wait(1'b1, 1'b0);
+    expect_code(CODE_RESERVED);
     launch();
     expect_code(ERR_NONE);
 
     drain_all();
-    if (refused_count - refused_before != 5) begin
-      fail($sformatf("%0d LAUNCHes refused by the model, the test expects 5", refused_count - refused_before));
+    if (refused_count - refused_before != 7) begin
+      fail($sformatf("%0d LAUNCHes refused by the model, the test expects 7", refused_count - refused_before));
     end
     end_test();
   endtask
@@ -1511,9 +1586,13 @@ module top_control_tb;
     egress_rate = 100;
   endtask
 
+  // Reserved bits in one value of four, so that most writes land
   function automatic logic [31:0] random_value();
     logic [31:0] value;
     value = $urandom();
+    if ($urandom_range(3) != 0) begin
+      value[31:16] = 16'd0;
+    end
     case ($urandom_range(5))
       0: value[7:0] = 8'($urandom_range(8, 40));
       1: value[7:0] = 8'($urandom_range(1, 3));
@@ -1554,6 +1633,7 @@ module top_control_tb;
     test_length_errors();
     test_truncated_load();
     test_config_errors();
+    test_reserved_bits();
     test_launch_spans();
     test_refused_launch();
     test_launch_behind_config();
