@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# reserved_on_base.sh : ECO 2 reserved test on base and revision 1 RTL
+# reserved_on_base.sh : reserved test on release 1.5 and 1.4 decoders
 # ============================================================================
 
 set -u
@@ -8,23 +8,45 @@ cd "$(dirname "$0")/../.."
 
 logs=build/probes/reserved_on_base
 threads=${THREADS:-4}
-eco=build/kampar_mxu_eco2/src
 mkdir -p "$logs"
 
-make -s kampar_mxu_eco2-src build/checks/cells.v || exit 1
+make -s build/checks/cells.v THREADS="$threads" || exit 1
+
+# ----------------------------------------------------------------------------
+# Release 1.4 copies of the RTL
+# ----------------------------------------------------------------------------
+
+# The rtl/ hunks of ECO 2's patch, taken back on copies of rtl/: the whole
+# change gives release 1.4's base (revision 0), the decoder's hunk alone
+# gives its decoder beside the package of revision 1.
+awk '/^diff --git /{keep = ($3 ~ /^a\/rtl\//)} keep' eco/eco2.patch > "$logs/rtl.patch"
+awk '/^diff --git /{keep = ($3 == "a/rtl/mxu_decoder.sv")} keep' eco/eco2.patch > "$logs/decoder.patch"
+
+copy_reversed() {
+  local name=$1
+  local patch=$2
+  rm -rf "${logs:?}/$name" && mkdir -p "$logs/$name"
+  cp -r rtl "$logs/$name/"
+  if ! patch --quiet --batch --no-backup-if-mismatch -R -p1 -d "$logs/$name" < "$patch"; then
+    echo "$name: $patch does not come off rtl/"
+    exit 1
+  fi
+  echo "$name: $(diff -rq rtl "$logs/$name/rtl" | wc -l) files differ from rtl/"
+}
+
+copy_reversed base "$logs/rtl.patch"
+copy_reversed decoder "$logs/decoder.patch"
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
-# The design description names the patched copy. The base run takes the
-# same list from rtl/ and keeps the patched bench.
 rtl_files() {
   python3 -c 'import json, sys
-print(" ".join(f.replace(sys.argv[1] + "/", sys.argv[2]) for f in json.load(open("designs/kampar_mxu_eco2.json"))["files"]))' "$eco" "$1"
+print(" ".join(sys.argv[1] + f for f in json.load(open("designs/kampar_mxu.json"))["files"]))' "$1"
 }
 
-bench="$eco/model/mxu_ref_pkg.sv $eco/tb/mxu_tb_model_pkg.sv $eco/tb/mxu_tb_host.sv $eco/tb/kampar_mxu_tb.sv"
+bench="model/mxu_ref_pkg.sv tb/mxu_tb_model_pkg.sv tb/mxu_tb_host.sv tb/kampar_mxu_tb.sv"
 models="build/checks/cells.v $(ls model/macros/*.sv | tr '\n' ' ')"
 simulate=$(make -s --no-print-directory --eval 'probe-simulation: ; @echo $(call simulation,kampar_mxu_tb)' \
            probe-simulation THREADS="$threads")
@@ -32,44 +54,68 @@ simulate=$(make -s --no-print-directory --eval 'probe-simulation: ; @echo $(call
 run() {
   local log=$1
   shift
-  $simulate $models "$@" +seed=1 +period_ns=1.000 >"$log" 2>&1
+  $simulate $models "$@" $bench +seed=1 +period_ns=1.000 >"$log" 2>&1
 }
 
 # ----------------------------------------------------------------------------
-# Revision 1 passes
+# Release 1.5 passes
 # ----------------------------------------------------------------------------
 
 status=0
-run "$logs/eco2.log" $(rtl_files "$eco/") $bench +test=reserved
-if [[ $(grep '^BENCH' "$logs/eco2.log" | tail -n 1) == "BENCH PASS" ]]; then
-  echo "revision 1: BENCH PASS"
+run "$logs/main.log" $(rtl_files "") +test=reserved
+if [[ $(grep '^BENCH' "$logs/main.log" | tail -n 1) == "BENCH PASS" ]]; then
+  echo "revision 1, rtl/: BENCH PASS, $(grep -c 'reserved: phase .* passed' "$logs/main.log") phases passed"
 else
-  echo "revision 1: no BENCH PASS, see $logs/eco2.log"
+  echo "revision 1, rtl/: no BENCH PASS, see $logs/main.log"
   status=1
 fi
 
 # ----------------------------------------------------------------------------
-# Base RTL fails, phase by phase
+# Release 1.4, phase by phase
 # ----------------------------------------------------------------------------
 
-# Every phase fails on the revision field. These also fail because the base
-# writes the register and runs the LAUNCH, or reads code 0 where 13 is due.
-phases=(revision legal bits next_cycle cut_load status)
+phases=(revision legal illegal register bits next_cycle cut_load status unnamed)
 
-for phase in "${phases[@]}"; do
-  log=$logs/base_$phase.log
-  run "$log" $(rtl_files "") $bench +test=reserved +phase=$phase
-  if grep -q "reserved: phase $phase FAILED" "$log" && grep -q '^BENCH FAIL' "$log"; then
-    echo "base, phase $phase: FAILED as it must"
+# Each phase on a copy: fail or pass, as it must
+judge() {
+  local copy=$1
+  local phase=$2
+  local must=$3
+  local log=$logs/${copy}_$phase.log
+  local outcome=pass
+
+  run "$log" $(rtl_files "$logs/$copy/") +test=reserved +phase=$phase
+  if grep -q "reserved: phase $phase FAILED" "$log" || ! grep -q '^BENCH PASS' "$log"; then
+    outcome=fail
+  fi
+  if [[ $outcome == fail && $must == fail ]]; then
+    echo "$copy, phase $phase: FAILED as it must, first: $(grep -m 1 ' ERROR ' "$log" | sed 's/.* ERROR //')"
+  elif [[ $outcome == pass && $must == pass ]]; then
+    echo "$copy, phase $phase: passed as it must"
   else
-    echo "base, phase $phase: did not fail, see $log"
+    echo "$copy, phase $phase: ${outcome}ed where it must $must, see $log"
     status=1
   fi
+}
+
+# The base fails in every phase, at the latest on the revision in its
+# status beats
+for phase in "${phases[@]}"; do
+  judge base "$phase" fail
 done
 
 if ! grep -q 'status code 0, expected 13' "$logs/base_status.log"; then
   echo "base, phase status: no STATUS read code 0 where 13 was due"
   status=1
 fi
+
+# With revision 1 in its beats, release 1.4's decoder fails exactly the
+# phases in which a CONFIG with legal fields sets a reserved bit
+for phase in "${phases[@]}"; do
+  case $phase in
+    legal|bits|next_cycle|cut_load|status) judge decoder "$phase" fail ;;
+    *)                                     judge decoder "$phase" pass ;;
+  esac
+done
 
 exit $status
