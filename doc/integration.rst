@@ -599,19 +599,21 @@ at 1.000 ns. The ECO differs from the base only in its metal and via layers.
 -------------------
 
 Bits [15:12] of every status beat and every REFUSED beat carry the tile's
-metal revision (*Kampar-MXU interface*, section 10.1). A host reads it once
-after reset, for example from the beat of a STATUS sent as its first
-packet, and keeps it to tell the revisions apart. The base reads 0, which
-changes no beat of release 1.3, and the ECO reads 1. Firmware that compares
-whole status beats must mask bits [15:12] or expect the revision there.
+revision (*Kampar-MXU interface*, section 10.1). A host reads it once after
+reset, for example from the beat of a STATUS sent as its first packet, and
+keeps it to tell the revisions apart. Release 1.4's base reads 0, which
+changes no beat of release 1.3, and its ECO reads 1. Release 1.5 builds
+ECO 2 from its RTL and reads 1 too, with the same behaviour at the ports as
+release 1.4's ECO. Firmware that compares whole status beats must mask bits
+[15:12] or expect the revision there.
 
 17.2 Code 13 (revision 1)
 -------------------------
 
-In revision 1, bits [31:16] of a CONFIG value are reserved. A CONFIG to an
-index from 0 to 6 whose fields are legal but whose value sets any of those
-bits is dropped, and error RESERVED (13) is held if no error is held yet
-(*Kampar-MXU interface*, section 10.2). The code is held like every error
+In revision 1, which includes every tile of release 1.5, bits [31:16] of a
+CONFIG value are reserved. A CONFIG to an index from 0 to 6 whose fields are
+legal but whose value sets any of those bits is dropped, and error RESERVED
+(13) is held if no error is held yet (*Kampar-MXU interface*, section 3). The code is held like every error
 code, so the next LAUNCH is refused with a REFUSED beat, and a STATUS reads
 and clears it. A host that writes only the fields of section 3 with zeros
 above bit 15 sees no difference between the revisions. A host written for

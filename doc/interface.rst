@@ -16,10 +16,10 @@ columns per partition (4 in this release), so the tile has ``4 * COLUMNS``
 output columns.
 
 A LAUNCH is refused while an error is pending or when its span check fails
-(section 4.1). Release 1.0 did not refuse a LAUNCH, and section 9 lists what
-changed from it. Every status beat carries the tile's metal revision, and
-section 10 gives the outcomes that differ between revision 0 and revision 1
-(ECO 2).
+(section 4.1), and a CONFIG whose value sets a reserved bit is dropped
+(section 3). Every status beat carries the tile's revision, which is 1 in
+release 1.5. Earlier releases lacked one or both of these rules, and
+sections 9 and 10 list what changed and how a host tells the releases apart.
 
 1 Ports
 =======
@@ -145,6 +145,15 @@ the error code given. The registers are listed below with their reset values.
                       [1] drain        0        drain: the last pass sends its results
    =====  ==========  ===============  =======  ======================================  ============
 
+Bits [31:16] of a CONFIG value are reserved in every job register. A
+CONFIG whose index is from 0 to 6 and whose fields are legal, but whose
+value sets any of bits [31:16], is dropped like a CONFIG with an illegal
+field: the register keeps its value, error RESERVED (13) is set, and the
+decoder goes on with the next header. The index and field checks come
+first, so an index from 7 to 15 sets REGISTER and a field out of range sets
+its own code, whatever bits [31:16] hold. Bits of [15:0] that no field names
+are ignored.
+
 Every reset value is legal, and a dropped CONFIG keeps the value in force,
 so M and Kc are always within their limits. A LAUNCH copies the registers as
 they stand. A dropped CONFIG leaves its code held, so the LAUNCH after it is
@@ -197,8 +206,8 @@ held.
    11    LOAD_SPAN   load with start + 2n > 256
    12    REFUSED     beat of a LAUNCH refused while an error was pending or failing its
                      span check (section 4.1); never held
-   13    RESERVED    revision 1 only: CONFIG to an index from 0 to 6 with legal fields
-                     whose value sets a bit of [31:16] (section 10.2)
+   13    RESERVED    CONFIG to an index from 0 to 6 with legal fields whose value sets
+                     a bit of [31:16] (section 3)
    ====  ==========  ====================================================================
 
 After a header with error OPCODE or LENGTH (n out of range), a failing load,
@@ -222,7 +231,7 @@ before those of every job launched after it. The status beat is listed below.
    [3:0]     error code copied when the STATUS was decoded, or 12
              (REFUSED) in the beat of a refused LAUNCH
    [11:8]    ``COLUMNS``
-   [15:12]   metal revision of the tile (section 10)
+   [15:12]   revision of the tile, 1 in release 1.5 (section 10)
    others    0
    ========  ====================================================
 
@@ -375,47 +384,49 @@ else at the ports is as in release 1.0.
 In release 1.0 a host that must not run a job on a stale value sent a STATUS
 after its CONFIG packets and launched only on code NONE.
 
-10 Metal revisions
-==================
+10 Revisions
+============
 
 10.1 Revision field
 -------------------
 
 Bits [15:12] of every status beat and every REFUSED beat hold the tile's
-metal revision. A host reads it from the first status beat after reset, for
-example by sending a STATUS, and can then tell which of the outcomes below
-apply. Release 1.4 is built as revision 0, which behaves as release 1.3 at
-every port apart from the field itself, and revision 1 is revision 0 with
-ECO 2. A later revision changes only metal and via layers.
+revision, which names the function seen at the ports. The values of each
+release are listed below.
 
-10.2 ECO 2: reserved bits of a CONFIG value
--------------------------------------------
+.. table::
 
-Bits [31:16] of a CONFIG value name no field in any job register. Revision 0
-ignores them. In revision 1 they are reserved in every job register, so that
-a host that writes a field of a later tile there learns of it. A CONFIG whose
-index is from 0 to 6 and whose fields are legal (section 3), but whose value
-sets any of bits [31:16], is dropped like a CONFIG with an illegal field:
+   ===========  ==============================  =============  ================================
+   Release      Tile                            Bits [15:12]   CONFIG with a bit of [31:16] set
+   ===========  ==============================  =============  ================================
+   1.0 to 1.3   as released                     0              written, bits ignored
+   1.4          base                            0              written, bits ignored
+   1.4          base with ECO 2 in metal        1              dropped, RESERVED
+   1.5          as released                     1              dropped, RESERVED
+   ===========  ==============================  =============  ================================
 
-* the register keeps its value;
-* error RESERVED (13) is set if no error is held;
-* the decoder goes on with the next header.
+A host reads the revision from the first status beat after reset, for
+example by sending a STATUS before its first CONFIG. With revision 1, a
+CONFIG whose value holds a field that this tile lacks is dropped and shows
+as code 13, and a LAUNCH is refused until a STATUS reads the code. With
+revision 0, bits [31:16] are ignored and such a CONFIG is written, so the
+host must keep those bits at 0 and must not take code NONE as a sign that
+the tile uses the whole value. Release 1.4 with ECO 2 and release 1.5 behave alike at
+every port, and a host need not tell them apart. A later metal ECO on the
+release 1.5 tile would step the field to 2.
 
-The other checks of a CONFIG come first. An index from 7 to 15 sets
-REGISTER, and a field out of range sets its own code, whatever bits [31:16]
-hold. A header that arrives before its predecessor load's n payload beats
-records LENGTH before it is decoded (section 4), so a CONFIG arriving that
-way with reserved bits set leaves LENGTH held. Bits of [15:0] that no field
-names stay ignored in both revisions. Code 13 is held like every error code:
-the next LAUNCH is refused (section 4.1), and a STATUS reads and clears it.
+10.2 Changes from revision 0
+----------------------------
 
-The outcomes that differ are listed below. Everything else at the ports is
-the same in both revisions.
+Revision 1 is revision 0 with ECO 2, the reserved bits of section 3. It was
+made in release 1.4 in the metal and via layers of the revision 0 tile, and
+release 1.5 builds it from its RTL. The outcomes that differ are listed
+below. Everything else at the ports is the same in both revisions.
 
 .. table::
 
    ==================================================  ===========================  ==============================
-   Case                                                Revision 0                   Revision 1 (ECO 2)
+   Case                                                Revision 0                   Revision 1
    ==================================================  ===========================  ==============================
    status and REFUSED beats, bits [15:12]              0                            1
    CONFIG, index 0 to 6, legal fields, a bit of        register written, bits       dropped, RESERVED set if no
