@@ -104,8 +104,9 @@ one and passed again once the input was restored.
    34  ECO read-back               One via of a listed net cut                    FAIL                 ``nets_open 1``
    35  Clock arrivals              The decoder's clock leaf routed anew beside    FAIL                 ``24 sink arrivals changed by more than 1.0 ps``
                                    the listed nets
-   36  ECO 2 bench, reserved       The base decoder (revision 0, no code 13)      FAIL                 ``packet 30: status code 0, expected 13``; six of nine phases
-                                   under the patched bench                                             fail for the code
+   36  Reserved test               Release 1.4's decoder and package, ECO 2's     FAIL                 ``revision 0 in a status beat, expected 1`` in nine of nine
+                                   ``rtl/`` hunks taken back; its decoder alone                        phases; the decoder alone fails five, one of them with
+                                   at revision 1                                                       ``status code 0, expected 13``
    37  Control bench, LAUNCH       Decoder without the LAUNCH header's wait       FAIL                 ``A bank 0 written while an earlier job uses it``: a LAUNCH
        behind CONFIG               after a CONFIG                                                      checked on the old value runs
    38  Control bench, LAUNCH       Decoder that waits after a dropped CONFIG too  FAIL                 ``in_ready 1110111, expected in_ready 1111111``
@@ -234,9 +235,12 @@ beside the decoder of the routed tile (*ECO route trial on the routed
 tile*); row 35 was run again on the base tile of release 1.4 once the
 check's bound became 1 ps, and its good run moved no sink by more than
 0.115 ps. Row 36 is
-``tests/probes/reserved_on_base.sh``, which runs the ``reserved`` test on
-revision 1, where it passes, and six of its phases alone on main's RTL
-under the patched bench, where each fails.
+``tests/probes/reserved_on_base.sh`` as rewritten for release 1.5. It runs
+the ``reserved`` test on ``rtl/``, where it passes, and each of its nine
+phases alone on a copy of ``rtl/`` with ECO 2's ``rtl/`` hunks taken back,
+where each fails, and on a copy with the decoder's hunk alone taken back,
+where the five phases that set a reserved bit with legal fields fail and
+the other four pass (*ECO 2 folded into the RTL*, section 4).
 
 Rows 37 and 38 are ``tests/probes/launch_wait.sh``, which runs the control
 unit's bench (``tests/top_control_tb.sv``) on the decoder and on two copies
