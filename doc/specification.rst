@@ -91,6 +91,12 @@ gives what ECO 2 changes at the ports. Function, ports, outlines, clocks,
 modes and the stage margins are those of release 1.3. Release 1.4 is commit
 68183db, with the partition's energy goal open.
 
+Release 1.5 folds ECO 2 into the RTL, so its base is revision 1, and takes
+back the channels between the partitions of each column: the die shrinks
+from 357.97 x 193.32 um to 357.97 x 182.52 um (section 7). The partition is
+reused as it is, and ports, pin edges and pin order, clocks, modes and the
+stage margins are unchanged.
+
 2 Operation
 ===========
 
@@ -1236,8 +1242,11 @@ level reports them by kind and place, and its layout picture marks them.
 The top holds four revision bits. Each bit has a tie-high and a tie-low cell
 of its own, and the bit's net is on one of the two. The bits leave in bits
 [15:12] of every status and REFUSED beat (*Kampar-MXU interface*, section
-10.1). The base is revision 0, with every bit on its tie-low cell. A metal
-change sets a bit by moving its net to the other cell of its pair.
+10.1). Release 1.4's base is revision 0, with every bit on its tie-low
+cell, and ECO 2 made it revision 1 in metal. Release 1.5's base is
+revision 1, with bit 0 on its tie-high cell and the others on their tie-low
+cells. A metal change steps the revision by moving a bit's net to the other
+cell of its pair.
 
 The eight cells and four nets are ``dont_touch`` in synthesis and in every
 layout step, so that no step merges the ties by place, folds a constant
@@ -1255,5 +1264,7 @@ A change in metal maps its logic onto spare cells near the logic that it
 changes and routes only the nets that it touches, with every other wire of
 the base, clock wires included, held as it is. No cell is added, removed,
 moved or resized, and the fill stays, so every layer other than M1 to M9
-and V1 to V9 is identical to the base's. ECO 2 (revision 1) is the first
-such change. *Kampar-MXU flow guide* gives how a change is made and checked.
+and V1 to V9 is identical to the base's. ECO 2 (revision 1) was the first
+such change, on release 1.4's base, and release 1.5 folds it into the RTL.
+*Kampar-MXU flow guide* gives how a change is made and checked, and its
+general parts run on release 1.5's base with their probes.
