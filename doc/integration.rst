@@ -103,10 +103,12 @@ so the port delays stand as numbers against a reference pin (section 6).
 3 Pins
 ======
 
-The tile measures 357.966 x 193.32 um. Its signal pins are on M5 at a pitch
-of 0.96 um, and every bus runs in ascending bit order from west to east. The
-pin groups of the run 14 abstract are listed below, with the x range of the
-pin centres. The exact places are given in the LEF.
+The tile measures 357.966 x 182.52 um in release 1.5 (357.966 x 193.32 um up
+to release 1.4). Its signal pins are on M5 at a pitch of 0.96 um, and every
+bus runs in ascending bit order from west to east. The pin groups are listed
+below, with the x range of the pin centres, which no release has moved. The
+south pins lie at y = 0 and the north pins at the north edge, y = 182.52 um
+in release 1.5. The exact places are given in the LEF.
 
 .. table::
 
@@ -297,30 +299,34 @@ slack at FF. No ATPG patterns are delivered.
 =======
 
 The tile's supplies are the kit's ``VDD`` and ``VSS``, at 0.7 V typical. In
-the run 14 abstract its supply pins are its M9 straps, 59 of each rail,
-1.92 um wide and 189.02 um long, from y = 2.15 um to 191.17 um. The straps of each rail are 6 um apart,
+release 1.5's abstract its supply pins are its M9 straps, 59 of each rail,
+1.92 um wide, from y = 2.15 um to 181.12 um (``VDD``) and 180.37 um
+(``VSS``). The straps of each rail are 6 um apart,
 the first ``VDD`` strap at x = 5.20 um and the first ``VSS`` strap at
 x = 2.20 um. M8 and M9 carry power only. The partitions' supply pins are
 segments of their M6 straps, 372 of each rail, which the tile's M7 straps
 join.
 
 The drop analysis assumes a bump of each rail every 50 um in both directions,
-each 16 um wide, and both lattices centred on the die. The bump places are
-listed below from the tile's origin, with i = 0 to 6 and j = 0 to 3. Each
-bump lands on the two or three M9 straps of its rail under it.
+each 16 um wide, and both lattices centred on the die. A fourth row of each
+rail needs a die at least 191 um tall, so release 1.5's tile has 21 bumps on
+each rail, where release 1.4's had 28. The bump places of release 1.5 are
+listed below from the tile's origin, with i = 0 to 6 and j = 0 to 2, and
+those of release 1.4 beside them. Each bump lands on the two or three M9
+straps of its rail under it.
 
 .. table::
 
-   ======  =====  ===============  ==============
-   Rail    Bumps  x (um)           y (um)
-   ======  =====  ===============  ==============
-   VDD     28     16.48 + 50 i     9.16 + 50 j
-   VSS     28     41.48 + 50 i     34.16 + 50 j
-   ======  =====  ===============  ==============
+   ======  =====  ===============  ==============  =========================
+   Rail    Bumps  x (um)           y (um)          Release 1.4
+   ======  =====  ===============  ==============  =========================
+   VDD     21     16.48 + 50 i     28.76 + 50 j    28, y = 9.16 + 50 j
+   VSS     21     41.48 + 50 i     53.76 + 50 j    28, y = 34.16 + 50 j
+   ======  =====  ===============  ==============  =========================
 
 ``make kampar_mxu-sources`` writes the drop analysis's feed points from the
-routed M9 straps under these bumps (361 points on ``VDD`` and 342 on ``VSS``
-in run 14). The macro power used for the drop analysis is listed below. The
+routed M9 straps under these bumps (285 points on ``VDD`` and 270 on ``VSS``
+in release 1.5, 361 and 342 in run 14). The macro power used for the drop analysis is listed below. The
 memories' Liberty is typical only, so the power and drop figures are
 estimates.
 
@@ -360,7 +366,8 @@ The drops add to 1.43 percent on ``VDD`` and 1.27 percent on ``VSS``.
 ===========
 
 A 30 x 30 um area in the north-east corner of the tile, from x = 327.97 um
-and y = 163.32 um to the corner, is kept out for the process monitor and
+and y = 152.52 um to the corner (y = 163.32 um in release 1.4), is kept out
+for the process monitor and
 thermal sensor. It holds no cell or macro of the tile, and the tile's
 routing on M1 to M4 is blocked there. No pin lies on its edges, and the
 egress pins end 1 um west of it. In run 14 no signal wire of the tile
