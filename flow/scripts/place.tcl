@@ -17,8 +17,10 @@ buffer_ports -inputs
 
 # An output gets a buffer before the port, for the same reason, where logic
 # inside also reads its net (out_valid of release 1.2, which the egress
-# handshake read back) or where a gate other than a buffer, an inverter or
-# a register drives it (out_valid of the baseline at 1.000 ns, from a NOR2).
+# handshake read back), where a gate other than a buffer, an inverter or
+# a register drives it (out_valid of the baseline at 1.000 ns, from a NOR2),
+# or where a hardened block's pin drives it (the partitions' scan outputs,
+# which hold buffers happened to cover up to release 1.4).
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
     set loads 0
@@ -26,7 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} { incr loads }
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] && ![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[$iterm isOutputSignal] && ([$master isBlock] || ![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
             incr drivers_logic
         }
     }
