@@ -55,22 +55,19 @@ add_pdn_connect -grid partitions -layers $partition_connect \
     -cut_pitch [dict get $cut_pitch [lindex $partition_connect 0]]
 
 # A memory draws its current through its M4 rails. M5 straps at a fraction
-# of the core pitch over it spread that current over many vias, where the
-# core's two straps a memory left it on a few. M6 straps as dense join them
-# to every M7 strap that crosses the memory, because the pockets' memories
-# lie up to 50 um from the nearest bump row of the shorter die.
+# of the core pitch over it, joined to the M6 straps above, spread that
+# current over many vias, where the core's two straps a memory left it on a
+# few. The pockets' memories lie up to 50 um from the nearest bump row of
+# the shorter die, so the straps stand every 0.54 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $macro_halo]
-foreach layer {M5 M6} {
-    add_pdn_stripe -grid macros -layer $layer \
-        -width   [dict get $strap_width $layer] \
-        -spacing [dict get $strap_spacing $layer] \
-        -pitch   [dict get $macro_strap_pitch $layer] \
-        -offset  [dict get $strap_offset $layer]
-}
+add_pdn_stripe -grid macros -layer M5 \
+    -width   [dict get $strap_width M5] \
+    -spacing [dict get $strap_spacing M5] \
+    -pitch   $macro_strap_pitch \
+    -offset  [dict get $strap_offset M5]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
 pdngen
 

@@ -86,10 +86,11 @@ set strap_pitch        {M5 5.4   M6 5.4   M7 5.4   M8 6.0  M9 6.0}
 set strap_offset       {M5 0.300 M6 0.513 M7 2.0   M8 1.0  M9 1.0}
 set supply_pin_layer   M9
 
-# M5 and M6 straps over the memories, denser than the core's. M6 at 1.08 um
-# brings the static drop on the floorplan's grid from 1.46 to 1.16 % on VDD
-# (make kampar_mxu-grid-drop).
-set macro_strap_pitch  {M5 1.08 M6 1.08}
+# M5 straps over the memories, denser than the core's. At 0.54 um they bring
+# the static drop on the floorplan's grid from 1.46 to 1.30 % on VDD (make
+# kampar_mxu-grid-drop). M6 straps as dense gave 1.16 %, but their vias
+# bent M6 at a memory's edge (deck rule M6.AUX.3).
+set macro_strap_pitch  0.54
 
 # The deck wants 45 nm between V6 cuts and pdngen's arrays stand 34 nm apart;
 # M8 to M9 arrays likewise break the GDS rules unless spread.
