@@ -614,9 +614,11 @@ eco-route-trial:
 # The method's checks on the trial, then each probe of the method on good,
 # damaged and restored input: the ECO route on a DEF whose nets still hold
 # wires, the splice with a net missing, the read-back with cut vias, the
-# clock arrivals with a clock leaf routed again, and the base-layers XOR on
-# a moved cell, a threshold swap and a cell placed twice.
-ECO_METHOD_PROBES := eco_wired eco_splice eco_open clock_reroute base_xor_move base_xor_swap base_xor_double
+# clock arrivals with a leaf clock buffer sized down, and the base-layers
+# XOR on a moved cell, a threshold swap and a cell placed twice. The probe
+# clock_reroute, a clock leaf routed again, no longer moves a sink past the
+# bound on this base and is run on its own.
+ECO_METHOD_PROBES := eco_wired eco_splice eco_open clock_resize base_xor_move base_xor_swap base_xor_double
 
 .PHONY: eco-method
 eco-method:

@@ -243,6 +243,16 @@ clock_reroute)
             ECO_NETS=$scratch/eco.nets eco_layout tests/eco_route_readback.tcl
     }
     ;;
+clock_resize)
+    # The trial's spliced DEF with the decoder's leaf clock buffer sized
+    # down, as an ECO that touched the tree would leave it
+    keep $trial/spliced.def
+    check() {
+        ARRIVAL_BEFORE="build/kampar_mxu/final.def $trial/base.spef" ARRIVAL_AFTER="$target $trial/spliced.spef" \
+            ARRIVAL_REPORT=$logs/clock_arrivals.rpt eco_layout flow/checks/clock_arrivals.tcl
+    }
+    damage() { python3 $probes/resize_clock_buffer.py $target 'u_decoder.launch_code_q'; }
+    ;;
 base_xor_move|base_xor_swap|base_xor_double)
     # The ECO under test is the base with one M3 wire and one V2 via added,
     # which must pass. The damage then moves one LVT cell by a site, swaps
