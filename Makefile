@@ -246,7 +246,7 @@ GRID_DROP_STAGE ?= 2_2_pdn
 GRID_DROP_CELLS ?= 0
 
 .PHONY: kampar_mxu-grid-drop
-kampar_mxu-grid-drop: $(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb flow/checks/grid_drop.tcl flow/scripts/bumps.tcl
+kampar_mxu-grid-drop: $(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb $(ALL_VIEWS_kampar_mxu) flow/checks/grid_drop.tcl flow/scripts/bumps.tcl
 	@env $(call check_env,kampar_mxu) BLACK_BOXES="$(BLOCKS_kampar_mxu)" CHECK_DB=$(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb \
 	    GRID_DROP_CELLS=$(GRID_DROP_CELLS) GRID_DROP_REPORT=$(BUILD)/kampar_mxu/reports/grid_drop_$(GRID_DROP_STAGE).rpt \
 	    $(LAYOUT) flow/checks/grid_drop.tcl > $(BUILD)/kampar_mxu/logs/grid_drop_$(GRID_DROP_STAGE).log 2>&1; \

@@ -197,6 +197,17 @@ channel_loose)
     damage() { echo "adding an M5 stub and an M8 piece to VDD in the first narrow channel"; }
     damaged_check() { channel_check bad 1; }
     ;;
+grid_drop_thin)
+    # The tile's static drop on its power grid stage, with the memories'
+    # M4-M5 vias thinned to one in PROBE_KEEP
+    keep build/kampar_mxu/2_2_pdn.odb
+    check() { run_make kampar_mxu-grid-drop; }
+    damage() {
+        LEVEL=kampar_mxu LEVEL_DIR=build/kampar_mxu TECH_DIR=build/tech \
+            BLOCK_LEFS=build/mxu_partition/views/mxu_partition.lef BLOCK_LIBS=build/mxu_partition/views/mxu_partition_SS.lib \
+            BLACK_BOXES=mxu_partition PROBE_IN=$backup PROBE_OUT=$target layout $probes/thin_memory_vias.tcl
+    }
+    ;;
 partition_compare)
     # The partition's DEF with one component moved a site against release 1.4's
     keep build/mxu_partition/final.def
