@@ -352,17 +352,17 @@ the fixes below. The run record is *Area recovery for release 1.5*.
    ===  ============================================  ========  ============================================  ============================
    A1   The shorter die loses a row of bumps on       serious   The tile's static drop is run on the          ``make kampar_mxu-grid-drop``
         each rail, beside the worst drop points:                floorplan's grid at the new height before     on the floorplan's grid
-        21 bumps a rail where release 1.4 had 28,               the channel is fixed, with the partitions at  (1.46 % on VDD, then 1.16 %
-        with the FIFO banks 40 to 52 um beyond the              their power and the memories at the           with M6 over the memories),
-        last VDD row and the top's drop following               requirements' figures. The bumps are listed   and sign-off's ``ir`` of the
-        its feed distance.                                      in the specification and the integration      release run
-                                                                notes, and the grid over the pockets'
-                                                                memories is made denser.
+        21 bumps a rail where release 1.4 had 28,               the channel is fixed, with the partitions at  (1.46 % on VDD, then 1.30 %
+        with the FIFO banks 40 to 52 um beyond the              their power and the memories at the           with M5 straps every 0.54 um
+        last VDD row and the top's drop following               requirements' figures. The bumps are listed   over the memories), probe
+        its feed distance.                                      in the specification and the integration      ``grid_drop_thin``, and
+                                                                notes, and the grid over the pockets'         sign-off's ``ir`` of the
+                                                                memories is made denser.                      release run (run 56)
    A2   The height arithmetic did not follow the      minor     The west channel is 1.92 um and the           the floorplan's report
         grids. A channel of 2 um is off the                     north-east pocket the core's north edge       (``die_area_um2``, channels,
         0.192 um grid, and the FIFO pins' row rule              less the east stack. The goal leaves one      pockets, aspect) and
         moves the die's height in steps of 2.16 um.             2.16 um step.                                 sign-off's ``die_area_um2``
-                                                                                                              of the release run
+                                                                                                              of the release run (run 56)
    A3   A channel of about 2 um cannot hold rows,     minor     The narrow channel is a routing gap without   the power grid stage's
         taps and followpins, and followpins there               rows, taps or spare cells and holds no        channel check, seen to fail
         could not join the grid.                                loose strap or via piece after the power      on added pieces (probe

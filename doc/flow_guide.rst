@@ -627,7 +627,10 @@ memory with the power given in the settings (``grid_drop_block_mw``,
 ``grid_drop_macro_mw``) and reports the worst pin of each rail against the
 level's 2 percent. The top's own cells are left out unless
 ``GRID_DROP_CELLS=1``. On release 1.4's grid it gives 1.06 percent on VDD at
-the FIFO half where sign-off read 1.05 percent.
+the FIFO half where sign-off read 1.05 percent. The target waits for the
+partitions' typical views, which it reads. ``tests/probes/probe.sh
+grid_drop_thin`` thins the memories' M4 to M5 vias to one in sixteen on a
+copy of the stage and shows the check failing (3.92 percent on VDD).
 
 12.4 Hold buffers by cause
 --------------------------
@@ -655,6 +658,9 @@ tile: the stand-in ECO of ``make eco-route-trial`` (its nets routed with
 every other wire held and spliced, read back, and every clock sink's
 arrival compared), the merge of the spliced DEF to GDS and ``make
 base-layers-xor`` against the tile's GDS. It then runs each part's probe:
-``eco_wired``, ``eco_splice``, ``eco_open``, ``clock_reroute`` and
-``base_xor_move``, ``base_xor_swap`` and ``base_xor_double``. ``make
+``eco_wired``, ``eco_splice``, ``eco_open``, ``clock_resize`` (the
+decoder's leaf clock buffer sized down) and ``base_xor_move``,
+``base_xor_swap`` and ``base_xor_double``. Release 1.4's ``clock_reroute``
+no longer fails on the release 1.5 base, as its rerouted leaf moves no sink
+by more than 0.6 ps, and runs only by hand. ``make
 signoff`` runs both with the other own checks.

@@ -113,6 +113,18 @@ one and passed again once the input was restored.
        behind CONFIG
    39  Base-layers XOR             One LVT cell of the tile placed a second time  FAIL                 ``15 of 18 layers differ``, each ``COUNT`` with an empty XOR
                                    on itself
+   40  Narrow channel grid         An M5 stub and an M8 piece added to VDD in     FAIL                 ``channel_loose: 2 narrow channels, 2 loose pieces``
+                                   the west column's channel of the tile's
+                                   power grid stage, in memory
+   41  Partition against release   One filler of the partition's final DEF        FAIL                 ``def: line 593 differs``, ``layout-compare: FAIL``
+       1.4                         moved one site east (FILLER_0_1001, x 55134
+                                   to 55188)
+   42  Clock arrivals              The route trial's spliced DEF with the         FAIL                 ``24 sink arrivals changed by more than 1.0 ps``
+                                   decoder's leaf clock buffer sized down
+   43  Static drop on the power    The tile's power grid stage with the           FAIL                 ``drop VDD 3.922 % (27.5 mV) at u_egress.u_fifo.g_half\[0\]``
+       grid stage                  memories' M4-M5 vias thinned to one in                              ``... limit 2.0 %: FAIL``, and VSS at 3.662 %
+                                   sixteen (3,600 of 3,840 on VDD and 3,731 of
+                                   3,980 on VSS removed)
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -251,3 +263,23 @@ tests/probes/probe.sh base_xor_double`` on the release 1.4 base, run once
 the check compared flat counts as well as the XOR. The probes of rows 30
 and 31 were run again on that base with the changed check, and each failed
 its damaged input as before.
+
+Rows 40 to 43 came with release 1.5. Rows 40, 41 and 43 were run as
+``THREADS=4 tests/probes/probe.sh NAME`` on a build of the release commit,
+and row 42 by ``make eco-method`` in the release run. Row 40 is
+``channel_loose`` on the tile's power grid stage; the pieces are added in
+memory by ``tests/probes/channel_loose.tcl``, and the check is the one the
+power grid stage runs after ``pdngen``. Row 41 is ``partition_compare``,
+whose good runs compare the partition with the rebuild of release 1.4
+under ``build/release_1.4``. Row 42 is ``clock_resize``, one of the probes
+of ``make eco-method``, which sizes the decoder's leaf clock buffer down
+with ``tests/probes/resize_clock_buffer.py``. Row 43 is ``grid_drop_thin``
+on ``make kampar_mxu-grid-drop``, whose damaged grid comes from
+``tests/probes/thin_memory_vias.tcl``.
+
+The probe of row 35, ``clock_reroute``, does not fail on the release 1.5
+base: the router lays the decoder's clock leaf back almost on its old
+tracks beside the trial's nets, and no sink moves by more than 0.6 ps
+against the bound of 1 ps. Its damaged run passes, so it is listed as a
+miss of the probe, not of the check, and runs outside ``make eco-method``;
+row 42 shows the comparison failing on that base.
