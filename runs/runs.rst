@@ -151,6 +151,20 @@ cell area without fillers and taps. The record of each run gives its cause and f
                        release 1.4 again
    52   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
         _eco2          release 1.4 again
+   53   mxu_partition  sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 11
+                       and design fail
+                       (13 bench runs)
+   54   kampar_mxu     sign-off, design,   131.4   0      9.7     0         0    1,169      this table, section 11;
+                       DRC, electrical                                                      *Area recovery for release
+                       and record fail                                                      1.5*, section 2
+   55   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 11
+                       release 1.5
+   56   kampar_mxu     SIGNOFF OPEN,       157.7   0      8.4     0         0    1,174      this table, section 11;
+                       release 1.5                                                          *Area recovery for release
+                                                                                            1.5*
+   57   kampar_mxu     release 1.4         99.6    0      7.7     0         0    1,558      this table, section 11
+                       rebuilt: power
+                       and drop alone
    ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -596,3 +610,88 @@ run's figures, the target ended with exit status 0, and the run took 44
 minutes. A build of release 1.3 (tag ``v1.3``) to its final database beside
 it served to trace the tile's lower setup after the clock tree (*Spare
 cells and ECO 2 in metal for release 1.4*, section 2).
+
+
+11 Release 1.5
+==============
+
+Runs 53 and 54 are one ``make signoff`` in a fresh clone of the candidate
+commit 58a0bf8, with an empty build folder. Both levels failed ``design``:
+with the ``reserved`` run added, each configuration listed 13 bench runs,
+and sign-off takes at most 12. The ``reserved`` run now takes the place of
+the second seed of ``reset``. The tile also failed three checks:
+
+* ``drc``: six markers of rule M6.AUX.3 where the M6 memory grid's vias
+  met A bank 1's north edge. The memory grid became M5 straps every 0.54
+  um (*Area recovery for release 1.5*, section 2).
+* ``electrical``: ``port_buffers``, on the partitions' ``scan_out`` 12, 14
+  and 15, which reached their ports with no buffer. Hold buffers had
+  covered them up to release 1.4. Placement now buffers every output port
+  that a hardened block drives.
+* ``record``: the new outline's figures differ from the recorded row.
+
+The candidate's sign-off drop was 1.22 % on VDD. Every own check passed
+but ``eco-method``: the probe ``clock_reroute`` no longer failed its
+damaged input on this base, and ``clock_resize`` took its place. The
+candidate's build was lost with its machine. The table's figures for runs
+53 and 54 come from a rebuild of that commit on this machine, up to the
+final database.
+
+Runs 55 and 56 come from one ``make signoff`` in a fresh clone of commit
+6640056 (tag ``v1.5``), with an empty build folder, 8 threads and
+``--record``::
+
+   SIGNOFF OPEN mxu_partition (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN kampar_mxu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
+
+The partition's one open item is its energy goal (``logic_energy_nj``
+121.7 nJ against at most 105.96), listed in ``tb/pending``. The tile's is
+its ``levels`` check, which reports that row. The tile's goals passed:
+``die_area_um2`` 65,336 against at most 66,200, and ``logic_energy_nj``
+29.72 against at most 35.25. Setup at SS is +118.4 ps (partition) and
++172.4 ps (tile), and hold at FF +9.2 and +7.8 ps. The tile's static drop is
+1.263 % on VDD at FIFO half 1 and 1.046 % on VSS at A bank 0, against 2 %.
+Sign-off's DRC ran its deck on 137 of the tile's 684 windows.
+
+Every own check passed:
+
+* ``scan-check`` through 4 chains of 4,377 flops in the partition and 20
+  of 19,433 in the tile;
+* ``reset-check`` on the RTL, synthesis and routed netlists;
+* ``timing-flat``, with +167.7 ps of boundary setup at SS and +53.6 ps of
+  boundary hold at FF;
+* ``targets-check``, with the stage margins of 153.6, 143.0, 119.5 and
+  107.1 ps (partition) and 152.4, 170.0, 117.3 and 157.7 ps (tile) against
+  150, 100, 50 and 0;
+* ``revision-check`` at revision 1;
+* ``eco-method``, with its seven probes;
+* ``partition-compare``, the DEF equal and the GDS equal but for its
+  header times.
+
+The spare count passed at every stage of both levels. ``make hold-buffers``
+counted 728 buffers in the partition and 649 in the tile, against the
+goal of at most 750. The target ended with exit status 0 after 71
+minutes, with other work on the machine. ``--record`` wrote the tile's new
+figures to ``runs/signoff.csv`` and left the partition's unchanged.
+Excerpts of the sign-off reports are in ``runs/release_1.5_signoff.txt``.
+
+Run 57 rebuilt release 1.4 (commit 68183db) to its final database on this
+machine, for the figures that its release run did not keep:
+
+* sign-off of the rebuilt partition, whose power the tile's drop needs;
+* the tile's parasitics, power and static drop alone, each with its own
+  output folder;
+* the hold trace with the release 1.5 script.
+
+Its DEF holds release 1.4's 1,087 hold buffers. The partition's sign-off
+gave release 1.4's figures (setup +118.4 ps, hold +9.2 ps, 41.72 mW). It
+failed only ``lock``, as an older commit does against the current locked
+limits (design review S5), and was open on its energy goal. The tile's drop
+was 1.0549 % on VDD at FIFO half 1, equal to the release run's, and
+0.870 % on VSS at A bank 0.
+
+A build of the release commit also ran four probes of the new checks:
+``channel_loose``, ``partition_compare``, ``grid_drop_thin`` and, in the
+release run, ``clock_resize``. Each failed its damaged input (*Own checks
+on damaged inputs*, rows 40 to 43).
+

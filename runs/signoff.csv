@@ -5,20 +5,20 @@ kampar_mxu,bench_fp8_macs_per_cycle,128
 kampar_mxu,bench_workload_end_ns,10966
 kampar_mxu,bench_workload_start_ns,8
 kampar_mxu,bf16_peak_fraction,1
-kampar_mxu,cell_area_um2,1557.77
-kampar_mxu,core_area_um2,66839.1
-kampar_mxu,die_area_um2,69202
+kampar_mxu,cell_area_um2,1174.33
+kampar_mxu,core_area_um2,59853.8
+kampar_mxu,die_area_um2,65336
 kampar_mxu,excepted_endpoints,0
 kampar_mxu,exceptions,1
 kampar_mxu,fp8_peak_fraction,1
-kampar_mxu,hold_slack_ns,0.007838
-kampar_mxu,logic_energy_nj,34.0603
+kampar_mxu,hold_slack_ns,0.007803
+kampar_mxu,logic_energy_nj,29.7212
 kampar_mxu,period_ns,1
-kampar_mxu,power_mw,197.654
-kampar_mxu,setup_slack_ns,0.11086
-kampar_mxu,synth_cells,6079
+kampar_mxu,power_mw,197.265
+kampar_mxu,setup_slack_ns,0.17235
+kampar_mxu,synth_cells,6087
 kampar_mxu,timed_endpoints,9988
-kampar_mxu,wire_length_um,142938
+kampar_mxu,wire_length_um,137376
 kampar_mxu_eco1,bench_bf16_macs_per_cycle,64
 kampar_mxu_eco1,bench_columns,4
 kampar_mxu_eco1,bench_fp8_macs_per_cycle,128
