@@ -635,3 +635,68 @@ section 12.1). Their inputs are tied and their outputs open, so they change
 no port, timing arc or behaviour. They appear in the netlists of the
 hand-off as ordinary cells named ``spare_*``, and they count in the cell
 area, leakage and power figures.
+
+18 Release 1.5
+==============
+
+Release 1.5 hands off one tile, revision 1, from commit 6640056. It was
+signed off in runs 55 and 56 of *Kampar-MXU layout runs*. ``make handoff``
+writes its views to ``build/handoff/kampar_mxu/`` and the partition's to
+``build/handoff/mxu_partition/``. The partition is release 1.4's: its final
+DEF and GDS equal a rebuild of that release, but for the times in the GDS
+headers. The ports, pin edges, pin order, clocks, modes and the behaviour
+at the ports are those of release 1.4's ECO 2 tile. That takes in the
+revision field reading 1 and code 13 (sections 17.1 and 17.2), now built
+from the RTL. Four things changed for the integrator.
+
+* The die is 357.966 x 182.52 um, 10.8 um less tall (section 3). The north
+  pins lie at y = 182.52 um, at their old x places.
+* The M9 supply straps end at y = 181.12 um (``VDD``) and 180.37 um
+  (``VSS``), and each rail has 21 bumps where it had 28 (section 9).
+* The keep-out is the same 30 x 30 um corner. It starts at y = 152.52 um
+  (section 10).
+* Inside, each column's two partitions sit 1.92 um apart, with no rows,
+  cells or loose supply pieces between them. The supply straps on M7 to
+  M9 cross that gap.
+
+The insertion delay in the tile's timing models is listed below beside
+release 1.4's. The figures are ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the ``clk`` pin at zero transition (minimum,
+maximum). The partition's model is the same in both releases.
+
+.. table::
+
+   ======  ====================  ===============  ===============
+   Corner  Partition, 1.4, 1.5   Tile, 1.4        Tile, 1.5
+   ======  ====================  ===============  ===============
+   SS      117.5, 202.8 ps       233.7, 348.6 ps  234.6, 334.2 ps
+   TT      88.7, 155.0 ps        179.7, 266.1 ps  179.9, 252.0 ps
+   FF      72.2, 128.4 ps        148.2, 220.5 ps  148.2, 209.4 ps
+   ======  ====================  ===============  ===============
+
+The tile's flat timing gave +167.7 ps of setup at SS and +53.6 ps of hold at
+FF on the paths between the top and the partitions. With the partitions'
+timing models in their place it gave +161.7 and +51.9 ps (section 11).
+Registers on the tile's port paths lie within 14.0 ps of the mean clock
+arrival at SS, against the 50 ps that sign-off allows. The top's hold
+buffers number 649 against release 1.4's 1,087. Most of them (478) sit on the
+``in_data`` paths, whose data starts from the ports' input delay.
+
+Sign-off's power, energy and static drop at TT on the workload are listed
+below.
+
+.. table::
+
+   =============  =========  =========  ========  ============  ================================
+   Level          Power      Memories   Logic     Logic energy  Static drop, VDD and VSS
+   =============  =========  =========  ========  ============  ================================
+   mxu_partition  41.72 mW   30.69 mW   11.03 mW  121.70 nJ     0.508 % (3.56 mV), 0.488 %
+   kampar_mxu     197.26 mW  194.57 mW  2.69 mW   29.72 nJ      1.263 % (8.84 mV), 1.046 %
+   =============  =========  =========  ========  ============  ================================
+
+The top's logic takes 4.34 nJ less than in release 1.4, with fewer repair
+and hold buffers and shorter wires (*Area recovery for release 1.5*,
+section 8). The tile's drop rose from 1.055 % on VDD, as the FIFO halves lie
+farther from the nearest ``VDD`` bump row. It stays within the top's 2 %,
+and with a partition's drop it stays within the 3 % from the bumps to the
+cells.
