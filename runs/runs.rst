@@ -695,3 +695,10 @@ A build of the release commit also ran four probes of the new checks:
 release run, ``clock_resize``. Each failed its damaged input (*Own checks
 on damaged inputs*, rows 40 to 43).
 
+
+Continuous integration ran alone on a clean clone of commit 652ae2f (the
+release, its records and the grid-drop probe) with an empty home folder,
+and passed 11 of 11 steps in 1,191 seconds (19.9 minutes). The tile's
+function sign-off with mutants and planted faults took 380 seconds of it,
+and its synthesis 210. Earlier, the release commit 6640056 passed 11 of 11
+on the previous machine.
