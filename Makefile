@@ -55,10 +55,17 @@ clean-tech:
 # one, and RTL_EXTRA adds files, for a trial run.
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-KIND_mxu_partition   := partition
-KIND_kampar_mxu      := top
-BLOCKS_mxu_partition :=
-BLOCKS_kampar_mxu    := mxu_partition
+# The base tile and its derivative with 256 accumulator rows
+LEVELS := mxu_partition kampar_mxu mxu_partition_r256 kampar_mxu_r256
+
+KIND_mxu_partition        := partition
+KIND_kampar_mxu           := top
+KIND_mxu_partition_r256   := partition
+KIND_kampar_mxu_r256      := top
+BLOCKS_mxu_partition      :=
+BLOCKS_kampar_mxu         := mxu_partition
+BLOCKS_mxu_partition_r256 :=
+BLOCKS_kampar_mxu_r256    := mxu_partition_r256
 # Stage margins at SS as shares of the clock period, from the requirements:
 # after synthesis, placement, clock tree and route. Stages take their bars
 # from the period that the constraints give, so a grade moves them all.
@@ -217,7 +224,7 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
-$(foreach level,mxu_partition kampar_mxu,$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # A level's design name, where a check runs on a copy in a folder of its own
 design_of = $(or $(DESIGN_$(1)),$(1))

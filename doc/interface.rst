@@ -20,6 +20,8 @@ A LAUNCH is refused while an error is pending or when its span check fails
 (section 3). Every status beat carries the tile's revision, which is 1 in
 release 1.5. Earlier releases lacked one or both of these rules, and
 sections 9 and 10 list what changed and how a host tells the releases apart.
+The derivative ``kampar_mxu_r256`` holds 256 accumulator rows per output
+column instead of 128. Section 11 gives the few places where it differs.
 
 1 Ports
 =======
@@ -230,6 +232,8 @@ before those of every job launched after it. The status beat is listed below.
    ========  ====================================================
    [3:0]     error code copied when the STATUS was decoded, or 12
              (REFUSED) in the beat of a refused LAUNCH
+   [7:4]     accumulator rows per column in units of 128, less one:
+             0 in ``kampar_mxu``, 1 in ``kampar_mxu_r256`` (section 11)
    [11:8]    ``COLUMNS``
    [15:12]   revision of the tile, 1 in release 1.5 (section 10)
    others    0
@@ -249,7 +253,8 @@ of its span limits fails (section 3). A refused LAUNCH:
 * enters the job queue like a STATUS, with the same wait for a free entry,
   and the job registers stay as they are;
 * returns one beat in the format of the status beat, with code 12 (REFUSED)
-  in bits [3:0], ``COLUMNS`` in bits [11:8], the revision in bits [15:12]
+  in bits [3:0], the rows field in bits [7:4], ``COLUMNS`` in bits [11:8],
+  the revision in bits [15:12]
   and ``out_last`` high, in queue
   order: after the results and beats of every LAUNCH and STATUS before it
   and before those of every one after it, where the job's results would
@@ -436,3 +441,75 @@ below. Everything else at the ports is the same in both revisions.
    CONFIG, index 7 to 15, a bit of [31:16] set         dropped, REGISTER            dropped, REGISTER
    LAUNCH after a CONFIG dropped for RESERVED          not applicable               refused, one REFUSED beat
    ==================================================  ===========================  ==============================
+
+11 Derivative with 256 accumulator rows
+=======================================
+
+``kampar_mxu_r256`` is the tile with 256 accumulator rows per output column
+instead of 128. Its ports, packets, formats, numerics, ordering, reset and
+throughput are those of ``kampar_mxu`` (sections 1 to 8), and its revision
+is 1. A host can keep two output tiles of 128 rows resident and alternate
+jobs between them, or run one job over up to 256 rows.
+
+11.1 Registers and limits
+-------------------------
+
+Three fields and limits differ from section 3. They are listed below.
+
+.. table::
+
+   ==========================  ============================  ============================
+   Item                        ``kampar_mxu``                ``kampar_mxu_r256``
+   ==========================  ============================  ============================
+   ROWS field                  [7:0] M, 8 to 128             [8:0] M, 8 to 256
+   ACC_BASE field              [7:0], 0 to 127               [7:0], 0 to 255
+   accumulator span            acc_base + M <= 128           acc_base + M <= 256
+   error ROWS (5)              M outside 8 to 128            M outside 8 to 256
+   error ACC_BASE (7)          value above 127               never set
+   status bits [7:4]           0                             1
+   ==========================  ============================  ============================
+
+Bit 8 of a ROWS value is a field bit in the derivative and is ignored in
+the base like every other bit of [15:0] that no field names. A ROWS value of
+0x110 (272) therefore sets error ROWS in the derivative, and in the base it
+writes M = 16. A value of 0x100 writes M = 256 in the derivative and sets
+ROWS in the base, where it reads as 0.
+
+The A and B spans of section 3 are unchanged, so a job of more than 128 rows
+runs within ``a_base + M * Kc <= 256``: one k-chunk at M = 256, or two at
+M = 128. Further chunks are added by further LAUNCHes of the same rows
+without the clear flag.
+
+11.2 Telling the products apart
+-------------------------------
+
+Bits [7:4] of every status and REFUSED beat give the accumulator rows per
+column as ``128 * (field + 1)``: 128 when the field is 0 and 256 when it is
+1. Earlier releases hold 0 there. A host reads the field from the first
+status beat after reset, with the revision (section 10.1).
+
+11.3 Rows, overlap and drains
+-----------------------------
+
+Rows 0 to 127 behave exactly as in the base tile. A job may cross from row
+127 to row 128 within one pass, and two jobs whose rows overlap anywhere in
+0 to 255 are ordered as in section 6: the later job's rows wait until the
+earlier job's writes of those rows are complete. Jobs on rows 0 to 127 and
+on rows 128 to 255 never wait for each other's writes.
+
+A drain stays the last pass of its job. A drain pass issues one row every
+``COLUMNS`` cycles, and the next job's first row follows the drained job's
+last row, so draining and accumulation never overlap and the rate of a
+sequence with drains is that of the base tile. A drained job of 256 rows
+sends ``256 * COLUMNS`` result beats in row order, with ``out_last`` on the
+last beat of row 255.
+
+11.4 Throughput
+---------------
+
+The peak is that of section 8. The derivative's sustained figure is
+measured on pairs of jobs with M = 128 and Kc = 2, one job of each pair on
+rows 0 to 127 and the other on rows 128 to 255, sharing one A bank and one
+B bank, with every load of a pair entering before its first LAUNCH. These
+jobs take the same row-cycles as the base's pairs with M = 64 and Kc = 4.
+
