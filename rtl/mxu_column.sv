@@ -4,29 +4,33 @@
 
 module mxu_column
   import mxu_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        row_valid,
-  input  logic [63:0] row_a,
-  input  logic        row_swap,
-  input  logic        row_clear,
-  input  logic        row_drain,
-  input  logic [1:0]  row_a_format,
-  input  logic [1:0]  row_b_format,
-  input  logic [6:0]  row_acc_row,
-  input  logic        shadow_write,
-  input  logic [63:0] shadow_data,
-  output logic        acc_read,
-  output logic [6:0]  acc_read_row,
-  input  logic [31:0] acc_read_data,
-  output logic        acc_write,
-  output logic [6:0]  acc_write_row,
-  output logic [31:0] acc_write_data,
-  output logic        result_valid,
-  output logic [31:0] result_data
+#(
+  parameter int ROWS = mxu_pkg::ACC_ROWS
+)(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    row_valid,
+  input  logic [63:0]             row_a,
+  input  logic                    row_swap,
+  input  logic                    row_clear,
+  input  logic                    row_drain,
+  input  logic [1:0]              row_a_format,
+  input  logic [1:0]              row_b_format,
+  input  logic [$clog2(ROWS)-1:0] row_acc_row,
+  input  logic                    shadow_write,
+  input  logic [63:0]             shadow_data,
+  output logic                    acc_read,
+  output logic [$clog2(ROWS)-1:0] acc_read_row,
+  input  logic [31:0]             acc_read_data,
+  output logic                    acc_write,
+  output logic [$clog2(ROWS)-1:0] acc_write_row,
+  output logic [31:0]             acc_write_data,
+  output logic                    result_valid,
+  output logic [31:0]             result_data
 );
+
+  typedef logic [$clog2(ROWS)-1:0] acc_row_t;
 
   // ===========================================================================
   // Control pipeline
@@ -140,7 +144,7 @@ module mxu_column
   logic        b_e5m2_p1;
   logic        clear_p1;
   logic        drain_p1;
-  logic [6:0]  row_p1;
+  acc_row_t    row_p1;
 
   // Formats are decoded ahead of the register, since they fan out to every lane
   always_ff @(posedge gated_clock[GATE_P1]) begin
@@ -277,7 +281,7 @@ module mxu_column
   logic        b_e5m2_m1;
   logic        clear_m1;
   logic        drain_m1;
-  logic [6:0]  row_m1;
+  acc_row_t    row_m1;
 
   always_ff @(posedge gated_clock[GATE_M1]) begin
     product_m1           <= product_m1d;
@@ -351,7 +355,7 @@ module mxu_column
   logic               negative_infinite_m2;
   logic               bf16_m2;
   logic               drain_m2;
-  logic [6:0]         row_m2;
+  acc_row_t           row_m2;
 
   always_ff @(posedge gated_clock[GATE_M2]) begin
     product_m2           <= product_m1;
@@ -470,7 +474,7 @@ module mxu_column
   logic               negative_infinite_t1;
   logic               clear_t1;
   logic               drain_t1;
-  logic [6:0]         row_t1;
+  acc_row_t           row_t1;
 
   always_ff @(posedge gated_clock[GATE_T1]) begin
     total_t1             <= tree_sum + tree_carry;
@@ -557,7 +561,7 @@ module mxu_column
   logic               infinite_a1;
   logic               infinite_sign_a1;
   logic               drain_a1;
-  logic [6:0]         row_a1;
+  acc_row_t           row_a1;
 
   always_ff @(posedge gated_clock[GATE_A1]) begin
     tree_significand_a1        <= tree_significand;
@@ -609,7 +613,7 @@ module mxu_column
   logic               infinite_a2;
   logic               infinite_sign_a2;
   logic               drain_a2;
-  logic [6:0]         row_a2;
+  acc_row_t           row_a2;
 
   always_ff @(posedge gated_clock[GATE_A2]) begin
     larger_a2        <= swap_a1 ? accumulator_window[28:1] : tree_window[28:1];
@@ -648,7 +652,7 @@ module mxu_column
   logic               infinite_a3;
   logic               infinite_sign_a3;
   logic               drain_a3;
-  logic [6:0]         row_a3;
+  acc_row_t           row_a3;
 
   always_ff @(posedge gated_clock[GATE_A3]) begin
     magnitude_a3     <= magnitude_a3d;
@@ -685,7 +689,7 @@ module mxu_column
   logic               nan_a4;
   logic               infinite_a4;
   logic               infinite_sign_a4;
-  logic [6:0]         row_a4;
+  acc_row_t           row_a4;
 
   always_ff @(posedge gated_clock[GATE_A4]) begin
     significand_a4   <= sum_normalized[30:7];

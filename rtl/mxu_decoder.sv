@@ -4,56 +4,65 @@
 
 module mxu_decoder
   import mxu_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+#(
+  parameter int ROWS = mxu_pkg::ACC_ROWS
+)(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
 
-  input  logic         beat_valid,
-  output logic         beat_ready,
-  input  logic         beat_first,
-  input  logic [127:0] beat_data,
+  input  logic                      beat_valid,
+  output logic                      beat_ready,
+  input  logic                      beat_first,
+  input  logic [127:0]              beat_data,
 
-  output logic         a_load_valid,
-  output logic         a_load_bank,
-  output logic [7:0]   a_load_address,
-  input  logic         a_load_ready,
+  output logic                      a_load_valid,
+  output logic                      a_load_bank,
+  output logic [7:0]                a_load_address,
+  input  logic                      a_load_ready,
 
-  output logic         b_load_valid,
-  output logic [1:0]   b_load_partition,
-  output logic         b_load_bank,
-  output logic [7:0]   b_load_address,
-  input  logic         b_load_ready,
+  output logic                      b_load_valid,
+  output logic [1:0]                b_load_partition,
+  output logic                      b_load_bank,
+  output logic [7:0]                b_load_address,
+  input  logic                      b_load_ready,
 
-  output logic         head_valid,
-  output logic         head_status,
-  output logic [3:0]   head_code,
-  output logic [1:0]   head_a_format,
-  output logic [1:0]   head_b_format,
-  output logic [7:0]   head_last_row,
-  output logic [7:0]   head_last_pass,
-  output logic [6:0]   head_acc_base,
-  output logic         head_a_bank,
-  output logic [7:0]   head_a_base,
-  output logic         head_b_bank,
-  output logic [7:0]   head_b_base,
-  output logic         head_clear,
-  output logic         head_drain,
-  output logic         wait_valid,
-  output logic         wait_status,
-  output logic         wait_b_bank,
-  output logic [7:0]   wait_b_base,
-  input  logic         pop
+  output logic                      head_valid,
+  output logic                      head_status,
+  output logic [3:0]                head_code,
+  output logic [1:0]                head_a_format,
+  output logic [1:0]                head_b_format,
+  output logic [$clog2(ROWS+1)-1:0] head_last_row,
+  output logic [7:0]                head_last_pass,
+  output logic [$clog2(ROWS)-1:0]   head_acc_base,
+  output logic                      head_a_bank,
+  output logic [7:0]                head_a_base,
+  output logic                      head_b_bank,
+  output logic [7:0]                head_b_base,
+  output logic                      head_clear,
+  output logic                      head_drain,
+  output logic                      wait_valid,
+  output logic                      wait_status,
+  output logic                      wait_b_bank,
+  output logic [7:0]                wait_b_base,
+  input  logic                      pop
 );
+
+  // A row index, and a row count up to ROWS
+  localparam int ROW_BITS   = $clog2(ROWS);
+  localparam int COUNT_BITS = $clog2(ROWS + 1);
+
+  typedef logic [ROW_BITS-1:0]   acc_row_t;
+  typedef logic [COUNT_BITS-1:0] row_count_t;
 
   typedef struct packed {
     logic       status;
     logic [3:0] code;
     logic [1:0] a_format;
     logic [1:0] b_format;
-    logic [7:0] last_row;
+    row_count_t last_row;
     logic [7:0] last_pass;
-    logic [6:0] acc_base;
+    acc_row_t   acc_base;
     logic       a_bank;
     logic [7:0] a_base;
     logic       b_bank;
@@ -110,9 +119,9 @@ module mxu_decoder
 
   logic [1:0] a_format_q;
   logic [1:0] b_format_q;
-  logic [7:0] rows_q;
+  row_count_t rows_q;
   logic [7:0] chunks_q;
-  logic [6:0] acc_base_q;
+  acc_row_t   acc_base_q;
   logic       a_bank_q;
   logic [7:0] a_base_q;
   logic       b_bank_q;
@@ -125,6 +134,7 @@ module mxu_decoder
   logic [1:0] value_b_format;
   logic       format_ok;
   logic       rows_ok;
+  logic       acc_base_ok;
   logic [3:0] config_code;
 
   assign value_a_format = value[1:0];
@@ -132,7 +142,11 @@ module mxu_decoder
   assign format_ok      = value_a_format != 2'd3
                        && value_b_format != 2'd3
                        && ((value_a_format == FMT_BF16) == (value_b_format == FMT_BF16));
-  assign rows_ok        = value[7:0] >= 8'd8 && value[7:0] <= 8'd128;
+  assign rows_ok        = value[COUNT_BITS-1:0] >= COUNT_BITS'(8)
+                       && value[COUNT_BITS-1:0] <= COUNT_BITS'(ROWS);
+
+  // ACC_BASE is [7:0] at any row count, so with 256 rows every value is legal
+  assign acc_base_ok    = (value[7:0] >> ROW_BITS) == 8'd0;
 
   // Bits [31:16] are reserved in every job register (ECO 2). They are
   // checked after the index and the fields.
@@ -146,7 +160,7 @@ module mxu_decoder
       REG_FORMAT:   config_code = format_ok ? ERR_NONE : ERR_FORMAT;
       REG_ROWS:     config_code = rows_ok ? ERR_NONE : ERR_ROWS;
       REG_CHUNKS:   config_code = (value[7:0] != 8'd0) ? ERR_NONE : ERR_CHUNKS;
-      REG_ACC_BASE: config_code = value[7] ? ERR_ACC_BASE : ERR_NONE;
+      REG_ACC_BASE: config_code = acc_base_ok ? ERR_NONE : ERR_ACC_BASE;
       REG_A_SOURCE: config_code = ERR_NONE;
       REG_B_SOURCE: config_code = ERR_NONE;
       REG_FLAGS:    config_code = ERR_NONE;
@@ -160,20 +174,20 @@ module mxu_decoder
   // LAUNCH span checks, in the order of their error codes. The result is
   // registered to keep the multiplier off the queue write, so a LAUNCH waits
   // one cycle after a CONFIG write for the check to catch up.
-  logic [8:0]  acc_end;
-  logic [15:0] a_words;
-  logic [16:0] a_end;
-  logic [11:0] b_end;
-  logic [3:0]  launch_code_q;
-  logic        config_written_q;
+  logic [COUNT_BITS:0] acc_end;
+  logic [15:0]         a_words;
+  logic [16:0]         a_end;
+  logic [11:0]         b_end;
+  logic [3:0]          launch_code_q;
+  logic                config_written_q;
 
-  assign acc_end = {2'b00, acc_base_q} + {1'b0, rows_q};
+  assign acc_end = {{(COUNT_BITS + 1 - ROW_BITS){1'b0}}, acc_base_q} + {1'b0, rows_q};
   assign a_words = rows_q * chunks_q;
   assign a_end   = {9'd0, a_base_q} + {1'b0, a_words};
   assign b_end   = {4'd0, b_base_q} + 12'(chunks_q * COLUMNS);
 
   always_ff @(posedge clk) begin
-    if (acc_end > 9'd128) begin
+    if (acc_end > (COUNT_BITS + 1)'(ROWS)) begin
       launch_code_q <= ERR_ACC_SPAN;
     end else if (a_end > 17'd256) begin
       launch_code_q <= ERR_A_SPAN;
@@ -418,9 +432,9 @@ module mxu_decoder
     if (!rst_n) begin
       a_format_q <= FMT_BF16;
       b_format_q <= FMT_BF16;
-      rows_q     <= 8'd8;
+      rows_q     <= COUNT_BITS'(8);
       chunks_q   <= 8'd1;
-      acc_base_q <= 7'd0;
+      acc_base_q <= '0;
       a_bank_q   <= 1'b0;
       a_base_q   <= 8'd0;
       b_bank_q   <= 1'b0;
@@ -434,13 +448,13 @@ module mxu_decoder
           b_format_q <= value_b_format;
         end
         REG_ROWS: begin
-          rows_q <= value[7:0];
+          rows_q <= value[COUNT_BITS-1:0];
         end
         REG_CHUNKS: begin
           chunks_q <= value[7:0];
         end
         REG_ACC_BASE: begin
-          acc_base_q <= value[6:0];
+          acc_base_q <= value[ROW_BITS-1:0];
         end
         REG_A_SOURCE: begin
           a_bank_q <= value[0];
@@ -469,7 +483,7 @@ module mxu_decoder
     new_entry.code     = launch_refused ? ERR_REFUSED : pending_code;
     new_entry.a_format = a_format_q;
     new_entry.b_format = b_format_q;
-    new_entry.last_row  = rows_q - 8'd1;
+    new_entry.last_row  = rows_q - COUNT_BITS'(1);
     new_entry.last_pass = chunks_q - 8'd1;
     new_entry.acc_base = acc_base_q;
     new_entry.a_bank   = a_bank_q;

@@ -4,7 +4,9 @@
 
 module mxu_egress
   import mxu_pkg::*;
-(
+#(
+  parameter int ROWS = mxu_pkg::ACC_ROWS
+)(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              port_open,
@@ -32,7 +34,9 @@ module mxu_egress
   logic [127:0] beat_data;
 
   // Collector (R1)
-  mxu_result_collector u_collector (
+  mxu_result_collector #(
+    .ROWS (ROWS)
+  ) u_collector (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),

@@ -4,68 +4,75 @@
 
 module mxu_issue
   import mxu_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+#(
+  parameter int ROWS = mxu_pkg::ACC_ROWS
+)(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
 
-  input  logic               head_valid,
-  input  logic               head_status,
-  input  logic [3:0]         head_code,
-  input  logic [1:0]         head_a_format,
-  input  logic [1:0]         head_b_format,
-  input  logic [7:0]         head_last_row,
-  input  logic [7:0]         head_last_pass,
-  input  logic [6:0]         head_acc_base,
-  input  logic               head_a_bank,
-  input  logic [7:0]         head_a_base,
-  input  logic               head_b_bank,
-  input  logic [7:0]         head_b_base,
-  input  logic               head_clear,
-  input  logic               head_drain,
-  input  logic               wait_valid,
-  input  logic               wait_status,
-  input  logic               wait_b_bank,
-  input  logic [7:0]         wait_b_base,
-  output logic               pop,
+  input  logic                         head_valid,
+  input  logic                         head_status,
+  input  logic [3:0]                   head_code,
+  input  logic [1:0]                   head_a_format,
+  input  logic [1:0]                   head_b_format,
+  input  logic [$clog2(ROWS+1)-1:0]    head_last_row,
+  input  logic [7:0]                   head_last_pass,
+  input  logic [$clog2(ROWS)-1:0]      head_acc_base,
+  input  logic                         head_a_bank,
+  input  logic [7:0]                   head_a_base,
+  input  logic                         head_b_bank,
+  input  logic [7:0]                   head_b_base,
+  input  logic                         head_clear,
+  input  logic                         head_drain,
+  input  logic                         wait_valid,
+  input  logic                         wait_status,
+  input  logic                         wait_b_bank,
+  input  logic [7:0]                   wait_b_base,
+  output logic                         pop,
 
-  output logic               a_read_enable,
-  output logic               a_read_bank,
-  output logic [7:0]         a_read_address,
-  input  logic [63:0]        a_read_data,
+  output logic                         a_read_enable,
+  output logic                         a_read_bank,
+  output logic [7:0]                   a_read_address,
+  input  logic [63:0]                  a_read_data,
 
-  output logic [1:0]         iss_valid,
-  output logic [1:0][63:0]   iss_a,
-  output logic [1:0]         iss_swap,
-  output logic [1:0]         iss_clear,
-  output logic [1:0]         iss_drain,
-  output logic [1:0][1:0]    iss_a_format,
-  output logic [1:0][1:0]    iss_b_format,
-  output logic [1:0][6:0]    iss_acc_row,
-  output logic [1:0]         iss_bload,
-  output logic [1:0]         iss_bbank,
-  output logic [1:0][7:0]    iss_baddr,
+  output logic [1:0]                   iss_valid,
+  output logic [1:0][63:0]             iss_a,
+  output logic [1:0]                   iss_swap,
+  output logic [1:0]                   iss_clear,
+  output logic [1:0]                   iss_drain,
+  output logic [1:0][1:0]              iss_a_format,
+  output logic [1:0][1:0]              iss_b_format,
+  output logic [1:0][$clog2(ROWS)-1:0] iss_acc_row,
+  output logic [1:0]                   iss_bload,
+  output logic [1:0]                   iss_bbank,
+  output logic [1:0][7:0]              iss_baddr,
 
-  input  logic               credit_return,
-  output logic               row_valid,
-  output logic               row_last,
-  output logic               status_valid,
-  output logic [3:0]         status_code
+  input  logic                         credit_return,
+  output logic                         row_valid,
+  output logic                         row_last,
+  output logic                         status_valid,
+  output logic [3:0]                   status_code
 );
 
+  localparam int ROW_BITS     = $clog2(ROWS);
+  localparam int COUNT_BITS   = $clog2(ROWS + 1);
   localparam int HOLD_BITS    = $clog2(B_LOAD_CYCLES);
   localparam int GAP_BITS     = $clog2(COLUMNS);
   localparam int TOKEN_STAGES = 2 + PARTITION_LATENCY;
+
+  typedef logic [ROW_BITS-1:0]   acc_row_t;
+  typedef logic [COUNT_BITS-1:0] row_count_t;
 
   // ---------------------------------------------------------------------------
   // Sequencer state
   // ---------------------------------------------------------------------------
 
   logic                 started_q;
-  logic [7:0]           row_q;
+  row_count_t           row_q;
   logic [7:0]           pass_q;
   logic [7:0]           a_address_q;
-  logic [6:0]           acc_row_q;
+  acc_row_t             acc_row_q;
   logic [7:0]           b_next_q;
   logic                 head_loaded_q;
   logic                 wait_loaded_q;
@@ -73,14 +80,14 @@ module mxu_issue
   logic [GAP_BITS-1:0]  gap_q;
   logic [6:0]           credits_q;
   logic [ACC_LOOP-1:0]  recent_valid_q;
-  logic [6:0]           recent_row_q [ACC_LOOP];
+  acc_row_t             recent_row_q [ACC_LOOP];
 
   // ---------------------------------------------------------------------------
   // Candidate row
   // ---------------------------------------------------------------------------
 
   // A job's first row takes its bases straight from the queue head
-  logic [6:0] row_acc_row;
+  acc_row_t   row_acc_row;
   logic [7:0] row_a_address;
   logic [7:0] pass_b_base;
   logic       first_row;
@@ -94,7 +101,7 @@ module mxu_issue
   assign row_acc_row   = started_q ? acc_row_q : head_acc_base;
   assign row_a_address = started_q ? a_address_q : head_a_base;
   assign pass_b_base   = started_q ? b_next_q : head_b_base + 8'(COLUMNS);
-  assign first_row     = row_q == 8'd0;
+  assign first_row     = row_q == '0;
   assign last_row      = row_q == head_last_row;
   assign first_pass    = pass_q == 8'd0;
   assign last_pass     = pass_q == head_last_pass;
@@ -177,19 +184,19 @@ module mxu_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started_q <= 1'b0;
-      row_q     <= 8'd0;
+      row_q     <= '0;
       pass_q    <= 8'd0;
     end else if (pop) begin
       started_q <= 1'b0;
-      row_q     <= 8'd0;
+      row_q     <= '0;
       pass_q    <= 8'd0;
     end else if (row_fire) begin
       started_q <= 1'b1;
       if (last_row) begin
-        row_q  <= 8'd0;
+        row_q  <= '0;
         pass_q <= pass_q + 8'd1;
       end else begin
-        row_q <= row_q + 8'd1;
+        row_q <= row_q + 1'b1;
       end
     end
   end
@@ -200,7 +207,7 @@ module mxu_issue
       if (last_row) begin
         acc_row_q <= head_acc_base;
       end else begin
-        acc_row_q <= row_acc_row + 7'd1;
+        acc_row_q <= row_acc_row + 1'b1;
       end
       if (first_row) begin
         b_next_q <= pass_b_base + 8'(COLUMNS);
@@ -294,7 +301,7 @@ module mxu_issue
   logic       i0_bload_q;
   logic [1:0] i0_a_format_q;
   logic [1:0] i0_b_format_q;
-  logic [6:0] i0_acc_row_q;
+  acc_row_t   i0_acc_row_q;
   logic       i0_bbank_q;
   logic [7:0] i0_baddr_q;
 
@@ -401,7 +408,7 @@ module mxu_issue
     logic [63:0] copy_a_q;
     logic [1:0]  copy_a_format_q;
     logic [1:0]  copy_b_format_q;
-    logic [6:0]  copy_acc_row_q;
+    acc_row_t    copy_acc_row_q;
     logic        copy_bbank_q;
     logic [7:0]  copy_baddr_q;
 

@@ -4,7 +4,9 @@
 
 module mxu_result_collector
   import mxu_pkg::*;
-(
+#(
+  parameter int ROWS = mxu_pkg::ACC_ROWS
+)(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -25,7 +27,7 @@ module mxu_result_collector
 
   logic [127:0] status_beat;
 
-  assign status_beat = {112'd0, revision, 4'(COLUMNS), 4'd0, status_code};
+  assign status_beat = {112'd0, revision, 4'(COLUMNS), 4'(ROWS / 128 - 1), status_code};
 
   // ===========================================================================
   // Beat count
