@@ -55,6 +55,9 @@ clean-tech:
 # one, and RTL_EXTRA adds files, for a trial run.
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
+# Bodies that the modules of both row counts include
+RTL_INCLUDES := $(wildcard rtl/*.svh)
+
 # The base tile and its derivative with 256 accumulator rows
 LEVELS := mxu_partition kampar_mxu mxu_partition_r256 kampar_mxu_r256
 
@@ -109,7 +112,7 @@ $(1)-place:     $(BUILD)/$(1)/3_2_place.odb
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib
 $(1)-checks:    $(BUILD)/$(1)/reports/checks_func.rpt $(BUILD)/$(1)/reports/checks_shift.rpt $(BUILD)/$(1)/reports/check_floorplan.rpt
 
-$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
+$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(RTL_INCLUDES) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
 	$$(call run_stage,1_synth,$$^,$$@,$$(SYNTHESIS))
 
 $(BUILD)/$(1)/1_synth_scan.v: $(BUILD)/$(1)/1_synth.v flow/scripts/synth_scan.tcl flow/scripts/scan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
@@ -202,7 +205,7 @@ $(BUILD)/$(1)/reports/1_synth_layout_nets.rpt: $(BUILD)/$(1)/1_synth.v
 $(BUILD)/$(1)/reports/check_synth_buffers.rpt: $(BUILD)/$(1)/3_2_place.odb $(BUILD)/$(1)/reports/1_synth_layout_nets.rpt flow/checks/synth_buffers.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,check_synth_buffers,$$^,$$@,$$(LAYOUT) flow/checks/synth_buffers.tcl)
 
-$(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(TECH_FILES) $$(VIEWS_$(1))
+$(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(RTL_INCLUDES) $(TECH_FILES) $$(VIEWS_$(1))
 	$$(call run_stage,eq_ref,$$^,$$@,$$(REFERENCE) --top $(1) $$(addprefix --lib ,$$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS)) -o $$@ $$(RTL))
 
 $(BUILD)/$(1)/eq/in/net.v: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(VIEWS_$(1))

@@ -31,7 +31,9 @@
   "rtl/mxu_issue.sv",
   "rtl/kampar_mxu.sv"
  ],
- "inc": [],
+ "inc": [
+  "rtl"
+ ],
  "clocks": [
   {
    "port": "clk",

@@ -19,7 +19,9 @@
   "rtl/mxu_accumulator_memory.sv",
   "rtl/mxu_partition.sv"
  ],
- "inc": [],
+ "inc": [
+  "rtl"
+ ],
  "clocks": [
   {
    "port": "clk",

@@ -77,7 +77,7 @@ build_bench() {
   # The runs are short, so an unoptimised C++ build is the faster way through
   verilator --binary --timing --assert -j "$threads" \
     -MAKEFLAGS OPT_FAST=-O0 \
-    -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-fatal -Wno-lint -Wno-style -Irtl \
     --timescale 1ns/1ps --top-module "${name}_tb" \
     --Mdir "$build/obj_$name" -o "${name}_sim" \
     "${sources[@]}" >"$build/${name}_build.log" 2>&1
