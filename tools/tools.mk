@@ -45,6 +45,27 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# Netlist against netlist: top, libraries. The inputs are in/golden.v and
+# in/candidate.v, both written by gatesyn, which keeps register names, so
+# registers are paired one to one and compared from the first frame with no
+# input held. Up to 1,000 differing points are reported instead of 16.
+define netlist_equivalence_job
+input_paths: ['in/golden.v', 'in/candidate.v']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(2),'$(lib)'))]
+registers: paired
+clock: ['clk']
+max_reported_differences: 1000
+budget_wall_s: 1800
+threads: $(THREADS)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+# Verdict, claim, differing points and suspect cells of a job's report
+EQUIVALENCE_SUMMARY = $(PYTHON) tools/equivalence_summary.py
+
 # ----------------------------------------------------------------------------
 # Open tools: pictures in OpenROAD, GDS merge in KLayout's Python module
 # ----------------------------------------------------------------------------
