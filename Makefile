@@ -552,27 +552,82 @@ targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(C
 	$(call check_verdict,targets-check)
 
 # ----------------------------------------------------------------------------
-# The partition against release 1.4's
+# The base against release 1.5
 # ----------------------------------------------------------------------------
 
-# Release 1.5 reuses the partition, so its final DEF and GDS are held to
-# those of release 1.4, rebuilt from that commit in a folder of its own:
-# the DEF line for line, the GDS record for record but the header times.
-RELEASE_14     := 68183db
-RELEASE_14_DIR := $(BUILD)/release_1.4
-RELEASE_14_OUT := $(RELEASE_14_DIR)/src/build/mxu_partition
+# The base tile must stay release 1.5's logic and layout while the derivative
+# is built beside it from the same RTL. Release 1.5 is rebuilt from its
+# commit in a folder of its own, both levels to GDS, and the base is held to
+# it: the synthesized netlists of both levels by the equivalence check and
+# instance by instance, the final DEF line for line and the GDS record for
+# record but the header times.
+RELEASE_15       := 6640056
+RELEASE_15_DIR   := $(BUILD)/release_1.5
+RELEASE_15_OUT   := $(RELEASE_15_DIR)/src/build
+RELEASE_15_FILES := $(foreach level,mxu_partition kampar_mxu,$(foreach file,1_synth.v final.def final.gds,$(RELEASE_15_OUT)/$(level)/$(file))) \
+    $(RELEASE_15_OUT)/mxu_partition/views/mxu_partition_SS.lib
 
-$(RELEASE_14_OUT)/final.gds:
-	@rm -rf $(RELEASE_14_DIR) && mkdir -p $(RELEASE_14_DIR)/src
-	git archive $(RELEASE_14) | tar -x -C $(RELEASE_14_DIR)/src
-	$(MAKE) -C $(RELEASE_14_DIR)/src mxu_partition-gds THREADS=$(THREADS) > $(RELEASE_14_DIR)/make.log 2>&1 \
-	    || { tail -n 5 $(RELEASE_14_DIR)/make.log; exit 1; }
+# A missing file rebuilds the release from an empty folder. The release
+# builds with its own settings, so this make's flags and overrides are not
+# passed on.
+$(RELEASE_15_FILES) &:
+	@rm -rf $(RELEASE_15_DIR) && mkdir -p $(RELEASE_15_DIR)/src
+	git archive $(RELEASE_15) | tar -x -C $(RELEASE_15_DIR)/src
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -C $(RELEASE_15_DIR)/src mxu_partition-gds kampar_mxu-gds \
+	    THREADS=$(THREADS) > $(RELEASE_15_DIR)/make.log 2>&1 || { tail -n 5 $(RELEASE_15_DIR)/make.log; exit 1; }
 
-.PHONY: partition-compare
-partition-compare: $(BUILD)/mxu_partition/final.def $(BUILD)/mxu_partition/final.gds $(RELEASE_14_OUT)/final.gds flow/checks/layout_compare.py
+.PHONY: release-1.5 partition-compare tile-compare base-equiv
+release-1.5: $(RELEASE_15_FILES)
+
+# Final DEF and GDS of one level against release 1.5's: level, report name.
+# In the tile's GDS a difference is also named by the partition that holds it.
+layout_compare = $(PYTHON) flow/checks/layout_compare.py --top $(1) --blocks $(BLOCKS_$(1)) \
+    --def $(RELEASE_15_OUT)/$(1)/final.def $(BUILD)/$(1)/final.def \
+    --gds $(RELEASE_15_OUT)/$(1)/final.gds $(BUILD)/$(1)/final.gds --report $(CHECKS)/$(2).rpt
+
+partition-compare: $(BUILD)/mxu_partition/final.def $(BUILD)/mxu_partition/final.gds $(RELEASE_15_FILES) flow/checks/layout_compare.py
 	@mkdir -p $(CHECKS)
-	@$(PYTHON) flow/checks/layout_compare.py --def $(RELEASE_14_OUT)/final.def $(BUILD)/mxu_partition/final.def \
-	    --gds $(RELEASE_14_OUT)/final.gds $(BUILD)/mxu_partition/final.gds --report $(CHECKS)/partition_compare.rpt
+	@$(call layout_compare,mxu_partition,partition_compare)
+
+tile-compare: $(BUILD)/kampar_mxu/final.def $(BUILD)/kampar_mxu/final.gds $(RELEASE_15_FILES) flow/checks/layout_compare.py
+	@mkdir -p $(CHECKS)
+	@$(call layout_compare,kampar_mxu,tile_compare)
+
+# Synthesized netlists of both levels against release 1.5's, proved equal
+# with registers paired by name and then compared by instance. The top's
+# partitions and memories are boxes compared at their pins, with release
+# 1.5's partition model. The check refuses links, so each netlist is copied
+# into the job's folder on every run.
+BASE_EQUIV := $(CHECKS)/base_equiv
+base_equiv_libs = $(realpath $(LIBS_SS) $(MACRO_LIBS) $(foreach b,$(BLOCKS_$(1)),$(RELEASE_15_OUT)/$(b)/views/$(b)_SS.lib))
+
+base_equiv_run = cp $(RELEASE_15_OUT)/$(1)/1_synth.v $(BASE_EQUIV)/$(1)/in/golden.v; \
+    cp $(BUILD)/$(1)/1_synth.v $(BASE_EQUIV)/$(1)/in/candidate.v; \
+    rm -f $(BASE_EQUIV)/$(1)/report.json $(BASE_EQUIV)/$(1)/eqcheck.log; \
+    $(call check_step,base-equiv $(1) equivalence,$(BASE_EQUIV)/$(1)/equivalence.log, \
+        sh -c 'cd $(realpath $(BASE_EQUIV)/$(1)) && $(EQUIVALENCE) job.yaml', \
+        $(EQUIVALENCE_SUMMARY) $(BASE_EQUIV)/$(1)/report.json --label "equivalence $(1)" > $(BASE_EQUIV)/$(1)/equivalence.rpt; \
+        head -n 12 $(BASE_EQUIV)/$(1)/equivalence.rpt); \
+    $(call check_step,base-equiv $(1) netlist,$(BASE_EQUIV)/$(1)/netlist.log,$(PYTHON) flow/checks/netlist_compare.py --top $(1) \
+        --netlists $(BASE_EQUIV)/$(1)/in/golden.v $(BASE_EQUIV)/$(1)/in/candidate.v --report $(BASE_EQUIV)/$(1)/netlist.rpt, \
+        grep -v '^reference:\|^candidate:\|^netlist-compare:' $(BASE_EQUIV)/$(1)/netlist.log)
+
+# The jobs are written as the recipe is read, so their folders are made then.
+base-equiv: $(RELEASE_15_FILES) $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v flow/checks/netlist_compare.py \
+        tools/tools.mk tools/equivalence_summary.py
+	$(shell mkdir -p $(BASE_EQUIV)/mxu_partition/in $(BASE_EQUIV)/kampar_mxu/in)
+	$(file > $(BASE_EQUIV)/mxu_partition/job.yaml,$(call netlist_equivalence_job,mxu_partition,$(call base_equiv_libs,mxu_partition)))
+	$(file > $(BASE_EQUIV)/kampar_mxu/job.yaml,$(call netlist_equivalence_job,kampar_mxu,$(call base_equiv_libs,kampar_mxu)))
+	@echo "base-equiv: 1_synth.v of each level, release 1.5's in $(RELEASE_15_OUT) as golden, the base's as candidate"
+	@echo "not compared: the scan and layout netlists, which the layout compares hold, and the partitions inside the top"
+	@status=0; \
+	$(call base_equiv_run,mxu_partition); \
+	$(call base_equiv_run,kampar_mxu); \
+	cat $(foreach level,mxu_partition kampar_mxu,$(BASE_EQUIV)/$(level)/equivalence.rpt $(BASE_EQUIV)/$(level)/netlist.rpt) \
+	    > $(CHECKS)/base_equiv.rpt 2>/dev/null; \
+	$(call check_verdict,base-equiv)
+
+OWN_CHECKS += tile-compare base-equiv
 
 # ----------------------------------------------------------------------------
 # Trial of the ECO route on the routed tile
