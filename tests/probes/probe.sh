@@ -209,10 +209,28 @@ grid_drop_thin)
     }
     ;;
 partition_compare)
-    # The partition's DEF with one component moved a site against release 1.4's
+    # The partition's DEF with one component moved a site against release 1.5's
     keep build/mxu_partition/final.def
     check() { run_make partition-compare; }
     damage() { python3 $probes/move_def_component.py $target; }
+    ;;
+tile_compare)
+    # The tile's DEF with one component moved a site against release 1.5's
+    keep build/kampar_mxu/final.def
+    check() { run_make tile-compare; }
+    damage() { python3 $probes/move_def_component.py $target; }
+    ;;
+tile_compare_gds)
+    # The tile's GDS with one cell of the merged partition moved a site
+    keep build/kampar_mxu/final.gds
+    check() { run_make tile-compare; }
+    damage() { stream $probes/edit_gds.py move "$backup" "$target" --top mxu_partition; }
+    ;;
+base_equiv_gate)
+    # One AND gate of the tile's synthesized netlist made an OR
+    keep build/kampar_mxu/1_synth.v
+    check() { run_make base-equiv; }
+    damage() { python3 $probes/swap_netlist_gate.py $target; }
     ;;
 eco_wired)
     keep $trial/eco.def
@@ -297,7 +315,7 @@ damage > "$logs/damage.log" 2>&1 || { cat "$logs/damage.log"; echo "probe $name:
 grep -v '^\[INFO\|^read\|^Notice\|^generated-by' "$logs/damage.log"
 damaged_check > "$logs/bad.log" 2>&1
 bad=$?
-grep -E 'FAIL|^Error|^ERROR|^def_splice: |^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges|^[0-9]+ of [0-9]+ layers differ' "$logs/bad.log" \
+grep -E 'FAIL|^Error|^ERROR|^(def|gds) (statement|element): |^instance: |^suspect: |^def_splice: |^chain .*(no data|first mismatch|polarity)|^(in|after) reset|^edges|^[0-9]+ of [0-9]+ layers differ' "$logs/bad.log" \
     | grep -v '^make' | head -n 12
 
 [ -n "$target" ] && restore
