@@ -22,7 +22,7 @@ except (OSError, ValueError) as error:
 
 # Verdict and claim
 verdict = report.get("verdict", "none")
-print(f"{options.label}: eqcheck {verdict}, exit {report.get('exit_code')}")
+print(f"{options.label}: {verdict}, exit {report.get('exit_code')}")
 if report.get("claim"):
     print(f"claim: {report['claim']}")
 if report.get("why"):
