@@ -606,7 +606,7 @@ base_equiv_libs = $(realpath $(LIBS_SS) $(MACRO_LIBS) $(foreach b,$(BLOCKS_$(1))
 
 base_equiv_run = cp $(RELEASE_15_OUT)/$(1)/1_synth.v $(BASE_EQUIV)/$(1)/in/golden.v; \
     cp $(BUILD)/$(1)/1_synth.v $(BASE_EQUIV)/$(1)/in/candidate.v; \
-    rm -f $(BASE_EQUIV)/$(1)/report.json $(BASE_EQUIV)/$(1)/eqcheck.log; \
+    rm -f $(BASE_EQUIV)/$(1)/report.json; \
     $(call check_step,base-equiv $(1) equivalence,$(BASE_EQUIV)/$(1)/equivalence.log, \
         sh -c 'cd $(realpath $(BASE_EQUIV)/$(1)) && $(EQUIVALENCE) job.yaml', \
         $(EQUIVALENCE_SUMMARY) $(BASE_EQUIV)/$(1)/report.json --label "equivalence $(1)" > $(BASE_EQUIV)/$(1)/equivalence.rpt; \
