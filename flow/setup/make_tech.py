@@ -106,6 +106,11 @@ SIGNAL_CUTS_PER_UM = {
     "kampar_mxu":    {"V1": 0.070, "V2": 0.101, "V3": 0.084, "V4": 0.063, "V5": 0.042, "V6": 0.024},
 }
 
+# The derivative's levels take the base's measurements until they are routed.
+for base, derivative in (("mxu_partition", "mxu_partition_r256"), ("kampar_mxu", "kampar_mxu_r256")):
+    SIGNAL_SHARE[derivative] = SIGNAL_SHARE[base]
+    SIGNAL_CUTS_PER_UM[derivative] = SIGNAL_CUTS_PER_UM[base]
+
 # The placement estimate runs from the centre of each pin. The full adder's
 # inputs are M2 bars across the cell that the router joins anywhere, so nets
 # of the partition's adder tree are priced about 20 % over extraction. No value
@@ -388,8 +393,8 @@ def main():
                   "# vias per um.\n")
         out.write("switch -- $::env(LEVEL) {\n")
         for level, (resistance, capacitance) in signal_wires.items():
-            out.write(f"    {level:14s} {{ set_wire_rc -signal -resistance {resistance:.5e} -capacitance {capacitance:.5e} }}\n")
-        out.write("    default        { error \"rc.tcl: no signal wire for level $::env(LEVEL)\" }\n")
+            out.write(f"    {level:18s} {{ set_wire_rc -signal -resistance {resistance:.5e} -capacitance {capacitance:.5e} }}\n")
+        out.write("    default            { error \"rc.tcl: no signal wire for level $::env(LEVEL)\" }\n")
         out.write("}\n")
         out.write(f"set_wire_rc -clock  -layer {CLOCK_LAYER}\n")
 
