@@ -104,12 +104,17 @@ foreach inst $banks index {0 1} {
 }
 
 # Accumulator macros at the far (west) end beside the accumulate stages,
-# alternating south and north and stepping east.
+# alternating south and north. Each column of accumulator_stack macros steps
+# east by a width and a gap: one a column staggers them, two stacks a south
+# and a north macro at the same x.
 set accumulators [macros_of $accumulator_master]
 set index 0
 foreach inst $accumulators {
     lassign [macro_size $inst] macro_width macro_height
-    set x [expr {$core_left + $index * ($macro_width + $macro_gap)}]
+    if {$accumulator_stack * $macro_height > $height} {
+        error "floorplan: $accumulator_stack stacked $accumulator_master need more than the [format %.2f $height] um core"
+    }
+    set x [expr {$core_left + ($index / $accumulator_stack) * ($macro_width + $macro_gap)}]
     set y [expr {$index % 2 ? $core_top - $macro_height : $core_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [dict get $macro_orient $accumulator_master] -exact

@@ -31,6 +31,9 @@ set macro_halo         1.0
 set bank_master        fakeram_256x64
 set accumulator_master fakeregfile_128x64
 
+# Accumulator macros in each column at the far end: 1 staggers them
+set accumulator_stack  1
+
 # Macros face their pins (left edge, M4) towards the logic: the B banks at
 # the east end stay R0 and the accumulator macros at the west end are MY.
 set macro_orient       [dict create $bank_master R0 $accumulator_master MY]
