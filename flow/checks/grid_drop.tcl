@@ -1,6 +1,5 @@
 # ============================================================================
-# grid_drop.tcl : the tile's static drop on a stage's power grid, from the
-# bumps of its outline
+# grid_drop.tcl : a level's static drop on a stage's power grid
 # ============================================================================
 
 # For judging an outline and its grid before routing. Each partition draws
@@ -9,8 +8,13 @@
 # GRID_DROP_CELLS is 1, when they draw their computed power. The feed points
 # are those of bump_sources.tcl, on this stage's M9 straps.
 #
+# A partition has no bumps. It is fed at the middle of each of its supply
+# pin shapes, where a top meets it, and its logic draws grid_drop_logic_mw
+# spread over the placed cells by area, so its stage must be placed.
+#
 # Inputs: CHECK_DB, GRID_DROP_REPORT, GRID_DROP_CELLS (0 or 1), and the
-# tile's settings: grid_drop_block_mw, grid_drop_macro_mw, grid_drop_limit.
+# level's settings: grid_drop_block_mw, grid_drop_macro_mw, grid_drop_limit,
+# and grid_drop_logic_mw at a partition.
 
 source [file join [file dirname [info script]] .. scripts common.tcl]
 source [file join [file dirname [info script]] .. scripts bumps.tcl]
@@ -27,6 +31,16 @@ set work [file rootname $report]
 # Loads
 # ----------------------------------------------------------------------------
 
+set bumped [info exists bump_pitch]
+set logic [dict create]
+if {!$bumped} {
+    foreach inst [logic_instances] {
+        if {[$inst isPlaced]} { dict set logic $inst [master_area [$inst getMaster]] }
+    }
+    if {![dict size $logic]} { error "grid_drop: no placed cells in $::env(CHECK_DB) to draw the logic's power" }
+    set logic_area [tcl::mathop::+ 0.0 {*}[dict values $logic]]
+}
+
 set charged [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -35,7 +49,11 @@ foreach inst [$block getInsts] {
         set mw [dict get $grid_drop_block_mw $master]
     } elseif {[dict exists $grid_drop_macro_mw $master]} {
         set mw [dict get $grid_drop_macro_mw $master]
-    } elseif {!$cells} {
+    } elseif {[dict exists $logic $inst]} {
+        set_pdnsim_inst_power -inst [$inst getName] \
+            -power [expr {$grid_drop_logic_mw * [dict get $logic $inst] / $logic_area / 1000.0}]
+        continue
+    } elseif {!$cells || !$bumped} {
         set mw 0.0
     }
     if {$mw eq ""} continue
@@ -50,7 +68,30 @@ foreach inst [$block getInsts] {
 # Feed points and analysis
 # ----------------------------------------------------------------------------
 
-bump_feed
+# Supply pin shapes of a partition, by net: middle points in um
+proc pin_feed {} {
+    global bumps bump_centres bump_points
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach net {VDD VSS} {
+        set bump_points($net) {}
+        set bump_centres($net) {}
+        foreach pin [[$block findBTerm $net] getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend bump_points($net) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+        set bumps($net) 0
+        if {![llength $bump_points($net)]} { error "grid_drop: no supply pins on $net" }
+    }
+}
+
+if {$bumped} {
+    bump_feed
+} else {
+    pin_feed
+}
 set supply $grid_drop_volts
 set handle [open $report w]
 puts $handle [format "%-26s %s" stage [file rootname [file tail $::env(CHECK_DB)]]]
@@ -59,16 +100,24 @@ puts $handle [format "%-26s %.2f x %.2f um" die [expr {[[$block getDieArea] xMax
 dict for {master count} $charged {
     puts $handle [format "%-26s %d x %.3f mW" "load $master" $count [dict get $power $master]]
 }
-puts $handle [format "%-26s %s" "load own cells" [expr {$cells ? "computed at TT" : "left out"}]]
+if {$bumped} {
+    puts $handle [format "%-26s %s" "load own cells" [expr {$cells ? "computed at TT" : "left out"}]]
+} else {
+    puts $handle [format "%-26s %d cells, %.3f mW by area" "load logic" [dict size $logic] $grid_drop_logic_mw]
+}
 
 set failed 0
 foreach net {VDD VSS} volts [list $supply 0.0] {
-    puts $handle [format "%-26s %d bumps, %d feed points" "bumps $net" $bumps($net) [llength $bump_points($net)]]
-    set row {}
-    foreach centre $bump_centres($net) {
-        lappend row [format "(%.2f, %.2f)" {*}$centre]
+    if {$bumped} {
+        puts $handle [format "%-26s %d bumps, %d feed points" "bumps $net" $bumps($net) [llength $bump_points($net)]]
+        set row {}
+        foreach centre $bump_centres($net) {
+            lappend row [format "(%.2f, %.2f)" {*}$centre]
+        }
+        puts $handle "  centres: [join $row {, }]"
+    } else {
+        puts $handle [format "%-26s %d pin shapes on %s" "feed $net" [llength $bump_points($net)] $supply_pin_layer]
     }
-    puts $handle "  centres: [join $row {, }]"
 
     set sources $work.$net.vsrc
     set file [open $sources w]

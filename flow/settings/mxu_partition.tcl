@@ -75,6 +75,16 @@ set macro_strap_pitch  1.08
 # Length of the supply pin segments along each M6 strap
 set pin_segment        5.4
 
+# Static drop on a placed stage's grid, fed at the supply pins: each memory
+# at the requirements' figure added to its Liberty power on the workload
+# (6.84 and 8.5 mW), the logic at what remains of the base partition's
+# 41.72 mW sign-off figure (11.04 mW), the limit the partition's share
+set grid_drop_block_mw {}
+set grid_drop_macro_mw {fakeram_256x64 6.84 fakeregfile_128x64 8.50}
+set grid_drop_logic_mw 11.04
+set grid_drop_volts    0.7
+set grid_drop_limit    1.0
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
