@@ -66,6 +66,10 @@ BLOCKS_mxu_partition      :=
 BLOCKS_kampar_mxu         := mxu_partition
 BLOCKS_mxu_partition_r256 :=
 BLOCKS_kampar_mxu_r256    := mxu_partition_r256
+
+# Tiles, each the top of one product
+TILES := $(foreach level,$(LEVELS),$(if $(filter top,$(KIND_$(level))),$(level)))
+
 # Stage margins at SS as shares of the clock period, from the requirements:
 # after synthesis, placement, clock tree and route. Stages take their bars
 # from the period that the constraints give, so a grade moves them all.
@@ -233,32 +237,38 @@ design_of = $(or $(DESIGN_$(1)),$(1))
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Feed points of the tile's drop analysis, from its routed M9 straps. The
+# Feed points of a tile's drop analysis, from its routed M9 straps. The
 # file is committed and written again whenever the layout changes.
-.PHONY: kampar_mxu-sources
-kampar_mxu-sources: signoff/kampar_mxu.sources.toml
-
-signoff/kampar_mxu.sources.toml: LEVEL := kampar_mxu
-signoff/kampar_mxu.sources.toml: DIR := $(BUILD)/kampar_mxu
-signoff/kampar_mxu.sources.toml: BLOCKS := $(BLOCKS_kampar_mxu)
-signoff/kampar_mxu.sources.toml: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-signoff/kampar_mxu.sources.toml: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-signoff/kampar_mxu.sources.toml: $(BUILD)/kampar_mxu/final.odb flow/scripts/bump_sources.tcl flow/scripts/bumps.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl
-	$(call run_stage,sources,$^,$@,env SOURCES_OUT=$@ $(LAYOUT) flow/scripts/bump_sources.tcl)
-
-# Static drop of the tile on one stage's grid, from the bumps of its outline,
+#
+# Static drop of a tile on one stage's grid, from the bumps of its outline,
 # before routing: make kampar_mxu-grid-drop GRID_DROP_STAGE=2_2_pdn. With
 # GRID_DROP_CELLS=1 the top's own placed cells draw their computed power too.
+# Each tile reads its own settings, so a partition's charge is that of its
+# master's name there.
 GRID_DROP_STAGE ?= 2_2_pdn
 GRID_DROP_CELLS ?= 0
 
-.PHONY: kampar_mxu-grid-drop
-kampar_mxu-grid-drop: $(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb $(ALL_VIEWS_kampar_mxu) flow/checks/grid_drop.tcl flow/scripts/bumps.tcl
-	@env $(call check_env,kampar_mxu) BLACK_BOXES="$(BLOCKS_kampar_mxu)" CHECK_DB=$(BUILD)/kampar_mxu/$(GRID_DROP_STAGE).odb \
-	    GRID_DROP_CELLS=$(GRID_DROP_CELLS) GRID_DROP_REPORT=$(BUILD)/kampar_mxu/reports/grid_drop_$(GRID_DROP_STAGE).rpt \
-	    $(LAYOUT) flow/checks/grid_drop.tcl > $(BUILD)/kampar_mxu/logs/grid_drop_$(GRID_DROP_STAGE).log 2>&1; \
-	    status=$$?; cat $(BUILD)/kampar_mxu/reports/grid_drop_$(GRID_DROP_STAGE).rpt 2>/dev/null; \
-	    [ $$status -eq 0 ] || { tail -n 5 $(BUILD)/kampar_mxu/logs/grid_drop_$(GRID_DROP_STAGE).log; exit 1; }
+define tile_rules
+.PHONY: $(1)-sources $(1)-grid-drop
+$(1)-sources: signoff/$(1).sources.toml
+
+signoff/$(1).sources.toml: LEVEL := $(1)
+signoff/$(1).sources.toml: DIR := $(BUILD)/$(1)
+signoff/$(1).sources.toml: BLOCKS := $(BLOCKS_$(1))
+signoff/$(1).sources.toml: BLOCK_LEFS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef)
+signoff/$(1).sources.toml: BLOCK_LIBS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_SS.lib)
+signoff/$(1).sources.toml: $(BUILD)/$(1)/final.odb flow/scripts/bump_sources.tcl flow/scripts/bumps.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl
+	$$(call run_stage,sources,$$^,$$@,env SOURCES_OUT=$$@ $$(LAYOUT) flow/scripts/bump_sources.tcl)
+
+$(1)-grid-drop: $(BUILD)/$(1)/$(GRID_DROP_STAGE).odb $$(ALL_VIEWS_$(1)) flow/checks/grid_drop.tcl flow/scripts/bumps.tcl
+	@env $$(call check_env,$(1)) BLACK_BOXES="$(BLOCKS_$(1))" CHECK_DB=$(BUILD)/$(1)/$(GRID_DROP_STAGE).odb \
+	    GRID_DROP_CELLS=$$(GRID_DROP_CELLS) GRID_DROP_REPORT=$(BUILD)/$(1)/reports/grid_drop_$(GRID_DROP_STAGE).rpt \
+	    $$(LAYOUT) flow/checks/grid_drop.tcl > $(BUILD)/$(1)/logs/grid_drop_$(GRID_DROP_STAGE).log 2>&1; \
+	    status=$$$$?; cat $(BUILD)/$(1)/reports/grid_drop_$(GRID_DROP_STAGE).rpt 2>/dev/null; \
+	    [ $$$$status -eq 0 ] || { tail -n 5 $(BUILD)/$(1)/logs/grid_drop_$(GRID_DROP_STAGE).log; exit 1; }
+endef
+
+$(foreach tile,$(TILES),$(eval $(call tile_rules,$(tile))))
 
 # Hand-off views of both levels, gathered under build/handoff/LEVEL: GDS,
 # LEF, Liberty per corner, the routed netlist, SPEF per corner and the
