@@ -106,6 +106,10 @@ SIGNAL_CUTS_PER_UM = {
     "kampar_mxu":    {"V1": 0.070, "V2": 0.101, "V3": 0.084, "V4": 0.063, "V5": 0.042, "V6": 0.024},
 }
 
+# The derivative's levels take the values of the base's level of the same
+# kind until their own routed runs are measured.
+MEASURED_ON = {"mxu_partition_r256": "mxu_partition", "kampar_mxu_r256": "kampar_mxu"}
+
 # The placement estimate runs from the centre of each pin. The full adder's
 # inputs are M2 bars across the cell that the router joins anywhere, so nets
 # of the partition's adder tree are priced about 20 % over extraction. No value
@@ -331,6 +335,8 @@ def main():
         resistance += sum(count * vias[name] for name, count in cuts.items())
         capacitance = sum(share * layers[name][1] for name, share in shares.items()) / total_share
         signal_wires[level] = (resistance, capacitance)
+    for level, measured in MEASURED_ON.items():
+        signal_wires[level] = signal_wires[measured]
 
     digest = hashlib.sha256()
     for path in sorted(set(sum(libs.values(), []) + macro_libs + macro_lefs + cell_lefs + [tech_lef])):
@@ -387,9 +393,10 @@ def main():
         out.write("# Signal wire of each level: mean of its layers by routed share, with its\n"
                   "# vias per um.\n")
         out.write("switch -- $::env(LEVEL) {\n")
+        width = max(len(level) for level in signal_wires)
         for level, (resistance, capacitance) in signal_wires.items():
-            out.write(f"    {level:14s} {{ set_wire_rc -signal -resistance {resistance:.5e} -capacitance {capacitance:.5e} }}\n")
-        out.write("    default        { error \"rc.tcl: no signal wire for level $::env(LEVEL)\" }\n")
+            out.write(f"    {level:{width}s} {{ set_wire_rc -signal -resistance {resistance:.5e} -capacitance {capacitance:.5e} }}\n")
+        out.write(f"    {'default':{width}s} {{ error \"rc.tcl: no signal wire for level $::env(LEVEL)\" }}\n")
         out.write("}\n")
         out.write(f"set_wire_rc -clock  -layer {CLOCK_LAYER}\n")
 
