@@ -44,6 +44,11 @@ set targets {
         keep_out         30.0
     }
 }
+
+# The derivative with 256 accumulator rows keeps every target of the base.
+dict set targets mxu_partition_r256 [dict get $targets mxu_partition]
+dict set targets kampar_mxu_r256    [dict get $targets kampar_mxu]
+
 if {![dict exists $targets $level]} { error "check_floorplan: no targets for $level" }
 array set target [dict get $targets $level]
 set target(chains)           4

@@ -96,7 +96,7 @@ if {[file exists $stage_dir/check_floorplan.rpt]} {
     close $handle
 }
 
-if {$level eq "mxu_partition"} {
+if {$level in {mxu_partition mxu_partition_r256}} {
     if {[dict exists $floorplan utilization_percent]} {
         set planned [dict get $floorplan utilization_percent]
         judged utilization_percent $planned "53 +- 1" \
@@ -116,7 +116,7 @@ if {$level eq "mxu_partition"} {
     row utilization_final_percent [format %.1f [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]] - info $stage
 }
 
-if {$level eq "kampar_mxu"} {
+if {$level in {kampar_mxu kampar_mxu_r256}} {
     if {[dict exists $floorplan channel_um]} {
         set channel [dict get $floorplan channel_um]
         judged channel_um $channel "<= 12" \
