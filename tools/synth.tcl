@@ -42,6 +42,11 @@ set_design_rules -same_polarity
 foreach block $::env(BLACK_BOXES) {
     read_rtl -blackbox $block
 }
+if {[info exists ::env(RTL_INCLUDE)]} {
+    foreach folder $::env(RTL_INCLUDE) {
+        read_rtl -include $folder
+    }
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
