@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef CHECK_TILE
+`define CHECK_TILE kampar_mxu
+`endif
+
 module reset_tb;
 
   // Cycles watched after release, past the partition pipeline and egress
@@ -23,7 +27,7 @@ module reset_tb;
   logic [19:0]  scan_in = 'x;
   wire  [19:0]  scan_out;
 
-  kampar_mxu dut (
+  `CHECK_TILE dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),

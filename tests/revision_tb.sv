@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+`ifndef CHECK_TILE
+`define CHECK_TILE kampar_mxu
+`endif
+
+`ifndef CHECK_ROWS
+`define CHECK_ROWS 128
+`endif
+
 module revision_tb;
 
   localparam logic [3:0] OP_CONFIG = 4'h1;
@@ -16,6 +24,9 @@ module revision_tb;
   localparam int ROWS    = 8;
   localparam int TIMEOUT = 3000;
   localparam int WATCHDOG = 10000;
+
+  // Rows field of status beats: accumulator rows per column in units of 128, less one
+  localparam logic [3:0] ROWS_FIELD = 4'(`CHECK_ROWS / 128 - 1);
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -31,7 +42,7 @@ module revision_tb;
   logic [19:0]  scan_in = '0;
   wire  [19:0]  scan_out;
 
-  kampar_mxu dut (
+  `CHECK_TILE dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -133,7 +144,7 @@ module revision_tb;
       if (out_data[3:0] != 4'(code)) begin
         fail($sformatf("cycle %0d: code %0d, expected %0d", cycle, out_data[3:0], code));
       end
-      if (out_data[11:8] != 4'(COLUMNS) || out_data[7:4] != 4'd0 || out_data[127:16] != '0) begin
+      if (out_data[11:8] != 4'(COLUMNS) || out_data[7:4] != ROWS_FIELD || out_data[127:16] != '0) begin
         fail($sformatf("cycle %0d: status beat %032h", cycle, out_data));
       end
       if (out_data[15:12] != revision) begin
