@@ -55,6 +55,10 @@ clean-tech:
 # one, and RTL_EXTRA adds files, for a trial run.
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
+# Include folders of a level's RTL, and the headers in them
+rtl_include = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' designs/$(1).json 2>/dev/null)
+rtl_headers = $(foreach folder,$(call rtl_include,$(1)),$(wildcard $(folder)/*.svh $(folder)/*.vh))
+
 # The base tile and its derivative with 256 accumulator rows
 LEVELS := mxu_partition kampar_mxu mxu_partition_r256 kampar_mxu_r256
 
@@ -67,8 +71,15 @@ BLOCKS_kampar_mxu         := mxu_partition
 BLOCKS_mxu_partition_r256 :=
 BLOCKS_kampar_mxu_r256    := mxu_partition_r256
 
-# Tiles, each the top of one product
-TILES := $(foreach level,$(LEVELS),$(if $(filter top,$(KIND_$(level))),$(level)))
+# Tiles, each the top of one product. TILE picks the product of the own
+# checks, make ci-flow and make signoff-tile: the base unless named.
+TILES          := $(foreach level,$(LEVELS),$(if $(filter top,$(KIND_$(level))),$(level)))
+BASE_TILE      := kampar_mxu
+TILE           ?= $(BASE_TILE)
+TILE_PARTITION := $(BLOCKS_$(TILE))
+ifeq ($(filter $(TILE),$(TILES)),)
+$(error TILE=$(TILE) is none of the tiles $(TILES))
+endif
 
 # Stage margins at SS as shares of the clock period, from the requirements:
 # after synthesis, placement, clock tree and route. Stages take their bars
@@ -83,7 +94,7 @@ define run_stage
 	    --inputs $(2) --outputs $(3) --settings "THREADS=$(THREADS) STAGE_SHARES=$(STAGE_SHARES)" -- \
 	    env LEVEL=$(LEVEL) LEVEL_DIR=$(DIR) TECH_DIR=$(TECH) THREADS=$(THREADS) \
 	    BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLACK_BOXES="$(BLOCKS)" \
-	    RTL_FILES="$(RTL)" SDC=$(SDC) STAGE_SHARES="$(STAGE_SHARES)" $(4)
+	    RTL_FILES="$(RTL)" $(if $(RTL_INCLUDE),RTL_INCLUDE="$(RTL_INCLUDE)") SDC=$(SDC) STAGE_SHARES="$(STAGE_SHARES)" $(4)
 endef
 
 define level_rules
@@ -95,6 +106,7 @@ $(BUILD)/$(1)/%: BLOCK_LEFS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(
 $(BUILD)/$(1)/%: BLOCK_LIBS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_SS.lib)
 $(BUILD)/$(1)/%: RTL = $$(or $$(RTL_$(1)),$$(call rtl_files,$(1)),$$(error no RTL list in designs/$(1).json)) $$(RTL_EXTRA)
 $(BUILD)/$(1)/%: SDC := flow/constraints/$(1).func.sdc
+$(BUILD)/$(1)/%: RTL_INCLUDE := $(call rtl_include,$(1))
 
 SDC_$(1) := flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc
 VIEWS_$(1) := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/views/$(b)_SS.lib)
@@ -113,7 +125,7 @@ $(1)-place:     $(BUILD)/$(1)/3_2_place.odb
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib
 $(1)-checks:    $(BUILD)/$(1)/reports/checks_func.rpt $(BUILD)/$(1)/reports/checks_shift.rpt $(BUILD)/$(1)/reports/check_floorplan.rpt
 
-$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
+$(BUILD)/$(1)/1_synth.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(call rtl_headers,$(1)) tools/synth.tcl tools/synth_margin.tcl $(TECH_FILES) $$(SDC_$(1)) flow/constraints/common.sdc $$(VIEWS_$(1))
 	$$(call run_stage,1_synth,$$^,$$@,$$(SYNTHESIS))
 
 $(BUILD)/$(1)/1_synth_scan.v: $(BUILD)/$(1)/1_synth.v flow/scripts/synth_scan.tcl flow/scripts/scan.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
@@ -206,8 +218,8 @@ $(BUILD)/$(1)/reports/1_synth_layout_nets.rpt: $(BUILD)/$(1)/1_synth.v
 $(BUILD)/$(1)/reports/check_synth_buffers.rpt: $(BUILD)/$(1)/3_2_place.odb $(BUILD)/$(1)/reports/1_synth_layout_nets.rpt flow/checks/synth_buffers.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(SDC_$(1)) $$(VIEWS_$(1))
 	$$(call run_stage,check_synth_buffers,$$^,$$@,$$(LAYOUT) flow/checks/synth_buffers.tcl)
 
-$(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(TECH_FILES) $$(VIEWS_$(1))
-	$$(call run_stage,eq_ref,$$^,$$@,$$(REFERENCE) --top $(1) $$(addprefix --lib ,$$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS)) -o $$@ $$(RTL))
+$(BUILD)/$(1)/eq/in/ref.v: $$(or $$(RTL_$(1)),$$(call rtl_files,$(1))) $$(RTL_EXTRA) $(call rtl_headers,$(1)) $(TECH_FILES) $$(VIEWS_$(1))
+	$$(call run_stage,eq_ref,$$^,$$@,$$(REFERENCE) --top $(1) $$(addprefix --lib ,$$(LIBS_SS) $$(MACRO_LIBS) $$(BLOCK_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS)) $$(addprefix -I ,$$(RTL_INCLUDE)) -o $$@ $$(RTL))
 
 $(BUILD)/$(1)/eq/in/net.v: $(BUILD)/$(1)/3_1_gpl.odb flow/scripts/netlist.tcl $(COMMON_SCRIPTS) flow/settings/$(1).tcl $$(VIEWS_$(1))
 	$$(call run_stage,eq_netlist,$$^,$$@,env NETLIST_STAGE=3_1_gpl NETLIST_OUT=$$@ $$(LAYOUT) flow/scripts/netlist.tcl)
@@ -270,7 +282,7 @@ endef
 
 $(foreach tile,$(TILES),$(eval $(call tile_rules,$(tile))))
 
-# Hand-off views of both levels, gathered under build/handoff/LEVEL: GDS,
+# Hand-off views of every level, gathered under build/handoff/LEVEL: GDS,
 # LEF, Liberty per corner, the routed netlist, SPEF per corner and the
 # constraints of each mode. The kit has one set of extraction rules, so the
 # SPEF of every corner is the same extraction under the corner's name.
@@ -301,47 +313,58 @@ $(HANDOFF)/$(1)/$(2).%.sdc: $(BUILD)/$(1)/final.odb flow/scripts/handoff_sdc.tcl
 $(1)-handoff: $$(HANDOFF_$(1))
 endef
 
-$(HANDOFF)/kampar_mxu/%: LEVEL := kampar_mxu
-$(HANDOFF)/kampar_mxu/%: DIR := $(BUILD)/kampar_mxu
-$(HANDOFF)/kampar_mxu/%: BLOCKS := $(BLOCKS_kampar_mxu)
-$(HANDOFF)/kampar_mxu/%: BLOCK_LEFS := $(BUILD)/mxu_partition/views/mxu_partition.lef
-$(HANDOFF)/kampar_mxu/%: BLOCK_LIBS := $(BUILD)/mxu_partition/views/mxu_partition_SS.lib
-$(HANDOFF)/mxu_partition/%: LEVEL := mxu_partition
-$(HANDOFF)/mxu_partition/%: DIR := $(BUILD)/mxu_partition
+define handoff_level
+$(HANDOFF)/$(1)/%: LEVEL := $(1)
+$(HANDOFF)/$(1)/%: DIR := $(BUILD)/$(1)
+$(if $(BLOCKS_$(1)),$(HANDOFF)/$(1)/%: BLOCKS := $(BLOCKS_$(1)))
+$(if $(BLOCKS_$(1)),$(HANDOFF)/$(1)/%: BLOCK_LEFS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef))
+$(if $(BLOCKS_$(1)),$(HANDOFF)/$(1)/%: BLOCK_LIBS := $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b)_SS.lib))
+endef
 
-$(foreach level,mxu_partition kampar_mxu,$(eval $(call handoff_rules,$(level),$(call design_of,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),$(call design_of,$(level)))))
 
 .PHONY: handoff
-handoff: mxu_partition-handoff kampar_mxu-handoff
+handoff: $(addsuffix -handoff,$(LEVELS))
 
-# Both levels and the ECO 2 tile to GDS, the partition first since the top is
-# built on its views, one whole sign-off run a level and the project's own
-# checks. Every step runs, every own check too, and the target fails if any
-# failed.
+# One product's partition and tile to GDS, the partition first since the
+# tile is built on its views, their hand-off views, one whole sign-off run a
+# level and the product's own checks. Every sign-off run and own check runs,
+# and the target fails if any failed. make signoff does this for the base and
+# then the derivative, and a product whose build stops leaves the other's
+# results standing.
 OWN_CHECKS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-tile
 # SIGNOFF_FLAGS=--record writes the figures of each run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff:
-	$(MAKE) mxu_partition-gds mxu_partition-views mxu_partition-synth mxu_partition-synth-buffers mxu_partition-checks
-	$(MAKE) kampar_mxu-gds kampar_mxu-sources kampar_mxu-synth kampar_mxu-synth-buffers kampar_mxu-checks
-	$(MAKE) handoff
+# Targets that build a level for sign-off
+signoff_build = $(1)-gds $(if $(filter top,$(KIND_$(1))),$(1)-sources,$(1)-views) $(1)-synth $(1)-synth-buffers $(1)-checks
+
+signoff-tile:
+	$(MAKE) $(call signoff_build,$(TILE_PARTITION))
+	$(MAKE) $(call signoff_build,$(TILE))
+	$(MAKE) $(TILE_PARTITION)-handoff $(TILE)-handoff
 	@status=0; \
-	signoff run signoff/mxu_partition.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/kampar_mxu.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) \
+	signoff run signoff/$(TILE_PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(TILE_OWN_CHECKS),$(MAKE) -k $(TILE_OWN_CHECKS) || status=1;) \
 	$(MAKE) hold-buffers || status=1; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(foreach tile,$(TILES),$(MAKE) signoff-tile TILE=$(tile) || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The partition through global placement, with its structural checks and the
-# proof of its netlist against the RTL.
-ci-flow: mxu_partition-synth mxu_partition-checks mxu_partition-equiv
+# A product's partition through global placement, with its structural checks
+# and the proof of its netlist against the RTL: make ci-flow TILE=...
+ci-flow: $(TILE_PARTITION)-synth $(TILE_PARTITION)-checks $(TILE_PARTITION)-equiv
 
 # Every check of continuous integration, ending in a pass and fail count
 .PHONY: test
@@ -361,9 +384,26 @@ CHECK_PARASITICS ?= signoff
 CHECKS           := $(BUILD)/checks
 CHECK_TREE        = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
 MACRO_MODELS     := $(wildcard model/macros/*.sv)
-SCAN_PORTS_mxu_partition := 4
-SCAN_PORTS_kampar_mxu    := 20
+SCAN_PORTS_mxu_partition      := 4
+SCAN_PORTS_kampar_mxu         := 20
+SCAN_PORTS_mxu_partition_r256 := 4
+SCAN_PORTS_kampar_mxu_r256    := 20
+
+# Own checks of make signoff: the base's, with the ECO method and the
+# partition against release 1.4, and those of every product
 OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check eco-method partition-compare
+PRODUCT_CHECKS   := scan-check reset-check timing-flat targets-check revision-check
+TILE_OWN_CHECKS   = $(if $(filter $(BASE_TILE),$(TILE)),$(OWN_CHECKS),$(PRODUCT_CHECKS))
+
+# Reports that cover a whole product stand in build/checks for the base and
+# in a folder of the tile's name below it for the derivative. A check's
+# verdict names a tile other than the base, and the reset and revision
+# benches take that tile and its accumulator rows per column as defines.
+ROWS_kampar_mxu      := 128
+ROWS_kampar_mxu_r256 := 256
+TILE_CHECKS  = $(if $(filter $(BASE_TILE),$(TILE)),$(CHECKS),$(CHECKS)/product_$(TILE))
+tile_verdict = $(call check_verdict,$(1)$(if $(filter-out $(BASE_TILE),$(TILE)), $(TILE)))
+TILE_DEFINES = $(if $(filter-out $(BASE_TILE),$(TILE)),CHECK_TILE=$(TILE) CHECK_ROWS=$(ROWS_$(TILE)))
 
 .PHONY: scan-check reset-check timing-flat targets-check revision-check
 
@@ -407,7 +447,7 @@ $$(CHECK_EXPORT_$(1)) &: $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/checks/export.tcl
 	    BLOCK_FLOPS="$(foreach b,$(BLOCKS_$(1)),$(b) $(CHECKS)/$(b)/$(CHECK_STAGE)/flops.rpt)" \
 	    $$(LAYOUT) flow/checks/export.tcl
 endef
-$(foreach level,mxu_partition kampar_mxu,$(eval $(call check_export,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_export,$(level))))
 
 # Shift through every chain of a level: level, netlists
 scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(call gate_simulation,scan_shift_tb, \
@@ -415,55 +455,56 @@ scan_run = $(call check_step,scan-check $(1),$(CHECKS)/$(1)/scan_check.log,$(cal
     +flops=$(word 2,$(file <$(CHECKS)/$(1)/$(CHECK_STAGE)/flops.rpt)),SCAN_LEVEL=$(call design_of,$(1)) SCAN_CHAINS=$(SCAN_PORTS_$(1))), \
     grep -h '^chain' $(CHECKS)/$(1)/scan_check.log)
 
-scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+scan-check: $(CHECKS)/cells.v $(CHECK_EXPORT_$(TILE_PARTITION)) $(CHECK_EXPORT_$(TILE))
 	@status=0; \
-	$(call scan_run,mxu_partition,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v); \
-	$(call scan_run,kampar_mxu,$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call check_verdict,scan-check)
+	$(call scan_run,$(TILE_PARTITION),$(CHECKS)/$(TILE_PARTITION)/$(CHECK_STAGE)/netlist.v); \
+	$(call scan_run,$(TILE),$(CHECKS)/$(TILE_PARTITION)/$(CHECK_STAGE)/netlist.v $(CHECKS)/$(TILE)/$(CHECK_STAGE)/netlist.v); \
+	$(call tile_verdict,scan-check)
 
 # Control outputs of the tile after reset from unknown state: name, netlists.
 # Names that end in rtl run the RTL.
-reset_run = $(call check_step,reset-check $(1),$(CHECKS)/reset_$(1).log,$(call $(if $(filter %rtl,$(1)),simulation,gate_simulation),reset_tb, \
-    $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv))
+reset_run = $(call check_step,reset-check $(1),$(TILE_CHECKS)/reset_$(1).log,$(call $(if $(filter %rtl,$(1)),simulation,gate_simulation),reset_tb, \
+    $(CHECKS)/cells.v $(MACRO_MODELS) $(2) tests/reset_tb.sv,$(TILE_DEFINES)))
 
-reset-check: $(CHECKS)/cells.v $(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v \
-        $(CHECK_EXPORT_mxu_partition) $(CHECK_EXPORT_kampar_mxu)
+reset-check: $(CHECKS)/cells.v $(BUILD)/$(TILE_PARTITION)/1_synth.v $(BUILD)/$(TILE)/1_synth.v \
+        $(CHECK_EXPORT_$(TILE_PARTITION)) $(CHECK_EXPORT_$(TILE))
+	@mkdir -p $(TILE_CHECKS)
 	@status=0; \
-	$(call reset_run,rtl,$(call rtl_files,kampar_mxu)); \
-	$(call reset_run,synthesis,$(BUILD)/mxu_partition/1_synth.v $(BUILD)/kampar_mxu/1_synth.v); \
-	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/mxu_partition/$(CHECK_STAGE)/netlist.v $(CHECKS)/kampar_mxu/$(CHECK_STAGE)/netlist.v); \
-	$(call check_verdict,reset-check)
+	$(call reset_run,rtl,$(addprefix -I ,$(call rtl_include,$(TILE))) $(call rtl_files,$(TILE))); \
+	$(call reset_run,synthesis,$(BUILD)/$(TILE_PARTITION)/1_synth.v $(BUILD)/$(TILE)/1_synth.v); \
+	$(call reset_run,$(CHECK_STAGE),$(CHECKS)/$(TILE_PARTITION)/$(CHECK_STAGE)/netlist.v $(CHECKS)/$(TILE)/$(CHECK_STAGE)/netlist.v); \
+	$(call tile_verdict,reset-check)
 
-# The tile and its partitions timed as one netlist: mode, corner and tile
-# (kampar_mxu unless named; a run of another copy carries its name first).
-flat_tile = $(or $(3),kampar_mxu)
+# A tile and its partitions timed as one netlist: mode, corner and tile
+# (TILE unless named; a run of another copy carries its name first).
+flat_tile = $(or $(3),$(TILE))
 flat_name = $(if $(3),$(3)_)$(1)_$(2)
-flat_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2),$(CHECKS)/timing_flat/$(flat_name).log,env TECH_DIR=$(TECH) \
-    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
-    FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,mxu_partition) $(call check_netlist,$(flat_tile))" \
-    FLAT_TOP_SPEF=$(call check_spef,$(flat_tile),$(2)) FLAT_BLOCK_SPEFS="mxu_partition $(call check_spef,mxu_partition,$(2))" \
+flat_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2),$(TILE_CHECKS)/timing_flat/$(flat_name).log,env TECH_DIR=$(TECH) \
+    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/$(TILE).$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
+    FLAT_TOP=$(TILE) FLAT_NETLISTS="$(call check_netlist,$(TILE_PARTITION)) $(call check_netlist,$(flat_tile))" \
+    FLAT_TOP_SPEF=$(call check_spef,$(flat_tile),$(2)) FLAT_BLOCK_SPEFS="$(TILE_PARTITION) $(call check_spef,$(TILE_PARTITION),$(2))" \
     FLAT_BLOCK_CELLS="u_part*/*" \
-    FLAT_REPORT=$(CHECKS)/timing_flat/$(flat_name).rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(flat_name).paths.rpt \
+    FLAT_REPORT=$(TILE_CHECKS)/timing_flat/$(flat_name).rpt FLAT_PATHS=$(TILE_CHECKS)/timing_flat/$(flat_name).paths.rpt \
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # The same on the partitions' timing models, as sign-off of the top reads them
-views_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2) on views,$(CHECKS)/timing_flat/$(flat_name)_views.log,env TECH_DIR=$(TECH) \
-    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/kampar_mxu.$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
-    FLAT_TOP=kampar_mxu FLAT_NETLISTS="$(call check_netlist,$(flat_tile))" FLAT_BLOCK_VIEWS=$(BUILD)/mxu_partition/views/mxu_partition_$(2).lib \
-    FLAT_BLOCK_LEFS=$(BUILD)/mxu_partition/views/mxu_partition.lef \
+views_run = $(call check_step,timing-flat$(if $(3), $(3)) $(1) $(2) on views,$(TILE_CHECKS)/timing_flat/$(flat_name)_views.log,env TECH_DIR=$(TECH) \
+    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/$(TILE).$(1).sdc FLAT_CLOCK_TREE=$(CHECK_TREE) \
+    FLAT_TOP=$(TILE) FLAT_NETLISTS="$(call check_netlist,$(flat_tile))" FLAT_BLOCK_VIEWS=$(BUILD)/$(TILE_PARTITION)/views/$(TILE_PARTITION)_$(2).lib \
+    FLAT_BLOCK_LEFS=$(BUILD)/$(TILE_PARTITION)/views/$(TILE_PARTITION).lef \
     FLAT_TOP_SPEF=$(call check_spef,$(flat_tile),$(2)) FLAT_BLOCK_SPEFS= FLAT_BLOCK_CELLS="u_part?" \
-    FLAT_REPORT=$(CHECKS)/timing_flat/$(flat_name)_views.rpt FLAT_PATHS=$(CHECKS)/timing_flat/$(flat_name)_views.paths.rpt \
+    FLAT_REPORT=$(TILE_CHECKS)/timing_flat/$(flat_name)_views.rpt FLAT_PATHS=$(TILE_CHECKS)/timing_flat/$(flat_name)_views.paths.rpt \
     $(LAYOUT) flow/checks/timing_flat.tcl)
 
 # Sign-off's own files are not made here, so they are read when present.
-CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,mxu_partition kampar_mxu,\
+CHECK_INPUTS = $(filter-out $(BUILD)/signoff/%,$(foreach level,$(TILE_PARTITION) $(TILE),\
     $(call check_netlist,$(level)) $(call check_spef,$(level),SS) $(call check_spef,$(level),FF)))
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views
 
 timing-flat: $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/timing_flat
-	@rm -f $(CHECKS)/timing_flat/*.rpt
+	@mkdir -p $(TILE_CHECKS)/timing_flat
+	@rm -f $(TILE_CHECKS)/timing_flat/*.rpt
 	@status=0; \
 	$(call flat_run,func,SS); \
 	$(call flat_run,func,FF); \
@@ -471,9 +512,9 @@ timing-flat: $(CHECK_INPUTS)
 	$(call flat_run,shift,FF); \
 	$(call views_run,func,SS); \
 	$(call views_run,func,FF); \
-	cat $(foreach run,$(FLAT_RUNS),$(CHECKS)/timing_flat/$(run).rpt) > $(CHECKS)/timing_flat.rpt 2>/dev/null; \
-	cat $(CHECKS)/timing_flat.rpt; \
-	$(call check_verdict,timing-flat)
+	cat $(foreach run,$(FLAT_RUNS),$(TILE_CHECKS)/timing_flat/$(run).rpt) > $(TILE_CHECKS)/timing_flat.rpt 2>/dev/null; \
+	cat $(TILE_CHECKS)/timing_flat.rpt; \
+	$(call tile_verdict,timing-flat)
 
 # Hold buffers of each level by the paths they serve, with the slack of both
 # modes, on the checked stage and its parasitics
@@ -486,36 +527,36 @@ hold_run = $(PYTHON) flow/stage.py --name checks/$(1)/hold_buffers --stamp $(CHE
 
 .PHONY: hold-buffers
 hold-buffers: $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
-	@$(call hold_run,mxu_partition)
-	@$(call hold_run,kampar_mxu)
-	@paste $(CHECKS)/mxu_partition/hold_buffers.rpt $(CHECKS)/kampar_mxu/hold_buffers.rpt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
+	@mkdir -p $(CHECKS)/$(TILE_PARTITION) $(CHECKS)/$(TILE)
+	@$(call hold_run,$(TILE_PARTITION))
+	@$(call hold_run,$(TILE))
+	@paste $(CHECKS)/$(TILE_PARTITION)/hold_buffers.rpt $(CHECKS)/$(TILE)/hold_buffers.rpt | awk '{ printf "%-24s %12s %12s\n", $$1, $$2, $$4 }'
 
-# The top's hold buffers by launch and capture unit, with the clock arrivals,
+# The tile's hold buffers by launch and capture unit, with the clock arrivals,
 # the shortest data path and the hold that each group lacked before repair,
 # at FF and at SS
-hold_trace_run = $(PYTHON) flow/stage.py --name checks/kampar_mxu/hold_trace_$(1) --stamp $(CHECKS)/kampar_mxu/hold_trace_$(1).sha \
-    --log $(CHECKS)/kampar_mxu/hold_trace_$(1).log --inputs $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(call check_spef,kampar_mxu,$(1)) \
-    flow/checks/hold_trace.tcl $(COMMON_SCRIPTS) flow/settings/kampar_mxu.tcl $(SDC_kampar_mxu) $(VIEWS_kampar_mxu) \
-    --outputs $(CHECKS)/kampar_mxu/hold_trace_$(1).rpt -- env $(call check_env,kampar_mxu) BLOCK_NAMES="$(BLOCKS_kampar_mxu)" \
-    HOLD_CORNER=$(1) CHECK_SPEF=$(call check_spef,kampar_mxu,$(1)) HOLD_REPORT=$(CHECKS)/kampar_mxu/hold_trace_$(1).rpt \
+hold_trace_run = $(PYTHON) flow/stage.py --name checks/$(TILE)/hold_trace_$(1) --stamp $(CHECKS)/$(TILE)/hold_trace_$(1).sha \
+    --log $(CHECKS)/$(TILE)/hold_trace_$(1).log --inputs $(BUILD)/$(TILE)/$(CHECK_STAGE).odb $(call check_spef,$(TILE),$(1)) \
+    flow/checks/hold_trace.tcl $(COMMON_SCRIPTS) flow/settings/$(TILE).tcl $(SDC_$(TILE)) $(VIEWS_$(TILE)) \
+    --outputs $(CHECKS)/$(TILE)/hold_trace_$(1).rpt -- env $(call check_env,$(TILE)) BLOCK_NAMES="$(BLOCKS_$(TILE))" \
+    HOLD_CORNER=$(1) CHECK_SPEF=$(call check_spef,$(TILE),$(1)) HOLD_REPORT=$(CHECKS)/$(TILE)/hold_trace_$(1).rpt \
     $(LAYOUT) flow/checks/hold_trace.tcl
 
 .PHONY: hold-trace
 hold-trace: $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/kampar_mxu
+	@mkdir -p $(CHECKS)/$(TILE)
 	@$(call hold_trace_run,FF)
 	@$(call hold_trace_run,SS)
-	@cat $(CHECKS)/kampar_mxu/hold_trace_FF.rpt $(CHECKS)/kampar_mxu/hold_trace_SS.rpt
+	@cat $(CHECKS)/$(TILE)/hold_trace_FF.rpt $(CHECKS)/$(TILE)/hold_trace_SS.rpt
 
-# Cell density and track use of the tile's pockets and channels at one
+# Cell density and track use of a tile's pockets and channels at one
 # stage: make kampar_mxu-regions REGION_STAGE=3_2_place
 REGION_STAGE ?= final
 
-.PHONY: kampar_mxu-regions
-kampar_mxu-regions: $(BUILD)/kampar_mxu/$(REGION_STAGE).def flow/checks/region_usage.py
-	@$(PYTHON) flow/checks/region_usage.py --def $< --partitions mxu_partition \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/mxu_partition/views/mxu_partition.lef
+.PHONY: $(addsuffix -regions,$(TILES))
+$(addsuffix -regions,$(TILES)): %-regions: $(BUILD)/%/$(REGION_STAGE).def flow/checks/region_usage.py
+	@$(PYTHON) flow/checks/region_usage.py --def $< --partitions $(BLOCKS_$*) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(foreach b,$(BLOCKS_$*),$(BUILD)/$(b)/views/$(b).lef)
 
 # Workload power of one level's checkpoint at TT, for judging a change before
 # routing: make mxu_partition-power POWER_STAGE=4_1_cts. The activity is that
@@ -525,8 +566,8 @@ POWER_CORNER ?= TT
 power_spef = $(if $(filter 6_% final,$(POWER_STAGE)),$(BUILD)/$(1)/$(POWER_STAGE).spef,none)
 power_activity = $(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.tcl)
 
-.PHONY: mxu_partition-power kampar_mxu-power
-mxu_partition-power kampar_mxu-power: %-power:
+.PHONY: $(addsuffix -power,$(LEVELS))
+$(addsuffix -power,$(LEVELS)): %-power:
 	@test -f $(call power_activity,$*) || { echo "no workload activity: $(call power_activity,$*)"; exit 1; }
 	@env $(call check_env,$*) CHECK_DB=$(BUILD)/$*/$(POWER_STAGE).odb CHECK_SPEF=$(call power_spef,$*) \
 	    POWER_ACTIVITY=$(call power_activity,$*) POWER_CORNER=$(POWER_CORNER) \
@@ -538,8 +579,8 @@ mxu_partition-power kampar_mxu-power: %-power:
 # Leakage of a level's final netlist at one corner, SS (100 C) unless named
 LEAKAGE_CORNER ?= SS
 
-.PHONY: mxu_partition-leakage kampar_mxu-leakage
-mxu_partition-leakage kampar_mxu-leakage: %-leakage:
+.PHONY: $(addsuffix -leakage,$(LEVELS))
+$(addsuffix -leakage,$(LEVELS)): %-leakage:
 	@test -f $(BUILD)/$*/final.v || { echo "no netlist: $(BUILD)/$*/final.v"; exit 1; }
 	@echo "$* leakage at $(LEAKAGE_CORNER)"
 	@$(PYTHON) flow/checks/leakage.py --netlist $(BUILD)/$*/final.v --lib $(LIBS_$(LEAKAGE_CORNER)) $(MACRO_LIBS) \
@@ -551,15 +592,15 @@ targets_run = $(call check_step,targets-check $(1),$(CHECKS)/$(1)/targets.log,en
     STAGE_REPORTS=$(if $(STAGES_FROM_$(1)),$(BUILD)/$(STAGES_FROM_$(1))/reports) \
     TARGETS_REPORT=$(CHECKS)/$(1)/targets.rpt $(LAYOUT) flow/checks/targets.tcl)
 
-targets-check: $(BUILD)/mxu_partition/$(CHECK_STAGE).odb $(BUILD)/kampar_mxu/$(CHECK_STAGE).odb $(CHECK_INPUTS)
-	@mkdir -p $(CHECKS)/mxu_partition $(CHECKS)/kampar_mxu
-	@rm -f $(CHECKS)/*/targets.rpt
+targets-check: $(BUILD)/$(TILE_PARTITION)/$(CHECK_STAGE).odb $(BUILD)/$(TILE)/$(CHECK_STAGE).odb $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/$(TILE_PARTITION) $(CHECKS)/$(TILE) $(TILE_CHECKS)
+	@rm -f $(CHECKS)/$(TILE_PARTITION)/targets.rpt $(CHECKS)/$(TILE)/targets.rpt
 	@status=0; \
-	$(call targets_run,mxu_partition); \
-	$(call targets_run,kampar_mxu); \
-	cat $(foreach level,mxu_partition kampar_mxu,$(CHECKS)/$(level)/targets.rpt) > $(CHECKS)/targets.rpt 2>/dev/null; \
-	cat $(CHECKS)/targets.rpt; \
-	$(call check_verdict,targets-check)
+	$(call targets_run,$(TILE_PARTITION)); \
+	$(call targets_run,$(TILE)); \
+	cat $(foreach level,$(TILE_PARTITION) $(TILE),$(CHECKS)/$(level)/targets.rpt) > $(TILE_CHECKS)/targets.rpt 2>/dev/null; \
+	cat $(TILE_CHECKS)/targets.rpt; \
+	$(call tile_verdict,targets-check)
 
 # ----------------------------------------------------------------------------
 # The partition against release 1.4's
@@ -650,29 +691,30 @@ eco-method:
 # Revision field of a tile: its tie cells and nets, then gate-level runs of
 # the netlist with each pair swapped in turn against the unchanged netlist.
 # The netlists are read as they stand and are not built here.
-REVISION_TILE ?= kampar_mxu
+REVISION_TILE ?= $(TILE)
 REVISION_kampar_mxu      := 1
+REVISION_kampar_mxu_r256 := 1
 
-revision_nets_run = $(call check_step,revision-check nets,$(CHECKS)/revision/nets.log,$(PYTHON) flow/checks/revision_nets.py \
+revision_nets_run = $(call check_step,revision-check nets,$(TILE_CHECKS)/revision/nets.log,$(PYTHON) flow/checks/revision_nets.py \
     --netlist $(call check_netlist,$(1)) --top $(call design_of,$(1)) --blocks $(foreach b,$(BLOCKS_$(1)),$(call check_netlist,$(b))) \
-    --liberty $(LIBS_SS) $(MACRO_LIBS) --revision $(REVISION_$(1)) --report $(CHECKS)/revision/nets.rpt)
+    --liberty $(LIBS_SS) $(MACRO_LIBS) --revision $(REVISION_$(1)) --report $(TILE_CHECKS)/revision/nets.rpt)
 
-revision_swap_run = $(call check_step,revision-check swap,$(CHECKS)/revision/swap.log,$(PYTHON) flow/checks/revision_swap.py \
+revision_swap_run = $(call check_step,revision-check swap,$(TILE_CHECKS)/revision/swap.log,$(PYTHON) flow/checks/revision_swap.py \
     --netlist $(call check_netlist,$(1)) --top $(call design_of,$(1)) \
     --sources $(CHECKS)/cells.v $(MACRO_MODELS) $(foreach b,$(BLOCKS_$(1)),$(call check_netlist,$(b))) \
-    --bench tests/revision_tb.sv --simulate "$(call gate_simulation,revision_tb,)" --revision $(REVISION_$(1)) \
-    --work $(CHECKS)/revision/runs --report $(CHECKS)/revision/swap.rpt)
+    --bench tests/revision_tb.sv --simulate "$(call gate_simulation,revision_tb,,$(TILE_DEFINES))" --revision $(REVISION_$(1)) \
+    --work $(TILE_CHECKS)/revision/runs --report $(TILE_CHECKS)/revision/swap.rpt)
 
 revision-check: $(CHECKS)/cells.v
-	@mkdir -p $(CHECKS)/revision
-	@rm -f $(CHECKS)/revision/*.rpt $(CHECKS)/revision.rpt $(CHECKS)/revision.log
+	@mkdir -p $(TILE_CHECKS)/revision
+	@rm -f $(TILE_CHECKS)/revision/*.rpt $(TILE_CHECKS)/revision.rpt $(TILE_CHECKS)/revision.log
 	@status=0; \
 	$(call revision_nets_run,$(REVISION_TILE)); \
 	$(call revision_swap_run,$(REVISION_TILE)); \
-	cat $(CHECKS)/revision/nets.log $(CHECKS)/revision/swap.log > $(CHECKS)/revision.log 2>/dev/null; \
-	cat $(CHECKS)/revision/nets.rpt $(CHECKS)/revision/swap.rpt > $(CHECKS)/revision.rpt 2>/dev/null; \
-	cat $(CHECKS)/revision.rpt; \
-	$(call check_verdict,revision-check)
+	cat $(TILE_CHECKS)/revision/nets.log $(TILE_CHECKS)/revision/swap.log > $(TILE_CHECKS)/revision.log 2>/dev/null; \
+	cat $(TILE_CHECKS)/revision/nets.rpt $(TILE_CHECKS)/revision/swap.rpt > $(TILE_CHECKS)/revision.rpt 2>/dev/null; \
+	cat $(TILE_CHECKS)/revision.rpt; \
+	$(call tile_verdict,revision-check)
 
 # Base layers of a metal-only ECO against its base: every GDS layer and
 # datatype of either file but those of M1 to M9 and V1 to V9 in the kit's
