@@ -11,7 +11,8 @@ import tomllib
 from pathlib import Path
 
 # Sign-off levels and the design whose constraints each one reads
-LEVELS = {"mxu_partition": "mxu_partition", "kampar_mxu": "kampar_mxu"}
+LEVELS = {"mxu_partition": "mxu_partition", "kampar_mxu": "kampar_mxu",
+          "mxu_partition_r256": "mxu_partition_r256", "kampar_mxu_r256": "kampar_mxu_r256"}
 
 
 def sdc_period_ns(path):
