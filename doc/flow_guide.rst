@@ -14,7 +14,8 @@ The flow takes each level of a design from RTL to GDS through a fixed order
 of stages, one Tcl script a stage, driven by make. A stage opens the
 checkpoint of the stage before it and saves its own in ``build/LEVEL/``, with
 its figures in ``reports/`` and its log in ``logs/`` below that folder.
-Kampar-MXU has two levels. The partition (``mxu_partition``) is hardened once,
+Kampar-MXU has two levels in each of its two products (section 13). The
+partition (``mxu_partition``) is hardened once,
 and the top (``kampar_mxu``) places four copies of it from its views.
 
 The layout scripts use OpenROAD's commands and variables. Synthesis, the
@@ -147,14 +148,16 @@ saved as ``.odb`` and ``.def``.
    ``LEVEL-final``         ``final``, with netlist, SPEF and SDC   ``final.tcl``
    ``LEVEL-views``         ``views/``, LEF and Liberty by corner   ``views.tcl``
    ``LEVEL-gds``           ``final.gds``, ``reports/final.png``    ``merge_gds.py``, ``picture.tcl``
-   ``kampar_mxu-sources``  ``signoff/kampar_mxu.sources.toml``     ``bump_sources.tcl``
+   ``TILE-sources``        ``signoff/TILE.sources.toml``           ``bump_sources.tcl``
    ``LEVEL-handoff``       ``build/handoff/LEVEL/``, every view    copies, ``handoff_sdc.tcl``
    ======================  ======================================  ====================================
 
 The project's own checks are listed below. The first three read the globally
-placed checkpoint and run in continuous integration on the partition. The
-others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
-``CHECK_PARASITICS`` names (``signoff``, ``flow`` or ``estimated``).
+placed checkpoint and run in continuous integration on each product's
+partition. The others read ``CHECK_STAGE`` (``final`` unless set) with the
+parasitics that ``CHECK_PARASITICS`` names (``signoff``, ``flow`` or
+``estimated``), and check the partition and tile of the product that
+``TILE`` names.
 
 .. table::
 
@@ -187,9 +190,10 @@ as for a cell placed twice on itself. The SRAM
 stand-ins have no layout, so their placements are compared instead. The
 layer table and the verdict go to ``build/checks/base_layers_xor.rpt``.
 
-``make signoff`` builds both levels, the ECO 2 tile and the hand-off views,
-runs the sign-off command on the partition, the tile and the ECO tile, then
-every own check and the hold-buffer count.
+``make signoff`` runs ``make signoff-tile`` for each product in turn. It
+builds the product's partition and then its tile, writes their hand-off
+views, runs the sign-off command on both levels, then every own check of the
+product and the hold-buffer count.
 
 ``revision-check`` reads the netlists as they stand and fails when one is
 missing. A revision bit passes when its two tie cells drive two nets, only
@@ -286,9 +290,9 @@ place.
                          factors and routed shares fitted on Kampar-MXU, and     the factors are measured
                          sequential bars for one rising clock and no latches.
    levels                The ``Makefile`` holds the level list, kinds, blocks,   the design's levels
-                         scan port counts, ``STAGE_SHARES``, the sources
-                         target, flat timing and reset checks on
-                         ``kampar_mxu``, ``ci-flow`` on the partition and
+                         scan port counts, ``STAGE_SHARES``, the tiles, the
+                         base tile (``BASE_TILE``), the rows of each tile,
+                         ``ci-flow`` on a tile's partition and
                          ``GDS_ALLOW_EMPTY`` (``fake.*``).
    scan enable tree      ``cts.tcl`` allows 128 loads a net on the ``scan_en``   fixed in the script
                          tree and buffers memory clocks with the second tree
@@ -632,6 +636,10 @@ partitions' typical views, which it reads. ``tests/probes/probe.sh
 grid_drop_thin`` thins the memories' M4 to M5 vias to one in sixteen on a
 copy of the stage and shows the check failing (3.92 percent on VDD).
 
+Each tile has a target of its own (``make kampar_mxu_r256-grid-drop``) that
+reads the tile's own settings, so a partition is charged under its own
+master's name there.
+
 12.4 Hold buffers by cause
 --------------------------
 
@@ -664,3 +672,54 @@ decoder's leaf clock buffer sized down) and ``base_xor_move``,
 no longer fails on the release 1.5 base, as its rerouted leaf moves no sink
 by more than 0.6 ps, and runs only by hand. ``make
 signoff`` runs both with the other own checks.
+
+13 Two products
+===============
+
+Release 1.6 builds the base tile of release 1.5 and the derivative with 256
+accumulator rows from one checkout. Each product is a tile and the partition
+that it places, listed below with what differs between them.
+
+.. table::
+
+   ==============================  ======================  ===========================================
+   Item                            Base                    Derivative
+   ==============================  ======================  ===========================================
+   tile and partition levels       ``kampar_mxu``,         ``kampar_mxu_r256``,
+                                   ``mxu_partition``       ``mxu_partition_r256``
+   accumulator rows per column     128                     256
+   own checks' product reports     ``build/checks/``       ``build/checks/product_kampar_mxu_r256/``
+   own checks of ``make signoff``  all, with the ECO       scan, reset, flat timing,
+                                   method and the          targets, revision
+                                   partition against
+                                   release 1.4
+   coverage in CI                  yes (RTL frozen)        from its RTL freeze on
+   ==============================  ======================  ===========================================
+
+The derivative's levels have constraints, settings and sign-off
+configurations of their own under their level names. Their constraints equal
+the base's, and the estimated wire values of ``rc.tcl`` are the base's level
+of the same kind until the derivative's routed runs are measured. The
+floorplan and targets checks hold both products to the same targets.
+
+``TILE`` picks the product of the own checks, ``make ci-flow`` and ``make
+signoff-tile`` (``kampar_mxu`` unless set). Per-level reports stay in
+``build/checks/LEVEL/``, and the reports of a whole product go to the folder
+listed above, so the two products never overwrite each other's. The reset and
+revision benches take the tile and its rows as the defines ``CHECK_TILE`` and
+``CHECK_ROWS``, and the revision bench expects the rows field of the status
+beats from them. Per-level targets (``LEVEL-power``, ``LEVEL-leakage``) and
+per-tile targets (``TILE-regions``, ``TILE-sources``, ``TILE-grid-drop``)
+exist for all four levels and both tiles.
+
+Continuous integration runs three lanes side by side after the technology
+set-up: the unit benches, then the base's and the derivative's steps, each
+product's in its own lane with ``THREADS`` and the sign-off command's cores
+set to ``LANE_THREADS`` (5). The unit benches take three or four cores, so
+the lanes stay within the machine's 15. The output gives each step's time,
+each lane's wall time and the total.
+
+The derivative's tile reads its feed points from
+``signoff/kampar_mxu_r256.sources.toml``, which ``make
+kampar_mxu_r256-sources`` writes from the routed tile. Until that file is
+committed the tile's configuration cannot be read, and its CI steps fail.
