@@ -1268,3 +1268,211 @@ and V1 to V9 is identical to the base's. ECO 2 (revision 1) was the first
 such change, on release 1.4's base, and release 1.5 folds it into the RTL.
 *Kampar-MXU flow guide* gives how a change is made and checked, and its
 general parts run on release 1.5's base with their probes.
+
+13 Derivative with 256 accumulator rows
+=======================================
+
+13.1 Partition outline
+----------------------
+
+``mxu_partition_r256`` holds four ``fakeregfile_128x64`` macros, rows 0 to
+127 in the first pair and 128 to 255 in the second, with the base's pin
+edge, lanes and staggered B banks. Its core at 53 percent is about
+1,050 um2 larger than the base's. Two accumulator macros stacked measure
+67.2 um, more than the base's core height of 62.64 um, so the outline was
+derived twice on the derivative's synthesized netlist and taken through
+detailed routing in both forms:
+
+* Wider. The base's core height, with the four macros staggered at the far
+  end as the base staggers two, 17 um apart and alternately flush with the
+  south and north core edges.
+* Taller. A core of 256 rows (69.12 um), the lowest height over 67.2 um on
+  the M4 pitch, with the macros in two columns of two at the far end. Each
+  column holds a south and a north macro of one pair, and the second
+  column stands 17 um east of the first.
+
+Both forms were sized by the same derivation as the base's (section 8.2),
+from 3,566.0 um2 of cells with the scan flops swapped in and 2,528.1 um2 of
+macros. The figures of the two forms are listed below.
+
+.. table::
+
+   ====================================  =====================  =====================
+   Figure                                Wider, staggered       Taller, stacked
+   ====================================  =====================  =====================
+   core                                  185.65 x 62.64 um      168.21 x 69.12 um
+   die                                   187.81 x 66.05 um      170.37 x 72.38 um
+   utilization at the floorplan          53.2 %                 53.2 %
+   setup slack after placement           156.5 ps               148.4 ps
+   first global route, tracks over       4,766                  2,004
+   detailed route, markers left          761                    0
+   partition drop, VDD                   0.383 %                0.325 %
+   tile die                              391.66 x 182.52 um     356.78 x 195.48 um
+   tile area and aspect ratio            71,486 um2, 2.15       69,743 um2, 1.83
+   bumps on each rail                    24                     28
+   tile drop on the floorplan's grid     1.28 % VDD, 1.02 %     0.88 % VDD, 0.79 %
+                                         VSS                    VSS
+   ====================================  =====================  =====================
+
+The taller form is chosen, for these reasons:
+
+* Data flow. The accumulate stages and the read multiplexers settle beside
+  the inner column, and the outer pair's read data reach them over about
+  27 um. That wire costs the pair-select path about 3 ps (section 13.4).
+  In the wider form the inner macros stand 50 and 76 um into the lanes.
+* Pin access. In the wider form the pin edges of the two inner macros face
+  the accumulate logic, and every marker left by detailed routing lies on
+  M4 at those two pin edges. In the taller form the outer column's pins
+  face the inner column's back across 17 um, which holds their hold
+  buffers, and their wires cross the inner column on M5 and M6, which the
+  macros leave free.
+* Drop at the far end. Both forms put 12 mW of macro power at the
+  requirements' figures into the far end, and both keep well inside the
+  partition's 1 percent.
+* Tile. A taller partition adds twice its growth to the tile's height, a
+  wider one twice to its width. The partition is about 2.6 times as long as
+  it is tall, so its added area costs the tile less as height: the taller
+  form's tile is 1,743 um2 smaller, keeps the aspect ratio within 1.8 to
+  2.2 and is tall enough for a fourth row of bumps on each rail.
+
+The macros of the chosen outline are listed below, with the core from 1.08,
+2.16 um to 169.29, 71.28 um.
+
+.. table::
+
+   ===============  ===========  ===================  ============================================
+   Macro            Orientation  Corner (um)          Placement
+   ===============  ===========  ===================  ============================================
+   B bank 0         R0           152.570, 2.160       flush with the east (pin) and south core
+                                                      edges
+   B bank 1         R0           118.850, 29.280      flush with the north core edge, 17 um west
+                                                      of bank 0
+   accumulator 0    MY           1.080, 2.160         first pair, flush with the west and south
+                                                      core edges
+   accumulator 1    MY           1.080, 37.680        first pair, flush with the west and north
+                                                      core edges
+   accumulator 2    MY           26.440, 2.160        second pair, flush with the south core edge,
+                                                      17 um east of the first
+   accumulator 3    MY           26.440, 37.680       second pair, flush with the north core edge
+   ===============  ===========  ===================  ============================================
+
+The two macros of a column are 1.92 um apart, which holds no row. The pins
+keep the base's edge, layers and order, and ``iss_acc_row`` has eight bits.
+The outline's figures are listed below. The core width is derived at the
+floorplan and is fixed at the derivative's RTL freeze.
+
+.. table::
+
+   ===================================  ===================
+   Figure                               Value
+   ===================================  ===================
+   cells at synthesis                   26,420
+   cell area, scan flops swapped        3,566.0 um2
+   macro area                           2,528.1 um2
+   taps placed                          1,831, 53.4 um2
+   spare clusters                       28, 40.8 um2
+   core                                 168.21 x 69.12 um
+   die                                  170.37 x 72.38 um (12,332 um2)
+   utilization at the floorplan         53.2 %
+   utilization after routing            54.8 %
+   ===================================  ===================
+
+13.2 Tile outline
+-----------------
+
+``kampar_mxu_r256`` follows the rules of section 7 around the taller
+partition: the stagger, both pockets, column channels of 1.92 um, the
+central channel, the keep-out, the pin edges and order, and the spare grid
+with its 25 um reach (19 clusters). The south-west pocket keeps its 44.11
+um, and the north-east pocket comes to 44.33 um. The die is 356.78 x
+195.48 um (69,743 um2), an aspect ratio of 1.83: 2.16 + 44.11 + 72.38 +
+1.92 + 72.38 = 192.96 um, rounded up to whole rows at 193.32 um, where the
+north core edge already meets the FIFO pins' grid, plus 2.16 um. The
+partitions are placed as listed below.
+
+.. table::
+
+   ==========  ============  ===========  ====================
+   Instance    Position      Orientation  Corner (um)
+   ==========  ============  ===========  ====================
+   u_part0     north-west    R0           2.160, 120.576
+   u_part1     north-east    MY           184.248, 76.608
+   u_part2     south-west    R0           2.160, 46.272
+   u_part3     south-east    MY           184.248, 2.304
+   ==========  ============  ===========  ====================
+
+The gaps as built are 1.92 um between the two partitions of each column,
+11.72 um in the central channel, 2.16 um at the west and east die edges,
+2.30 um below ``u_part3`` and 2.52 um above ``u_part0``. The A banks stand
+at 2.160, 2.160 and 35.880, 2.160 um and the FIFO halves at 301.418,
+165.320 and 276.058, 165.320 um, as in the base relative to their edges.
+
+The die is taller than 191 um, so each rail has four rows of bumps on the
+50 um lattice centred on the die, 28 bumps a rail. Their centres are
+listed below.
+
+.. table::
+
+   ====  ==========================  ====================================
+   Rail  x (um)                      y (um)
+   ====  ==========================  ====================================
+   VDD   15.89 to 315.89, every 50   10.24, 60.24, 110.24, 160.24
+   VSS   40.89 to 340.89, every 50   35.24, 85.24, 135.24, 185.24
+   ====  ==========================  ====================================
+
+13.3 Static drop
+----------------
+
+The drop of both levels was run on the floorplan's grid before the outline
+was fixed. The partition is fed at the middle of each of its M6 supply pin
+shapes, with each B bank at 6.84 mW, each accumulator macro at 8.5 mW and
+the logic's 11.04 mW spread over the placed cells by area, so its figure is
+read on the placed checkpoint, whose grid is the floorplan's. The tile is
+fed from its bumps as in section 8.3, with each partition at 58.72 mW:
+the base partition's 41.72 mW and two more accumulator macros at 8.5 mW
+each. The idle pair counts in full, because the memory clocks are never
+gated. The results are listed below, with the base on the same checks.
+
+.. table::
+
+   ======================================  ==========  ==========  ========
+   Level                                   VDD         VSS         Limit
+   ======================================  ==========  ==========  ========
+   mxu_partition (base)                    0.383 %     0.378 %     1 %
+   mxu_partition_r256                      0.325 %     0.318 %     1 %
+   kampar_mxu (base), 21 bumps a rail      1.295 %     1.249 %     2 %
+   kampar_mxu_r256, 28 bumps a rail        0.880 %     0.791 %     2 %
+   ======================================  ==========  ==========  ========
+
+The partition's worst point is accumulator 3 and the tile's the FIFO half
+1 on VDD and A bank 0 on VSS. Neither level comes near its limit, so the
+grids are the base's. The drop is run again with the routed derivative
+partition's typical power before the outline enters the locked limits.
+
+13.4 Pair select
+----------------
+
+The read data of both pairs meet in a 2:1 multiplexer on each column's 32
+bits ahead of the accumulate stage, selected by row bit 7 registered beside
+the read. The path from a macro's clock pin holds its clock-to-output
+(240 ps derated at SS), the wire to the multiplexer, the multiplexer and
+the accumulate stage's first logic. Placement puts the multiplexers beside
+the second pair, so the first pair's read data run about 27 um (at most
+28.3 um, pin to load) and the second pair's about 2 um. The slack of each
+pair's worst path at SS is listed below.
+
+.. table::
+
+   ==========================  =============  ============
+   Start                       After          After
+                               placement      routing
+   ==========================  =============  ============
+   first pair, accumulator 0   210.3 ps       193.2 ps
+   first pair, accumulator 1   186.4 ps       182.6 ps
+   second pair, accumulator 2  212.3 ps       196.0 ps
+   second pair, accumulator 3  189.1 ps       185.6 ps
+   pair select register        202.5 ps       177.5 ps
+   ==========================  =============  ============
+
+The far pair's wire costs 2 to 3 ps against the near pair, and the path
+keeps more than the placement margin of 100 ps at every stage.
