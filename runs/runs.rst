@@ -18,154 +18,160 @@ cell area without fillers and taps. The record of each run gives its cause and f
 
 .. table::
 
-   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
-   Run  Level          Stage reached       WNS     TNS    Hold    Overflow  DRC  Area       Record
-                                           (ps)    (ps)   (ps)                   (um2)
-   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
-   1    mxu_partition  detailed route,     --      --     --      0         --   --         *Partition back end*, sections 2
-                       stopped (DRT-0073)                                                   and 3
-   2    mxu_partition  GDS                 172.2   0      7.0     0         0    3,821      *Partition back end*, section 3
-   3    mxu_partition  sign-off, layout    161.2   0      5.3     0         0    3,844      *Partition back end*, section 5
-                       checks pass
-   4    kampar_mxu     detailed route,     --      --     --      0         --   --         *Tile back end*, section 2
-                       stopped (DRT-0073)
-   5    kampar_mxu     sign-off, DRC, LVS  96.2    0      8.6     0         0    1,545      *Tile back end*, sections 3 and 4
-                       and IR fail
-   6    kampar_mxu     sign-off, IR from   --      --     --      --        --   --         *Power grid*, section 3
-                       bumps 8.75 %
-   7    mxu_partition  sign-off, all but   164.2   0      6.6     0         0    3,823      this table, section 2
-                       record pass
-   8    kampar_mxu     sign-off, all but   128.6   0      7.6     0         0    1,550      this table, section 2
-                       levels and record
-                       pass
-   9    mxu_partition  SIGNOFF PASS at     164.2   0      6.6     0         0    3,823      this table, section 3
-                       RTL freeze
-   10   kampar_mxu     SIGNOFF PASS at     128.6   0      7.6     0         0    1,550      this table, section 3
-                       RTL freeze
-   11   mxu_partition  SIGNOFF PASS with   164.2   0      6.6     0         0    3,823      this table, section 4
-                       the second
-                       review's testbench
-   12   kampar_mxu     SIGNOFF PASS with   128.6   0      7.6     0         0    1,550      this table, section 4
-                       the second
-                       review's testbench
-   13   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 5
-                       closure
-   14   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 5
-                       closure
-   15   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 6
-                       release 1.0
-   16   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 6
-                       release 1.0
-   17   kampar_mxu     ECO 1 trial, all    126.3   0      7.9     0         0    1,480      *ECO 1*, section 4
-        _eco1          layout checks but
-                       frozen pass
-   18   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 7
-                       release 1.1
-   19   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 7
-                       release 1.1 run
-   20   kampar_mxu     SIGNOFF PASS,       126.3   0      7.9     0         0    1,480      this table, section 7;
-        _eco1          release 1.1                                                          *ECO 1*, section 5
-   21   mxu_partition  SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      *Power recovery*, section 1
-                       folded baseline
-   22   kampar_mxu     sign-off, all but   112.0   0      9.6     0         0    1,463      *Power recovery*, section 1
-                       levels pass,
-                       folded baseline
-   23   mxu_partition  power only, leaf    146.2   0      10.0    0         0    --         *Power recovery*, section 3
-                       clusters of 16
-                       and M1 product
-   24   kampar_mxu     power only, nine    101.0   0      8.6     0         0    1,451      *Power recovery*, section 2.1
-                       clock gates
-   25   mxu_partition  power and goals,    153.5   0      8.2     0         0    3,678      *Power recovery*, section 2.2
-                       M1 product
-   26   kampar_mxu     power only, ten     132.4   0      9.6     0         0    --         *Power recovery*, section 2.1
-                       gates on the M1
-                       partition
-   27   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
-                       first candidate
-   28   kampar_mxu     sign-off, stopped,  --      --     --      0         0    --         this table, section 8
-                       electrical fails
-                       on out_valid
-   29   kampar_mxu     electrical, slack,  149.2   0      8.4     0         0    1,433      this table, section 8
-                       clocks pass with
-                       the port buffer
-   30   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
-                       clean run
-   31   kampar_mxu     SIGNOFF OPEN,       149.2   0      8.4     0         0    1,433      this table, section 8
-                       clean run, targets
-                       check fails
-   32   kampar_mxu     function, faults,   119.7   0      9.7     0         0    1,433      this table, section 8
-                       electrical, slack,
-                       clocks and power
-                       pass, ports' flag
-                       registered
-   33   mxu_partition  SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
-                       release 1.2
-   34   kampar_mxu     SIGNOFF OPEN,       119.7   0      9.7     0         0    1,443      this table, section 8
-                       release 1.2
-   35   mxu_partition  timing checks pass  128.1   0      8.1     0         0    3,672      *Speed grade*, section 1
-                       at 1.000 ns,
-                       baseline
-   36   kampar_mxu     timing checks at    85.6    0      5.7     0         0    1,451      *Speed grade*, section 1
-                       1.000 ns,
-                       electrical fails,
-                       baseline
-   37   mxu_partition  timing checks pass  107.6   0      9.3     0         0    3,676      *Speed grade*, section 2.4
-                       with chain ends
-   38   mxu_partition  sign-off, gatesim   107.6   0      9.3     0         0    3,676      this table, section 9
-                       fails on a check's
-                       arming, candidate
-   39   kampar_mxu     sign-off, all but   129.6   0      8.4     0         0    1,550      this table, section 9
-                       levels, faults and
-                       record pass,
-                       candidate
-   40   mxu_partition  SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
-                       first clean run
-   41   kampar_mxu     sign-off, faults    129.6   0      8.4     0         0    1,550      this table, section 9
-                       not run (disk
-                       full), first
-                       clean run
-   42   mxu_partition  SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
-                       release 1.3
-   43   kampar_mxu     SIGNOFF OPEN,       129.6   0      8.4     0         0    1,550      this table, section 9
-                       release 1.3
-   44   mxu_partition  sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 10
-                       fails on the
-                       revision cells
-   45   kampar_mxu     sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10
-                       levels and record
-                       pass
-   46   kampar_mxu     sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10;
-        _eco2          levels and record                                                    *Spare cells and ECO 2 in
-                       pass                                                                 metal for release 1.4*
-   47   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
-                       release 1.4
-   48   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
-                       release 1.4,
-                       revision 0
-   49   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10;
-        _eco2          release 1.4,                                                         *Spare cells and ECO 2 in
-                       ECO 2, revision 1                                                    metal for release 1.4*
-   50   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
-                       release 1.4 again
-   51   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
-                       release 1.4 again
-   52   kampar_mxu     SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
-        _eco2          release 1.4 again
-   53   mxu_partition  sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 11
-                       and design fail
-                       (13 bench runs)
-   54   kampar_mxu     sign-off, design,   131.4   0      9.7     0         0    1,169      this table, section 11;
-                       DRC, electrical                                                      *Area recovery for release
-                       and record fail                                                      1.5*, section 2
-   55   mxu_partition  SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 11
-                       release 1.5
-   56   kampar_mxu     SIGNOFF OPEN,       157.7   0      8.4     0         0    1,174      this table, section 11;
-                       release 1.5                                                          *Area recovery for release
-                                                                                            1.5*
-   57   kampar_mxu     release 1.4         99.6    0      7.7     0         0    1,558      this table, section 11
-                       rebuilt: power
-                       and drop alone
-   ===  =============  ==================  ======  =====  ======  ========  ===  =========  ====================================
+   ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
+   Run  Level               Stage reached       WNS     TNS    Hold    Overflow  DRC  Area       Record
+                                                (ps)    (ps)   (ps)                   (um2)
+   ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
+   1    mxu_partition       detailed route,     --      --     --      0         --   --         *Partition back end*, sections 2
+                            stopped (DRT-0073)                                                   and 3
+   2    mxu_partition       GDS                 172.2   0      7.0     0         0    3,821      *Partition back end*, section 3
+   3    mxu_partition       sign-off, layout    161.2   0      5.3     0         0    3,844      *Partition back end*, section 5
+                            checks pass
+   4    kampar_mxu          detailed route,     --      --     --      0         --   --         *Tile back end*, section 2
+                            stopped (DRT-0073)
+   5    kampar_mxu          sign-off, DRC, LVS  96.2    0      8.6     0         0    1,545      *Tile back end*, sections 3 and 4
+                            and IR fail
+   6    kampar_mxu          sign-off, IR from   --      --     --      --        --   --         *Power grid*, section 3
+                            bumps 8.75 %
+   7    mxu_partition       sign-off, all but   164.2   0      6.6     0         0    3,823      this table, section 2
+                            record pass
+   8    kampar_mxu          sign-off, all but   128.6   0      7.6     0         0    1,550      this table, section 2
+                            levels and record
+                            pass
+   9    mxu_partition       SIGNOFF PASS at     164.2   0      6.6     0         0    3,823      this table, section 3
+                            RTL freeze
+   10   kampar_mxu          SIGNOFF PASS at     128.6   0      7.6     0         0    1,550      this table, section 3
+                            RTL freeze
+   11   mxu_partition       SIGNOFF PASS with   164.2   0      6.6     0         0    3,823      this table, section 4
+                            the second
+                            review's testbench
+   12   kampar_mxu          SIGNOFF PASS with   128.6   0      7.6     0         0    1,550      this table, section 4
+                            the second
+                            review's testbench
+   13   mxu_partition       SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 5
+                            closure
+   14   kampar_mxu          SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 5
+                            closure
+   15   mxu_partition       SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 6
+                            release 1.0
+   16   kampar_mxu          SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 6
+                            release 1.0
+   17   kampar_mxu          ECO 1 trial, all    126.3   0      7.9     0         0    1,480      *ECO 1*, section 4
+        _eco1               layout checks but
+                            frozen pass
+   18   mxu_partition       SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      this table, section 7
+                            release 1.1
+   19   kampar_mxu          SIGNOFF PASS,       126.3   0      7.9     0         0    1,479      this table, section 7
+                            release 1.1 run
+   20   kampar_mxu          SIGNOFF PASS,       126.3   0      7.9     0         0    1,480      this table, section 7;
+        _eco1               release 1.1                                                          *ECO 1*, section 5
+   21   mxu_partition       SIGNOFF PASS,       173.8   0      8.8     0         0    3,715      *Power recovery*, section 1
+                            folded baseline
+   22   kampar_mxu          sign-off, all but   112.0   0      9.6     0         0    1,463      *Power recovery*, section 1
+                            levels pass,
+                            folded baseline
+   23   mxu_partition       power only, leaf    146.2   0      10.0    0         0    --         *Power recovery*, section 3
+                            clusters of 16
+                            and M1 product
+   24   kampar_mxu          power only, nine    101.0   0      8.6     0         0    1,451      *Power recovery*, section 2.1
+                            clock gates
+   25   mxu_partition       power and goals,    153.5   0      8.2     0         0    3,678      *Power recovery*, section 2.2
+                            M1 product
+   26   kampar_mxu          power only, ten     132.4   0      9.6     0         0    --         *Power recovery*, section 2.1
+                            gates on the M1
+                            partition
+   27   mxu_partition       SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                            first candidate
+   28   kampar_mxu          sign-off, stopped,  --      --     --      0         0    --         this table, section 8
+                            electrical fails
+                            on out_valid
+   29   kampar_mxu          electrical, slack,  149.2   0      8.4     0         0    1,433      this table, section 8
+                            clocks pass with
+                            the port buffer
+   30   mxu_partition       SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                            clean run
+   31   kampar_mxu          SIGNOFF OPEN,       149.2   0      8.4     0         0    1,433      this table, section 8
+                            clean run, targets
+                            check fails
+   32   kampar_mxu          function, faults,   119.7   0      9.7     0         0    1,433      this table, section 8
+                            electrical, slack,
+                            clocks and power
+                            pass, ports' flag
+                            registered
+   33   mxu_partition       SIGNOFF OPEN,       153.5   0      8.2     0         0    3,678      this table, section 8
+                            release 1.2
+   34   kampar_mxu          SIGNOFF OPEN,       119.7   0      9.7     0         0    1,443      this table, section 8
+                            release 1.2
+   35   mxu_partition       timing checks pass  128.1   0      8.1     0         0    3,672      *Speed grade*, section 1
+                            at 1.000 ns,
+                            baseline
+   36   kampar_mxu          timing checks at    85.6    0      5.7     0         0    1,451      *Speed grade*, section 1
+                            1.000 ns,
+                            electrical fails,
+                            baseline
+   37   mxu_partition       timing checks pass  107.6   0      9.3     0         0    3,676      *Speed grade*, section 2.4
+                            with chain ends
+   38   mxu_partition       sign-off, gatesim   107.6   0      9.3     0         0    3,676      this table, section 9
+                            fails on a check's
+                            arming, candidate
+   39   kampar_mxu          sign-off, all but   129.6   0      8.4     0         0    1,550      this table, section 9
+                            levels, faults and
+                            record pass,
+                            candidate
+   40   mxu_partition       SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
+                            first clean run
+   41   kampar_mxu          sign-off, faults    129.6   0      8.4     0         0    1,550      this table, section 9
+                            not run (disk
+                            full), first
+                            clean run
+   42   mxu_partition       SIGNOFF OPEN,       107.6   0      9.3     0         0    3,676      this table, section 9
+                            release 1.3
+   43   kampar_mxu          SIGNOFF OPEN,       129.6   0      8.4     0         0    1,550      this table, section 9
+                            release 1.3
+   44   mxu_partition       sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 10
+                            fails on the
+                            revision cells
+   45   kampar_mxu          sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10
+                            levels and record
+                            pass
+   46   kampar_mxu          sign-off, all but   99.6    0      7.7     0         0    1,558      this table, section 10;
+        _eco2               levels and record                                                    *Spare cells and ECO 2 in
+                            pass                                                                 metal for release 1.4*
+   47   mxu_partition       SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
+                            release 1.4
+   48   kampar_mxu          SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+                            release 1.4,
+                            revision 0
+   49   kampar_mxu          SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10;
+        _eco2               release 1.4,                                                         *Spare cells and ECO 2 in
+                            ECO 2, revision 1                                                    metal for release 1.4*
+   50   mxu_partition       SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 10
+                            release 1.4 again
+   51   kampar_mxu          SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+                            release 1.4 again
+   52   kampar_mxu          SIGNOFF OPEN,       99.6    0      7.7     0         0    1,558      this table, section 10
+        _eco2               release 1.4 again
+   53   mxu_partition       sign-off, bench     107.1   0      9.4     0         0    3,709      this table, section 11
+                            and design fail
+                            (13 bench runs)
+   54   kampar_mxu          sign-off, design,   131.4   0      9.7     0         0    1,169      this table, section 11;
+                            DRC, electrical                                                      *Area recovery for release
+                            and record fail                                                      1.5*, section 2
+   55   mxu_partition       SIGNOFF OPEN,       107.1   0      9.4     0         0    3,709      this table, section 11
+                            release 1.5
+   56   kampar_mxu          SIGNOFF OPEN,       157.7   0      8.4     0         0    1,174      this table, section 11;
+                            release 1.5                                                          *Area recovery for release
+                                                                                                 1.5*
+   57   kampar_mxu          release 1.4         99.6    0      7.7     0         0    1,558      this table, section 11
+                            rebuilt: power
+                            and drop alone
+   58   mxu_partition_r256  detailed route,     --      --     --      0         761  --         *Derivative with 256 rows: outline
+                            staggered outline                                                    and first pass*, section 1
+   59   mxu_partition_r256  GDS, stacked        86.9    0      8.8     0         0    3,786      *Derivative with 256 rows: outline
+                            outline                                                              and first pass*, sections 1 and 3
+   60   kampar_mxu_r256     GDS                 62.1    0      8.4     0         0    1,203      *Derivative with 256 rows: outline
+                                                                                                 and first pass*, section 3
+   ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
 =============
