@@ -275,7 +275,9 @@ place.
    ====================  ======================================================  ==============================
    partition floorplan   ``floorplan_partition.tcl`` places exactly two B        the partition's own floorplan,
                          banks staggered at the east pin edge, the accumulator   from its data flow
-                         macros alternating at the west end, every pin east.
+                         macros alternating at the west end in columns of
+                         ``accumulator_stack`` (1 staggers them, 2 stacks a
+                         pair), every pin east.
    tile floorplan        ``floorplan_top.tcl`` places two columns of two         the tile's own floorplan, from
                          partitions, the south-west and north-east pockets,      its data flow
                          the keep-out in the north-east corner, ingress south
@@ -639,6 +641,13 @@ copy of the stage and shows the check failing (3.92 percent on VDD).
 Each tile has a target of its own (``make kampar_mxu_r256-grid-drop``) that
 reads the tile's own settings, so a partition is charged under its own
 master's name there.
+
+The same script judges a partition, which has no bumps. It feeds each rail
+at the middle of every supply pin shape, where a top meets the partition,
+charges the memories as above and spreads ``grid_drop_logic_mw`` over the
+placed cells by area, against the partition's 1 percent. It therefore runs
+on a placed checkpoint, whose grid is the floorplan's, and stops on one
+without placed cells.
 
 12.4 Hold buffers by cause
 --------------------------
