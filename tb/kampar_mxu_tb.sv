@@ -34,7 +34,11 @@ module kampar_mxu_tb;
     .clk (clk)
   );
 
+`ifdef MXU_R256
+  kampar_mxu_r256 dut (
+`else
   kampar_mxu dut (
+`endif
     .clk       (clk),
     .rst_n     (bus.rst_n),
     .in_valid  (bus.in_valid),

@@ -9,6 +9,14 @@ module mxu_partition_tb;
   import mxu_pkg::*;
   import mxu_ref_pkg::*;
 
+  // Accumulator rows of the level under test
+`ifdef MXU_R256
+  localparam int LEVEL_ROWS = ACC_ROWS_R256;
+`else
+  localparam int LEVEL_ROWS = ACC_ROWS;
+`endif
+  localparam int ROW_BITS = $clog2(LEVEL_ROWS);
+
   typedef struct {
     bit         bank;
     int         b_base;
@@ -44,7 +52,7 @@ module mxu_partition_tb;
   logic                   iss_drain = 1'b0;
   logic [1:0]             iss_a_format = '0;
   logic [1:0]             iss_b_format = '0;
-  logic [6:0]             iss_acc_row = '0;
+  logic [ROW_BITS-1:0]    iss_acc_row = '0;
   logic                   iss_bload = 1'b0;
   logic                   iss_bbank = 1'b0;
   logic [7:0]             iss_baddr = '0;
@@ -65,7 +73,11 @@ module mxu_partition_tb;
     end
   end
 
+`ifdef MXU_R256
+  mxu_partition_r256 dut (
+`else
   mxu_partition dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -105,7 +117,7 @@ module mxu_partition_tb;
   string                  inject = "";
   logic [63:0]            random_state;
   logic [63:0]            b_bank [2][BANK_WORDS];
-  logic [31:0]            accumulator [ACC_ROWS][COLUMNS];
+  logic [31:0]            accumulator [LEVEL_ROWS][COLUMNS];
   result_t                expected [$];
   logic [RESULT_BITS-1:0] held_data;
 
@@ -219,7 +231,7 @@ module mxu_partition_tb;
     iss_a        = {$urandom, $urandom};
     iss_a_format = 2'($urandom);
     iss_b_format = 2'($urandom);
-    iss_acc_row  = 7'($urandom);
+    iss_acc_row  = ROW_BITS'($urandom);
     iss_bbank    = 1'($urandom);
     iss_baddr    = 8'($urandom);
     bwr_bank     = 1'($urandom);
@@ -265,7 +277,7 @@ module mxu_partition_tb;
     iss_drain    = drain;
     iss_a_format = job.a_format;
     iss_b_format = job.b_format;
-    iss_acc_row  = 7'(acc_row);
+    iss_acc_row  = ROW_BITS'(acc_row);
     iss_bload    = bload;
     iss_bbank    = bank;
     iss_baddr    = 8'(b_base);
@@ -317,6 +329,13 @@ module mxu_partition_tb;
                 rows: 8, chunks: 1, acc_base: 40, clear: 1'b0, drain: 1'b0};
     jobs[2] = '{bank: 1'b0, b_base: 200, a_format: FMT_BF16, b_format: FMT_BF16,
                 rows: 8, chunks: 1, acc_base: 40, clear: 1'b0, drain: 1'b1};
+
+    // In the derivative the rows cross from the first accumulator pair to the second
+    if (LEVEL_ROWS > 128) begin
+      foreach (jobs[index]) begin
+        jobs[index].acc_base = 124;
+      end
+    end
 
     // Power-up reset
     wait_cycles(4);

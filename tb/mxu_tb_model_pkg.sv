@@ -8,6 +8,20 @@ package mxu_tb_model_pkg;
   import mxu_ref_pkg::*;
 
   // ===========================================================================
+  // Level under test
+  // ===========================================================================
+
+  // Accumulator rows per column, the width of the ROWS field and the rows
+  // field of status beats
+`ifdef MXU_R256
+  localparam int LEVEL_ROWS = ACC_ROWS_R256;
+`else
+  localparam int LEVEL_ROWS = ACC_ROWS;
+`endif
+  localparam int         ROWS_FIELD_BITS = $clog2(LEVEL_ROWS) + 1;
+  localparam logic [3:0] ROWS_CODE       = 4'(LEVEL_ROWS / 128 - 1);
+
+  // ===========================================================================
   // Random numbers
   // ===========================================================================
 
@@ -336,7 +350,7 @@ package mxu_tb_model_pkg;
 
     job.a_format = value[0][1:0];
     job.b_format = value[0][3:2];
-    job.rows     = int'(value[1][7:0]);
+    job.rows     = int'(value[1][ROWS_FIELD_BITS-1:0]);
     job.chunks   = int'(value[2][7:0]);
     job.acc_base = int'(value[3][7:0]);
     job.a_bank   = int'(value[4][0]);
@@ -371,8 +385,8 @@ package mxu_tb_model_pkg;
   bit          a_known   [2][BANK_WORDS];
   logic [63:0] b_image   [PARTITIONS][2][BANK_WORDS];
   bit          b_known   [PARTITIONS][2][BANK_WORDS];
-  logic [31:0] acc_image [ACC_ROWS][TILE_COLUMNS];
-  bit          acc_known [ACC_ROWS][TILE_COLUMNS];
+  logic [31:0] acc_image [LEVEL_ROWS][TILE_COLUMNS];
+  bit          acc_known [LEVEL_ROWS][TILE_COLUMNS];
 
   logic [31:0] job_register [REGISTER_COUNT];
   logic [3:0]  error_code;
@@ -587,7 +601,7 @@ package mxu_tb_model_pkg;
         end
       end
       1: begin
-        if (value[7:0] < 8 || value[7:0] > 128) begin
+        if (value[ROWS_FIELD_BITS-1:0] < 8 || value[ROWS_FIELD_BITS-1:0] > LEVEL_ROWS) begin
           raise_error(ERR_ROWS);
           return;
         end
@@ -599,7 +613,7 @@ package mxu_tb_model_pkg;
         end
       end
       3: begin
-        if (value[7:0] > 127) begin
+        if (value[7:0] > LEVEL_ROWS - 1) begin
           raise_error(ERR_ACC_BASE);
           return;
         end
@@ -693,7 +707,7 @@ package mxu_tb_model_pkg;
     beat_t beat;
 
     beat        = '0;
-    beat.data   = {112'd0, TILE_REVISION, 4'(COLUMNS), 4'd0, code};
+    beat.data   = {112'd0, TILE_REVISION, 4'(COLUMNS), ROWS_CODE, code};
     beat.known  = 4'hF;
     beat.last   = 1'b1;
     beat.status = 1'b1;
@@ -708,7 +722,7 @@ package mxu_tb_model_pkg;
     job_t job;
 
     job = job_from_registers(job_register);
-    if (job.acc_base + job.rows > ACC_ROWS) begin
+    if (job.acc_base + job.rows > LEVEL_ROWS) begin
       raise_error(ERR_ACC_SPAN);
     end else if (job.a_base + job.rows * job.chunks > BANK_WORDS) begin
       raise_error(ERR_A_SPAN);
