@@ -218,7 +218,7 @@ package mxu_tb_host_pkg;
         fill_a(bank, 0, BANK_WORDS, FORMAT_PAIRS[pair][0], PROFILE_MIXED);
         fill_b(bank, 0, 64, FORMAT_PAIRS[pair][1], PROFILE_MIXED, 1'b0);
       end
-      send_job(make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], ACC_ROWS, 1, 0, 1, 0, 1, 0, 1'b1, 1'b0));
+      send_job(make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], LEVEL_ROWS, 1, 0, 1, 0, 1, 0, 1'b1, 1'b0));
     endtask
 
     // Row r of A holds special kind r / slots in slot r % slots. Column c of
@@ -378,7 +378,7 @@ package mxu_tb_host_pkg;
         chunks--;
       end
       job          = make_job(a_format, b_format, rows, chunks, 0, 0, 0, 0, 0, 1'b0, 1'b0);
-      job.acc_base = random_range(0, ACC_ROWS - rows);
+      job.acc_base = random_range(0, LEVEL_ROWS - rows);
       job.a_bank   = random_range(0, 1);
       job.a_base   = random_range(0, BANK_WORDS - rows * chunks);
       job.b_bank   = random_range(0, 1);
@@ -386,6 +386,11 @@ package mxu_tb_host_pkg;
       job.clear    = random_percent(50);
       job.drain    = random_percent(50);
       return job;
+    endfunction
+
+    // An M as far past the level's rows as value is past 128
+    function logic [31:0] rows_past(input int value);
+      return 32'(value + LEVEL_ROWS - 128);
     endfunction
 
     // =========================================================================
@@ -450,7 +455,7 @@ package mxu_tb_host_pkg;
     endfunction
 
     function void shape_status(ref shape_t shape [$], input logic [3:0] code);
-      shape.push_back('{last: 1'b1, status: 1'b1, data: {112'd0, TILE_REVISION, 4'(COLUMNS), 4'd0, code}});
+      shape.push_back('{last: 1'b1, status: 1'b1, data: {112'd0, TILE_REVISION, 4'(COLUMNS), ROWS_CODE, code}});
     endfunction
 
     task start_capture();
@@ -661,7 +666,7 @@ package mxu_tb_host_pkg;
         choice       = random_range(0, 4);
         job          = make_job(FORMAT_PAIRS[choice][0], FORMAT_PAIRS[choice][1], 8, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
         job.chunks   = (round == 0) ? 32 : random_range(17, 31);
-        job.acc_base = random_range(0, ACC_ROWS - job.rows);
+        job.acc_base = random_range(0, LEVEL_ROWS - job.rows);
         job.a_bank   = random_range(0, 1);
         job.a_base   = random_range(0, BANK_WORDS - job.rows * job.chunks);
         job.b_bank   = random_range(0, 1);
@@ -731,7 +736,7 @@ package mxu_tb_host_pkg;
           for (int shift = 0; shift < slots; shift++) begin
             job = make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], 3 * slots, 1,
                            0, bank, 0, bank, 0, 1'b1, 1'b1);
-            job.acc_base = random_range(0, ACC_ROWS - job.rows);
+            job.acc_base = random_range(0, LEVEL_ROWS - job.rows);
             fill_specials(job, b_kind, shift);
             send_job(job);
             bank = 1 - bank;
@@ -740,7 +745,7 @@ package mxu_tb_host_pkg;
 
         // Cancellation down to every bit of the tree and of the accumulator
         job = make_job(FORMAT_PAIRS[pair][0], FORMAT_PAIRS[pair][1], 32, 3, 0, bank, 0, bank, 0, 1'b1, 1'b1);
-        job.acc_base = random_range(0, ACC_ROWS - job.rows);
+        job.acc_base = random_range(0, LEVEL_ROWS - job.rows);
         fill_residuals(job);
         send_job(job);
         bank = 1 - bank;
@@ -852,7 +857,7 @@ package mxu_tb_host_pkg;
       fill_a(1, 0, 256, FMT_E4M3, PROFILE_MIXED);
       fill_b(0, 0, 3 * COLUMNS, FMT_BF16, PROFILE_MIXED, 1'b0);
       fill_b(1, 0, 4 * COLUMNS, FMT_E5M2, PROFILE_MIXED, 1'b0);
-      send_job(make_job(FMT_BF16, FMT_BF16, ACC_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0));
+      send_job(make_job(FMT_BF16, FMT_BF16, LEVEL_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0));
 
       // Every offset between two 8-row jobs, the later one reading the earlier one's rows
       for (int offset = -8; offset <= 8; offset++) begin
@@ -897,6 +902,88 @@ package mxu_tb_host_pkg;
         send_job(second);
       end
       readback(0, 48);
+
+      if (LEVEL_ROWS > 128) begin
+        overlap_pairs();
+      end
+    endtask
+
+    // Both accumulator pairs of the derivative: jobs across the boundary of
+    // rows 127 and 128, a 256-row job with a second chunk added by another
+    // LAUNCH, and rows that differ only in bit 7, which must not wait for
+    // each other
+    task overlap_pairs();
+      job_t first;
+      job_t second;
+      job_t third;
+      job_t marker;
+      int   base;
+      int   marker_packet;
+      int   status_packet;
+      int   gap [2];
+
+      // Every offset between two 8-row jobs at the boundary
+      for (int offset = -8; offset <= 8; offset++) begin
+        base          = 124 + random_range(-4, 4);
+        first         = make_job(FMT_BF16, FMT_BF16, 8, 1, base, 0, 0, 0, 0, 1'b1, 1'b0);
+        first.chunks  = random_range(1, 2);
+        first.a_base  = random_range(0, 200);
+        first.drain   = random_percent(30);
+        second        = make_job(FMT_BF16, FMT_BF16, 8, 1, base + offset, 0, 0, 0, COLUMNS, 1'b0, 1'b1);
+        second.chunks = random_range(1, 2);
+        second.a_base = random_range(0, 200);
+        send_job(first);
+        send_job(second);
+        if (offset % 4 == 0) begin
+          wait_idle();
+        end
+      end
+      wait_idle();
+
+      // Chains of three across the boundary, in FP8
+      for (int j = 0; j < 4; j++) begin
+        base          = 112 + 4 * j;
+        first         = make_job(FMT_E4M3, FMT_E5M2, 16, 1 + j % 3, base, 1, 0, 1, 0, 1'b1, 1'b0);
+        first.a_base  = random_range(0, 200);
+        second        = make_job(FMT_E4M3, FMT_E5M2, 24, 2, base + 8, 1, 0, 1, COLUMNS, 1'b0, 1'b0);
+        second.a_base = random_range(0, 200);
+        third         = make_job(FMT_E4M3, FMT_E5M2, 32, 1, base - 4, 1, 0, 1, 0, 1'b0, 1'b1);
+        third.a_base  = random_range(0, 200);
+        send_job(first);
+        send_job(second);
+        send_job(third);
+      end
+      wait_idle();
+
+      // All rows in one pass, then a second chunk from the other banks
+      first  = make_job(FMT_BF16, FMT_BF16, LEVEL_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
+      second = make_job(FMT_E4M3, FMT_E5M2, LEVEL_ROWS, 1, 0, 1, 0, 1, COLUMNS, 1'b0, 1'b1);
+      send_job(first);
+      send_job(second);
+      wait_idle();
+
+      // Rows 124 to 131 follow rows 248 to 255 as soon as rows 16 to 23 do.
+      // A drained marker and a STATUS bracket the two jobs.
+      for (int k = 0; k < 2; k++) begin
+        marker = make_job(FMT_BF16, FMT_BF16, 8, 1, 64, 0, 0, 0, 0, 1'b1, 1'b1);
+        first  = make_job(FMT_BF16, FMT_BF16, 8, 2, 248, 0, 16, 0, 0, 1'b1, 1'b0);
+        second = make_job(FMT_BF16, FMT_BF16, 8, 1, (k == 0) ? 124 : 16, 0, 48, 0, COLUMNS, 1'b1, 1'b0);
+        send_job(marker);
+        marker_packet = last_launch_packet;
+        send_job(first);
+        send_job(second);
+        send_status();
+        status_packet = last_status_packet;
+        wait_idle();
+        gap[k] = last_beat_cycle[status_packet] - last_beat_cycle[marker_packet];
+      end
+      $display("overlap: rows 124 to 131 after rows 248 to 255 end %0d cycles after the marker, rows 16 to 23 %0d",
+               gap[0], gap[1]);
+      if (gap[0] != gap[1]) begin
+        fail($sformatf("overlap: rows 124 to 131 waited %0d cycles for rows 248 to 255", gap[0] - gap[1]));
+      end
+
+      readback(0, LEVEL_ROWS);
     endtask
 
     // =========================================================================
@@ -1033,6 +1120,49 @@ package mxu_tb_host_pkg;
       drain_pacing(FMT_BF16, FMT_BF16, 1, "bf16");
       drain_pacing(FMT_BF16, FMT_BF16, 2, "bf16 Kc 2");
       drain_pacing(FMT_E4M3, FMT_E5M2, 1, "fp8");
+
+      if (LEVEL_ROWS > 128) begin
+        drain_all_rows();
+      end
+    endtask
+
+    // A drained job over every row is one drain pass. The job behind it, on
+    // rows that it wrote long before, starts only after its last row.
+    task drain_all_rows();
+      job_t   full;
+      job_t   next;
+      shape_t shape [$];
+      int     full_end;
+      int     next_end;
+      int     least;
+
+      full = make_job(FMT_BF16, FMT_BF16, LEVEL_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1);
+      next = make_job(FMT_E4M3, FMT_E5M2, 8, 2, 128, 1, 0, 1, 0, 1'b0, 1'b1);
+      prepare(full, PROFILE_MIXED);
+      prepare(next, PROFILE_MIXED);
+
+      start_capture();
+      send_job(full);
+      send_job(next);
+      send_status();
+      shape_rows(shape, full.rows);
+      shape_rows(shape, next.rows);
+      shape_status(shape, ERR_NONE);
+      check_shape(shape, 6 * LEVEL_ROWS * COLUMNS, $sformatf("drained job of %0d rows", LEVEL_ROWS));
+      if (port_beats.size() != shape.size()) begin
+        return;
+      end
+
+      // The next job's passes, its drain pass at one row every COLUMNS cycles
+      full_end = port_beats[full.rows * COLUMNS - 1].cycle;
+      next_end = port_beats[(full.rows + next.rows) * COLUMNS - 1].cycle;
+      least    = next.rows * (next.chunks - 1) + 1 + (next.rows - 1) * COLUMNS;
+      $display("drain of %0d rows: %0d beats in %0d cycles, the next job's last beat %0d cycles later, at least %0d",
+               full.rows, full.rows * COLUMNS, full_end - port_beats[0].cycle + 1, next_end - full_end, least);
+      if (next_end - full_end < least) begin
+        fail($sformatf("drain of %0d rows: the next job ended %0d cycles after it, so it started before its last row",
+                       full.rows, next_end - full_end));
+      end
     endtask
 
     // =========================================================================
@@ -1227,19 +1357,23 @@ package mxu_tb_host_pkg;
       // Single fields at the largest legal value and one past it
       send_config(REG_ROWS, 32'd7);
       expect_status(ERR_ROWS, "M = 7");
-      send_config(REG_ROWS, 32'd129);
-      expect_status(ERR_ROWS, "M = 129");
-      send_config(REG_ROWS, 32'd128);
+      send_config(REG_ROWS, 32'(LEVEL_ROWS + 1));
+      expect_status(ERR_ROWS, $sformatf("M = %0d", LEVEL_ROWS + 1));
+      send_config(REG_ROWS, 32'(LEVEL_ROWS));
       send_config(REG_ROWS, 32'd8);
-      expect_status(ERR_NONE, "M = 128 and 8");
+      expect_status(ERR_NONE, $sformatf("M = %0d and 8", LEVEL_ROWS));
+      if (LEVEL_ROWS > 128) begin
+        send_config(REG_ROWS, 32'h110);
+        expect_status(ERR_ROWS, "ROWS 0x110, bit 8 read");
+      end
       send_config(REG_CHUNKS, 32'd0);
       expect_status(ERR_CHUNKS, "Kc = 0");
       send_config(REG_CHUNKS, 32'd255);
       expect_status(ERR_NONE, "Kc = 255");
       send_config(REG_ACC_BASE, 32'd128);
-      expect_status(ERR_ACC_BASE, "accumulator base 128");
-      send_config(REG_ACC_BASE, 32'd127);
-      expect_status(ERR_NONE, "accumulator base 127");
+      expect_status((LEVEL_ROWS > 128) ? ERR_NONE : ERR_ACC_BASE, "accumulator base 128");
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 1));
+      expect_status(ERR_NONE, $sformatf("accumulator base %0d", LEVEL_ROWS - 1));
 
       // The first error sticks until STATUS
       send_config(REG_ROWS, 32'd0);
@@ -1250,19 +1384,21 @@ package mxu_tb_host_pkg;
       // A dropped write holds its code, so the LAUNCH is refused. After the
       // STATUS the register is as it was, so this job has 16 rows.
       send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 0, 0, 0, 0, 0, 1'b1, 1'b1));
-      send_config(REG_ROWS, 32'd200);
+      send_config(REG_ROWS, rows_past(200));
       send_launch();
       expect_status(ERR_ROWS, "a LAUNCH after a dropped ROWS");
       send_launch();
       expect_status(ERR_NONE, "a job after a dropped ROWS and STATUS");
 
       // Accumulator span, in both orders of writes
-      send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, 112, 0, 0, 0, 0, 1'b1, 1'b1));
-      expect_status(ERR_NONE, "acc_base + M = 128");
-      span_launch(REG_ROWS, 32'd16, REG_ACC_BASE, 32'd113, ERR_ACC_SPAN, "acc_base + M = 129");
-      span_launch(REG_ACC_BASE, 32'd113, REG_ROWS, 32'd16, ERR_ACC_SPAN, "acc_base + M = 129, other order");
-      send_config(REG_ROWS, 32'd128);
-      send_config(REG_ACC_BASE, 32'd100);
+      send_job(make_job(FMT_BF16, FMT_BF16, 16, 1, LEVEL_ROWS - 16, 0, 0, 0, 0, 1'b1, 1'b1));
+      expect_status(ERR_NONE, $sformatf("acc_base + M = %0d", LEVEL_ROWS));
+      span_launch(REG_ROWS, 32'd16, REG_ACC_BASE, 32'(LEVEL_ROWS - 15), ERR_ACC_SPAN,
+                  $sformatf("acc_base + M = %0d", LEVEL_ROWS + 1));
+      span_launch(REG_ACC_BASE, 32'(LEVEL_ROWS - 15), REG_ROWS, 32'd16, ERR_ACC_SPAN,
+                  $sformatf("acc_base + M = %0d, other order", LEVEL_ROWS + 1));
+      send_config(REG_ROWS, 32'(LEVEL_ROWS));
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 28));
       send_config(REG_ROWS, 32'd28);
       send_launch();
       expect_status(ERR_NONE, "a legal span reached through an illegal one");
@@ -1296,7 +1432,7 @@ package mxu_tb_host_pkg;
       // The first failing span is the one reported
       send_config(REG_B_SOURCE, 32'h0000_FF00);
       send_config(REG_A_SOURCE, 32'h0000_FF00);
-      send_config(REG_ACC_BASE, 32'd127);
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 1));
       send_launch();
       expect_status(ERR_ACC_SPAN, "every span broken");
       send_config(REG_ACC_BASE, 32'd0);
@@ -1373,7 +1509,7 @@ package mxu_tb_host_pkg;
       send_job(job);
       start_capture();
       send_config(REG_FLAGS, 32'd2);
-      send_config(REG_ROWS, 32'd200);
+      send_config(REG_ROWS, rows_past(200));
       send_config(REG_CHUNKS, 32'd0);
       send_launch();
       send_status();
@@ -1674,8 +1810,10 @@ package mxu_tb_host_pkg;
       int     rows;
       longint macs;
       int     bank;
+      int     job_rows;
+      int     job_chunks;
 
-      marker = make_job(FMT_BF16, FMT_BF16, 16, 2, ACC_ROWS - 16, 1, 0, 1, 0, 1'b1, 1'b1);
+      marker = make_job(FMT_BF16, FMT_BF16, 16, 2, LEVEL_ROWS - 16, 1, 0, 1, 0, 1'b1, 1'b1);
       probe  = make_job(a_format, b_format, 64, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0);
 
       // Pipeline difference
@@ -1689,9 +1827,11 @@ package mxu_tb_host_pkg;
       wait_idle();
       offset = last_beat_cycle[status_packet] - last_beat_cycle[marker_packet] - probe.rows;
 
-      // Eight pairs of jobs
-      rows = 0;
-      macs = 0;
+      // Eight pairs of jobs, each job on half the level's rows and every A word
+      job_rows   = LEVEL_ROWS / 2;
+      job_chunks = BANK_WORDS / job_rows;
+      rows       = 0;
+      macs       = 0;
       for (int pair = 0; pair < 8; pair++) begin
         bank = pair % 2;
         fill_a(bank, 0, 256, a_format, PROFILE_PLAIN);
@@ -1701,8 +1841,8 @@ package mxu_tb_host_pkg;
           marker_packet = last_launch_packet;
         end
         for (int half = 0; half < 2; half++) begin
-          job = make_job(a_format, b_format, 64, 4, 64 * half, bank, 0, bank, 4 * COLUMNS * half,
-                         pair == 0 || random_percent(30), 1'b0);
+          job = make_job(a_format, b_format, job_rows, job_chunks, job_rows * half, bank, 0,
+                         bank, job_chunks * COLUMNS * half, pair == 0 || random_percent(30), 1'b0);
           send_job(job);
           rows += job.rows * job.chunks;
           macs += longint'(job.rows * job.chunks) * TILE_COLUMNS * ((a_format == FMT_BF16) ? 4 : 8);
@@ -1723,7 +1863,7 @@ package mxu_tb_host_pkg;
       end
 
       // Every accumulator after the workload
-      send_job(make_job(a_format, b_format, 128, 1, 0, bank, 0, bank, 0, 1'b0, 1'b1));
+      send_job(make_job(a_format, b_format, LEVEL_ROWS, 1, 0, bank, 0, bank, 0, 1'b0, 1'b1));
       wait_idle();
     endtask
 
@@ -1944,6 +2084,14 @@ package mxu_tb_host_pkg;
       logic [31:0] value [6] = '{32'd200, 32'd0, 32'h3, 32'h4, 32'd200, 32'd1};
       logic [3:0]  code [6]  = '{ERR_ROWS, ERR_CHUNKS, ERR_FORMAT, ERR_FORMAT, ERR_ACC_BASE, ERR_REGISTER};
 
+      // The derivative drops no ACC_BASE value, and reads bit 8 of ROWS
+      if (LEVEL_ROWS > 128) begin
+        value[0] = rows_past(200);
+        index[4] = REG_ROWS;
+        value[4] = 32'h110;
+        code[4]  = ERR_ROWS;
+      end
+
       job = make_job(FMT_E4M3, FMT_E5M2, 16, 2, 16, 1, 0, 1, 0, 1'b1, 1'b1);
       prepare(job, PROFILE_MIXED);
       send_job(job);
@@ -1978,7 +2126,7 @@ package mxu_tb_host_pkg;
       start_capture();
 
       // Accumulator span, alone, again on the same registers, and behind a held code
-      send_config(REG_ACC_BASE, 32'd120);
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 8));
       send_launch();
       send_status();
       send_launch();
@@ -2021,7 +2169,7 @@ package mxu_tb_host_pkg;
 
       // Every span broken reports the accumulator span
       send_config(REG_A_SOURCE, {16'd0, 8'd250, 8'd0});
-      send_config(REG_ACC_BASE, 32'd127);
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 1));
       send_launch();
       send_status();
       shape_status(shape, CODE_REFUSED);
@@ -2117,10 +2265,10 @@ package mxu_tb_host_pkg;
       send_job(job);
 
       start_capture();
-      send_config(REG_ROWS, 32'd200);
+      send_config(REG_ROWS, rows_past(200));
       send_launch();
       send_status();
-      send_config(REG_ROWS, 32'd200);
+      send_config(REG_ROWS, rows_past(200));
       send_status();
       send_launch();
       send_status();
@@ -2179,7 +2327,7 @@ package mxu_tb_host_pkg;
       send_job(waiting);
       queue_full       = 1'b1;
       queue_full_takes = 0;
-      send_config(REG_ROWS, 32'd250);
+      send_config(REG_ROWS, rows_past(250));
       fork
         begin
           repeat (3) begin
@@ -2229,7 +2377,7 @@ package mxu_tb_host_pkg;
       send_launch();
       send_status();
       send_job(second);
-      send_config(REG_ACC_BASE, 32'd120);
+      send_config(REG_ACC_BASE, 32'(LEVEL_ROWS - 8));
       send_launch();
       send_launch();
       send_status();
@@ -2363,7 +2511,7 @@ package mxu_tb_host_pkg;
       expected.delete();
 
       all_registers = 1'b1;
-      send_job(make_job(FMT_BF16, FMT_BF16, ACC_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0));
+      send_job(make_job(FMT_BF16, FMT_BF16, LEVEL_ROWS, 1, 0, 0, 0, 0, 0, 1'b1, 1'b0));
       send_registers(reserved_job());
       all_registers = 1'b0;
       send_status();
@@ -2439,6 +2587,15 @@ package mxu_tb_host_pkg;
       logic [3:0]   code [6]  = '{ERR_FORMAT, ERR_FORMAT, ERR_ROWS, ERR_ROWS, ERR_CHUNKS, ERR_ACC_BASE};
       logic [127:0] beat;
       shape_t       shape [$];
+
+      // M = 257, and ROWS with bit 8 set in place of an ACC_BASE above 127,
+      // which the derivative does not drop
+      if (LEVEL_ROWS > 128) begin
+        value[3] = 32'h0100_0101;
+        index[5] = REG_ROWS;
+        value[5] = 32'hFFFF_0110;
+        code[5]  = ERR_ROWS;
+      end
 
       foreach (index[k]) begin
         dropped_config(index[k], value[k], code[k],
@@ -2604,7 +2761,7 @@ package mxu_tb_host_pkg;
       // Later errors, a failing span and a stray payload beat behind RESERVED
       capture_settled();
       send_config(REG_FLAGS, 32'h0400_0002);
-      send_config(REG_ROWS, 32'd200);
+      send_config(REG_ROWS, rows_past(200));
       send_config(11, 32'd0);
       send_config(REG_ACC_BASE, 32'd127);
       send_launch();
@@ -2652,6 +2809,11 @@ package mxu_tb_host_pkg;
       logic [31:0] value [REGISTER_COUNT] = '{32'h0000_FFF5, 32'h0000_FF18, 32'h0000_FF01, 32'h0000_FF20,
                                               32'h0000_20FE, 32'h0000_08FF, 32'h0000_FFFE};
       shape_t      shape [$];
+
+      // Bit 8 of ROWS is a field bit in the derivative
+      if (LEVEL_ROWS > 128) begin
+        value[REG_ROWS] = 32'h0000_FE18;
+      end
 
       capture_settled();
       foreach (value[index]) begin
