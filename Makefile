@@ -682,3 +682,33 @@ base-layers-xor: $(XOR_BASE) $(XOR_ECO) flow/checks/base_layers_xor.py
 	cat $(CHECKS)/base_layers_xor.rpt; \
 	tail -n 1 $(CHECKS)/base_layers_xor.rpt | grep -qx 'base-layers-xor: PASS' || status=1; \
 	exit $$status
+
+# Reads and writes of every accumulator macro over a level's bench runs, from
+# a monitor bound to each macro. Coverage counts the instances of a module as
+# one, so it cannot show the second pair of the derivative in use.
+# ACCESS_RUNS replaces the level's runs with one set of plusargs.
+ACCESS_LEVEL ?= kampar_mxu_r256
+ACCESS_DIR    = $(BUILD)/access/$(ACCESS_LEVEL)
+ACCESS_RUNS  ?=
+ACCESS_MACROS_kampar_mxu          := 8
+ACCESS_MACROS_kampar_mxu_r256     := 16
+ACCESS_MACROS_mxu_partition       := 8
+ACCESS_MACROS_mxu_partition_r256  := 16
+access_bench = $(shell $(PYTHON) tests/check_accumulator_access.py --design designs/$(ACCESS_LEVEL).json --field $(1))
+
+.PHONY: accumulator-access
+accumulator-access: $(CHECKS)/cells.v tests/accumulator_access.sv tests/check_accumulator_access.py
+	@mkdir -p $(ACCESS_DIR)
+	@rm -f $(ACCESS_DIR)/*.log $(ACCESS_DIR)/runs.txt
+	@$(if $(ACCESS_RUNS),echo '$(ACCESS_RUNS)',$(PYTHON) tests/check_accumulator_access.py --design designs/$(ACCESS_LEVEL).json --field runs) \
+	    > $(ACCESS_DIR)/runs.txt
+	@number=0; \
+	while read -r plusargs; do \
+	    number=$$((number + 1)); \
+	    $(call simulation,$(call access_bench,top),$(CHECKS)/cells.v $(MACRO_MODELS) $(call access_bench,sources) \
+	        tests/accumulator_access.sv $$plusargs,$(call access_bench,defines)) \
+	        > $(ACCESS_DIR)/run_$$number.log 2>&1; \
+	    echo "$$plusargs: $$(grep -E '^BENCH' $(ACCESS_DIR)/run_$$number.log | tail -n 1)"; \
+	done < $(ACCESS_DIR)/runs.txt
+	@$(PYTHON) tests/check_accumulator_access.py --macros $(ACCESS_MACROS_$(ACCESS_LEVEL)) $(ACCESS_DIR)/run_*.log \
+	    > $(ACCESS_DIR)/access.rpt; status=$$?; cat $(ACCESS_DIR)/access.rpt; exit $$status
