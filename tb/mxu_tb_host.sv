@@ -812,6 +812,13 @@ package mxu_tb_host_pkg;
       readback(0, 128);
       wait_idle();
 
+      // The derivative's rows 128 to 255 cleared, so that drained jobs there
+      // have known results
+      if (LEVEL_ROWS > 128) begin
+        fill_a_zero(1, 0, 128);
+        send_job(make_job(FMT_BF16, FMT_BF16, 128, 1, 128, 1, 0, 1, 0, 1'b1, 1'b0));
+      end
+
       // Drained jobs back to back, alternating formats and B banks
       chain.delete();
       for (int j = 0; j < 6; j++) begin
