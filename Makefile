@@ -699,8 +699,8 @@ ACCESS_MACROS_mxu_partition       := 8
 ACCESS_MACROS_mxu_partition_r256  := 16
 access_bench = $(shell $(PYTHON) tests/check_accumulator_access.py --design designs/$(ACCESS_LEVEL).json --field $(1))
 
-.PHONY: accumulator-access
-accumulator-access: $(CHECKS)/cells.v tests/accumulator_access.sv tests/check_accumulator_access.py
+.PHONY: access-check
+access-check: $(CHECKS)/cells.v tests/accumulator_access.sv tests/check_accumulator_access.py
 	@mkdir -p $(ACCESS_DIR)
 	@rm -f $(ACCESS_DIR)/*.log $(ACCESS_DIR)/runs.txt
 	@$(if $(ACCESS_RUNS),echo '$(ACCESS_RUNS)',$(PYTHON) tests/check_accumulator_access.py --design designs/$(ACCESS_LEVEL).json --field runs) \

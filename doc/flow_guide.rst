@@ -176,6 +176,8 @@ others read ``CHECK_STAGE`` (``final`` unless set) with the parasitics that
                          not a check)
    ``base-layers-xor``   a metal-only ECO's GDS against its base on every layer and
                          datatype but those of M1 to M9 and V1 to V9
+   ``access-check``      reads and writes of every accumulator macro over a level's
+                         bench runs in the simulator
    ====================  ===============================================================
 
 ``base-layers-xor`` reads the two GDS files that ``XOR_BASE`` and ``XOR_ECO``
@@ -186,6 +188,15 @@ whose flat shape or label count differs fails even where the XOR is empty,
 as for a cell placed twice on itself. The SRAM
 stand-ins have no layout, so their placements are compared instead. The
 layer table and the verdict go to ``build/checks/base_layers_xor.rpt``.
+
+``access-check`` runs the bench of the level that ``ACCESS_LEVEL`` names
+(``kampar_mxu_r256`` unless set), every run of its design description or the
+one set of plusargs in ``ACCESS_RUNS``, with a monitor bound to every
+``fakeregfile_128x64``. It fails when a macro has no read or no write, when
+the count of macros differs from the level's (8 in the base, 16 in the
+derivative) or when a run does not pass. Sign-off's coverage counts the
+instances of a module as one, so it cannot show that the derivative's second
+pair is used. The table of counts goes to ``build/access/LEVEL/access.rpt``.
 
 ``make signoff`` builds both levels, the ECO 2 tile and the hand-off views,
 runs the sign-off command on the partition, the tile and the ECO tile, then

@@ -125,6 +125,9 @@ one and passed again once the input was restored.
        grid stage                  memories' M4-M5 vias thinned to one in                              ``... limit 2.0 %: FAIL``, and VSS at 3.662 %
                                    sixteen (3,600 of 3,840 on VDD and 3,731 of
                                    3,980 on VSS removed)
+   44  Accumulator macro access,   The derivative's ``refused`` run, phase        pass / FAIL / pass   ``FAIL kampar_mxu_tb.dut.u_part0.u_accumulators.g_macro[2]...:
+       derivative tile             ``cut_load`` alone, whose jobs use rows 0                           0 reads, 0 writes``, the same for macro 3 of every partition,
+                                   to 15, in place of the 12 runs                                      ``access-check: FAIL``
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -276,6 +279,14 @@ of ``make eco-method``, which sizes the decoder's leaf clock buffer down
 with ``tests/probes/resize_clock_buffer.py``. Row 43 is ``grid_drop_thin``
 on ``make kampar_mxu-grid-drop``, whose damaged grid comes from
 ``tests/probes/thin_memory_vias.tcl``.
+
+Row 44 came with the derivative's bench. It is ``make access-check`` on
+``kampar_mxu_r256`` with ``ACCESS_RUNS="+test=refused +phase=cut_load +seed=1
++period_ns=1.000"``, between two runs of the level's 12 runs, in which each
+of the 16 macros was read and written (6,547 reads and 11,334 writes in each
+macro of the second pair). In the damaged run the second pair of every
+partition had no read and no write at all, which also shows that the enables
+reach only the addressed pair.
 
 The probe of row 35, ``clock_reroute``, does not fail on the release 1.5
 base: the router lays the decoder's clock leaf back almost on its old

@@ -73,7 +73,7 @@ def main():
     print(f"{len(args.logs)} runs, {len(totals)} macros")
     for line in failed:
         print(f"FAIL {line}")
-    print("accumulator-access: " + ("FAIL" if failed else "PASS"))
+    print("access-check: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
 
