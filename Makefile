@@ -55,9 +55,10 @@ clean-tech:
 # one, and RTL_EXTRA adds files, for a trial run.
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-# Include folders of a level's RTL, and the headers in them
+# Include folders of a level's RTL. The headers in them and beside the RTL
+# files are inputs of the stages that read the RTL.
 rtl_include = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' designs/$(1).json 2>/dev/null)
-rtl_headers = $(foreach folder,$(call rtl_include,$(1)),$(wildcard $(folder)/*.svh $(folder)/*.vh))
+rtl_headers = $(sort $(foreach folder,$(call rtl_include,$(1)) $(patsubst %/,%,$(dir $(call rtl_files,$(1)))),$(wildcard $(folder)/*.svh $(folder)/*.vh)))
 
 # The base tile and its derivative with 256 accumulator rows
 LEVELS := mxu_partition kampar_mxu mxu_partition_r256 kampar_mxu_r256
