@@ -127,7 +127,9 @@ and Kc = 2, for example, A word ``a_base + 1`` is row 1 of chunk 0 and word
 
 CONFIG writes ``value`` into the register that ``register`` selects. A field
 out of range drops the whole packet, leaves the register unchanged and sets
-the error code given. The registers are listed below with their reset values.
+the error code given. The registers of ``kampar_mxu`` are listed below with
+their reset values, and section 11.1 gives the fields and limits that differ
+in the derivative.
 
 .. table::
 
@@ -184,7 +186,8 @@ load writes nothing.
 ===================
 
 The error code is sticky. It holds the code of the first error since reset or
-since the last STATUS was decoded. The codes are listed below. Code 12 is not
+since the last STATUS was decoded. The codes are listed below with the limits
+of ``kampar_mxu``, and section 11.1 gives those of the derivative. Code 12 is not
 an error code: it appears only in the beat of a refused LAUNCH and is never
 held.
 
@@ -408,6 +411,7 @@ release are listed below.
    1.4          base                            0              written, bits ignored
    1.4          base with ECO 2 in metal        1              dropped, RESERVED
    1.5          as released                     1              dropped, RESERVED
+   1.6          base, and ``kampar_mxu_r256``   1              dropped, RESERVED
    ===========  ==============================  =============  ================================
 
 A host reads the revision from the first status beat after reset, for
@@ -454,7 +458,8 @@ jobs between them, or run one job over up to 256 rows.
 11.1 Registers and limits
 -------------------------
 
-Three fields and limits differ from section 3. They are listed below.
+The fields, limits, codes and status bits that differ from sections 3 and 4
+are listed below.
 
 .. table::
 
@@ -486,7 +491,9 @@ without the clear flag.
 Bits [7:4] of every status and REFUSED beat give the accumulator rows per
 column as ``128 * (field + 1)``: 128 when the field is 0 and 256 when it is
 1. Earlier releases hold 0 there. A host reads the field from the first
-status beat after reset, with the revision (section 10.1).
+status beat after reset, with the revision (section 10.1). The revision
+counts changes of function within one product, so both products start at
+revision 1, and the rows field tells the products apart.
 
 11.3 Rows, overlap and drains
 -----------------------------
@@ -494,8 +501,10 @@ status beat after reset, with the revision (section 10.1).
 Rows 0 to 127 behave exactly as in the base tile. A job may cross from row
 127 to row 128 within one pass, and two jobs whose rows overlap anywhere in
 0 to 255 are ordered as in section 6: the later job's rows wait until the
-earlier job's writes of those rows are complete. Jobs on rows 0 to 127 and
-on rows 128 to 255 never wait for each other's writes.
+earlier job's writes of those rows are complete. Rows that differ only in
+bit 7 are different rows. A job on rows 0 to 127 and a job on rows 128 to
+255 never wait for each other's writes, though the later one still waits
+behind a drain and for its B words, as in section 6.
 
 A drain stays the last pass of its job. A drain pass issues one row every
 ``COLUMNS`` cycles, and the next job's first row follows the drained job's
