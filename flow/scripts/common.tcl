@@ -74,9 +74,12 @@ proc stage_bar {stage} {
     expr {round(10.0 * [stage_share $stage] * [functional_period]) / 10.0}
 }
 
-# Repair aims at a stage's bar unless the settings name a figure in ps.
+# Repair aims at a stage's bar unless the settings name a figure in ps or
+# another stage, whose bar it then keeps.
 proc repair_margin {setting stage} {
-    expr {$setting eq "bar" ? [stage_bar $stage] : $setting}
+    if {$setting eq "bar"} { return [stage_bar $stage] }
+    if {![string is double -strict $setting]} { return [stage_bar $setting] }
+    return $setting
 }
 
 proc open_stage {stage {corners SS}} {
@@ -145,11 +148,12 @@ proc logic_instances {} {
 }
 
 # The set-up bars the delay cells everywhere but in hold repair, where one
-# of them stands for several small buffers.
-proc repair_hold {margin} {
+# of them stands for several small buffers. The repair may spend setup slack
+# down to setup_margin.
+proc repair_hold {margin {setup_margin 0}} {
     set delay_cells [lsearch -all -inline $::hold_cells HB*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin -setup_margin 0
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     set_dont_use $delay_cells
 }
 

@@ -219,7 +219,11 @@ estimate_parasitics -placement
 # Setup is repaired against SS and hold against FF, both loaded.
 repair_design
 repair_timing -setup -setup_margin [repair_margin $cts_margin clock_tree]
-repair_hold $hold_margin
+# Hold repair may take setup slack down to hold_setup_margin, or to 0 where
+# the settings give none. Without a bound it can put a delay cell where a
+# setup path shares the stretch, such as ahead of a port's input buffer.
+set hold_setup [expr {[info exists hold_setup_margin] ? [repair_margin $hold_setup_margin clock_tree] : 0}]
+repair_hold $hold_margin $hold_setup
 
 estimate_parasitics -placement
 set swapped [hold_slvt_cap]
