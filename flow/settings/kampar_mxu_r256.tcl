@@ -147,6 +147,11 @@ set memory_clock_lead  30
 set hold_margin        2
 set hold_keep_output_drivers 0
 
+# Hold repair after the tree keeps the placement bar of setup slack. Left
+# free, it put an 82.8 ps delay cell at SS ahead of the rst_n input buffer,
+# which the output stage's clock gate enables share.
+set hold_setup_margin  placement
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -147,6 +147,11 @@ set memory_clock_lead  30
 set hold_margin        6
 set hold_keep_output_drivers 1
 
+# Hold repair after the tree keeps the placement bar of setup slack. Left
+# free, it put a delay cell on a T1 register's output, which a scan link
+# shares with the A1 stage's setup paths, and cost those paths 82 ps at SS.
+set hold_setup_margin  placement
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
