@@ -91,8 +91,8 @@ else that a level needs stands in the files below, where MODE is ``func`` or
 The settings are grouped by stage, as listed below. The stage margins are
 the shares of the period in *Kampar-MXU specification*, section 8.1, and
 stand as ``STAGE_SHARES`` in the Makefile. A repair margin set to ``bar``
-takes its stage's margin at the level's period, and a figure in ps replaces
-it (section 10).
+takes its stage's margin at the level's period, the name of another stage
+takes that stage's margin, and a figure in ps replaces it (section 10).
 
 .. table::
 
@@ -110,7 +110,7 @@ it (section 10).
                    ``scan_strip``
    placement       ``place_density``, ``place_margin`` (``bar``)
    clock tree      ``cts_max_skew``, ``cts_max_slew``, ``cts_margin`` (``bar``),
-                   ``memory_clock_lead``, ``hold_margin``
+                   ``memory_clock_lead``, ``hold_margin``, ``hold_setup_margin``
    routing         ``route_adjustment``, ``route_margin``
    bumps (top)     bump pitch, pad and feed point step
    ==============  ===============================================================
@@ -462,6 +462,9 @@ margin.
    synthesis margin                 synthesis share times the period                150 ps
    repair margins of placement      ``bar`` in ``flow/settings/LEVEL.tcl``, unless  100 ps, 50 ps
    and clock tree                   a figure in ps is given
+   setup slack that hold repair     ``hold_setup_margin``, a stage's margin or a    100 ps in the
+   keeps after the clock tree       figure in ps, 0 where a level has none          derivative, 0 in
+                                                                                    the base
    added delay allowed on nets      synthesis margin less placement margin          50 ps
    that synthesis counts as
    buffered
