@@ -148,12 +148,178 @@ inner pair after routing (*Kampar-MXU specification*, section 13.4).
 The pictures are ``reports/2_2_pdn.png``, ``reports/3_2_place.png`` and
 ``reports/final.png`` of each level's build folder.
 
-4 Not run
+4 Clock tree stage
+==================
+
+4.1 Reading
+-----------
+
+The tile's worst path at the clock tree stage starts at ``rst_n``, whose
+input delay counts from the register nearest the mean arrival, and ends at
+the output stage's skid clock gate, whose clock arrives 132.5 ps before
+that register's. In the base the same path keeps 117.3 ps, with the gate
+109.9 ps before the reference. The clock arrivals at SS of both runs of
+the derivative are listed below beside the base's, each midway between the
+early and the late arrival.
+
+.. table::
+
+   ==========================================  =============  =============  =============
+   Arrival at SS (ps)                          Base           First pass     Second pass
+   ==========================================  =============  =============  =============
+   top's registers, mean                       357.3          421.1          382.6
+   top's registers, earliest to latest         302.4, 368.4   351.1, 451.6   329.6, 395.6
+   partition clock pins, mean of four          140.3          171.8          149.6
+   top's mean less the partition pins          217.0          249.3          233.0
+   view, earliest and latest sink (rise)       117.5, 202.8   170.6, 220.1   171.3, 221.1
+   ``rst_q0``                                  358.9          416.4          378.4
+   output stage's skid clock gate, early       271.4          317.0          296.9
+   ==========================================  =============  =============  =============
+
+The top's tree aims each partition's clock pin at the latest sink of the
+partition's view, which the derivative's views put 17 to 19 ps later than
+the base's. At the pins' slew of about 26 ps, rise and fall averaged, that
+sink lies 233 ps after the pin in the derivative and 215 ps in the base. In
+the first pass the tree clocked the top's registers 249.3 ps after the
+partition pins and spread them over 100 ps, and both moved the mean to
+421.1 ps and the reference register to 449.5 ps late. With the second
+pass's views, which moved by 1 ps, the tree meets the view's aim and the
+mean is 382.6 ps. A later mean moves a port's data and its registers
+together, so it costs only where a port feeds a clock gate, which the tree
+clocks ahead of its registers.
+
+``rst_q0`` is clocked at the mean at both corners (248.9 ps against 253.0
+ps at FF). Its hold check still sets the reference register's early arrival
+against its own late one, 235.6 against 263.9 ps at FF, and with 8 ps of
+uncertainty and 4.8 ps of hold the 19.5 ps of wire and port buffer lacked
+21.6 ps. The base's ``rst_q0`` lacks hold in the same way. What differs is
+where hold repair put the delay. In the base, ``hold1085`` stands after the
+port buffer ``input132``, on ``rst_q0``'s branch alone. In the first pass,
+``hold1129`` stood between the port and ``input132``, which also drives the
+NAND gate ahead of the output stage's three clock gate enables. Hold repair
+ran with a setup bound of 0, so it could take the stage from 107.6 ps,
+where setup repair had left it, to 20.6 ps, under the bar of 50 ps::
+
+   449.5  899.5 v input external delay
+    82.8  985.4 v hold1129/Y (HB4xp67_ASAP7_75t_L)
+    26.4 1011.7 v input132/Y (BUFx6f_ASAP7_75t_SL)
+   ...
+   317.0 1317.0   clock network delay (propagated)
+                20.6   slack (MET)
+
+The partition's worst path at its clock tree stage runs from
+``total_t1[27]`` (T1) to ``base_exponent_a1[5]`` (A1) of column 3. Its
+capture register is clocked 27.2 ps before the launch (208.5 against 235.7
+ps), but most of the loss lay in ``hold1592``, an HB1xp67 that hold repair
+put on the launch register's output. There it mended the scan link to
+``tree_sum_x1[1][1]`` (1.7 ps short) and ``tree_negative_a1`` (0.9 ps to
+spare), and took the stage from 144.7 ps, where setup repair had left it,
+to 81.6 ps on the A1 paths that share the output::
+
+   235.7  235.7   clock network delay (propagated)
+    51.1  286.8 ^ g_column[3].u_column.total_t1[27]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    71.9  358.7 ^ hold1592/Y (HB1xp67_ASAP7_75t_L)
+   ...
+   208.5 1208.5   clock network delay (propagated)
+                81.6   slack (MET)
+
+4.2 Fix
+-------
+
+Hold repair after the clock tree takes a setup bound from the level's
+settings, ``hold_setup_margin``, either a figure in ps or a stage whose
+margin it keeps. Both derivative levels keep the placement margin of
+100 ps. A level without the setting keeps the bound of 0, so the base's
+repair is unchanged. A trial with the clock tree stage's own margin of
+50 ps gave the tile 107.3 ps and left the partition's delay cell in place
+(81.6 ps meets 50), so the placement margin was taken.
+
+With the bound, the tile's repair puts one HB4xp67 (38.1 ps at FF) on
+``rst_q0``'s branch after ``input132``, and the partition's puts a BUFx2
+of 39.3 ps at SS on ``total_t1[27]``'s output in place of the HB1::
+
+   407.9  857.9 ^ input external delay
+    19.3  882.1 ^ input132/Y (BUFx6f_ASAP7_75t_SL)
+   ...
+   296.9 1296.9   clock network delay (propagated)
+               104.2   slack (MET)
+
+A control run of the tile on the second pass's partition views without the
+bound reached 78.4 ps. There the repair had changed ``out_ready``'s input
+buffer to an HB1xp67 of 84.8 ps at SS, on the path to the same clock gate.
+The bound is therefore what keeps the port paths clear, and the rest of the
+first pass's loss came from that run's tree.
+
+The stage figures of both passes are listed below, setup at SS and hold at
+FF. Placement is timed on ideal clocks.
+
+.. table::
+
+   ================  ===========  ===========  ===========  ===========
+   Stage             Partition    Partition    Tile         Tile
+                     first pass   second pass  first pass   second pass
+   ================  ===========  ===========  ===========  ===========
+   placement setup   148.4        148.4        169.7        166.8
+   clock tree setup  81.6         125.8        20.6         104.2
+   clock tree hold   6.9          6.9          6.3          7.6
+   global route      92.8         121.3        35.1         91.1
+   setup
+   global route      8.0          8.6          8.6          9.8
+   hold
+   final setup       86.9         115.6        62.1         111.3
+   final hold        8.8          8.5          8.4          9.1
+   ================  ===========  ===========  ===========  ===========
+
+The partition now loses 22.6 ps from placement to the clock tree, against
+23.5 ps in the base. The other figures of the final databases are listed
+below. Hold buffers are counted by instance name in the final DEF (the
+base's are 728 and 649).
+
+.. table::
+
+   ===============================  ===========  ===========  ===========  ===========
+   Figure                           Partition    Partition    Tile         Tile
+                                    first pass   second pass  first pass   second pass
+   ===============================  ===========  ===========  ===========  ===========
+   setup at FF (ps)                 286.9        286.7        251.0        265.7
+   hold at SS (ps)                  28.1         22.0         22.7         25.3
+   cells, placed                    27,346       27,346       7,258        7,284
+   cells, routed                    28,871       28,870       8,304        8,049
+   hold buffers                     1,318        1,317        856          569
+   cell area, routed (um2)          3,785.9      3,787.0      1,203.3      1,182.5
+   utilization, routed              54.8 %       54.8 %       77.9 %       77.9 %
+   SLVT share                       3.7 %        4.5 %        1.4 %        1.4 %
+   global route overflow            0            0            0            0
+   router markers                   0            0            0            0
+   slew and capacitance misses      0            0            0            0
+   ===============================  ===========  ===========  ===========  ===========
+
+Global route stops with an error on any overflow that it leaves, so both
+levels ended without overflow. ``make timing-flat
+TILE=kampar_mxu_r256 CHECK_PARASITICS=flow`` passes on the flow's
+extraction, with 8.5 ps of hold at FF and 58.6 ps at the partitions'
+boundary, and ``make targets-check`` with the same settings passes every
+stage margin of both levels.
+
+4.3 Base
+--------
+
+The base's levels were built again from the floorplan with the changed
+scripts. Their DEFs at every stage from ``2_1_floorplan`` to ``final`` equal
+the release build's line for line, ``flow/checks/layout_compare.py`` finds
+the partition's final GDS equal but for the header times, and the
+partition's views and both final netlists are the same byte for byte.
+
+5 Not run
 =========
 
 Sign-off was not run on either level, so there is no extracted power of the
 derivative partition, and its drop at both levels rests on the 58.72 mW
 estimate and the requirements' macro figures. The partition's drop was read
 on the placed checkpoint, since its logic needs placed cells to draw power.
-The own checks beyond the floorplan and constraint checks (scan, reset,
-flat timing, targets, hold buffers) were not run on the derivative.
+
+The flat timing, targets and hold-buffer checks ran on the second pass with
+the flow's extraction, not with sign-off's. The targets check fails the
+tile's RC correlation on capacitance, -6.7 % against 5 %, because the
+estimate still takes the base tile's layer factors. The scan and reset
+checks were not run on the derivative.

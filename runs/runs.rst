@@ -171,6 +171,10 @@ cell area without fillers and taps. The record of each run gives its cause and f
                             outline                                                              and first pass*, sections 1 and 3
    60   kampar_mxu_r256     GDS                 62.1    0      8.4     0         0    1,203      *Derivative with 256 rows: outline
                                                                                                  and first pass*, section 3
+   61   mxu_partition_r256  GDS, hold repair    115.6   0      8.5     0         0    3,787      *Derivative with 256 rows: outline
+                            bounded                                                              and first pass*, section 4
+   62   kampar_mxu_r256     GDS, hold repair    111.3   0      9.1     0         0    1,183      *Derivative with 256 rows: outline
+                            bounded                                                              and first pass*, section 4
    ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
