@@ -712,12 +712,17 @@ beats from them. Per-level targets (``LEVEL-power``, ``LEVEL-leakage``) and
 per-tile targets (``TILE-regions``, ``TILE-sources``, ``TILE-grid-drop``)
 exist for all four levels and both tiles.
 
-Continuous integration runs three lanes side by side after the technology
-set-up: the unit benches, then the base's and the derivative's steps, each
-product's in its own lane with ``THREADS`` and the sign-off command's cores
-set to ``LANE_THREADS`` (5). The unit benches take three or four cores, so
-the lanes stay within the machine's 15. The output gives each step's time,
-each lane's wall time and the total.
+Continuous integration makes the technology set-up once and then runs four
+lanes side by side. Each product has a function lane (function sign-off of
+its partition, then of its tile) and a layout lane (the partition through
+global placement, its early sign-off, the tile's synthesis on the routed
+partition's views and the tile's early sign-off). The sign-off runs of a
+function lane take ``FUNCTION_CORES`` (5 on 15 cores) and a layout lane
+takes ``LAYOUT_THREADS`` (2), so each product holds 7 cores. The unit
+benches, shared by both products, run in the base's layout lane after its
+layout steps, on three or four cores. The output gives each step's time,
+each lane's wall time and the total (*Continuous integration of two
+products*).
 
 The derivative's tile reads its feed points from
 ``signoff/kampar_mxu_r256.sources.toml``, which ``make
