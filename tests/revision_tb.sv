@@ -241,7 +241,8 @@ module revision_tb;
     send_config(8, 32'd0);
     expect_beats(3, 1);
     send_beat(1'b1, header(OP_STATUS, 0));
-    send_config(1, 32'd200);
+    // ROWS past the tile's rows (200 in the base) sets error ROWS
+    send_config(1, 32'(`CHECK_ROWS + 72));
     expect_beats(12, 1);
     send_beat(1'b1, header(OP_LAUNCH, 0));
     expect_beats(5, 1);
