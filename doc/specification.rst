@@ -1446,8 +1446,11 @@ gated. The results are listed below, with the base on the same checks.
 
 The partition's worst point is accumulator 3 and the tile's the FIFO half
 1 on VDD and A bank 0 on VSS. Neither level comes near its limit, so the
-grids are the base's. The drop is run again with the routed derivative
-partition's typical power before the outline enters the locked limits.
+grids are the base's. The tile's drop was run again with each partition at
+its routed sign-off power on the derivative's workload at TT, 58.39 mW
+(run 65), and read 0.880 % on VDD and 0.790 % on VSS at the same points,
+since the worst points lie at the top's memories and not at the
+partitions.
 
 13.4 Pair select
 ----------------
@@ -1465,7 +1468,8 @@ pair's worst path at SS is listed below.
 
    ==========================  =============  ============
    Start                       After          After
-                               placement      routing
+                               placement      routing,
+                                              first pass
    ==========================  =============  ============
    first pair, accumulator 0   210.3 ps       193.2 ps
    first pair, accumulator 1   186.4 ps       182.6 ps

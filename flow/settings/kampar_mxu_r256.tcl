@@ -170,13 +170,14 @@ set bump_pitch         50.0
 set bump_pad           16.0
 set bump_point_step    4.0
 
-# Static drop on a stage's grid before routing: each partition at an
-# estimate until its own routed run gives its power, the base partition's
-# 41.72 mW and two more accumulator macros at 8.5 mW each. The idle pair
-# counts in full, because memory clocks are never gated. Each memory is at
-# the requirements' figure added to its Liberty power on the workload, as
-# for the base.
-set grid_drop_block_mw {mxu_partition_r256 58.72}
+# Static drop on a stage's grid before routing: each partition at its
+# routed sign-off power on the derivative's workload at TT, 58.39 mW. The
+# outline was judged first on an estimate of 58.72 mW, the base partition's
+# 41.72 mW and two more accumulator macros at 8.5 mW each, with the idle pair
+# in full because memory clocks are never gated. Each memory is at the
+# requirements' figure added to its Liberty power on the workload, as for
+# the base.
+set grid_drop_block_mw {mxu_partition_r256 58.39}
 set grid_drop_macro_mw {fakeram_256x64 6.84 fakeregfile_64x64 7.01}
 set grid_drop_volts    0.7
 set grid_drop_limit    2.0
