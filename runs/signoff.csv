@@ -58,6 +58,26 @@ kampar_mxu_eco2,setup_slack_ns,0.110773
 kampar_mxu_eco2,synth_cells,6087
 kampar_mxu_eco2,timed_endpoints,9988
 kampar_mxu_eco2,wire_length_um,143885
+kampar_mxu_r256,bench_bf16_macs_per_cycle,64
+kampar_mxu_r256,bench_columns,4
+kampar_mxu_r256,bench_fp8_macs_per_cycle,128
+kampar_mxu_r256,bench_workload_end_ns,11990
+kampar_mxu_r256,bench_workload_start_ns,8
+kampar_mxu_r256,bf16_peak_fraction,1
+kampar_mxu_r256,cell_area_um2,1182.5
+kampar_mxu_r256,core_area_um2,63979.7
+kampar_mxu_r256,die_area_um2,69743
+kampar_mxu_r256,excepted_endpoints,0
+kampar_mxu_r256,exceptions,1
+kampar_mxu_r256,fp8_peak_fraction,1
+kampar_mxu_r256,hold_slack_ns,0.009012
+kampar_mxu_r256,logic_energy_nj,34.0482
+kampar_mxu_r256,period_ns,1
+kampar_mxu_r256,power_mw,264.092
+kampar_mxu_r256,setup_slack_ns,0.122937
+kampar_mxu_r256,synth_cells,6181
+kampar_mxu_r256,timed_endpoints,10064
+kampar_mxu_r256,wire_length_um,141271
 mxu_partition,bench_bf16_macs_per_cycle,64
 mxu_partition,bench_columns,4
 mxu_partition,bench_fp8_macs_per_cycle,128
@@ -76,3 +96,21 @@ mxu_partition,setup_slack_ns,0.118366
 mxu_partition,synth_cells,26005
 mxu_partition,timed_endpoints,18494
 mxu_partition,wire_length_um,142740
+mxu_partition_r256,bench_bf16_macs_per_cycle,64
+mxu_partition_r256,bench_columns,4
+mxu_partition_r256,bench_fp8_macs_per_cycle,128
+mxu_partition_r256,bench_workload_end_ns,11990
+mxu_partition_r256,bench_workload_start_ns,8
+mxu_partition_r256,cell_area_um2,3787.02
+mxu_partition_r256,core_area_um2,10977.2
+mxu_partition_r256,die_area_um2,12332.1
+mxu_partition_r256,excepted_endpoints,0
+mxu_partition_r256,exceptions,1
+mxu_partition_r256,hold_slack_ns,0.008471
+mxu_partition_r256,logic_energy_nj,128.856
+mxu_partition_r256,period_ns,1
+mxu_partition_r256,power_mw,58.3928
+mxu_partition_r256,setup_slack_ns,0.124994
+mxu_partition_r256,synth_cells,26414
+mxu_partition_r256,timed_endpoints,18862
+mxu_partition_r256,wire_length_um,150717
