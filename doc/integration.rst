@@ -700,3 +700,78 @@ section 8). The tile's drop rose from 1.055 % on VDD, as the FIFO halves lie
 farther from the nearest ``VDD`` bump row. It stays within the top's 2 %,
 and with a partition's drop it stays within the 3 % from the bumps to the
 cells.
+
+19 Derivative kampar_mxu_r256
+=============================
+
+The derivative tile, ``kampar_mxu_r256``, holds 256 accumulator rows per
+output column in four ``mxu_partition_r256`` partitions (*Kampar-MXU
+interface*, section 11). Its ports, their order and edges, clocks, modes,
+port timing, reset, scan chains and revision field are the base tile's,
+and a host tells the two apart by bits [7:4] of a status beat. It was
+signed off at the RTL of commit b29ba40 in runs 65 and 66 of *Kampar-MXU
+layout runs*, both ``SIGNOFF PASS``. ``make handoff`` writes its views to
+``build/handoff/kampar_mxu_r256/`` and the partition's to
+``build/handoff/mxu_partition_r256/``, under their own module names, so
+both products' views can sit in one library. The outline is not yet among
+the locked limits, and the closure that ends release 1.6 may still change
+the layout inside it.
+
+The differences for the integrator are listed below.
+
+.. table::
+
+   ==========================  ==========================  ==========================
+   Item                        ``kampar_mxu``              ``kampar_mxu_r256``
+   ==========================  ==========================  ==========================
+   die                         357.966 x 182.52 um         356.778 x 195.48 um
+   south pins                  as in section 3             the same places
+   north pins, y               182.52 um                   195.48 um
+   north pins, x               as in section 3             0.624 um further west
+   keep-out                    x from 327.966 um,          x from 326.778 um,
+                               y from 152.52 um            y from 165.48 um
+   bumps on each rail          21                          28
+   memories                    20                          28
+   ==========================  ==========================  ==========================
+
+The bumps of each rail lie on the 50 um lattice centred on the die, ``VDD``
+at x = 15.89 to 315.89 um and y = 10.24, 60.24, 110.24 and 160.24 um, and
+``VSS`` at x = 40.89 to 340.89 um and y = 35.24, 85.24, 135.24 and 185.24
+um. The partition is 170.37 x 72.38 um. Its pins keep the base's edge and
+order, on M6 from y = 12.42 to 43.52 um as in the base and on M4 from y =
+51.36 to 70.56 um, with one more pin, ``iss_acc_row[7]``.
+
+The insertion delay in the timing models is listed below, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin at
+zero transition.
+
+.. table::
+
+   ======  ======================  ======================
+   Corner  ``mxu_partition_r256``  ``kampar_mxu_r256``
+   ======  ======================  ======================
+   SS      171.3, 221.1 ps         284.9, 356.7 ps
+   TT      133.9, 171.7 ps         215.7, 273.8 ps
+   FF      110.3, 143.5 ps         175.6, 228.7 ps
+   ======  ======================  ======================
+
+The tile's flat timing gave +122.6 ps of setup at SS and +8.5 ps of hold at
+FF, and +122.6 and +56.9 ps on the paths between the top and the
+partitions. Registers on the tile's port paths lie within 9.9 ps of the
+mean clock arrival at SS. The top has 569 hold buffers.
+
+Sign-off's power, energy and static drop at TT on the derivative's workload
+(pairs of jobs with M = 128 and Kc = 2, 12,054 ns) are listed below.
+
+.. table::
+
+   ==================  =========  =========  ========  ============  ================================
+   Level               Power      Memories   Logic     Logic energy  Static drop, VDD and VSS
+   ==================  =========  =========  ========  ============  ================================
+   mxu_partition_r256  58.39 mW   47.70 mW   10.69 mW  128.86 nJ     0.529 % (3.70 mV), 0.509 %
+   kampar_mxu_r256     264.09 mW  261.27 mW  2.82 mW   34.05 nJ      0.987 % (6.91 mV), 0.775 %
+   ==================  =========  =========  ========  ============  ================================
+
+The tile's drop is lower than the base's, as the taller die has a fourth
+row of bumps on each rail. With a partition's drop it stays within the
+3 % from the bumps to the cells.

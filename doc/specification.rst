@@ -1168,6 +1168,9 @@ the architecture and is reviewed as such. Release 1.5's area recovery is
 such a change: the top's outline moved from 357.97 x 193.32 um, while the
 partition's die, its layout and the pin edges stayed.
 
+The derivative's RTL is frozen at commit b29ba40, with its outline of
+section 13.6 fixed from then on under the same rules.
+
 12 Spare cells and metal revisions
 ==================================
 
@@ -1480,3 +1483,55 @@ pair's worst path at SS is listed below.
 
 The far pair's wire costs 2 to 3 ps against the near pair, and the path
 keeps more than the placement margin of 100 ps at every stage.
+
+13.5 Trial synthesis and budgets
+--------------------------------
+
+The derivative's trial synthesis gave the cell counts below, beside the
+base's and the plan's estimate. The counts are sign-off's ``synth_cells``
+of runs 55, 56, 65 and 66.
+
+.. table::
+
+   ==================  ============  ============  ==================
+   Level               Base          Derivative    Estimate
+   ==================  ============  ============  ==================
+   partition           26,005        26,414        about 26,250
+   top's own cells     6,087         6,181         as in the base
+   ==================  ============  ============  ==================
+
+The partition's 409 added cells, 12 of them registers, serve the second
+pair's enables, the registered pair select, the 2:1 multiplexers on each
+column's read data and the wider row. The top's 94, 17 of them registers,
+serve the wider ROWS register, span check, row counters, queue fields and
+interlock. Every budget of section 8.1 holds for the
+derivative as for the base: the boundary budgets of 45 and 55 percent, the
+ports' delays and the stage margins of 150, 100, 50 and 0 ps. The pair
+select was budgeted at the trial synthesis with its wire to the far pair,
+and it keeps more than 160 ps at synthesis and every later stage (section
+13.4). The drop limits are shared as in the base, 1 percent in the
+partition and 2 percent at the top. Hold repair after the clock tree keeps
+the placement margin of 100 ps at both derivative levels, so that no delay
+cell takes a path that setup repair has closed (*Derivative with 256 rows:
+outline and first pass*, section 4).
+
+13.6 RTL freeze and outline
+---------------------------
+
+The derivative's RTL is frozen at commit b29ba40, after its first full pass
+through routing and sign-off (runs 65 and 66), which called for no RTL
+change. Its outline, fixed from then on, is listed below. These figures are
+the derivative's outline goals for the locked limits.
+
+.. table::
+
+   ===================  ==========================  ==========================
+   Figure               ``mxu_partition_r256``      ``kampar_mxu_r256``
+   ===================  ==========================  ==========================
+   die                  170.37 x 72.38 um           356.78 x 195.48 um
+   die area             12,332 um2                  69,743 um2
+   aspect ratio         2.35                        1.83
+   utilization          53.2 % at the floorplan,    77.9 % routed, the
+                        54.8 % routed               partitions counted
+   ===================  ==========================  ==========================
+

@@ -103,11 +103,10 @@ lane() {
 # The set-up is made once, before the lanes call make side by side.
 step tech make tech
 
-# Coverage binds from RTL freeze on. The base is frozen, and the derivative's
-# coverage joins at its own freeze.
+# Coverage binds from RTL freeze on, and both products are frozen.
 lane base_function function_lane base kampar_mxu mxu_partition lock,design,bench,coverage,mutants
 lane base_layout   base_layout_lane
-lane r256_function function_lane r256 kampar_mxu_r256 mxu_partition_r256 lock,design,bench,mutants
+lane r256_function function_lane r256 kampar_mxu_r256 mxu_partition_r256 lock,design,bench,coverage,mutants
 lane r256_layout   layout_lane r256 kampar_mxu_r256 mxu_partition_r256
 wait
 
