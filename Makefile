@@ -393,7 +393,7 @@ SCAN_PORTS_kampar_mxu_r256    := 20
 # Own checks of make signoff: the base's, with the ECO method and the
 # partition against release 1.4, and those of every product
 OWN_CHECKS       := scan-check reset-check timing-flat targets-check revision-check eco-method partition-compare
-PRODUCT_CHECKS   := scan-check reset-check timing-flat targets-check revision-check
+PRODUCT_CHECKS   := scan-check reset-check timing-flat targets-check revision-check access-check
 TILE_OWN_CHECKS   = $(if $(filter $(BASE_TILE),$(TILE)),$(OWN_CHECKS),$(PRODUCT_CHECKS))
 
 # Reports that cover a whole product stand in build/checks for the base and

@@ -678,11 +678,18 @@ stage and parasitics (``CHECK_STAGE``, ``CHECK_PARASITICS``).
 12.5 The partition and the ECO method on the new base
 -----------------------------------------------------
 
-``make partition-compare`` rebuilds release 1.4's partition from its commit
-under ``build/release_1.4`` and holds the partition's final DEF line for
-line and its GDS record for record, but for the times in the library and
-structure headers (``flow/checks/layout_compare.py``). ``tests/probes/probe.sh
-partition_compare`` moves one component a site and shows it failing.
+``make release-1.5`` rebuilds both levels of release 1.5 from commit
+6640056 under ``build/release_1.5``. ``make partition-compare`` and ``make
+tile-compare`` hold each base level's final DEF line for line and its GDS
+record for record to that rebuild, but for the times in the library and
+structure headers, and list every difference with its statement or
+structure (``flow/checks/layout_compare.py``). ``make base-equiv`` proves
+each base level's synthesized netlist equivalent to release 1.5's and
+compares the two instance by instance. ``tests/probes/probe.sh`` with
+``partition_compare``, ``tile_compare``, ``tile_compare_gds`` and
+``base_equiv_gate`` shows each failing on a moved cell or a changed gate.
+Release 1.5 itself compared its partition with release 1.4's in the same
+way.
 
 ``make eco-method`` runs the metal ECO method's general parts on the routed
 tile: the stand-in ECO of ``make eco-route-trial`` (its nets routed with
@@ -713,10 +720,10 @@ that it places, listed below with what differs between them.
    accumulator rows per column     128                     256
    own checks' product reports     ``build/checks/``       ``build/checks/product_kampar_mxu_r256/``
    own checks of ``make signoff``  all, with the ECO       scan, reset, flat timing,
-                                   method and the          targets, revision
-                                   partition against
-                                   release 1.4
-   coverage in CI                  yes (RTL frozen)        from its RTL freeze on
+                                   method and the base     targets, revision,
+                                   against release 1.5     accumulator access
+   coverage in CI                  yes (RTL frozen)        yes (RTL frozen at
+                                                           b29ba40)
    ==============================  ======================  ===========================================
 
 The derivative's levels have constraints, settings and sign-off

@@ -128,6 +128,14 @@ one and passed again once the input was restored.
    44  Accumulator macro access,   The derivative's ``refused`` run, phase        pass / FAIL / pass   ``FAIL kampar_mxu_tb.dut.u_part0.u_accumulators.g_macro[2]...:
        derivative tile             ``cut_load`` alone, whose jobs use rows 0                           0 reads, 0 writes``, the same for macro 3 of every partition,
                                    to 15, in place of the 12 runs                                      ``access-check: FAIL``
+   45  Base netlists against       One AND gate of the tile's synthesized         pass / FAIL / pass   ``suspect cell _07336_ (OR2x2_ASAP7_75t_L)``, ``instance:
+       release 1.5                 netlist made an OR                                                  _07336_: cell AND2x2_ASAP7_75t_L against OR2x2_ASAP7_75t_L``
+   46  Partition against release   One filler of the partition's final DEF        pass / FAIL / pass   ``COMPONENTS FILLER_0_1001 differs``, x 55134 against 55188
+       1.5                         moved one site
+   47  Tile against release 1.5,   One filler of the tile's final DEF moved one   pass / FAIL / pass   ``COMPONENTS FILLER_0_1001 differs``, x 56214 against 56268
+       DEF                         site
+   48  Tile against release 1.5,   One partition cell moved one site in the       pass / FAIL / pass   ``mxu_partition: only in candidate ... SREF INVx1_ASAP7_75t_L
+       GDS                         tile's GDS                                                          at (47.790 33.480)``
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
@@ -287,6 +295,14 @@ of the 16 macros was read and written (6,547 reads and 11,334 writes in each
 macro of the second pair). In the damaged run the second pair of every
 partition had no read and no write at all, which also shows that the enables
 reach only the addressed pair.
+
+Rows 45 to 48 came with the proof that the base is unchanged. They are
+``tests/probes/probe.sh`` with ``base_equiv_gate``, ``partition_compare``,
+``tile_compare`` and ``tile_compare_gds``, each run on the good input, the
+damaged copy and the good input again, before and after the rows parameter
+entered the RTL (*The base tile against release 1.5*). ``partition_compare`` now
+compares with the rebuild of release 1.5 under ``build/release_1.5``, so row
+41 describes that probe as it ran for release 1.5.
 
 The probe of row 35, ``clock_reroute``, does not fail on the release 1.5
 base: the router lays the decoder's clock leaf back almost on its old
