@@ -384,5 +384,55 @@ the fixes below. The run record is *Area recovery for release 1.5*.
                                                                 their probes.
    ===  ============================================  ========  ============================================  ============================
 
+10 Derivative review
+====================
+
+Release 1.6 adds ``kampar_mxu_r256``, a derivative with 256 accumulator rows
+per column in four accumulator macros per partition, built from the base's
+source (*Kampar-MXU specification*, section 13, and *Kampar-MXU interface*,
+section 11). The plan was reviewed against the requirements, the locked
+limits, the base's pipeline and release 1.5's records before the work began.
+The reviewer found the field widths, reset, scan shift, both outline
+options and the accumulate stage's slack sound, and asked for the pair
+select's wire to the far pair to be budgeted at the trial synthesis. The
+plan carries the fixes below. The run record is *Derivative with 256
+accumulator rows: first pass*.
+
+.. table::
+
+   ===  ============================================  ========  ============================================  ============================
+   No.  Failing case                                  Severity  Fix                                           Covered by
+   ===  ============================================  ========  ============================================  ============================
+   D1   The plan let a drain overlap accumulation.    serious   A drain stays the last pass of its job, and   ``test=order`` drains a job
+        A job on rows 0 to 127 with M = 128,                    drains and accumulation never overlap, so     over all 256 rows in the
+        Kc = 2 and the drain flag, followed by a                the rate with drains is the base's. The       derivative, and the
+        job on rows 128 to 255: the issue stage                 purpose is stated as two resident tiles of    interface's section 11.3
+        fires only the queue head and pops it at                128 rows and jobs of up to 256 rows.
+        its last row, and a drain pass issues one
+        row every ``COLUMNS`` cycles, so the second
+        job waits for the first job's last drained
+        row (40 % of the peak at Kc = 2).
+   D2   The top's drop on the floorplan's grid        serious   The derivative's partition is charged         ``make kampar_mxu_r256-grid-drop``
+        charges a block by its master's name, so                41.72 mW and two accumulator macros at        on the floorplan's grid
+        ``mxu_partition_r256`` would draw 0 mW.                 about 8.5 mW each, 58.72 mW, with the idle    (0.88 % VDD, 0.79 % VSS),
+                                                                pair in full. The drop is run again with      the partition's drop on its
+                                                                the routed partition's typical power.         placed grid (0.325 %) and
+                                                                                                              the rerun at run 65's
+                                                                                                              58.39 mW (0.880 %, 0.790 %)
+   D3   Widening M's random draws would change        serious   M's random limits stay in both products.      the base's 24 bench runs,
+        every random stream of the base, so its                 The accumulator base's draw already spans     which print release 1.5's
+        runs, coverage and mutants would no longer              the level's rows, and M from 33 to 256 is     lines, and sign-off's
+        match release 1.5's.                                    covered by directed cases.                    bench figures of the base
+                                                                                                              in runs 67 and 68
+   D4   A run of the derivative's own would be a      serious   The derivative's cases run inside the         sign-off's ``design`` check
+        13th bench run, which sign-off refuses.                 existing runs (``errors``, ``overlap``,       at all four levels
+                                                                ``order``, ``workload``) and are chosen only
+                                                                when the rows exceed 128.
+   D5   CI with four levels overruns its              serious   The products' CI steps run side by side,      the CI run records, run table
+        20-minute aim: 1,191 s with two levels.                 and each step's time is measured at the       section 12 and
+                                                                first landing.                                *Continuous integration of
+                                                                                                              two products*
+   ===  ============================================  ========  ============================================  ============================
+
 A later change to the architecture is reviewed in the same way, and its
 findings are added to these tables.
