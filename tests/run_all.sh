@@ -11,11 +11,12 @@ rm -f build/ci/*.result build/ci/*.lane
 started_all=$SECONDS
 
 # Each product takes a function lane, whose sign-off runs get FUNCTION_CORES,
-# and a layout lane of LAYOUT_THREADS. On the machine's 15 cores that is 5
-# and 2, 7 a product, and the unit benches take three or four cores once the
-# base's layout steps are done.
+# and a layout lane of LAYOUT_THREADS, which ends with the tile's planted
+# faults on FAULT_CORES. On the machine's 15 cores that is 5 and 2, 7 a
+# product, and the unit benches take a lane of their own beside them.
 FUNCTION_CORES=${FUNCTION_CORES:-$((($(nproc) - 5) / 2))}
 LAYOUT_THREADS=${LAYOUT_THREADS:-2}
+FAULT_CORES=${FAULT_CORES:-3}
 
 # One step: a name and a command. The log stays in build/ci, and the verdict
 # and time go to NAME.result.
@@ -54,19 +55,20 @@ units() {
   step top_checks   tests/run_top_checks.sh
 }
 
-# Function sign-off of one product's partition and tile with mutants, and the
-# tile's planted faults: label, tile, partition and the function checks
+# Function sign-off of one product's partition and tile with mutants: label,
+# tile, partition and the function checks
 function_lane() {
   local label=$1 tile=$2 partition=$3 checks=$4
   step "${label}_partition_function" signoff_step "build/ci/${label}_partition_function" "signoff/$partition.toml" \
     -j "$FUNCTION_CORES" --only "$checks" --out "build/ci/signoff/$partition.function"
   step "${label}_tile_function" signoff_step "build/ci/${label}_tile_function" "signoff/$tile.toml" \
-    -j "$FUNCTION_CORES" --only "$checks,faults" --out "build/ci/signoff/$tile.function"
+    -j "$FUNCTION_CORES" --only "$checks" --out "build/ci/signoff/$tile.function"
 }
 
 # One product's partition through global placement with its checks and
-# equivalence proof, and early sign-off of the placed partition and of the
-# tile's synthesized netlist on the views of the routed partition
+# equivalence proof, early sign-off of the placed partition and of the
+# tile's synthesized netlist on the views of the routed partition, then the
+# tile's planted faults, which the function lane would otherwise run last
 layout_lane() {
   local label=$1 tile=$2 partition=$3
   export THREADS=$LAYOUT_THREADS
@@ -76,12 +78,8 @@ layout_lane() {
   step "${label}_tile_synthesis" make "$tile-synth" "$partition-views"
   step "${label}_tile_early" signoff_step "build/ci/${label}_tile_early" "signoff/$tile.toml" \
     -j "$THREADS" --early "build/$tile/1_synth.v" --out "build/ci/signoff/$tile.early"
-}
-
-# The base's layout steps, then the unit benches on the cores they leave
-base_layout_lane() {
-  layout_lane base kampar_mxu mxu_partition
-  units
+  step "${label}_tile_faults" signoff_step "build/ci/${label}_tile_faults" "signoff/$tile.toml" \
+    -j "$FAULT_CORES" --only faults --out "build/ci/signoff/$tile.faults"
 }
 
 # A lane runs in the background with its output in NAME.lane, and its wall
@@ -105,12 +103,13 @@ step tech make tech
 
 # Coverage binds from RTL freeze on, and both products are frozen.
 lane base_function function_lane base kampar_mxu mxu_partition lock,design,bench,coverage,mutants
-lane base_layout   base_layout_lane
+lane base_layout   layout_lane base kampar_mxu mxu_partition
+lane units         units
 lane r256_function function_lane r256 kampar_mxu_r256 mxu_partition_r256 lock,design,bench,coverage,mutants
 lane r256_layout   layout_lane r256 kampar_mxu_r256 mxu_partition_r256
 wait
 
-for name in base_function base_layout r256_function r256_layout; do
+for name in base_function base_layout r256_function r256_layout units; do
   echo
   echo "--- lane $name"
   cat "build/ci/$name.lane"
@@ -126,11 +125,9 @@ rows="tech"
 for label in base r256; do
   rows="$rows ${label}_partition_function ${label}_tile_function lane:${label}_function"
   rows="$rows ${label}_partition_flow ${label}_partition_early ${label}_tile_synthesis ${label}_tile_early"
-  if [ "$label" = base ]; then
-    rows="$rows grade_check model_check column_check unit_checks top_checks"
-  fi
-  rows="$rows lane:${label}_layout"
+  rows="$rows ${label}_tile_faults lane:${label}_layout"
 done
+rows="$rows grade_check model_check column_check unit_checks top_checks lane:units"
 
 echo
 printf '%-28s %-6s %8s\n' step result seconds
