@@ -310,16 +310,173 @@ the release build's line for line, ``flow/checks/layout_compare.py`` finds
 the partition's final GDS equal but for the header times, and the
 partition's views and both final netlists are the same byte for byte.
 
-5 Not run
+5 Sign-off
+==========
+
+Each derivative level ran through ``signoff run`` in both modes, first on
+the first pass's databases (runs 63 and 64 of *Kampar-MXU layout runs*) and
+then on the second pass's (runs 65 and 66). The failing items of each run
+are listed below by class.
+
+.. table::
+
+   ===  ==================  ===============================  ================================================
+   Run  Level               Verdict                          Failing items, by class
+   ===  ==================  ===============================  ================================================
+   63   mxu_partition_r256  FAIL, 26 passed                  electrical: slew of one hold buffer's output,
+                                                             ``hold1220/Y`` 0.3229 ns against 0.32 ns, in
+                                                             both modes at SS; record: no row for the level
+                                                             in ``runs/signoff.csv`` yet
+   64   kampar_mxu_r256     FAIL, 29 passed                  levels: run 63 says FAIL
+   65   mxu_partition_r256  SIGNOFF PASS, 27 passed          none
+   66   kampar_mxu_r256     SIGNOFF PASS, 30 passed          none
+   ===  ==================  ===============================  ================================================
+
+The slew miss of run 63 came from a small hold buffer that drove its load
+alone. The bounded repair of section 4 rebuilt that net, and run 65 has no
+slew or capacitance miss. Runs 65 and 66 wrote the levels' figures to
+``runs/signoff.csv`` with ``--record``. No failing item called for an RTL
+change. The summary lines::
+
+   SIGNOFF PASS mxu_partition_r256: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS kampar_mxu_r256: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The derivative has no energy goal, so its ``logic_energy_nj`` is reported
+without a bound, and its outline goals join the locked limits only at the
+freeze (section 7). Excerpts of both reports are in
+``runs/derivative_signoff.txt``.
+
+The project's own checks then ran on the second pass with sign-off's
+extraction (``make scan-check reset-check timing-flat targets-check
+revision-check hold-buffers access-check TILE=kampar_mxu_r256``), and every
+one passed:
+
+* scan shift through 4 chains of the partition (4,389 flops) and 20 of the
+  tile (19,498 flops), each with no mismatch;
+* the four-state reset on the RTL, the synthesized and the final netlists;
+* flat timing: setup +122.6 ps at SS and hold +8.5 ps at FF over the whole
+  tile, +122.6 and +56.9 ps on the paths between the top and the
+  partitions, and the same runs on the partitions' views;
+* the targets of both levels with the four stage margins;
+* the revision field at revision 1 on the routed tile;
+* every one of the 16 accumulator macros read and written over the 12
+  bench runs.
+
+The targets check passes the tile's RC correlation on sign-off's
+extraction, -1.9 % on capacitance and -5.4 ps on slack. The -6.7 % of
+section 4 was read on the flow's own extraction.
+
+6 The derivative beside the base
+================================
+
+The figures of both products are listed below. The base's come from the
+release 1.5 run (runs 55 and 56), which the base of this commit repeats
+(section 8), and the derivative's from runs 65 and 66 and their own checks.
+Slack is at SS for setup and FF for hold on sign-off's extraction. The
+stage margins are those of the targets check. Logic energy is sign-off's
+``power_mw`` less ``macro_power_mw`` times ``workload_ns`` at TT, each
+product on its own workload (*Kampar-MXU interface*, sections 8 and 11.4).
+
+.. table::
+
+   ===================================  ======================  ======================
+   Figure                               Base                    Derivative
+   ===================================  ======================  ======================
+   partition cells, synthesized         26,005                  26,414
+   partition cells, routed              27,735                  28,870
+   top's own cells, synthesized         6,087                   6,181
+   top's own cells, routed              7,969                   8,049
+   macros, partition and tile           4, 20                   6, 28
+   partition die                        170.96 x 66.05 um,      170.37 x 72.38 um,
+                                        11,292 um2              12,332 um2
+   partition utilization, floorplan     52.8 %, 54.1 %          53.2 %, 54.8 %
+   and routed
+   tile die                             357.97 x 182.52 um,     356.78 x 195.48 um,
+                                        65,336 um2, 1.96        69,743 um2, 1.83
+   tile utilization, routed             76.6 %                  77.9 %
+   bumps on each rail                   21                      28
+   drop, partition, VDD and VSS         0.508 %, 0.488 %        0.529 %, 0.509 %
+   drop, tile, VDD and VSS              1.263 %, 1.046 %        0.987 %, 0.775 %
+   partition stage margins (ps)         153.6, 143.0, 119.5,    150.4, 148.4, 125.8,
+                                        107.1                   115.6
+   tile stage margins (ps)              152.4, 170.0, 117.3,    152.5, 166.8, 104.2,
+                                        157.7                   111.3
+   partition setup, hold                +118.4, +9.2 ps         +125.0, +8.5 ps
+   tile setup, hold                     +172.4, +7.8 ps         +122.9, +9.0 ps
+   flat, whole tile, setup and hold     +167.7, +7.8 ps         +122.6, +8.5 ps
+   flat, boundary, setup and hold       +167.7, +53.6 ps        +122.6, +56.9 ps
+   hold buffers, partition and top      728, 649                1,317, 569
+   SLVT share, partition and tile       3.4 %, 1.5 %            4.5 %, 1.4 %
+   power at TT, partition and tile      41.72, 197.26 mW        58.39, 264.09 mW
+   logic energy, partition              121.70 nJ               128.86 nJ
+   logic energy, top's own              29.72 nJ                34.05 nJ
+   workload                             M = 64, Kc = 4          M = 128, Kc = 2
+   RC, partition: capacitance, slack    0.0 %, -4.4 ps          +0.1 %, -6.6 ps
+   RC, tile: capacitance, slack         +0.1 %, -7.5 ps         -1.9 %, -5.4 ps
+   ===================================  ======================  ======================
+
+The partition's hold buffers rose from 728 to 1,317. Of the derivative's,
+601 sit on the inputs of the six memories, which need about 50 ps of hold
+at every corner (*Kampar-MXU specification*, section 4), 289 on paths to
+the partition's pins and 392 inside the logic, where the accumulator
+macros, whose inputs make most of the first group, doubled. The top's fell
+from 649 to 569 with its rebuilt tree (section 4). The tile's power is
+higher mostly in its eight added accumulator macros, whose Liberty charges
+every clock edge. The derivative's
+workload runs 12,054 ns against the base's 10,958 ns, so its energies
+include about 10 % more cycles, and its logic power on that workload is
+10.69 mW in a partition and 2.82 mW in the top.
+
+7 RTL freeze
+============
+
+No failing item of runs 63 to 66 called for an RTL change, and the coverage
+of the derivative's runs passed (sign-off's ``coverage``, 3 of 3 items, in
+run 66, with every accumulator macro of every partition read and written in
+``access-check``). The derivative's RTL is frozen at commit b29ba40, the last
+commit that changed ``rtl/`` or ``designs/``. Its outline, partition
+170.37 x 72.38 um (12,332 um2, aspect ratio 2.35, utilization 53.2 % at
+the floorplan and 54.8 % routed) and tile 356.78 x 195.48 um (69,743 um2,
+aspect ratio 1.83, 77.9 % routed), is fixed from then on and becomes its
+outline goals for the locked limits (*Kampar-MXU specification*, section
+13.6).
+
+8 The base at this commit
+=========================
+
+The base was built and signed off from the same source at commit 9bca41e
+(runs 67 and 68). Its synthesized netlists, final DEF and GDS of both
+levels were held to a rebuild of release 1.5 from commit 6640056, made
+from an empty folder in 6 minutes::
+
+   equivalence mxu_partition: EQUIVALENT, exit 0
+   module mxu_partition: 26009 instances against 26009, 22 ports against 22
+   equivalence kampar_mxu: EQUIVALENT, exit 0
+   module kampar_mxu: 6095 instances against 6095, 13 ports against 13
+   def: 732001 lines, equal
+   gds: 4580972 records, equal but for the times in 183 of 183 library and structure headers
+   def: 684103 lines, equal
+   gds: 8549804 records, equal but for the times in 218 of 218 library and structure headers
+
+Sign-off gave release 1.5's verdicts, and its ``record`` check found every
+recorded figure equal to release 1.5's, the bench's among them::
+
+   SIGNOFF OPEN mxu_partition (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN kampar_mxu (not signed off): 30 passed; open: levels; not applicable: frozen, antenna, rebuilt
+
+Each run was compared with the figures that release 1.5 wrote to
+``runs/signoff.csv`` (20 of 20 items at the partition, 22 of 22 at the
+tile). A dry run of ``make signoff-tile`` for the derivative, whose recipe
+calls ``make``, started a second sign-off of ``mxu_partition_r256`` beside
+run 67. It gave that level's verdict of run 65 again, and its tile run
+was stopped before it ended, so run 66's report is the one recorded.
+
+9 Not run
 =========
 
-Sign-off was not run on either level, so there is no extracted power of the
-derivative partition, and its drop at both levels rests on the 58.72 mW
-estimate and the requirements' macro figures. The partition's drop was read
-on the placed checkpoint, since its logic needs placed cells to draw power.
-
-The flat timing, targets and hold-buffer checks ran on the second pass with
-the flow's extraction, not with sign-off's. The targets check fails the
-tile's RC correlation on capacitance, -6.7 % against 5 %, because the
-estimate still takes the base tile's layer factors. The scan and reset
-checks were not run on the derivative.
+No ``make signoff`` from a clean checkout was run for this commit. The
+sign-off runs above ran one at a time on the main build folder, whose
+stages were rebuilt by ``make`` wherever an input had changed. The
+derivative's levels carry no ``[frozen]`` table and no outline goal yet,
+so sign-off did not judge their outline. The ECO method's trial, the
+probes of the own checks and the hold trace were run on the base only.
