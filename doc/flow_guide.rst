@@ -742,17 +742,17 @@ beats from them. Per-level targets (``LEVEL-power``, ``LEVEL-leakage``) and
 per-tile targets (``TILE-regions``, ``TILE-sources``, ``TILE-grid-drop``)
 exist for all four levels and both tiles.
 
-Continuous integration makes the technology set-up once and then runs four
+Continuous integration makes the technology set-up once and then runs five
 lanes side by side. Each product has a function lane (function sign-off of
-its partition, then of its tile) and a layout lane (the partition through
-global placement, its early sign-off, the tile's synthesis on the routed
-partition's views and the tile's early sign-off). The sign-off runs of a
-function lane take ``FUNCTION_CORES`` (5 on 15 cores) and a layout lane
-takes ``LAYOUT_THREADS`` (2), so each product holds 7 cores. The unit
-benches, shared by both products, run in the base's layout lane after its
-layout steps, on three or four cores. The output gives each step's time,
-each lane's wall time and the total (*Continuous integration of two
-products*).
+its partition, then of its tile, with mutants and coverage) and a layout
+lane (the partition through global placement, its early sign-off, the
+tile's synthesis on the routed partition's views, the tile's early sign-off
+and then the tile's planted faults). The sign-off runs of a function lane
+take ``FUNCTION_CORES`` (5 on 15 cores), a layout lane takes
+``LAYOUT_THREADS`` (2) and its planted faults ``FAULT_CORES`` (3). The unit
+benches, shared by both products, take the fifth lane from the start. The
+output gives each step's time, each lane's wall time and the total
+(*Continuous integration of two products*).
 
 The derivative's tile reads its feed points from
 ``signoff/kampar_mxu_r256.sources.toml``, which ``make

@@ -74,20 +74,51 @@ seconds of the two tile runs at 5 cores, and the planted faults 424 and
 their cores idle for the rest. The early sign-off of a level took 168 to
 243 seconds at 2 cores, against 42 to 96 with the whole machine.
 
-3 Open
+3 Run 4
+=======
+
+Run 4 ran alone on an idle machine, on a clean clone of commit bd82593 with
+an empty home folder, through ``.ci/run``. Its lanes differ from run 3's in
+two ways. Each tile's planted faults run at the end of its product's layout
+lane on 3 sign-off cores (``FAULT_CORES``), and no longer after mutants in
+the function lane, and the unit benches take a lane of their own from the
+start. The derivative's function lane also runs coverage, since its RTL is
+frozen. The step times are listed below in seconds.
+
+.. table::
+
+   ==========================  ==========  ==========
+   Step                        Base        Derivative
+   ==========================  ==========  ==========
+   partition function          291         287
+   tile function               589         587
+   function lane               880         874
+   partition flow              84          82
+   partition early             170         181
+   tile synthesis              144         162
+   tile early                  85          88
+   tile planted faults         567         562
+   layout lane                 1,050       1,075
+   ==========================  ==========  ==========
+
+The unit benches' lane took 392 seconds (grade check 1, model check 27,
+column check 66, unit checks 184, control checks 114). All 20 steps passed
+in 1,081 seconds by the script's clock and 1,100 seconds (18.3 minutes)
+from the start of ``.ci/run`` to its end, within the aim of 20 minutes. The
+layout lanes now set the total, and the planted faults are their longest
+step.
+
+4 Open
 ======
 
-The 20-minute aim is not met in these runs. Their 177 minutes of processor
-time need at least 12 minutes on 15 idle cores, so the time is to be
-measured again at the derivative's landing on an otherwise idle machine.
-If it is still over the aim, the levers in order are the tile's planted
-faults run as a sign-off run of their own in the layout lane once its
-steps are done, more sign-off cores for the function lanes
-(``FUNCTION_CORES``), and the derivative's planted faults moved to ``make
-signoff`` alone, where every whole run judges them.
+Runs 1 to 3 missed the aim on a shared machine, and run 4 met it alone on
+an idle one with the first lever of run 3's list taken: the planted faults
+moved to the layout lanes. The other levers, more sign-off cores for the
+function lanes and the derivative's planted faults run only in ``make
+signoff``, are left for a later need. The margin is about 100 seconds, so a
+longer bench or a slower machine would take it.
 
 The derivative tile's configuration reads
 ``signoff/kampar_mxu_r256.sources.toml``, which ``make
-kampar_mxu_r256-sources`` wrote from the derivative's first routed pass on
-the floorplan's branch. Without that file the tile's function and early
-steps fail, as in runs 1 and 2.
+kampar_mxu_r256-sources`` writes from the routed tile. Without that file the
+tile's function and early steps fail, as in runs 1 and 2.

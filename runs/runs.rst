@@ -175,6 +175,20 @@ cell area without fillers and taps. The record of each run gives its cause and f
                             bounded                                                              and first pass*, section 4
    62   kampar_mxu_r256     GDS, hold repair    111.3   0      9.1     0         0    1,183      *Derivative with 256 rows: outline
                             bounded                                                              and first pass*, section 4
+   63   mxu_partition_r256  sign-off, slew and  86.9    0      8.8     0         0    3,786      *Derivative with 256 rows: outline
+                            record fail                                                          and first pass*, section 5
+   64   kampar_mxu_r256     sign-off, levels    62.1    0      8.4     0         0    1,203      *Derivative with 256 rows: outline
+                            fails                                                                and first pass*, section 5
+   65   mxu_partition_r256  SIGNOFF PASS        115.6   0      8.5     0         0    3,787      *Derivative with 256 rows: outline
+                                                                                                 and first pass*, section 5
+   66   kampar_mxu_r256     SIGNOFF PASS        111.3   0      9.1     0         0    1,183      *Derivative with 256 rows: outline
+                                                                                                 and first pass*, section 5
+   67   mxu_partition       SIGNOFF OPEN, base  107.1   0      9.4     0         0    3,709      this table, section 12
+                            from the shared
+                            source
+   68   kampar_mxu          SIGNOFF OPEN, base  157.7   0      8.4     0         0    1,174      this table, section 12
+                            from the shared
+                            source
    ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -712,3 +726,34 @@ and passed 11 of 11 steps in 1,191 seconds (19.9 minutes). The tile's
 function sign-off with mutants and planted faults took 380 seconds of it,
 and its synthesis 210. Earlier, the release commit 6640056 passed 11 of 11
 on the previous machine.
+
+12 Two products
+===============
+
+Runs 58 to 68 come from the derivative with 256 accumulator rows, built
+from the base's source beside it. Runs 58 to 62 chose the derivative
+partition's outline and took both derivative levels to GDS twice, the
+second time with hold repair bound to the placement margin. Runs 63 and 64
+signed off the first pass: the partition failed on one hold buffer's
+output slew and on its missing row in ``runs/signoff.csv``, and the tile
+on ``levels``. Runs 65 and 66 signed off the second pass, ``SIGNOFF PASS``
+at both levels with ``--record``, and every own check of the derivative
+passed on it (*Derivative with 256 rows: outline and first pass*, sections
+4 to 7).
+
+Runs 67 and 68 signed off the base at commit 9bca41e, where the rows had
+become one RTL parameter and the base's bodies moved into files that both
+products include. They gave release 1.5's verdicts, ``SIGNOFF OPEN`` on the
+partition's energy row and on the tile's ``levels``, and their ``record``
+checks found every figure equal to release 1.5's. The base's netlists, DEF
+and GDS of both levels equal a rebuild of release 1.5 (*The base tile
+against release 1.5*).
+
+Continuous integration ran alone on a clean clone of commit bd82593 with an
+empty home folder and passed 20 of 20 steps in 1,100 seconds (18.3
+minutes), with both products' steps in lanes side by side. The lanes took
+880 and 874 seconds for the two products' function sign-off with mutants
+and coverage, 1,050 and 1,075 seconds for their layout steps and planted
+faults, and 392 seconds for the unit benches (*Continuous integration of
+two products*, run 4).
+
