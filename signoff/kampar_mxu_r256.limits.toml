@@ -59,3 +59,8 @@ min = 1.0
 figure = "fp8_peak_fraction"
 value = "bench_fp8_macs_per_cycle / (32 * bench_columns)"
 min = 1.0
+
+# Outline fixed at the derivative's RTL freeze: 356.78 x 195.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 69743

@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 # Macro power for the drop analysis
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeregfile_128x64 = 3.0 }
+
+# Outline fixed at the derivative's RTL freeze: 170.37 x 72.38 um, from the 53 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12332.1

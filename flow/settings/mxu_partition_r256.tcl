@@ -9,18 +9,18 @@
 # Four accumulator macros stand in two columns of two at the far edge, each
 # column a south and a north macro at the same x. Two stacked need 67.2 um,
 # so the core is 256 rows (69.12 um), the first height over that on the M4
-# pitch, and the width is derived from the synthesized area at the
-# utilization below. Staggering all four in the base's 64 um instead left
-# the two inner macros' pin edges among the accumulate logic, where detailed
-# routing could not close.
+# pitch, and the width, derived from the synthesized area at the
+# utilization below, is fixed at RTL freeze. Staggering all four in the
+# base's 64 um instead left the two inner macros' pin edges among the
+# accumulate logic, where detailed routing could not close.
 set core_height        69.2
 set utilization        0.53
 set utilization_band   0.01
 set core_margin        1.08
 
-# Core width in sites, to be fixed at the derivative's RTL freeze. Empty
-# derives it from the utilization.
-set core_sites         ""
+# Core width in sites, fixed at the derivative's RTL freeze (die 170.37 x
+# 72.38 um). Empty derives it from the utilization.
+set core_sites         3115
 
 # Macro origins stand on the M4 pitch, on which the macros' pins lie. The
 # partition's height is a multiple of both the M4 and the M6 pitch, since its
