@@ -53,7 +53,9 @@ A beat is transferred on a rising edge of ``clk`` at which valid and ready
 are both high. ``in_ready`` may depend on nothing that the host drives in the
 same cycle. ``out_valid``, ``out_last`` and ``out_data`` hold their values
 while ``out_valid`` is high and ``out_ready`` is low. ``scan_en`` must be 0
-in functional mode, and ``scan_in`` is then ignored.
+in functional mode, and ``scan_in`` is then ignored. A scan shift leaves the
+A banks, B banks and accumulators undefined, and the tile must be reset
+before functional use.
 
 2 Packets
 =========
@@ -63,7 +65,7 @@ in functional mode, and ``scan_in`` is then ignored.
 
 A packet is one header beat, with ``in_first`` high, followed by exactly
 ``n`` payload beats with ``in_first`` low. The header fields are listed
-below. Bits that no field names are ignored.
+below. Bits that no field of the packet's type names are ignored.
 
 .. table::
 
@@ -223,6 +225,11 @@ LENGTH is set, the words already written stay written, and the new header is
 decoded as usual. When that header is a STATUS, the LENGTH error is recorded
 first, so the STATUS reports it.
 
+A CONFIG or STATUS whose n is not 0 is dropped: it records LENGTH if no
+error is held, writes no register, clears no code, enters nothing into the
+queue and returns no beat. Such a STATUS is still taken only when the queue
+has a free entry.
+
 A STATUS packet enters the job queue like a LAUNCH, and the decoder copies
 the error code into it and clears the code in the same cycle. The status beat
 leaves the egress after the results of every job launched before it and
@@ -324,7 +331,9 @@ after the running job's last row, unless its accumulator rows overlap or a
 drain pass waits for egress space. A job that enters the queue after the
 last pass of the running job has started, or while the tile is idle, waits
 until 8 cycles after its B words were requested, because its first pass must
-find them in the columns. Issue never reorders jobs.
+find them in the columns. An entry leaves the queue when its last row, or
+its status beat, issues, and a LAUNCH or STATUS waiting for a free entry
+enters on that edge. Issue never reorders jobs.
 
 7 Reset
 =======
@@ -342,7 +351,8 @@ following:
   and no status or REFUSED beat of a queued entry either;
 * sets every job register to its reset value and the error code to NONE;
 * leaves the A banks, B banks and accumulators unchanged; their contents are
-  undefined after power-up.
+  undefined after power-up. The words of a load that the reset cuts short
+  and the accumulator rows of a job in progress are undefined after reset.
 
 After reset the decoder discards beats up to the next header, without
 setting an error. A header offered in the first cycle in which ``in_ready``
@@ -353,8 +363,11 @@ is high is accepted.
 
 The tile issues one row per cycle, so it performs ``16 * COLUMNS`` BF16 or
 ``32 * COLUMNS`` FP8 multiply-adds per cycle while rows issue back to back.
-A load beat takes two cycles to write, so ``in_ready`` is high at most every
-other cycle during a load. A LAUNCH header right behind a CONFIG header
+A load beat takes two cycles to write, so a load takes one payload beat every
+two cycles. The ingress buffer holds two beats, so ``in_ready`` can be high
+in consecutive cycles while the buffer fills, and a load of n beats offered
+without a gap behind an empty buffer holds the ingress for 2n cycles from
+its header to the next header. A LAUNCH header right behind a CONFIG header
 that wrote a register waits one cycle in the tile, so that the LAUNCH's span
 checks (section 3) see the value that the CONFIG wrote. A beat offered
 during that wait enters the ingress buffer, and ``in_ready`` is then low

@@ -1109,9 +1109,9 @@ ingress cycles listed below. A load beat takes two cycles to write.
 
 .. table::
 
-   =============  ==================================================  ===================
-   Packets        Content                                             Ingress cycles
-   =============  ==================================================  ===================
+   =============  ==================================================  =========================
+   Packets        Content                                             Ingress cycles, at most
+   =============  ==================================================  =========================
    LOAD_A, one    256 A words (n = 128)                               1 + 2 x 128 = 257
    LOAD_B, four   32 B words into each partition (n = 16)             4 x (1 + 2 x 16)
                                                                       = 132
@@ -1119,11 +1119,11 @@ ingress cycles listed below. A load beat takes two cycles to write.
                   B_SOURCE and ACC_BASE for the second
    LAUNCH, two    one for each job                                    2
    total                                                              396 of 512
-   =============  ==================================================  ===================
+   =============  ==================================================  =========================
 
 The loads of a pair go to the banks of the pair before last, which finished
 before the current pair started, so no load waits on a busy bank. The next
-LAUNCH enters after 396 cycles, before the last pass of the running pair
+LAUNCH enters within 396 cycles, before the last pass of the running pair
 starts at cycle 448, so its B words are preloaded and no first row is held.
 In the tile's first whole sign-off run the workload reached the peak, a
 fraction of 1.0 in both BF16 and FP8 (*Tile back end: clock tree to GDS*,
