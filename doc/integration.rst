@@ -713,8 +713,9 @@ signed off at the RTL of commit b29ba40 in runs 65 and 66 of *Kampar-MXU
 layout runs*, both ``SIGNOFF PASS``. ``make handoff`` writes its views to
 ``build/handoff/kampar_mxu_r256/`` and the partition's to
 ``build/handoff/mxu_partition_r256/``, under their own module names, so
-both products' views can sit in one library. The outline is not yet among
-the locked limits, and the closure that ends release 1.6 may still change
+both products' views can sit in one library. The outline is fixed, and the
+locked limits hold its die area as a goal of at most 69,743 um2 (12,332.1
+um2 for the partition); the closure that ends release 1.6 may still change
 the layout inside it.
 
 The differences for the integrator are listed below.

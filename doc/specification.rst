@@ -1361,8 +1361,10 @@ The macros of the chosen outline are listed below, with the core from 1.08,
 
 The two macros of a column are 1.92 um apart, which holds no row. The pins
 keep the base's edge, layers and order, and ``iss_acc_row`` has eight bits.
-The outline's figures are listed below. The core width is derived at the
-floorplan and is fixed at the derivative's RTL freeze.
+The outline's figures are listed below. The core width, derived at the
+floorplan from the synthesized area, is fixed at 3,115 sites from the
+derivative's RTL freeze on, and the floorplan stops on a netlist that needs
+more.
 
 .. table::
 
@@ -1520,8 +1522,9 @@ outline and first pass*, section 4).
 
 The derivative's RTL is frozen at commit b29ba40, after its first full pass
 through routing and sign-off (runs 65 and 66), which called for no RTL
-change. Its outline, fixed from then on, is listed below. These figures are
-the derivative's outline goals for the locked limits.
+change. Its outline, fixed from then on, is listed below. The locked limits
+hold its die areas as outline goals: at most 12,332.1 um2 for
+``mxu_partition_r256`` and at most 69,743 um2 for ``kampar_mxu_r256``.
 
 .. table::
 
@@ -1534,4 +1537,7 @@ the derivative's outline goals for the locked limits.
    utilization          53.2 % at the floorplan,    77.9 % routed, the
                         54.8 % routed               partitions counted
    ===================  ==========================  ==========================
+
+Runs 72 and 73 of *Kampar-MXU layout runs* built both levels from a clean
+checkout to this outline and met both goals in sign-off.
 

@@ -189,6 +189,21 @@ cell area without fillers and taps. The record of each run gives its cause and f
    68   kampar_mxu          SIGNOFF OPEN, base  157.7   0      8.4     0         0    1,174      this table, section 12
                             from the shared
                             source
+   69   mxu_partition_r256  floorplan stopped,  --      --     --      --        --   --         this table, section 13
+                            core one site
+                            short
+   70   mxu_partition_r256  SIGNOFF PASS,       115.6   0      8.5     0         0    3,787      this table, section 13
+                            clean build, lock
+                            not applicable
+   71   kampar_mxu_r256     SIGNOFF PASS,       111.3   0      9.1     0         0    1,183      this table, section 13
+                            clean build, lock
+                            not applicable
+   72   mxu_partition_r256  SIGNOFF PASS,       115.6   0      8.5     0         0    3,787      this table, section 13
+                            clean build,
+                            outline goal
+   73   kampar_mxu_r256     SIGNOFF PASS,       111.3   0      9.1     0         0    1,183      this table, section 13
+                            clean build,
+                            outline goal
    ===  ==================  ==================  ======  =====  ======  ========  ===  =========  ====================================
 
 2 Clean build
@@ -757,3 +772,48 @@ and coverage, 1,050 and 1,075 seconds for their layout steps and planted
 faults, and 392 seconds for the unit benches (*Continuous integration of
 two products*, run 4).
 
+13 Outline fixed at the freeze
+==============================
+
+The derivative partition's floorplan settings fix its core at 3,115 sites
+from commit 8a56589 on, the width at which its first full pass was frozen
+(170.37 x 72.38 um). Before that commit the width was derived from the
+synthesized area on every build, and no check compared a rebuilt
+derivative with the frozen outline.
+
+Run 69 took the derivative partition's netlist of commit 8a56589 to the
+floorplan in a scratch clone whose settings fixed the core one site short,
+at 3,114 sites. The stage stopped with the line below, and a core of 3,000
+sites stopped with the same need. The frozen 3,115 sites gave the frozen
+outline, 170.37 x 72.38 um at 53.2 % utilization.
+
+::
+
+   Error: floorplan_partition.tcl, 65 floorplan: 3115 sites needed at 53.0 %, the fixed core has 3114
+
+The netlist needs exactly the frozen width, so a netlist whose area grows
+by one site stops the floorplan, as the base's does at its 3,126 sites.
+
+Runs 70 and 71 built both derivative levels from a clean clone of commit
+8a56589 with an empty build folder, 8 threads and ``make signoff-tile
+TILE=kampar_mxu_r256 SIGNOFF_FLAGS=--record``. Both gave ``SIGNOFF PASS``,
+and the outline goals were judged and met: ``die_area_um2`` 12,332 against
+at most 12,332.1 um2, and 69,743 against at most 69,743 um2. That clone
+stood where no locked limits lie beside it, so sign-off's ``lock`` check was
+not applicable, and ``--record`` wrote figures equal to those of runs 65
+and 66, leaving ``runs/signoff.csv`` unchanged.
+
+Runs 72 and 73 repeated the build from a clean clone of commit 578f22c
+beside the locked limits, with an empty build folder, 8 threads and no
+``--record``, in 35 minutes: ``SIGNOFF PASS mxu_partition_r256`` with 29
+checks passed and ``SIGNOFF PASS kampar_mxu_r256`` with 31, the ``lock``
+check 3 of 3 at both levels, both outline goals met as above, and the
+``record`` check finding every figure equal to runs 65 and 66 (20 of 20 and
+22 of 22). Every own check of the derivative passed: scan shift, four-state
+reset, flat timing, the targets with the four stage margins, the revision
+field and the access of all 16 accumulator macros. The hold buffers stay
+1,317 and 569. The DEF and GDS of both levels equal those of runs 70 and 71
+but for the GDS header times (``flow/checks/layout_compare.py``: 765,742
+and 695,873 DEF lines). ``runs/outline_fixed_signoff.txt`` holds excerpts
+of runs 72 and 73. The base's levels were not rebuilt: none of their inputs
+changed.
