@@ -817,3 +817,9 @@ but for the GDS header times (``flow/checks/layout_compare.py``: 765,742
 and 695,873 DEF lines). ``runs/outline_fixed_signoff.txt`` holds excerpts
 of runs 72 and 73. The base's levels were not rebuilt: none of their inputs
 changed.
+
+Continuous integration ran alone on a clean clone of commit 51284e5 with an
+empty home folder and passed 20 of 20 steps in 896 seconds (14.9 minutes);
+the lanes took 767 and 797 seconds for the two products' function steps,
+848 and 878 seconds for their layout steps and planted faults, and 320
+seconds for the unit benches.
