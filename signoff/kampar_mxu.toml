@@ -71,6 +71,10 @@ fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 patch = "tests/faults/b_halves.patch"
 fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 
+[[fault]]
+patch = "tests/faults/rounder_underflow.patch"
+fails = "bench:run/test=specials,seed=1,period_ns=1.000"
+
 # Energy of the top's own logic on the workload at TT: release 1.2's power
 # goal (85 % of the folded baseline's 3.381 mW, 2.874 mW over 12,265.36 ns)
 # carried over as energy, so that it holds at any grade

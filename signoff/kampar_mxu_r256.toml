@@ -46,8 +46,9 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Planted faults. Every patched module (decoder, issue, A staging, B loader)
-# is shared by both tiles, and the bench runs that catch them are the base's.
+# Planted faults. Every patched module (decoder, issue, A staging, B loader,
+# rounder) is shared by both tiles, and the bench runs that catch them are
+# the base's.
 [[fault]]
 patch = "tests/faults/rows_reset.patch"
 fails = "bench:run/test=errors,seed=1,period_ns=1.000"
@@ -71,6 +72,10 @@ fails = "bench:run/test=formats,seed=1,period_ns=1.000"
 [[fault]]
 patch = "tests/faults/b_halves.patch"
 fails = "bench:run/test=formats,seed=1,period_ns=1.000"
+
+[[fault]]
+patch = "tests/faults/rounder_underflow.patch"
+fails = "bench:run/test=specials,seed=1,period_ns=1.000"
 
 # Energy of the top's own logic on the derivative's workload at TT, recorded
 # beside the base's figure. The base's goal belongs to the base's workload,

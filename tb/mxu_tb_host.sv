@@ -304,6 +304,56 @@ package mxu_tb_host_pkg;
       end
     endtask
 
+    // Every B word holds 2^-63 in one slot and every A word one value in all
+    // four, so that each pass adds A times 2^-63. Row r's two passes land the
+    // sum in the lowest normal binade without a rounding carry (rows 0 to 2,
+    // 5, 6 and 10 to 13), just below it to be flushed (3, 8 and 14), rounded
+    // up into it by a carry (7 and 9), or at 2^-125 (4 and 15).
+    task fill_normal_floor(input job_t job);
+      words_t      words;
+      logic [15:0] element;
+      logic [63:0] word;
+      int          column;
+      int          first [16][3];
+      int          second [16][3];
+
+      // Sign, biased exponent and fraction of A, with a biased exponent of 0 for zero
+      first  = '{'{0, 64, 0}, '{0, 64, 0}, '{0, 64, 127}, '{0, 63, 127},
+                 '{0, 65, 0}, '{0, 65, 0}, '{0, 65, 0},   '{0, 64, 0},
+                 '{0, 64, 0}, '{0, 64, 0}, '{0, 64, 0},   '{0, 64, 0},
+                 '{1, 64, 0}, '{1, 65, 0}, '{0, 65, 0},   '{0, 64, 127}};
+      second = '{'{0, 0, 0},  '{0, 0, 0},  '{0, 0, 0},    '{0, 0, 0},
+                 '{0, 0, 0},  '{1, 64, 0}, '{1, 41, 0},   '{1, 39, 0},
+                 '{1, 40, 0}, '{1, 38, 0}, '{0, 40, 0},   '{0, 41, 0},
+                 '{0, 0, 0},  '{0, 41, 0}, '{1, 64, 1},   '{0, 57, 0}};
+      first[1][2] = random_range(1, 126);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int row = 0; row < job.rows; row++) begin
+          if (pass == 0) begin
+            element = mxu_tb_operand::make_element(FMT_BF16, 1'(first[row][0]), first[row][1], first[row][2]);
+          end else begin
+            element = mxu_tb_operand::make_element(FMT_BF16, 1'(second[row][0]), second[row][1], second[row][2]);
+          end
+          words.push_back({4{element}});
+        end
+      end
+      send_load(OP_LOAD_A, 0, job.a_bank, job.a_base, words);
+
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        words.delete();
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int c = 0; c < COLUMNS; c++) begin
+            column = partition * COLUMNS + c;
+            element = mxu_tb_operand::make_element(FMT_BF16, 1'b0, 64, 0);
+            word    = mxu_tb_operand::put_element('0, FMT_BF16, (column + pass) % 4, element);
+            words.push_back(word);
+          end
+        end
+        send_load(OP_LOAD_B, partition, job.b_bank, job.b_base, words);
+      end
+    endtask
+
     // A copy of A words with every element negated, as the model holds them
     task fill_a_negated(input int source_bank, input int source_start,
                         input int bank, input int start, input int count,
@@ -715,9 +765,9 @@ package mxu_tb_host_pkg;
     // =========================================================================
 
     // Zero, infinity and NaN in A against the same in B, in every element
-    // slot of every column, and sums that cancel down to a single bit. Each
-    // job loads the bank that the previous one does not use, so that loads
-    // overlap the drain.
+    // slot of every column, sums that cancel down to a single bit, and sums
+    // at the bottom of the normal range. Each job loads the bank that the
+    // previous one does not use, so that loads overlap the drain.
     task test_specials();
       job_t job;
       int   slots;
@@ -750,6 +800,12 @@ package mxu_tb_host_pkg;
         send_job(job);
         bank = 1 - bank;
       end
+
+      // Results on both sides of the smallest normal
+      job = make_job(FMT_BF16, FMT_BF16, 16, 2, 0, bank, 0, bank, 0, 1'b1, 1'b1);
+      job.acc_base = random_range(0, LEVEL_ROWS - job.rows);
+      fill_normal_floor(job);
+      send_job(job);
     endtask
 
     // =========================================================================

@@ -462,6 +462,17 @@ module column_tb #(
     directed(bf16_word(bf16_power(-76, 0), 0, 0, 0), bf16_word(bf16_power(-75, 1), 0, 0, 0), FMT_BF16, FMT_BF16,
              32'h0080_0000, 0, "rounded up to the smallest normal");
 
+    // Sums in the lowest normal binade with no rounding carry
+    directed(bf16_word(bf16_power(-63, 0), 0, 0, 0), bf16_word(bf16_power(-63, 0), 0, 0, 0), FMT_BF16, FMT_BF16,
+             0, 1, "smallest normal from the tree");
+    directed(bf16_word(bf16_power(-63, 1), 0, 0, 0), bf16_word(bf16_power(-63, 0), 0, 0, 0), FMT_BF16, FMT_BF16,
+             0, 1, "negative smallest normal from the tree");
+    directed(0, 0, FMT_BF16, FMT_BF16, 32'h00FF_FFFF, 0, "largest value of the lowest binade kept");
+    directed(bf16_word(bf16_power(-63, 1), 0, 0, 0), bf16_word(bf16_power(-63, 0), 0, 0, 0), FMT_BF16, FMT_BF16,
+             32'h0100_0000, 0, "cancelled into the lowest binade");
+    directed(bf16_word(bf16_power(-75, 0), 0, 0, 0), bf16_word(bf16_power(-75, 0), 0, 0, 0), FMT_BF16, FMT_BF16,
+             32'h0080_0000, 0, "tie kept at the smallest normal");
+
     // Ties to even and overflow
     directed(bf16_word(bf16_power(-12, 0), 0, 0, 0), bf16_word(bf16_power(-12, 0), 0, 0, 0), FMT_BF16, FMT_BF16,
              32'h3F80_0000, 0, "tie to even kept");
@@ -570,6 +581,63 @@ module column_tb #(
   endtask
 
   // ===========================================================================
+  // Numerics cases
+  // ===========================================================================
+
+  // Every case of the numerics file, whose expected value the reference
+  // model must give before the column is held to it
+  task automatic run_cases();
+    string       path;
+    string       text;
+    int          file;
+    int          fields;
+    int          line_number;
+    int          count;
+    logic [31:0] acc;
+    logic        clear;
+    logic [63:0] a_word;
+    logic [63:0] b_word;
+    logic [1:0]  a_format;
+    logic [1:0]  b_format;
+    logic [31:0] expected;
+
+    if (!$value$plusargs("cases=%s", path)) begin
+      path = "tests/cases/numerics.txt";
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_failure($sformatf("cannot open %s", path));
+      return;
+    end
+
+    line_number = 0;
+    count       = 0;
+    while ($fgets(text, file) != 0) begin
+      line_number++;
+      if (text.len() < 2 || text[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(text, "%h %h %h %h %h %h %h", acc, clear, a_word, b_word, a_format, b_format, expected);
+      if (fields != 7) begin
+        report_failure($sformatf("%s:%0d: %0d fields instead of 7", path, line_number, fields));
+        continue;
+      end
+      if (mxu_ref_column(acc, clear, a_word, b_word, a_format, b_format) !== expected) begin
+        report_failure($sformatf("%s:%0d: the reference model does not give %h", path, line_number, expected));
+        continue;
+      end
+      directed(a_word, b_word, a_format, b_format, acc, clear, $sformatf("numerics case at line %0d", line_number));
+      count++;
+    end
+    $fclose(file);
+
+    if (count == 0) begin
+      report_failure($sformatf("no cases in %s", path));
+    end
+    drain_pipeline();
+  endtask
+
+  // ===========================================================================
   // Reset in mid-traffic
   // ===========================================================================
 
@@ -639,6 +707,7 @@ module column_tb #(
     write_shadow_only(random_word(FMT_BF16, 0));
 
     run_directed();
+    run_cases();
     run_back_to_back(200);
     run_random(random_rows / 2);
     run_reset_in_flight();
