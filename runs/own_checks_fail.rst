@@ -136,6 +136,11 @@ one and passed again once the input was restored.
        DEF                         site
    48  Tile against release 1.5,   One partition cell moved one site in the       pass / FAIL / pass   ``mxu_partition: only in candidate ... SREF INVx1_ASAP7_75t_L
        GDS                         tile's GDS                                                          at (47.790 33.480)``
+   49  Column bench, lowest        The rounder's underflow bound without a        pass / FAIL / pass   ``write of row 29 (smallest normal from the tree) is 00000000,
+       normal binade               carry moved from 0 to 1                                             expected 00800000``, 26 to 28 failures a seed
+                                   (``tests/faults/rounder_underflow.patch``)
+   50  Column bench, numerics      The same fault, with the five directed cases   pass / FAIL / pass   ``write of row 61 (numerics case at line 50) is 00000000,
+       cases                       of the binade removed                                               expected 00820000``, 8 cases a seed
    ==  ==========================  =============================================  ===================  ==============================================================
 
 Further lines of the damaged runs are given below.
